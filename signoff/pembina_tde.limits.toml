@@ -1,0 +1,109 @@
+# Pembina-TDE block limits
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# planned size 31,000 placed cells, ceiling at twice that
+cells = 62000
+
+[timing]
+# crossing data settles within one core clock period
+max_delay_ns = 8.333
+
+# core clock
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+# register ring clock
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 33.333
+uncertainty_ns = [0.05, 1.0]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.0]
+
+# event stream
+[[timing.port]]
+name = "evt_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# alert stream
+[[timing.port]]
+name = "alert_*"
+modes = ["func"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# memory write bus
+[[timing.port]]
+name = "mmw_*"
+modes = ["func"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# register ring
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 13.0]
+output_ns = [0.0, 13.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+input_ns = [0.0, 13.0]
+output_ns = [0.0, 13.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# seven SRAMs at full size
+[[goal]]
+figure = "macro_area_um2"
+min = 794568
+
+# accumulator rate in a sustained event stream
+[[goal]]
+figure = "bench_cycles_per_event"
+max = 2.0
+
+# sweep length beyond one cell per lane per cycle
+[[goal]]
+figure = "sweep_overhead_cycles"
+value = "bench_sweep_cycles - 4096 / bench_lanes"
+max = 100
+
+[[goal]]
+figure = "bench_lanes"
+min = 1
+max = 4
