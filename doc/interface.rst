@@ -100,7 +100,7 @@ The active aspect terms are the coefficients `A_XX`, `A_XY`, `A_YX`, `A_YY`
 (signed 16 bits) and the offsets `OFF_X`, `OFF_Y` (signed 24 bits). With x and y
 zero-extended to 12 bits:
 
-.. code-block:: none
+::
 
    u  = A_XX * x + A_XY * y + OFF_X        (units of 2^-16 cell)
    v  = A_YX * x + A_YY * y + OFF_Y
@@ -147,7 +147,7 @@ The window count of a cell is `W(r, c) = min(255, sum of the cell's count in the
 three swept banks)`. Sums around a cell use rows and columns mirrored about 0
 and 63, so that every window is complete:
 
-.. code-block:: none
+::
 
    m(i) = -i        for i < 0
    m(i) = 126 - i   for i > 63
@@ -164,7 +164,7 @@ Significance
 `K2` is k squared as an unsigned 16-bit number with 8 fraction bits. Cell
 (r, c) is flagged when
 
-.. code-block:: none
+::
 
    72 S > 25 B   and   (72 S - 25 B)^2 * 256 >= K2 * 1800 * B
 
@@ -194,7 +194,7 @@ For each kept maximum at (r, c), with N the sum of W over its 3 x 3 window and
 Nx and Ny the sums of `j * W` and `i * W` for offsets i, j from -1 to 1 (cells
 outside the map count as 0):
 
-.. code-block:: none
+::
 
    cx = clamp(16 c + 8 + floor((32 Nx + N) / (2 N)), 0, 1023)   (1/16 cell)
    cy = clamp(16 r + 8 + floor((32 Ny + N) / (2 N)), 0, 1023)

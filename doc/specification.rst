@@ -1,0 +1,730 @@
+Pembina-TDE specification
+=========================
+
+Pembina-TDE finds transient X-ray sources in the event stream of one camera.
+The aspect corrector maps each event to a cell of a 64 x 64 sky map, and the
+accumulator counts it into the current one of four image banks. At every
+interval boundary the sweep sums the three completed banks into window counts,
+the significance lanes flag the cells whose 5 x 5 source sum stands above the
+surrounding annulus, the candidate unit keeps and centroids up to 32 local
+maxima, and the matcher compares them with a 256-entry catalog and sends the
+alerts. Configuration and status travel on a register ring with its own clock.
+The 136-bit memory write bus of the chip passes through the block in two
+register stages.
+
+The block is one level, `pembina_tde`, implemented flat on IHP SG13G2 with
+seven SRAM macros. What you see at the ports and through the registers is
+defined in the interface specification, which is normative. This page says how
+the block implements it and derives the sizes, margins and budgets that the
+implementation has to meet.
+
+Units and pipeline
+------------------
+
+Every unit runs on `clk` except the ring node, which runs on `ring_clk`. The
+number of significance lanes is the top-level parameter `LANES`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 26 14 12
+
+   * - Unit
+     - Module and instance
+     - Rate
+     - Memory
+     - Cells (estimate)
+   * - Aspect corrector
+     - `tde_aspect`, `u_aspect`
+     - One event per cycle peak
+     - none
+     - 2,500
+   * - Accumulator
+     - `tde_accumulator`, `u_accumulator`, with four `tde_bank_slice`
+     - One event per two cycles
+     - `u_bank0` to `u_bank3`
+     - 3,100
+   * - Sweep
+     - `tde_sweep`, `u_sweep`
+     - `LANES` cells per cycle
+     - `u_line0`, `u_line1`
+     - 5,500
+   * - Significance lanes
+     - `tde_lane`, `u_lane0` and up
+     - One cell per lane per cycle
+     - none
+     - 5,000 for two
+   * - Candidates
+     - `tde_candidates`, `u_candidates`
+     - One decision per cycle, then the centroid pass
+     - none
+     - 5,000
+   * - Matcher
+     - `tde_matcher`, `u_matcher`
+     - One catalog entry per cycle
+     - `u_catalog`
+     - 2,000
+   * - Ring node and registers
+     - `tde_ring_node`, `u_ring_node` (ring domain), `tde_registers`,
+       `u_registers`
+     - One byte per `ring_clk` cycle
+     - none
+     - 1,500
+   * - Bus stages
+     - `tde_bus_stage`, `u_bus_west` and `u_bus_east`
+     - 136 bits per cycle
+     - none
+     - 900
+   * - Clock tree, hold, scan-enable and reset buffers
+     - none
+     - none
+     - none
+     - 2,700
+
+The estimate totals 28,200 cells. SRAMs, clock gates and synchronizers are
+always used through their wrappers: `tde_sram_512x64`, `tde_sram_64x64`,
+`tde_sram_256x64`, `tde_clock_gate`, `tde_sync` and `tde_reset_sync`.
+
+Aspect corrector
+~~~~~~~~~~~~~~~~
+
+The corrector takes one event per cycle at its peak and forms the four
+products of the interface specification's aspect correction as 16 x 12 signed
+multiplications. The coordinates are zero-extended to 12 bits, so x and y from
+1024 to 2047 stay positive. The sums with the 24-bit offsets are rounded to
+1/16 cell with ties up, and the energy band and map window tests drop the
+events that fall outside. Kept events leave as a 12-bit cell address on the
+internal pixel stream, and markers leave in their place in the order.
+
+A marker waits at the corrector's input stage while the back end, a bank
+clear or the init clear is still busy. When the marker moves on, the shadow
+set is copied to the active set at the same edge if a commit is pending, so
+the event right behind the marker already uses the new terms.
+
+Accumulator and bank slices
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank is a 512 x 64 SRAM that holds one image, eight 8-bit cells to a
+word. Every bank has its own slice, placed at the bank's pins, which holds the
+read capture flops, the byte selects and incrementers and the write register.
+The current bank is read on even cycles and written on odd ones. One event
+takes these steps:
+
+#. Event n is read at edge t.
+#. Its word is captured at edge t+1 into flops at the bank's output pins.
+#. During the next cycle the step selects the byte, increments it with
+   saturation at 255 and loads the write register at edge t+2.
+#. The byte is written with a one-byte mask at edge t+3.
+
+Event n+1 is read at edge t+2, before event n is written. When both events hit
+the same cell of the same bank, the step takes event n's write register
+instead of the captured byte. The compare covers the 2-bit bank index as well
+as the 12-bit cell address, so the first event in a new bank always takes the
+captured byte. It is made a cycle early and registered, so the one-cycle step
+is a 2:1 select, an 8-bit saturating increment and the write register. Every
+byte lane has its own select and incrementer next to its own pins, and no step
+crosses the macro's width or reaches another bank.
+
+At a marker the accumulator waits for the write of the last event before it,
+then makes the next bank current and starts the sweep. Because the sweep's
+first read follows that write, the swept images are complete. The sweep and
+the centroid pass read the three swept banks through one window read port
+that returns, two cycles after the request, the bytewise sum of the three
+banks saturated at 255. After the candidate pass the oldest swept bank is
+cleared in 512 cycles, so it is empty when it becomes current at the next
+marker. After `rst_n` all four banks are cleared at once in the same 512
+cycles (init).
+
+Sweep and line buffers
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sweep produces the window count W, the source sum S and the annulus sum B
+of every cell in raster order, `LANES` cells per cycle. It keeps running
+column sums over 5, 7 and 11 rows in flops for all 64 columns, and it forms S
+and B from them as row sums over 5, 7 and 11 columns. The output of a word
+lags its column update by one word, because the row sums of a cell reach five
+columns into the next word.
+
+The two 64 x 64 line buffers hold eight rows each, even rows in `u_line0` and
+odd rows in `u_line1`, and together they hold the twelve rows r-6 to r+5
+around output row r. For each eight-cell word of row r the sweep reads row
+r+5 from the banks and writes it into a line buffer, and it reads rows r+3,
+r+2, r-3, r-4 and r-6 from the line buffers to update the column sums. Split
+by the parity of the rows, that is three accesses to each buffer per word, so the buffers feed at most 8/3
+cells per cycle and `LANES` is 1 or 2. A word takes four cycles at two lanes
+and eight at one.
+
+Borders are mirrored. The sweep addresses the banks, the line buffers and the
+column sums by the mirrored row and column of the interface specification, so
+a row or column outside the map is read from the one that it mirrors and
+every window is complete. Before row 0 the sweep preloads rows 0 to 4 at one
+word per cycle and builds the column sums for row 0 from them, counting rows
+1 to 4 twice for the mirrored rows above the map. Row 5, read first in the
+main schedule, completes the 11-row sums and is counted twice as well.
+
+The sweep length at two lanes follows from this schedule:
+
+* 64 rows x 8 words x 4 cycles = 2,048 cycles for the map,
+* 5 rows x 8 words = 40 cycles for the preload.
+
+That is 2,088 cycles against the limit of 4096 / `LANES` + 100 = 2,148. The
+remaining 60 cycles must hold the wait for the last write before the marker,
+the two-cycle window read, the one-word lag and the lane pipeline. At one lane
+the map takes 4,096 cycles and the margin is the same 60 cycles. `LANES` is
+planned at 2. You set it after the first synthesis to bring the cell count
+nearest the planned 31,000.
+
+Significance lanes
+~~~~~~~~~~~~~~~~~~
+
+Each lane takes one cell per cycle, computes the flux F = 72S - 25B and
+flags the cell with the exact integer test of the interface specification.
+The widths follow from the largest sums:
+
+* S is at most 25 x 255 = 6,375, which is 13 bits.
+* B is at most 72 x 255 = 18,360, which is 15 bits.
+* 72S and 25B are at most 459,000, so F of a flagged cell is a positive 19-bit
+  number and is carried in 20 bits.
+* The square of F times 256 is below 5.4 x 10^13, under 2^46.
+* K2 x 1800 x B is below 2.2 x 10^12, under 2^41.
+
+The lane therefore has a 19 x 19 squarer, a 15-bit x 1800 x 16-bit threshold
+product and a 46-bit compare. It is fully pipelined, and its multiplier inputs
+are registers that load only with a valid cell.
+
+Candidates
+~~~~~~~~~~
+
+The candidate unit decides each cell one row late, when the row below it has
+arrived. It keeps the window counts of the two rows above the incoming row
+(1,024 flops) and the flag, S and F of the row that waits for its decision
+(2,176 flops). A flagged cell with a nonzero window count is a maximum when it
+beats its neighbours by the rule of the interface specification. At two lanes
+the two cells given in one cycle are neighbours, so at most one of them is a
+maximum and the list takes at most one entry per cycle.
+
+The list holds 32 entries of row, column, S and F, ordered by S with ties in
+raster order. A new maximum is inserted in one cycle by comparing its S with
+every entry. The candidate unit does not stall the sweep, whatever the number of
+maxima, and it counts the maxima that it could not keep.
+
+Centroid pass
+~~~~~~~~~~~~~
+
+When the sweep has finished, the candidate unit centroids the kept maxima by
+reading their 3 x 3 window counts back from the banks through the window read
+port. The three swept banks are still intact at that time. A window spans at
+most two words in each of three rows, so a maximum needs at most six reads and
+the 32 need about 200 cycles. A shared sequential divider then forms cx and cy.
+Each quotient of the centroid formula lies between -16 and 16, so every
+division takes only a few steps. The pass lies outside the sweep length. At
+its end the candidate unit starts the clear of the oldest bank and hands the
+list to the matcher.
+
+Matcher
+~~~~~~~
+
+The matcher compares each kept maximum, in list order, with catalog entries 0
+to 255 at one entry per cycle and stops at the first match. A list of 32
+maxima with no match takes 32 x 256 = 8,192 cycles, plus the cycles in which
+`alert_ready` holds an alert back. The distance and radius squares have
+operand-isolated inputs. The bank clear runs during the match.
+
+The catalog has one port, which the matcher shares with the ring. A ring
+access takes the port for one cycle, ahead of the matcher, and the matcher then
+repeats the entry that it was reading. A catalog read returns its data two
+cycles after the request. After `rst_n` the matcher clears the 256 entries
+within the init clear.
+
+The back end is busy from the start of the sweep until the last alert of the
+list has left. At their longest, the sweep, the centroid pass and the match
+take about 11,000 cycles (92 us), so intervals shorter than that hold the
+next marker.
+
+Register ring node and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node runs on `ring_clk`. It decodes each packet as it passes,
+forwards every byte after a fixed eight cycles and takes the packets that are
+addressed to it. Accesses to core registers and catalog entries cross to the
+core as a request and acknowledge toggle pair with bundled address and data,
+described under the clock crossing below. A read is requested as soon as both
+address bytes are in, so that its data can replace the data bytes before the
+first of them leaves the node. A write is requested when its last data byte is
+in, and its outcome goes into the status byte. The core registers
+(`tde_registers`) implement the register map, the shadow and active sets with
+their commit, the counters and the catalog access through the matcher's port.
+They answer a request within 3 `clk` cycles after their synchronizer has seen
+it.
+
+Bus stages
+~~~~~~~~~~
+
+The bus is opaque. `u_bus_west` registers `mmw_in`, `u_bus_east` registers the
+output of `u_bus_west`, and `mmw_out` comes from `u_bus_east`. Both stages are
+scan flops without reset. The west stage is placed in the corridor within
+300 um of the west edge and the east stage within 300 um of the east edge, so
+the paths to the pins are short. The only long path is the one cycle between
+the stages, 1.6 to 2.2 mm, which takes 1 to 1.5 ns with repeaters. Each stage
+is clock gated per byte, as described under clock gating.
+
+Memories
+--------
+
+Each wrapper instantiates its macro as `u_macro`. The macro's clock is gated
+by the wrapper's access request. Read data is valid after the clock edge that
+took the read and is captured in a flop at the next edge. `A_DLY` is tied high
+as the macro datasheet asks, and the BIST inputs are tied inactive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 36 14 12
+
+   * - Instances
+     - Words x bits
+     - Macro
+     - Size (um)
+     - Area (um2)
+   * - `u_bank0` to `u_bank3`
+     - 512 x 64
+     - `RM_IHPSG13_1P_512x64_c2_bm_bist`
+     - 784.48 x 191.34
+     - 4 x 150,102
+   * - `u_line0`, `u_line1`
+     - 64 x 64
+     - `RM_IHPSG13_1P_64x64_c2_bm_bist`
+     - 784.48 x 64.36
+     - 2 x 50,489
+   * - `u_catalog`
+     - 256 x 64
+     - `RM_IHPSG13_1P_256x64_c2_bm_bist`
+     - 784.48 x 118.78
+     - 93,181
+
+The seven macros cover 794,568 um2.
+
+Read path
+~~~~~~~~~
+
+At the slow corner a 512 x 64 macro delivers read data about 6.5 ns after its
+clock edge, or about 6.8 ns with the 5% late derate. Of the 8.08 ns left in a
+cycle after the setup uncertainty, the capture flop's setup and a short wire
+take about 0.4 ns, so about 0.9 ns of slack remains. That is too little to
+cross the macro or to add anything, so every bank read is captured in flops
+at the macro's pins and used in the next cycle. The 64 x 64 and 256 x 64
+macros deliver their data about 1.2 ns earlier and are captured in the same
+way. These figures come from the kit's slow-corner Liberty model of the macros
+and are estimates until the routed design is timed.
+
+The SRAM inputs need about 1 ns of hold time on data and mask at the slow
+corner. The hold buffers for the banks are placed in the channels beside
+them.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 16 32
+
+   * - Clock
+     - Function period
+     - Shift period
+     - Uncertainty
+     - Drives
+   * - `clk`
+     - 8.333 ns (120 MHz)
+     - 40 ns
+     - 0.25 ns setup, 0.05 ns hold
+     - The core units and the bus stages, scan chains 0 to 6
+   * - `ring_clk`
+     - 33.333 ns (30 MHz)
+     - 40 ns
+     - 1.0 ns setup, 0.05 ns hold
+     - The ring node, scan chain 7
+
+The two clocks are asynchronous. The uncertainties are the same in both modes.
+The modes are `func` and `shift`. In `shift` the tester drives both clock
+ports, `scan_en` and `scan_mode` are 1, and only shift paths are timed. The
+port budgets in `func` are given with the pins under the floorplan.
+
+Resets
+~~~~~~
+
+Each reset is asserted asynchronously and released through a two-stage reset
+synchronizer in each domain that it acts on. `u_rst_sync` and
+`u_ring_rst_sync` release the resets in their own domains, and two more
+synchronizers carry the view of each reset into the other domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 32 32
+
+   * - Reset
+     - Own domain
+     - View in the other domain
+     - Alone
+   * - `rst_n`
+     - `clk`, through `u_rst_sync`
+     - In `ring_clk`, the node refuses packets and holds the request toggle
+       and its acknowledge synchronizer clear.
+     - The core restarts and runs the init clear. The ring keeps running.
+   * - `ring_rst_n`
+     - `ring_clk`, through `u_ring_rst_sync`
+     - In `clk`, the core takes no request and holds the acknowledge toggle
+       and its request synchronizer clear.
+     - The node restarts. The core keeps running and keeps its registers.
+
+What each reset does at the ports is given in the interface specification,
+and so is the minimum length of 4 `ring_clk` cycles, with both clocks
+running. The length is set by the slower clock. Even a view asserted through
+its synchronizer rather than at once would take at most two edges of its
+clock and one cycle of phase, which is three `ring_clk` cycles in the ring
+domain. Four cycles therefore clear every synchronizer and both halves of the
+crossing with a cycle to spare. The testbench applies each reset at this
+minimum length.
+
+In `scan_mode` all four reset synchronizers are bypassed, so both resets act
+directly from their pins and are controllable during test.
+
+Ring crossing
+~~~~~~~~~~~~~
+
+A ring access crosses as a toggle pair. The node changes its request toggle
+after setting the bundled write flag, address and data, and the core changes
+its acknowledge toggle after setting the bundled read data and refused flag.
+The bundles hold still until the next change of their toggle and have no
+reset. The core passes the request toggle through three `clk` stages, and the
+node passes the acknowledge toggle through two `ring_clk` stages. Every
+crossing path has a maximum delay of one `clk` period and no hold check. A
+receiver uses a bundle only after its toggle has passed the synchronizer, at
+least one full period of the receiving clock later, so a skew of one `clk`
+period between a bundle and its toggle is safe. A receiver does not sample a
+bundle while it changes, so there is no hold path to time.
+
+The round trip takes at most four `clk` cycles to pass the request
+synchronizer, three for the core to answer and three `ring_clk` cycles for the
+node to see the acknowledge. That is at most 58.3 ns plus 100 ns, less than
+five `ring_clk` cycles. Two packets start at least 16 `ring_clk` cycles apart,
+and the closest two requests are a write followed by a read, eight cycles
+apart. A read's data must be back before its first data byte leaves the
+node, about seven cycles after the request. Both bounds hold, so the ring
+does not have to wait.
+
+Either reset clears both halves of the pair, so a reset of one domain never
+leaves the toggles unequal. The view of `ring_rst_n` in `clk` is asserted at
+once and released through two stages. While it is asserted the core accepts
+no request and holds its half clear. The request toggle passes three stages,
+one more than the reset path, so the view always acts first. A change of the
+toggle that the ring reset itself causes meets a blocked core, and a request
+made after the ring reset ends finds acceptance open again. The other
+direction works in the same way. The view of `rst_n` in `ring_clk` makes the
+node refuse packets and clears the ring half. The acknowledge toggle can
+change because of `rst_n` only while that view is asserted, and the view
+clears the acknowledge synchronizer before a change passes its two stages.
+The core never performs an access twice or one that the ring did not request.
+
+Clock gating
+------------
+
+Gating has two levels, after the clock control module of the reference design
+(Low Power Implementation of Integrated Cryptographic Engine for Smart Cards,
+section III.5). There, the clock of each unit that has no work is stopped by
+a gate whose enable is held in a register, the unit starts only once its
+clock runs, and register groups inside the running units are gated as well.
+
+* A unit gate closes a whole unit when it has no work. Its enable is
+  registered in a small clock control block.
+* Register-group gates inside each unit close the pipeline and data registers
+  that hold. A group enable is computed one cycle early from the valid of the
+  stage before and registered next to its gate, because an enable decoded in
+  the same cycle arrives too late for the gate's latch.
+
+Every enable register is clocked on the open side of the gates that it
+drives. Every gate is a `tde_clock_gate`, and no clock is gated by plain logic.
+The SRAM clocks are gated by their own access requests.
+
+Port-facing registers
+~~~~~~~~~~~~~~~~~~~~~
+
+A registered enable cannot serve a register that faces a port, because the
+transfer is decided in the same cycle. The event input register, the ring
+input register and the alert output register therefore sit on their own gates,
+taken from the clock root and not behind a unit gate, with same-cycle enables:
+
+* the event input register loads when `evt_valid` and `evt_ready` are both 1,
+* the ring input register loads when `ring_in_valid` is 1,
+* the alert output register loads when an alert leaves (`alert_valid` and
+  `alert_ready` both 1) or when the matcher offers an alert and `alert_valid`
+  is 0.
+
+Each unit wakes from the registered valid of its port-facing stage.
+
+The enable budget is the period less the setup uncertainty and the input
+delay of the late signal. For the events that is 8.333 - 0.25 - 3.3 = 4.78 ns,
+so about 4.8 ns remain for the pin buffer, the wire along the corridor and the
+AND gate, and the gate's setup and the derates are taken from that. For the
+alerts the budget is 4.28 ns and for the ring 19.3 ns.
+
+Bus stages
+~~~~~~~~~~
+
+Each bus stage has 17 byte gates. The gate of byte k opens when byte k of the
+stage's input differs from the byte that the stage holds, so a quiet bus
+stops the clock of all 272 flops and the bus keeps its two stages. The enable
+of the west stage follows `mmw_in`, which arrives 4.2 ns into the cycle, so
+the byte compare and the gate's setup must fit in the remaining 3.88 ns.
+
+Test enable and coverage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test enable of every gate is `scan_en`. Every gate is open while the
+chains shift, and in capture cycles the gates follow their functional enables,
+so the enable logic is tested like the rest. The only flops outside the gates
+are the synchronizers and the clock control registers. At least 85% of the
+flops must be behind a gate, and the estimate is about 96%.
+
+Operand isolation
+~~~~~~~~~~~~~~~~~
+
+The multipliers in the aspect corrector, the lanes and the matcher take their
+inputs from registers that load only with a valid operand, so their inputs do
+not toggle between operations.
+
+Scan
+----
+
+Scan is full scan with muxed-D scan flops and eight chains. Chains 0 to 6
+hold the `clk` flops and chain 7 holds the `ring_clk` flops, so no chain
+crosses a clock domain. The chains are stitched after synthesis and ordered by
+placement, and chains 0 to 6 are balanced within 10% of each other. The
+length of chain 7 is set by the ring domain. The SRAMs are outside the
+chains.
+
+`scan_en` selects shift. `scan_mode` bypasses the reset synchronizers and
+makes both resets controllable from their pins. It does not touch the clock
+gates.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a rectangle, 1.6 times wider than it is high, at 53% starting
+utilization. With A the area of the standard cells and the macros::
+
+   core area  = A / 0.53
+   width      = sqrt(1.6 x core area)
+   height     = sqrt(core area / 1.6)
+
+With the estimated 0.8 mm2 of standard cells and the macros, the core is
+about 3.0 mm2, about 2,200 um by 1,380 um. You compute the final figures from
+the first placed area at RTL freeze.
+
+Bank column
+~~~~~~~~~~~
+
+The four banks form a column on the west side. From north to south:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Row of the column
+     - Height (um)
+     - Contents
+   * - Edge margin
+     - 30
+     - At least 20 um to the die edge and the 10 um halo
+   * - `u_bank0`, R0, pins down
+     - 191.34
+     -
+   * - Channel A
+     - 100
+     - Slices of `u_bank0` and `u_bank1`, halos included
+   * - `u_bank1`, MX, pins up
+     - 191.34
+     -
+   * - Corridor
+     - 170 + 2 x 10
+     - Bus on Metal3 and Metal5, event inputs, `u_bus_west`, halos
+   * - `u_bank2`, R0, pins down
+     - 191.34
+     -
+   * - Channel B
+     - 100
+     - Slices of `u_bank2` and `u_bank3`, halos included
+   * - `u_bank3`, MX, pins up
+     - 191.34
+     -
+   * - Edge margin
+     - 30
+     -
+
+The column needs 1,215 um, of which the banks take 765 um. The outline gives
+that height while the standard-cell area is at least 0.53 x 1.6 x 1,215^2 um2
+less the macro area, about 0.46 mm2. The estimate is well above that, and the
+spare height goes to the channels and the corridor.
+
+The banks block Metal1 to Metal4, and Metal5 runs east-west, so no signal
+crosses the column north-south. The channels and the corridor connect only
+around the east end of the column. The aspect corrector is placed at the east
+end of the corridor, next to the ends of both channels, and the event inputs
+reach it along the corridor.
+
+East region
+~~~~~~~~~~~
+
+The corridor continues straight to the east edge, and no macro is placed in
+its band. Next to the ends of the channels lies the sweep front end, with the
+three-bank adder of the window read port, followed to the east by the lanes
+and the candidate unit. The line buffers are a facing pair north of the
+corridor, with the column sums between them. The catalog is in the south-east,
+south of the corridor, with its pins facing the matcher, and the alert pins
+are on the east edge next to it. The ring node sits under the ring pins on the
+north edge. Every macro has a halo of at least 10 um.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 8 38
+
+   * - Edge
+     - Ports
+     - Pins
+     - Budget in `func`
+   * - West
+     - `mmw_in[135:0]`, `evt_valid`, `evt_ready`, `evt_data[31:0]`,
+       `evt_mark`
+     - 171
+     - Bus 4.2 ns, events 3.3 ns in and out, on `clk`
+   * - East
+     - `mmw_out[135:0]`, `alert_valid`, `alert_ready`, `alert_data[63:0]`
+     - 202
+     - Bus 4.2 ns, alerts 3.8 ns in and out, on `clk`
+   * - North
+     - `ring_in_valid`, `ring_in_data[7:0]`, `ring_out_valid`,
+       `ring_out_data[7:0]`, `ring_clk`, `ring_rst_n`
+     - 20
+     - Ring 13 ns in and out, on `ring_clk`
+   * - South
+     - `clk`, `rst_n`, `scan_en`, `scan_mode`, `scan_in[7:0]`,
+       `scan_out[7:0]`
+     - 20
+     - Set in the `shift` constraints
+
+The budgets are matched by the port prefixes, so no other port may begin with
+`evt_`, `alert_`, `mmw_`, `ring_in_` or `ring_out_`.
+
+Bit i of `mmw_in` and bit i of `mmw_out` are placed at the same y on the west
+and east edges, with bit 135 to the north. The bus pins are on Metal3 at two
+tracks of its 0.42 um pitch, 0.84 um, so the bus spans 136 x 0.84 = 114.24 um.
+The event pins are on the west edge beside the bus pins, which makes 171 pins
+in 143.6 um of the corridor.
+
+Power grid and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals use Metal1 to Metal5. The grid uses Metal1 follow-pins, horizontal
+Metal5 straps and vertical TopMetal1 straps. Metal5 straps over the SRAMs
+reach their Metal4 supply pins. No Metal5 strap runs in the corridor band, so
+the bus keeps its tracks there. TopMetal2 belongs to the chip and is not
+drawn in the block.
+
+Sign-off targets
+----------------
+
+The sign-off limits are locked in `signoff/pembina_tde.limits.toml`. Timing
+is checked at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V),
+both with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 28 30
+
+   * - Target
+     - Limit
+     - Measured by
+   * - Setup and hold in `func` and `shift`, both corners
+     - No violation, clocks as above
+     - Sign-off command
+   * - Port budgets
+     - As in the pin table
+     - Sign-off command
+   * - Clock-domain crossings
+     - Named crossings only, one `clk` period
+     - Sign-off command
+   * - Cells
+     - At most 62,000
+     - Sign-off command
+   * - SRAM area
+     - All seven macros at full size
+     - Sign-off command
+   * - Static IR drop
+     - At most 3% on each supply net
+     - Sign-off command
+   * - DRC and LVS
+     - No error and no waiver
+     - Sign-off command
+   * - Event rate (`cycles_per_event`)
+     - At most 2.0
+     - Testbench, `test=workload`
+   * - Sweep length (`sweep_cycles`)
+     - At most 4096 / `lanes` + 100
+     - Testbench
+   * - Significance lanes (`lanes`)
+     - 1 to 4
+     - Testbench
+   * - Utilization and aspect ratio
+     - 53% and 1.6:1 at the start
+     - Own script on the placed design
+   * - Pin edges, bus pin order on both edges
+     - As under the floorplan
+     - Own script on the routed design
+   * - Routing layers, no TopMetal2 shape
+     - As under the floorplan
+     - Own script on the routed design
+   * - Flops behind clock gates
+     - At least 85%
+     - Own script on the netlist
+   * - Idle power against full load, bus quiet
+     - At most 15%
+     - Own script, `test=idle` against `test=workload`
+   * - Partial-load power against full load, bus quiet
+     - At most 35%
+     - Own script, `test=partial` against `test=workload`
+   * - Scan shift through every chain
+     - Every chain shifts
+     - Own simulation
+   * - Four-state reset
+     - No control output unknown after reset
+     - Own simulation
+
+Full load is one event per two cycles with a sweep running, partial load one
+event per 32 cycles without a sweep, and idle neither.
+
+Settled by the specification
+----------------------------
+
+A second review of the design found five rules open. The interface
+specification now settles them:
+
+* Local maxima are taken on window counts, only for cells with a nonzero
+  window count, and S is used only to rank them. A maximum of S alone could
+  fall on a plateau and miss a compact source.
+* Windows at the border use mirrored rows and columns, so a uniform sky gives
+  no flag at the edges.
+* Every candidate carries its flux F = 72S - 25B. A matched source whose F is
+  not above its reference flux gives no alert, and when several entries match
+  the lowest index decides.
+* A reset of the ring domain alone is synchronized into `clk`, where it blocks
+  acceptance and clears the core half of the crossing, and the request
+  synchronizer is one stage longer than that reset path. `rst_n` acts on the
+  ring half in the same way.
+* The clock gates take their test enable from `scan_en`, not from
+  `scan_mode`, so capture cycles use the functional enables.
+
+The review table in the design review page lists each case with its fix and
+the test that covers it.
