@@ -257,8 +257,9 @@ Packets
 
 The ring carries packets of 12 bytes on consecutive `ring_clk` cycles with
 `ring_in_valid` high. Packets are separated by at least four cycles with
-`ring_in_valid` low. The node forwards every byte to `ring_out` exactly 8
-`ring_clk` cycles after it arrived, with the changes below, so the gaps are
+`ring_in_valid` low. The node forwards every byte through exactly 8
+registers, so a byte sampled at a rising edge of `ring_clk` leaves on
+`ring_out` after the seventh edge that follows, with the changes below, so the gaps are
 kept.
 
 ====== =====================================================================
@@ -276,8 +277,12 @@ sets the spent bit, performs the access and sets done in the status byte, or
 sets refused and performs nothing when the core is in reset or init. For a
 read the node replaces the data bytes with the value read. Writes to read-only
 or unmapped addresses are done and change nothing, and reads of unmapped
-addresses return 0. A packet cut short by `ring_in_valid` falling early is
-forwarded as received and performs no access.
+addresses return 0. A packet cut short by `ring_in_valid` falling early
+performs no write. Its bytes are forwarded, and those that had left the node
+before the cut keep the changes made to them (hop count, spent bit, read
+data). A read whose address was complete is performed, which has no side
+effect. The tail of a packet that was inside the node when `ring_rst_n` was
+released is handled as a cut packet.
 
 Registers
 ~~~~~~~~~

@@ -393,35 +393,36 @@ A ring access crosses as a toggle pair. The node changes its request toggle
 after setting the bundled write flag, address and data, and the core changes
 its acknowledge toggle after setting the bundled read data and refused flag.
 The bundles hold still until the next change of their toggle and have no
-reset. The core passes the request toggle through three `clk` stages, and the
-node passes the acknowledge toggle through two `ring_clk` stages. Every
-crossing path has a maximum delay of one `clk` period and no hold check. A
-receiver uses a bundle only after its toggle has passed the synchronizer, at
-least one full period of the receiving clock later, so a skew of one `clk`
-period between a bundle and its toggle is safe. A receiver does not sample a
-bundle while it changes, so there is no hold path to time.
+reset. Each toggle passes three stages of the receiving clock, and each
+domain sees the other domain's reset through a plain two-stage synchronizer.
+Every crossing path has a maximum delay of one `clk` period and no hold
+check. A receiver uses a bundle only after its toggle has passed the
+synchronizer, at least one full period of the receiving clock later, so a
+skew of one `clk` period between a bundle and its toggle is safe.
 
 The round trip takes at most four `clk` cycles to pass the request
-synchronizer, three for the core to answer and three `ring_clk` cycles for the
-node to see the acknowledge. That is at most 58.3 ns plus 100 ns, less than
-five `ring_clk` cycles. Two packets start at least 16 `ring_clk` cycles apart,
+synchronizer, three for the core to answer and four `ring_clk` cycles for the
+node to see the acknowledge. That is at most 58.3 ns plus 133.3 ns, less than
+six `ring_clk` cycles. Two packets start at least 16 `ring_clk` cycles apart,
 and the closest two requests are a write followed by a read, eight cycles
 apart. A read's data must be back before its first data byte leaves the
 node, about seven cycles after the request. Both bounds hold, so the ring
 does not have to wait.
 
-Either reset clears both halves of the pair, so a reset of one domain never
-leaves the toggles unequal. The view of `ring_rst_n` in `clk` is asserted at
-once and released through two stages. While it is asserted the core accepts
-no request and holds its half clear. The request toggle passes three stages,
-one more than the reset path, so the view always acts first. A change of the
-toggle that the ring reset itself causes meets a blocked core, and a request
-made after the ring reset ends finds acceptance open again. The other
-direction works in the same way. The view of `rst_n` in `ring_clk` makes the
-node refuse packets and clears the ring half. The acknowledge toggle can
-change because of `rst_n` only while that view is asserted, and the view
-clears the acknowledge synchronizer before a change passes its two stages.
-The core never performs an access twice or one that the ring did not request.
+Either reset clears its own half of the pair at once. The view of the other
+domain's reset is taken through a synchronizer rather than asserted
+asynchronously, because an asynchronous view would reach the acceptance logic
+at an arbitrary point around a live clock edge. While the view of `ring_rst_n`
+is asserted in `clk`, the core accepts no request and holds its acknowledge
+toggle and request synchronizer clear. The request toggle passes three
+stages, one more than the reset view, so the view always acts before a change
+of the toggle that the ring reset itself caused. A request made after the ring
+reset ends finds acceptance open again. The other direction works in the same
+way with the acknowledge toggle, which also passes three stages. A change of
+the acknowledge that `rst_n` causes meets a node that already sees the core
+reset and refuses. Gates that clock registers with a reset are held open while
+that reset is asserted, so that the registers reset even when the simulation
+or the chip starts in reset. The core never performs an access twice or one that the ring did not request.
 
 Clock gating
 ------------
