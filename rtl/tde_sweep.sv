@@ -33,18 +33,19 @@ module tde_sweep #(
   localparam int PRELOAD_LAST = PRELOAD_WORDS + 2;
 
   // Window sums to lane result, in cycles
-  localparam int LANE_LATENCY = 5;
-  localparam int WINDOW_LATENCY = LANE_LATENCY + 1;
+  localparam int LANE_LATENCY = 6;
+  localparam int WINDOW_LATENCY = LANE_LATENCY + 2;
 
   // The row read for cell_w must land exactly when its word reaches the
   // output, so the free line buffer phase follows from the window latency.
-  // WINDOW_LATENCY + 2 must not be 3 modulo 4.
+  // ROW_OFFSET must not be 3 modulo 4.
+  localparam int ROW_OFFSET = WINDOW_LATENCY + 4;
   localparam int LAST_PHASE = 3;
-  localparam int FREE_PHASE = (WINDOW_LATENCY + 2) % 4;
+  localparam int FREE_PHASE = ROW_OFFSET % 4;
   localparam int PAIR1_PHASE = (FREE_PHASE == 0) ? 1 : 0;
   localparam int PAIR2_PHASE = (FREE_PHASE == 2) ? 1 : 2;
-  localparam int ROW_PHASE = (WINDOW_LATENCY + 2) % SLOT;
-  localparam int ROW_LAG = (SLOT + 2 + WINDOW_LATENCY) / SLOT;
+  localparam int ROW_PHASE = ROW_OFFSET % SLOT;
+  localparam int ROW_LAG = (SLOT + ROW_OFFSET) / SLOT;
   localparam int FINAL_SLOT = 511 + ROW_LAG;
 
   // Mirror a row about 0 and 63
@@ -242,6 +243,8 @@ module tde_sweep #(
   logic [1:0] line_load;
   logic [2:0] pair1_token;
   logic [2:0] pair2_token;
+  logic [2:0] pair1_side;
+  logic [2:0] pair2_side;
   logic       update_token;
   logic       update_stage;
   logic       update_first;
@@ -263,6 +266,8 @@ module tde_sweep #(
       line_load <= '0;
       pair1_token <= '0;
       pair2_token <= '0;
+      pair1_side <= '0;
+      pair2_side <= '0;
       update_token <= 1'b0;
       update_stage <= 1'b0;
       update_first <= 1'b0;
@@ -282,6 +287,8 @@ module tde_sweep #(
       line_load <= line_req & ~line_we;
       pair1_token <= {pair1_token[1:0], pair1_phase};
       pair2_token <= {pair2_token[1:0], pair2_phase};
+      pair1_side <= {pair1_side[1:0], parity};
+      pair2_side <= {pair2_side[1:0], parity};
       if (last_phase) begin
         update_first <= (row == '0);
       end
@@ -387,22 +394,26 @@ module tde_sweep #(
     .gated_clk (row_clk)
   );
 
-  logic [63:0] pair1_data [2];
-  logic [63:0] pair2_data [2];
   logic [63:0] row_data;
 
   always_ff @(posedge fresh_clk) begin
     fresh <= win_rd_data;
   end
 
+  // Keep each pair read as the same-parity row less the other-parity row
+  logic signed [8:0] pair1_difference [8];
+  logic signed [8:0] pair2_difference [8];
+
   always_ff @(posedge pair1_clk) begin
-    pair1_data[0] <= line_data[0];
-    pair1_data[1] <= line_data[1];
+    for (int i = 0; i < 8; i++) begin
+      pair1_difference[i] <= signed'(9'(line_data[pair1_side[2]][8*i +: 8]) - 9'(line_data[!pair1_side[2]][8*i +: 8]));
+    end
   end
 
   always_ff @(posedge pair2_clk) begin
-    pair2_data[0] <= line_data[0];
-    pair2_data[1] <= line_data[1];
+    for (int i = 0; i < 8; i++) begin
+      pair2_difference[i] <= signed'(9'(line_data[pair2_side[2]][8*i +: 8]) - 9'(line_data[!pair2_side[2]][8*i +: 8]));
+    end
   end
 
   always_ff @(posedge row_clk) begin
@@ -418,18 +429,18 @@ module tde_sweep #(
   logic [8:0]  ring_middle [8][8];
   logic [9:0]  ring_outer  [8][8];
 
-  logic       ring_shift;
+  logic       delta_load;
   logic       update_preload;
   logic [2:0] update_row;
 
-  // Enable the ring one cycle ahead
+  // Enable the column updates one cycle ahead
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring_shift <= 1'b0;
+      delta_load <= 1'b0;
       update_preload <= 1'b0;
       update_row <= '0;
     end else begin
-      ring_shift <= preload_write || update_stage;
+      delta_load <= preload_write || update_stage;
       update_preload <= preload_write;
       update_row <= preload_row;
     end
@@ -439,7 +450,6 @@ module tde_sweep #(
   logic [1:0] weight_center;
   logic [1:0] weight_middle;
   logic [1:0] weight_outer;
-  logic       clear_base;
 
   always_comb begin
     weight_center = 2'd1;
@@ -456,65 +466,92 @@ module tde_sweep #(
       end
       default: ;
     endcase
-    clear_base = update_preload && (update_row == 3'd0);
   end
 
-  // Update the oldest word of the ring
-  logic [10:0] next_center  [8];
-  logic [8:0]  next_middle  [8];
-  logic [9:0]  next_outer [8];
+  // Form the change of each column sum of the word
+  logic signed [9:0]  next_delta_center [8];
+  logic signed [9:0]  next_delta_middle [8];
+  logic signed [10:0] next_delta_outer  [8];
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      logic [7:0]  value;
-      logic [7:0]  pair1_same;
-      logic [7:0]  pair1_other;
-      logic [7:0]  pair2_same;
-      logic [7:0]  pair2_other;
-      logic [7:0]  oldest;
-      logic [10:0] add_center;
-      logic [10:0] sub_center;
-      logic [8:0]  add_middle;
-      logic [8:0]  sub_middle;
-      logic [9:0]  add_outer;
-      logic [9:0]  sub_outer;
+      logic [7:0] value;
+      logic [7:0] oldest;
 
       value = fresh[8*i +: 8];
-      pair1_same = pair1_data[update_parity][8*i +: 8];
-      pair1_other = pair1_data[!update_parity][8*i +: 8];
-      pair2_same = pair2_data[update_parity][8*i +: 8];
-      pair2_other = pair2_data[!update_parity][8*i +: 8];
       oldest = line_data[update_parity][8*i +: 8];
 
       if (update_preload) begin
-        add_center = 11'(value) * 11'(weight_center);
-        sub_center = '0;
-        add_middle = 9'(value) * 9'(weight_middle);
-        sub_middle = '0;
-        add_outer = 10'(value) * 10'(weight_outer);
-        sub_outer = '0;
+        next_delta_center[i] = signed'(10'(value) * 10'(weight_center));
+        next_delta_middle[i] = signed'(10'(value) * 10'(weight_middle));
+        next_delta_outer[i] = signed'(11'(value) * 11'(weight_outer));
       end else begin
         // Row r+2 enters and r-3 leaves the center
-        add_center = 11'(pair1_same);
-        sub_center = 11'(pair1_other);
+        next_delta_center[i] = 10'(pair1_difference[i]);
         // Rows r+3 and r-3 enter the middle, r-4 and r+2 leave
-        add_middle = 9'(pair2_other) + 9'(pair1_other);
-        sub_middle = 9'(pair2_same) + 9'(pair1_same);
+        next_delta_middle[i] = -(10'(pair1_difference[i]) + 10'(pair2_difference[i]));
         // Rows r+5 and r-4 enter the outer rows, r-6 and r+3 leave
         if (update_first) begin
           // Row -6 mirrors to row 6, which is not yet buffered, so row 5
           // is counted twice in its place.
-          add_outer = {1'b0, value, 1'b0} + 10'(pair2_same);
-          sub_outer = 10'(pair2_other);
+          next_delta_outer[i] = signed'({2'b0, value, 1'b0}) + 11'(pair2_difference[i]);
         end else begin
-          add_outer = 10'(value) + 10'(pair2_same);
-          sub_outer = 10'(oldest) + 10'(pair2_other);
+          next_delta_outer[i] = signed'(11'(value) - 11'(oldest)) + 11'(pair2_difference[i]);
         end
       end
+    end
+  end
 
-      next_center[i] = (clear_base ? 11'd0 : ring_center[0][i]) + add_center - sub_center;
-      next_middle[i] = (clear_base ? 9'd0 : ring_middle[0][i]) + add_middle - sub_middle;
-      next_outer[i] = (clear_base ? 10'd0 : ring_outer[0][i]) + add_outer - sub_outer;
+  logic delta_clk;
+
+  tde_clock_gate u_gate_delta (
+    .clk       (unit_clk),
+    .enable    (delta_load),
+    .scan_en   (scan_en),
+    .gated_clk (delta_clk)
+  );
+
+  logic signed [9:0]  delta_center [8];
+  logic signed [9:0]  delta_middle [8];
+  logic signed [10:0] delta_outer  [8];
+
+  always_ff @(posedge delta_clk) begin
+    delta_center <= next_delta_center;
+    delta_middle <= next_delta_middle;
+    delta_outer <= next_delta_outer;
+  end
+
+  logic ring_shift;
+  logic ring_clear;
+  logic shift_preload;
+  logic shift_window;
+
+  // Follow the changes into the ring one cycle later
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_shift <= 1'b0;
+      ring_clear <= 1'b0;
+      shift_preload <= 1'b0;
+      shift_window <= 1'b0;
+    end else begin
+      ring_shift <= delta_load;
+      ring_clear <= update_preload && (update_row == 3'd0);
+      shift_preload <= update_preload;
+      shift_window <= update_window;
+    end
+  end
+
+  // Add the changes to the oldest word of the ring. The sums stay within
+  // their widths, so the changes are added modulo the width.
+  logic [10:0] next_center [8];
+  logic [8:0]  next_middle [8];
+  logic [9:0]  next_outer  [8];
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      next_center[i] = (ring_clear ? 11'd0 : ring_center[0][i]) + 11'(delta_center[i]);
+      next_middle[i] = (ring_clear ? 9'd0 : ring_middle[0][i]) + 9'(delta_middle[i]);
+      next_outer[i] = (ring_clear ? 10'd0 : ring_outer[0][i]) + 10'(delta_outer[i]);
     end
   end
 
@@ -541,68 +578,110 @@ module tde_sweep #(
 
   // Window sums
 
+  logic [WINDOW_LATENCY:1] valid_delay;
+  logic       window_load;
   logic       window_active;
   logic [2:0] window_phase;
   logic [2:0] window_word;
+  logic       tap_enable;
 
-  // Run one word of window sums after each ring update
+  // Load the taps after each ring update, then run one word of window sums
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
+      window_load <= 1'b0;
       window_active <= 1'b0;
       window_phase <= '0;
       window_word <= '0;
-    end else if (sweep_start && !sweep_busy) begin
-      window_active <= 1'b0;
-      window_phase <= '0;
-      window_word <= 3'd7;
-    end else if (ring_shift && !update_preload && update_window) begin
-      window_active <= 1'b1;
-      window_phase <= '0;
-      window_word <= window_word + 3'd1;
-    end else if (window_active) begin
-      if (window_phase == 3'(SLOT - 1)) begin
-        window_active <= 1'b0;
+      tap_enable <= 1'b0;
+    end else begin
+      window_load <= ring_shift && !shift_preload && shift_window;
+      tap_enable <= (ring_shift && !shift_preload && shift_window) || window_load
+            || (window_active && window_phase < 3'(SLOT - 2));
+      if (sweep_start && !sweep_busy) begin
+        window_word <= 3'd7;
+      end else if (ring_shift && !shift_preload && shift_window) begin
+        window_word <= window_word + 3'd1;
       end
-      window_phase <= window_phase + 3'd1;
+      if (sweep_start && !sweep_busy) begin
+        window_active <= 1'b0;
+        window_phase <= '0;
+      end else if (window_load) begin
+        window_active <= 1'b1;
+        window_phase <= '0;
+      end else if (window_active) begin
+        if (window_phase == 3'(SLOT - 1)) begin
+          window_active <= 1'b0;
+        end
+        window_phase <= window_phase + 3'd1;
+      end
     end
   end
 
   // Gather columns -5 to 12 of the word, mirrored at the map edges
-  logic [10:0] window_center [18];
-  logic [8:0]  window_middle [18];
-  logic [9:0]  window_outer  [18];
+  logic [10:0] word_center [18];
+  logic [8:0]  word_middle [18];
+  logic [9:0]  word_outer  [18];
 
   always_comb begin
     for (int k = 0; k < 18; k++) begin
       if (k < 5) begin
         if (window_word == 3'd0) begin
-          window_center[k] = ring_center[6][5 - k];
-          window_middle[k] = ring_middle[6][5 - k];
-          window_outer[k] = ring_outer[6][5 - k];
+          word_center[k] = ring_center[6][5 - k];
+          word_middle[k] = ring_middle[6][5 - k];
+          word_outer[k] = ring_outer[6][5 - k];
         end else begin
-          window_center[k] = ring_center[5][k + 3];
-          window_middle[k] = ring_middle[5][k + 3];
-          window_outer[k] = ring_outer[5][k + 3];
+          word_center[k] = ring_center[5][k + 3];
+          word_middle[k] = ring_middle[5][k + 3];
+          word_outer[k] = ring_outer[5][k + 3];
         end
       end else if (k < 13) begin
-        window_center[k] = ring_center[6][k - 5];
-        window_middle[k] = ring_middle[6][k - 5];
-        window_outer[k] = ring_outer[6][k - 5];
+        word_center[k] = ring_center[6][k - 5];
+        word_middle[k] = ring_middle[6][k - 5];
+        word_outer[k] = ring_outer[6][k - 5];
       end else begin
         if (window_word == 3'd7) begin
-          window_center[k] = ring_center[6][19 - k];
-          window_middle[k] = ring_middle[6][19 - k];
-          window_outer[k] = ring_outer[6][19 - k];
+          word_center[k] = ring_center[6][19 - k];
+          word_middle[k] = ring_middle[6][19 - k];
+          word_outer[k] = ring_outer[6][19 - k];
         end else begin
-          window_center[k] = ring_center[7][k - 13];
-          window_middle[k] = ring_middle[7][k - 13];
-          window_outer[k] = ring_outer[7][k - 13];
+          word_center[k] = ring_center[7][k - 13];
+          word_middle[k] = ring_middle[7][k - 13];
+          word_outer[k] = ring_outer[7][k - 13];
         end
       end
     end
   end
 
+  logic tap_clk;
+
+  tde_clock_gate u_gate_tap (
+    .clk       (unit_clk),
+    .enable    (tap_enable),
+    .scan_en   (scan_en),
+    .gated_clk (tap_clk)
+  );
+
+  // Shift the taps by one cycle of lanes, so that each lane reads fixed taps
+  logic [10:0] tap_center [18];
+  logic [8:0]  tap_middle [18];
+  logic [9:0]  tap_outer  [18];
+
+  always_ff @(posedge tap_clk) begin
+    for (int k = 0; k < 18; k++) begin
+      if (window_load) begin
+        tap_center[k] <= word_center[k];
+        tap_middle[k] <= word_middle[k];
+        tap_outer[k] <= word_outer[k];
+      end else if (k < 18 - LANES) begin
+        tap_center[k] <= tap_center[k + LANES];
+        tap_middle[k] <= tap_middle[k + LANES];
+        tap_outer[k] <= tap_outer[k + LANES];
+      end
+    end
+  end
+
   logic window_clk;
+  logic sum_clk;
 
   tde_clock_gate u_gate_window (
     .clk       (unit_clk),
@@ -611,48 +690,51 @@ module tde_sweep #(
     .gated_clk (window_clk)
   );
 
-  logic [12:0] window_source       [LANES];
-  logic [13:0] window_band_rows    [LANES];
-  logic [12:0] window_band_columns [LANES];
+  tde_clock_gate u_gate_sum (
+    .clk       (unit_clk),
+    .enable    (valid_delay[1]),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  logic [12:0] window_source     [LANES];
+  logic [13:0] window_background [LANES][2];
 
   for (genvar i = 0; i < LANES; i++) begin : lane
-    logic [4:0]  position;
-    logic [12:0] source;
-    logic [13:0] band_rows;
-    logic [12:0] band_columns;
+    logic [11:0] source_part  [2];
+    logic [11:0] rows_part    [4];
+    logic [11:0] columns_part [2];
     logic [14:0] background;
 
-    // Sum S and the two bands of B. B is the outer rows over all eleven
-    // columns plus the center and middle rows of the four outer columns.
-    always_comb begin
-      position = 5'(LANES * window_phase + i);
-      source = '0;
-      for (int j = 0; j < 5; j++) begin
-        source = source + 13'(window_center[position + 5'(j) + 5'd3]);
-      end
-      band_rows = '0;
-      for (int j = 0; j < 11; j++) begin
-        band_rows = band_rows + 14'(window_outer[position + 5'(j)]);
-      end
-      band_columns = 13'(window_center[position]) + 13'(window_middle[position])
-            + 13'(window_center[position + 5'd1]) + 13'(window_middle[position + 5'd1])
-            + 13'(window_center[position + 5'd9]) + 13'(window_middle[position + 5'd9])
-            + 13'(window_center[position + 5'd10]) + 13'(window_middle[position + 5'd10]);
-    end
-
+    // Sum S and the two bands of B in parts. B is the outer rows over all
+    // eleven columns plus the center and middle rows of the four outer columns.
     always_ff @(posedge window_clk) begin
-      window_source[i] <= source;
-      window_band_rows[i] <= band_rows;
-      window_band_columns[i] <= band_columns;
+      source_part[0] <= 12'(tap_center[i + 3]) + 12'(tap_center[i + 4]) + 12'(tap_center[i + 5]);
+      source_part[1] <= 12'(tap_center[i + 6]) + 12'(tap_center[i + 7]);
+      rows_part[0] <= 12'(tap_outer[i]) + 12'(tap_outer[i + 1]) + 12'(tap_outer[i + 2]);
+      rows_part[1] <= 12'(tap_outer[i + 3]) + 12'(tap_outer[i + 4]) + 12'(tap_outer[i + 5]);
+      rows_part[2] <= 12'(tap_outer[i + 6]) + 12'(tap_outer[i + 7]) + 12'(tap_outer[i + 8]);
+      rows_part[3] <= 12'(tap_outer[i + 9]) + 12'(tap_outer[i + 10]);
+      columns_part[0] <= 12'(tap_center[i]) + 12'(tap_middle[i])
+            + 12'(tap_center[i + 1]) + 12'(tap_middle[i + 1]);
+      columns_part[1] <= 12'(tap_center[i + 9]) + 12'(tap_middle[i + 9])
+            + 12'(tap_center[i + 10]) + 12'(tap_middle[i + 10]);
     end
 
-    assign background = 15'(window_band_rows[i]) + 15'(window_band_columns[i]);
+    // Join the parts into S and two halves of B
+    always_ff @(posedge sum_clk) begin
+      window_source[i] <= 13'(source_part[0]) + 13'(source_part[1]);
+      window_background[i][0] <= 14'(rows_part[0]) + 14'(rows_part[1]) + 14'(columns_part[0]);
+      window_background[i][1] <= 14'(rows_part[2]) + 14'(rows_part[3]) + 14'(columns_part[1]);
+    end
+
+    assign background = 15'(window_background[i][0]) + 15'(window_background[i][1]);
 
     tde_lane u_lane (
       .clk        (unit_clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
-      .next_valid (window_active),
+      .next_valid (valid_delay[1]),
       .s          (window_source[i]),
       .b          (background),
       .k2         (k2),
@@ -663,27 +745,25 @@ module tde_sweep #(
 
   // Cell stream
 
-  logic [6:1] valid_delay;
-
   // Follow each lane cycle to the output
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_delay <= '0;
     end else begin
-      valid_delay <= {valid_delay[5:1], window_active};
+      valid_delay <= {valid_delay[WINDOW_LATENCY - 1:1], window_active};
     end
   end
 
-  assign cell_valid = valid_delay[6];
+  assign cell_valid = valid_delay[WINDOW_LATENCY];
 
   // Hold S beside the lane pipeline
-  for (genvar j = 0; j < 4; j++) begin : source_stage
+  for (genvar j = 0; j < LANE_LATENCY - 1; j++) begin : source_stage
     logic                stage_clk;
     logic [LANES*13-1:0] data;
 
     tde_clock_gate u_gate (
       .clk       (unit_clk),
-      .enable    (valid_delay[j + 1]),
+      .enable    (valid_delay[j + 2]),
       .scan_en   (scan_en),
       .gated_clk (stage_clk)
     );
@@ -715,13 +795,13 @@ module tde_sweep #(
       if (sweep_start && !sweep_busy) begin
         next_row <= '0;
         next_col <= '0;
-      end else if (valid_delay[5]) begin
+      end else if (valid_delay[WINDOW_LATENCY - 1]) begin
         next_col <= next_col + 6'(LANES);
         if (next_col == 6'(64 - LANES)) begin
           next_row <= next_row + 6'd1;
         end
       end
-      cell_last <= valid_delay[5] && (next_row == 6'd63) && (next_col == 6'(64 - LANES));
+      cell_last <= valid_delay[WINDOW_LATENCY - 1] && (next_row == 6'd63) && (next_col == 6'(64 - LANES));
       sweep_done <= cell_valid && cell_last;
     end
   end
@@ -730,7 +810,7 @@ module tde_sweep #(
 
   tde_clock_gate u_gate_output (
     .clk       (unit_clk),
-    .enable    (valid_delay[5]),
+    .enable    (valid_delay[WINDOW_LATENCY - 1]),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );
@@ -739,7 +819,7 @@ module tde_sweep #(
   always_ff @(posedge output_clk) begin
     cell_row <= next_row;
     cell_col <= next_col;
-    cell_s <= source_stage[3].data;
+    cell_s <= source_stage[LANE_LATENCY - 2].data;
     for (int i = 0; i < LANES; i++) begin
       cell_w[8*i +: 8] <= row_data[8*(next_col[2:0] + 3'(i)) +: 8];
     end
