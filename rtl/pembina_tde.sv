@@ -1,7 +1,8 @@
 // Pembina transient detection engine
 
 module pembina_tde #(
-  parameter int LANES = 2
+  // One lane brings the first synthesis nearest the planned size (36,604 cells against 42,290 at two)
+  parameter int LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
