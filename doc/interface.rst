@@ -295,7 +295,7 @@ Address  Name            Type Reset                  Function
 ======== =============== ==== ====================== =========================================================
 0x0000   `ID`            RO   0x5444_4531            Block identifier
 0x0001   `COMMIT`        W    --                     Any write marks the shadow set for copy at the next marker
-0x0002   `STATUS`        RO   0                      0 commit pending, 1 init, 2 back end busy, 15:8 `TERMS_APPLIED`
+0x0002   `STATUS`        RO   0                      0 commit pending, 1 init, 2 marker would wait, 15:8 `TERMS_APPLIED`
 0x0003   `INTERVALS`     RO   0                      16-bit count of markers taken
 0x0004   `EVENTS_IN`     RO   0                      32-bit count of events taken (markers not counted)
 0x0005   `EVENTS_KEPT`   RO   0                      32-bit count of events added to an image

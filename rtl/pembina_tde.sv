@@ -43,6 +43,7 @@ module pembina_tde #(
   logic matcher_enable;
   logic boundary_allowed;
   logic backend_busy;
+  logic status_busy;
 
   // Active configuration
   logic [15:0] a_xx;
@@ -165,6 +166,9 @@ module pembina_tde #(
   // Hold markers until the previous interval has left the back end
   assign backend_busy = sweep_busy | cand_busy | match_busy;
   assign boundary_allowed = ~(backend_busy | clear_busy | init_busy | marker_busy);
+
+  // Report busy while a marker would wait
+  assign status_busy = backend_busy | clear_busy | marker_busy;
 
   // Event path
   tde_aspect u_aspect (
@@ -350,7 +354,7 @@ module pembina_tde #(
     .alerts_pulse  (alerts_pulse),
     .init_busy     (init_busy),
     .cat_init_busy (cat_init_busy),
-    .backend_busy  (backend_busy),
+    .backend_busy  (status_busy),
     .a_xx          (a_xx),
     .a_xy          (a_xy),
     .a_yx          (a_yx),

@@ -185,10 +185,8 @@ module tde_sweep #(
   end
 
   // Check one access per buffer and cycle
-  always_comb begin
-    assert (!(preload_write && (same_read || other_read || other_write || row_phase)));
-    assert (!(row_phase && (same_read || other_read || other_write)));
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) !(preload_write && (same_read || other_read || other_write || row_phase)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(row_phase && (same_read || other_read || other_write)));
 
   // Map accesses onto the physical buffers
   logic [1:0] next_line_req;
