@@ -1,0 +1,28 @@
+# Tools of the flow
+
+SYNTHESIS := gatesyn
+ROUTER := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+export SYNTHESIS ROUTER SIMULATOR EQUIVALENCE
+
+# Synthesis
+SYNTH_COMMAND := $(SYNTHESIS) tools/synth.tcl
+
+# RTL lint
+# Kit cells and macros are declared by their ports alone, as black boxes.
+LINT_COMMAND = $(SYNTHESIS) lint --rules chip --top $(DESIGN_NAME) --empty-blackboxes \
+  --ours tools/lint_cells.sv $(RTL_FILES)
+
+# Layout stages, one session each
+LAYOUT_COMMAND = $(ROUTER) -exit -no_init -no_splash -threads $(NUM_CORES) $(1)
+
+# Checks on a layout
+# The session stops at a constraint that names nothing, and ends with an error when a check fails.
+LAYOUT_CHECK_COMMAND = $(ROUTER) --run-record $(2) --no-guess -exit -no_init -no_splash -threads $(NUM_CORES) $(1)
+
+# Equivalence of a layout netlist with the RTL
+EQUIV_COMMAND = python3 tools/equiv.py $(1)
+
+# Testbench runs
+BENCH_COMMAND := tools/run_bench.sh
