@@ -1,0 +1,148 @@
+# Pembina-TDE build
+
+include flow/config.mk
+include tools/tools.mk
+
+RESULTS_DIR := build/$(DESIGN_NAME)
+REPORTS_DIR := $(RESULTS_DIR)/reports
+LOG_DIR := $(RESULTS_DIR)/logs
+STAMP_DIR := $(RESULTS_DIR)/stamps
+SCRIPTS_DIR := flow/scripts
+SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+
+# RTL as the design description lists it
+VERILOG_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES := $(VERILOG_FILES)
+
+export DESIGN_NAME NUM_CORES PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS
+export LIB_FILES SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES CORNERS
+export DONT_USE_CELLS SYNTH_DONT_USE_CELLS HOLD_SLACK_MARGIN SDC_FILE SDC_SHIFT_FILE
+export RESULTS_DIR REPORTS_DIR LOG_DIR SCRIPTS_DIR VERILOG_FILES
+
+# Variables whose values a stage depends on
+SYNTH_ENV := DESIGN_NAME LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS SYNTH_DONT_USE_CELLS SDC_FILE
+STAGE_ENV := DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES SLOW_LIB_FILES \
+  TYP_LIB_FILES FAST_LIB_FILES CORNERS DONT_USE_CELLS HOLD_SLACK_MARGIN SDC_FILE SDC_SHIFT_FILE
+
+STAMP := python3 flow/stamp.py
+
+.PHONY: all lint bench model-check synth floorplan place cts route eco final views ci ci-signoff place-checks \
+  equiv early floorplan-check picture signoff clean FORCE
+
+all: final
+
+# Checks on the sources
+lint:
+	$(LINT_COMMAND)
+
+bench:
+	$(BENCH_COMMAND)
+
+# Synthesis
+synth: $(RESULTS_DIR)/1_synth.v
+
+$(RESULTS_DIR)/1_synth.v: FORCE
+	@$(STAMP) $(STAMP_DIR)/synth.json --name synth --log $(LOG_DIR)/synth.log \
+	  --inputs $(RTL_FILES) tools/synth.tcl $(STAGE_CONSTRAINTS) --env $(SYNTH_ENV) \
+	  --outputs $@ $(RESULTS_DIR)/1_synth_stages -- $(SYNTH_COMMAND)
+
+# Floorplan, pins, scan swap and power grid
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+
+$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/1_synth.v FORCE
+	@$(STAMP) $(STAMP_DIR)/floorplan.json --name floorplan --log $(LOG_DIR)/floorplan.log \
+	  --inputs $< $(wildcard $(STAGE_COMMON) $(FLOORPLAN_SCRIPTS)) $(STAGE_CONSTRAINTS) --env $(STAGE_ENV) \
+	  --outputs $@ -- $(call LAYOUT_COMMAND,flow/scripts/floorplan.tcl)
+
+# Global placement, scan stitch and detailed placement
+place: $(RESULTS_DIR)/3_place.odb
+
+$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb FORCE
+	@$(STAMP) $(STAMP_DIR)/place.json --name place --log $(LOG_DIR)/place.log \
+	  --inputs $< $(wildcard $(STAGE_COMMON) $(PLACE_SCRIPTS)) $(STAGE_CONSTRAINTS) --env $(STAGE_ENV) \
+	  --outputs $@ $(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/3_place.v \
+	  -- $(call LAYOUT_COMMAND,flow/scripts/place.tcl)
+
+$(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/3_place.v: $(RESULTS_DIR)/3_place.odb ;
+
+# Clock tree
+cts: $(RESULTS_DIR)/4_cts.odb
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb FORCE
+	@$(STAMP) $(STAMP_DIR)/cts.json --name cts --log $(LOG_DIR)/cts.log \
+	  --inputs $< $(wildcard $(STAGE_COMMON) $(CTS_SCRIPTS)) $(STAGE_CONSTRAINTS) --env $(STAGE_ENV) \
+	  --outputs $@ -- $(call LAYOUT_COMMAND,flow/scripts/cts.tcl)
+
+# Routing
+route: $(RESULTS_DIR)/5_route.odb
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb FORCE
+	@$(STAMP) $(STAMP_DIR)/route.json --name route --log $(LOG_DIR)/route.log \
+	  --inputs $< $(wildcard $(STAGE_COMMON) $(ROUTE_SCRIPTS)) $(STAGE_CONSTRAINTS) --env $(STAGE_ENV) \
+	  --outputs $@ -- $(call LAYOUT_COMMAND,flow/scripts/route.tcl)
+
+# Repairs on the routed design
+eco: $(RESULTS_DIR)/6_eco.odb
+
+$(RESULTS_DIR)/6_eco.odb: $(RESULTS_DIR)/5_route.odb FORCE
+	@$(STAMP) $(STAMP_DIR)/eco.json --name eco --log $(LOG_DIR)/eco.log \
+	  --inputs $< $(wildcard $(STAGE_COMMON) $(ECO_SCRIPTS)) $(STAGE_CONSTRAINTS) --env $(STAGE_ENV) \
+	  --outputs $@ -- $(call LAYOUT_COMMAND,flow/scripts/eco.tcl)
+
+# Fill, final database, DEF and netlist
+final: $(RESULTS_DIR)/7_final.odb
+
+$(RESULTS_DIR)/7_final.odb: $(RESULTS_DIR)/6_eco.odb FORCE
+	@$(STAMP) $(STAMP_DIR)/final.json --name final --log $(LOG_DIR)/final.log \
+	  --inputs $< $(wildcard $(STAGE_COMMON) $(FINAL_SCRIPTS)) $(STAGE_CONSTRAINTS) --env $(STAGE_ENV) \
+	  --outputs $@ $(RESULTS_DIR)/7_final.def $(RESULTS_DIR)/7_final.v \
+	  -- $(call LAYOUT_COMMAND,flow/scripts/final.tcl)
+
+$(RESULTS_DIR)/7_final.def $(RESULTS_DIR)/7_final.v: $(RESULTS_DIR)/7_final.odb ;
+
+# Hand-off views
+views: $(RESULTS_DIR)/views/$(DESIGN_NAME).lef
+
+$(RESULTS_DIR)/views/$(DESIGN_NAME).lef: $(RESULTS_DIR)/7_final.odb FORCE
+	@$(STAMP) $(STAMP_DIR)/views.json --name views --log $(LOG_DIR)/views.log \
+	  --inputs $< $(wildcard $(STAGE_COMMON) $(VIEWS_SCRIPTS)) $(STAGE_CONSTRAINTS) --env $(STAGE_ENV) \
+	  --outputs $(RESULTS_DIR)/views -- $(call LAYOUT_COMMAND,flow/scripts/views.tcl)
+
+# Continuous integration
+ci:
+	python3 flow/ci.py
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+
+model-check:
+	python3 tests/test_model.py
+
+place-checks: $(RESULTS_DIR)/3_place.odb
+	CHECK_SDC=$(SDC_FILE) $(call LAYOUT_CHECK_COMMAND,flow/place_checks.tcl,$(REPORTS_DIR)/place_checks_func.json)
+	CHECK_SDC=$(SDC_SHIFT_FILE) $(call LAYOUT_CHECK_COMMAND,flow/place_checks.tcl,$(REPORTS_DIR)/place_checks_shift.json)
+
+equiv: $(RESULTS_DIR)/3_place.v
+	$(call EQUIV_COMMAND,$<)
+
+early: $(RESULTS_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $<
+
+floorplan-check: $(RESULTS_DIR)/3_place.def
+	python3 flow/checks/check_floorplan.py --self-test
+	python3 flow/checks/check_floorplan.py
+
+# Picture of the placed block
+# The viewer exits with 0 even after an error, so the picture must be newer than its DEF.
+picture: $(RESULTS_DIR)/3_place.def
+	QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/scripts/place_picture.tcl
+	test $(REPORTS_DIR)/3_place.png -nt $<
+
+# Sign-off
+signoff: $(RESULTS_DIR)/7_final.def
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(RESULTS_DIR)
+
+FORCE:

@@ -1,0 +1,50 @@
+#!/usr/bin/env python3
+"""Continuous integration steps, in order, with their times."""
+
+import subprocess
+import sys
+import time
+
+# Each step is a make target; a step after a failed one it needs is not run and counts as failed.
+STEPS = [
+    ("reference model checks", "model-check", None),
+    ("sign-off lock, design, bench and mutants", "ci-signoff", None),
+    ("synthesis to placement", "place", None),
+    ("placement checks", "place-checks", "place"),
+    ("equivalence with the RTL", "equiv", "place"),
+    ("early sign-off on the placed DEF", "early", "place"),
+    ("floorplan and scan targets", "floorplan-check", "place"),
+]
+
+
+def main():
+    results = {}
+    rows = []
+    started = time.time()
+    for title, target, needs in STEPS:
+        print(f"\n=== {title} (make {target})", flush=True)
+        if needs and results.get(needs) != "pass":
+            results[target] = "not run"
+            rows.append((title, "not run", 0.0))
+            print(f"=== {title}: not run, because make {needs} failed", flush=True)
+            continue
+        begin = time.time()
+        code = subprocess.call(["make", "--no-print-directory", target], stdin=subprocess.DEVNULL)
+        minutes = (time.time() - begin) / 60
+        results[target] = "pass" if code == 0 else "fail"
+        rows.append((title, results[target], minutes))
+        print(f"=== {title}: {results[target]} in {minutes:.1f} min", flush=True)
+
+    # Summary
+    print(f"\n{'step':<42} {'result':<9} minutes")
+    for title, result, minutes in rows:
+        print(f"{title:<42} {result:<9} {minutes:7.1f}")
+    print(f"total {(time.time() - started) / 60:.1f} min")
+    passed = sum(result == "pass" for _, result, _ in rows)
+    failed = len(rows) - passed
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

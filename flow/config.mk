@@ -1,0 +1,53 @@
+# Flow settings
+
+DESIGN_NAME := pembina_tde
+NUM_CORES ?= 4
+
+# Kit
+# Views come from the flow platform of the kit, which is what sign-off reads: its technology LEF
+# has other via rules than the copy in the kit's own folder, and its Liberty is another revision.
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+ADDITIONAL_LEFS := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+
+# Liberty at each corner, standard cells first
+SLOW_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+TYP_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+LIB_FILES := $(SLOW_LIB_FILES)
+CORNERS := slow fast
+
+# Cells kept out of synthesis and repair
+# Fill, decap and antenna cells are placed by their own steps only, and clock gates only where the
+# RTL instantiates them.
+DONT_USE_CELLS := sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold \
+  sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 \
+  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_dfrbp_2
+# Scan flops come in by swap after the floorplan.
+SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) sg13g2_sdf*
+
+# Constraints
+SDC_FILE := flow/constraints/func.sdc
+SDC_SHIFT_FILE := flow/constraints/shift.sdc
+STAGE_CONSTRAINTS := $(SDC_FILE) flow/constraints/crossings.sdc
+
+# Placement and timing repair
+HOLD_SLACK_MARGIN := 0.1
+
+# Scripts read by each layout stage
+STAGE_COMMON := flow/scripts/common.tcl flow/scripts/settings.tcl
+FLOORPLAN_SCRIPTS := flow/scripts/floorplan.tcl flow/scripts/pins.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
+PLACE_SCRIPTS := flow/scripts/place.tcl flow/scripts/scan_stitch.tcl
+CTS_SCRIPTS := flow/scripts/cts.tcl
+ROUTE_SCRIPTS := flow/scripts/route.tcl
+ECO_SCRIPTS := flow/scripts/eco.tcl
+FINAL_SCRIPTS := flow/scripts/final.tcl
+VIEWS_SCRIPTS := flow/scripts/views.tcl

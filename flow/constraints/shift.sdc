@@ -1,0 +1,69 @@
+# Pembina-TDE scan shift mode
+
+# Clocks
+# The tester drives both clock pins at 25 MHz while the chains shift.
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+set_clock_uncertainty -setup 1.0 [get_clocks ring_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls
+# Hold scan_en high, which selects the scan input of every flop and opens the gates in front of them.
+set_case_analysis 1 [get_ports scan_en]
+# Hold scan_mode high, which bypasses the reset synchronizers so that both resets act from their pins.
+set_case_analysis 1 [get_ports scan_mode]
+
+# Drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Scan chains 0 to 6 on clk, 8 ns for the tester on each side
+set_input_delay {*}$core -max 8.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay {*}$core -max 8.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+
+# Scan chain 7 on ring_clk
+set_input_delay {*}$ring -max 8.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring -max 8.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[7]}]
+
+# Functional pins on clk, held by the tester with the same budget
+set_input_delay {*}$core -max 8.0 [get_ports {evt_valid evt_data[*] evt_mark alert_ready mmw_in[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {evt_valid evt_data[*] evt_mark alert_ready mmw_in[*]}]
+set_output_delay {*}$core -max 8.0 [get_ports {evt_ready alert_valid alert_data[*] mmw_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {evt_ready alert_valid alert_data[*] mmw_out[*]}]
+
+# Functional pins on ring_clk
+set_input_delay {*}$ring -max 8.0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay {*}$ring -max 8.0 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_valid ring_out_data[*]}]
+
+# Reset pins
+# Time the resets against the tester's clocks as well as by their bound. scan_mode takes them straight
+# to the flops and to the other domain's synchronizers, and the tester drives them like any other pin.
+set_input_delay {*}$core -max 8.0 [get_ports rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+set_input_delay {*}$ring -max 8.0 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0.0 [get_ports ring_rst_n]
+
+# Resets and crossings between clk and ring_clk
+source flow/constraints/crossings.sdc
