@@ -95,10 +95,11 @@ final: $(RESULTS_DIR)/7_final.odb
 $(RESULTS_DIR)/7_final.odb: $(RESULTS_DIR)/6_eco.odb FORCE
 	@$(STAMP) $(STAMP_DIR)/final.json --name final --log $(LOG_DIR)/final.log \
 	  --inputs $< $(wildcard $(STAGE_COMMON) $(FINAL_SCRIPTS)) $(STAGE_CONSTRAINTS) --env $(STAGE_ENV) \
-	  --outputs $@ $(RESULTS_DIR)/7_final.def $(RESULTS_DIR)/7_final.v \
+	  --outputs $@ $(RESULTS_DIR)/7_final.def $(RESULTS_DIR)/7_final.v $(RESULTS_DIR)/7_final.gds \
+	  $(RESULTS_DIR)/7_final.spef $(RESULTS_DIR)/7_final_slow.spef $(RESULTS_DIR)/7_final_fast.spef \
 	  -- $(call LAYOUT_COMMAND,flow/scripts/final.tcl)
 
-$(RESULTS_DIR)/7_final.def $(RESULTS_DIR)/7_final.v: $(RESULTS_DIR)/7_final.odb ;
+$(RESULTS_DIR)/7_final.def $(RESULTS_DIR)/7_final.v $(RESULTS_DIR)/7_final.gds: $(RESULTS_DIR)/7_final.odb ;
 
 # Hand-off views
 views: $(RESULTS_DIR)/views/$(DESIGN_NAME).lef

@@ -1,0 +1,93 @@
+# Routed timing repair
+
+source $::env(SCRIPTS_DIR)/common.tcl
+source $::env(SCRIPTS_DIR)/corners.tcl
+load_corners 5_route 1
+set block [ord::get_db_block]
+
+# Record every net's pins and their places
+proc net_shapes {} {
+  set shapes [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]
+    }
+    dict set shapes [$net getName] $pins
+  }
+  return $shapes
+}
+
+# Repair in rounds until nothing violates
+# Each round times the extracted wires, repairs on them, and routes the
+# touched nets again. A design that violates nothing is left as it is.
+# Extraction drops the router's patches, so the design is saved before it.
+set round 0
+while {1} {
+  save_stage 6_eco
+  read_corner_parasitics 6_eco 0
+  report_stage_figures 6_eco_$round
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  set electrical [electrical_violations]
+  set state [format "setup %.3f ns, hold %.3f ns, %d electrical violations" $setup $hold $electrical]
+  if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0} {
+    puts "round $round: $state, nothing to repair"
+    break
+  }
+  if {$round == $eco_rounds} {
+    puts "WARNING: $state after $round rounds of repair"
+    break
+  }
+  incr round
+  puts "round $round: repairing $state"
+  set before [net_shapes]
+
+  # Repair on the extracted wires
+  remove_fillers
+  global_route -start_incremental
+  if {$electrical > 0} {
+    repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  check_placement -verbose
+
+  # Take up the wires of every net that changed
+  set touched 0
+  dict for {name pins} [net_shapes] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  puts "nets touched by the repair: $touched"
+
+  # Route the touched nets and fill again
+  global_route -end_incremental
+  detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  set violations [route_violations $reports/6_eco_drc.rpt]
+  if {$violations > 0} {
+    save_stage 6_eco
+    error "the router left $violations violations after the repair, listed in $reports/6_eco_drc.rpt"
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+}
+
+# Report the saved design
+file copy -force $reports/6_eco_$round.rpt $reports/6_eco.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+  -digits 3 > $reports/6_eco_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+  -digits 3 > $reports/6_eco_hold.rpt
