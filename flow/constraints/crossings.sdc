@@ -1,12 +1,5 @@
 # Pembina-TDE resets and clock crossings
 
-# Reset pins
-# Both resets assert asynchronously and release through two-flop synchronizers, so the pins are
-# bounded to one core period instead of being timed against either clock.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# The synchronizers decide the release edge, so the reset pins carry no hold requirement.
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
-
 # Reset state between the domains
 # Each domain's synchronized reset is sampled by a two-flop synchronizer in the other domain, so the
 # path into its first stage is bounded to one core period.

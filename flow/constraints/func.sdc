@@ -69,5 +69,12 @@ set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring -max 6.667 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[7]}]
 
+# Reset pins
+# Both resets assert asynchronously and release through two-flop synchronizers, so the pins are
+# bounded to one core period instead of being timed against either clock.
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# The synchronizers decide the release edge, so the reset pins carry no hold requirement.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
 # Resets and crossings between clk and ring_clk
 source flow/constraints/crossings.sdc

@@ -58,12 +58,10 @@ set_output_delay {*}$ring -max 8.0 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Reset pins
-# Time the resets against the tester's clocks as well as by their bound. scan_mode takes them straight
-# to the flops and to the other domain's synchronizers, and the tester drives them like any other pin.
-set_input_delay {*}$core -max 8.0 [get_ports rst_n]
-set_input_delay {*}$core -min 0.0 [get_ports rst_n]
-set_input_delay {*}$ring -max 8.0 [get_ports ring_rst_n]
-set_input_delay {*}$ring -min 0.0 [get_ports ring_rst_n]
+# Hold both resets inactive, as the tester does while the chains shift. With scan_mode high they would
+# reach every flop's reset pin directly, and a reset pulse in shift would clear the chains.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports ring_rst_n]
 
 # Resets and crossings between clk and ring_clk
 source flow/constraints/crossings.sdc
