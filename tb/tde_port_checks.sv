@@ -92,18 +92,18 @@ module tde_port_checks (
   end
 
   // Outputs come from flip-flops, so they hold while the bench changes its inputs just after
-  // the edge. A change seen between 0.5 ns after the edge and the falling edge is a
-  // combinational path from an input (evt_ready from evt_valid, for example).
+  // the edge. The bench calls the sample functions after the edge and before it drives, so a
+  // change seen by the falling edge is a combinational path from an input (evt_ready from
+  // evt_valid, for example).
   logic [201:0] core_early;
   logic core_reset_early;
   logic [8:0] ring_early;
   logic ring_reset_early;
 
-  always @(posedge clk) begin
-    #0.5;
+  function void sample_core();
     core_early = {evt_ready, alert_valid, alert_data, mmw_out};
     core_reset_early = rst_n;
-  end
+  endfunction
 
   always @(negedge clk) begin
     if (core_was_reset && rst_n === 1'b1 && core_reset_early === 1'b1)
@@ -112,11 +112,10 @@ module tde_port_checks (
                           core_early[201], evt_ready, core_early[200], alert_valid));
   end
 
-  always @(posedge ring_clk) begin
-    #0.5;
+  function void sample_ring();
     ring_early = {ring_out_valid, ring_out_data};
     ring_reset_early = ring_rst_n;
-  end
+  endfunction
 
   always @(negedge ring_clk) begin
     if (ring_was_reset && ring_rst_n === 1'b1 && ring_reset_early === 1'b1)

@@ -62,8 +62,8 @@ module tde_tb;
   logic ring_clk = 1'b0;
   logic rst_n;
   logic ring_rst_n;
-  event clk_pre;
-  event ring_pre;
+  event clk_drive;
+  event ring_drive_edge;
   longint cycle = 0;
   longint redge = 0;
   real ring_edge_time = 0.0;
@@ -163,6 +163,9 @@ module tde_tb;
 
   // Clock generators
 
+  // Inputs change 1 ns after the rising edge and are sampled at the falling edge, where they
+  // hold what the next rising edge will see. Sampling and driving in the same time steps as
+  // the edges keeps the number of simulator time steps per cycle at three.
   initial begin
     real half;
     if ($value$plusargs("period_ns=%f", clk_period))
@@ -170,12 +173,13 @@ module tde_tb;
     half = clk_period / 2.0;
     #(half);
     forever begin
-      #(half - 0.1);
-      -> clk_pre;
-      #0.1;
+      #(half);
       cycle++;
       clk = 1'b1;
-      #(half);
+      #1.0;
+      checks.sample_core();
+      -> clk_drive;
+      #(half - 1.0);
       clk = 1'b0;
     end
   end
@@ -188,13 +192,14 @@ module tde_tb;
     ring_phase = 1.0 + real'(xorshift(32'h6A09_E667 ^ 32'(ring_seed)) % 31000) / 1000.0;
     #(ring_phase);
     forever begin
-      #(RING_PERIOD / 2.0 - 0.1);
-      -> ring_pre;
-      #0.1;
+      #(RING_PERIOD / 2.0);
       redge++;
       ring_edge_time = $realtime;
       ring_clk = 1'b1;
-      #(RING_PERIOD / 2.0);
+      #1.0;
+      checks.sample_ring();
+      -> ring_drive_edge;
+      #(RING_PERIOD / 2.0 - 1.0);
       ring_clk = 1'b0;
     end
   end
@@ -239,7 +244,7 @@ module tde_tb;
     evt_mark = 1'b0;
     evt_data = 32'h0;
     forever begin
-      @(clk_pre);
+      @(negedge clk);
       accepted = 1'b0;
       if (evt_valid === 1'b1 && evt_ready === 1'b1 && rst_n === 1'b1) begin
         accepted = 1'b1;
@@ -257,8 +262,7 @@ module tde_tb;
           void'(evq.pop_front());
         end
       end
-      @(posedge clk);
-      #1;
+      @(clk_drive);
       if (evq.size() == 0) begin
         evt_valid = 1'b0;
       end else if (evt_valid && !accepted && evq[0].serial == offered_serial) begin
@@ -300,7 +304,7 @@ module tde_tb;
     logic [63:0] expected;
     alert_ready = 1'b0;
     forever begin
-      @(clk_pre);
+      @(negedge clk);
       if (alert_valid === 1'b1 && alert_ready === 1'b1 && rst_n === 1'b1) begin
         alerts_received++;
         if (expq.size() == 0) begin
@@ -312,8 +316,7 @@ module tde_tb;
                            alert_text(alert_data), expected, alert_text(expected)));
         end
       end
-      @(posedge clk);
-      #1;
+      @(clk_drive);
       case (ready_mode)
         READY_HIGH: alert_ready = 1'b1;
         READY_LOW: alert_ready = 1'b0;
@@ -330,8 +333,7 @@ module tde_tb;
     mmw_in = {17{8'hA5}};
     forever begin
       wait (!bus_quiet);
-      @(posedge clk);
-      #1;
+      @(clk_drive);
       if (!bus_quiet) begin
         for (int k = 0; k < 17; k++)
           if (rand32() % 4 == 0)
@@ -505,10 +507,9 @@ module tde_tb;
     ring_in_valid = 1'b0;
     ring_in_data = 8'h00;
     forever begin
-      @(ring_pre);
+      @(negedge ring_clk);
       ring_monitor(redge + 1);
-      @(posedge ring_clk);
-      #1;
+      @(ring_drive_edge);
       ring_drive();
     end
   end
@@ -608,7 +609,7 @@ module tde_tb;
     longint start;
     start = cycle;
     while (evt_ready !== 1'b1) begin
-      @(clk_pre);
+      @(negedge clk);
       if (cycle - start > 4000) begin
         fail("evt_ready still low 4000 cycles after rst_n release");
         return;
@@ -691,16 +692,25 @@ module tde_tb;
   task automatic show_figures(input logic [15:0] which);
     logic [63:0] data;
     logic [7:0] status;
-    int limit;
-    ring_read(16'h0009, data, status);
-    lanes = int'(data[3:0]);
-    if (which[0])
+    int low;
+    int high;
+    if (which[0]) begin
+      ring_read(16'h0009, data, status);
+      lanes = int'(data[3:0]);
       $display("FIGURE lanes %0d", lanes);
-    ring_read(16'h0008, data, status);
-    if (which[1]) begin
-      $display("FIGURE sweep_cycles %0d", data[15:0]);
-      limit = lanes > 0 ? 4096 / lanes + 100 : 0;
-      $display("  sweep took %0d cycles against %0d for %0d lanes", data[15:0], limit, lanes);
+    end
+    if (which[1] || which[2]) begin
+      ring_read(16'h0008, data, status);
+      low = lanes > 0 ? 4096 / lanes : 0;
+      high = low + 100;
+      if (which[1]) begin
+        $display("FIGURE sweep_cycles %0d", data[15:0]);
+        $display("  sweep took %0d cycles against %0d for %0d lanes", data[15:0], high, lanes);
+      end
+      if (status !== 8'h01)
+        fail($sformatf("SWEEP_CYCLES read status %h", status));
+      else if (int'(data[15:0]) < low || int'(data[15:0]) > high || data[63:16] !== 48'h0)
+        fail($sformatf("SWEEP_CYCLES reads %0d, outside %0d to %0d for %0d lanes", data, low, high, lanes));
     end
   endtask
 

@@ -78,6 +78,7 @@ class Scenario:
         self.model = m.TdeModel(lanes)
         self.lines = []
         self.phases = 0
+        self.sweep_unchecked = False
 
     # Encoding
 
@@ -135,6 +136,7 @@ class Scenario:
             result = self.model.transfer(word, mark)
             if mark:
                 alerts.extend(result.alerts)
+                self.sweep_unchecked = True
         self.alerts(alerts)
         self.op(OP_EVENTS, flags=int(background), a16=pace, b32=len(items), note=f"{len(items)} transfers")
         for mark, word in items:
@@ -193,11 +195,17 @@ class Scenario:
         """
         if status is None:
             status = self.model.read(m.STATUS)
+        sweep_done = intervals is None and self.sweep_unchecked
         if intervals is None:
             intervals = self.model.read(m.INTERVALS)
         self.op(OP_DRAIN, flags=int(settle), b32=intervals, note="drain")
         self.word(status & mask)
         self.word(mask)
+
+        # every finished sweep leaves its length in SWEEP_CYCLES
+        if sweep_done:
+            self.figures(check=True)
+            self.sweep_unchecked = False
 
     def wait(self, cycles):
         self.op(OP_WAIT, b32=cycles, note=f"wait {cycles} cycles")
@@ -212,6 +220,7 @@ class Scenario:
         self.op(OP_ASSERT, flags=which, note=f"assert reset {which}")
         if which & CORE:
             self.model.reset_core()
+            self.sweep_unchecked = False
 
     def release_reset(self, which):
         self.op(OP_RELEASE, flags=which, note=f"release reset {which}")
@@ -230,8 +239,10 @@ class Scenario:
     def window(self, cycles, measure=False):
         self.op(OP_WINDOW, a16=int(measure), b32=cycles, note=f"window {cycles} cycles")
 
-    def figures(self, lanes=False, sweep=False):
-        self.op(OP_FIGURES, a16=int(lanes) | int(sweep) << 1, note="figures")
+    def figures(self, lanes=False, sweep=False, check=False):
+        """Print the lane count or the sweep length. The bench checks SWEEP_CYCLES whenever it reads it."""
+        self.op(OP_FIGURES, a16=int(lanes) | int(sweep) << 1 | int(check) << 2,
+                note="check SWEEP_CYCLES" if check and not (lanes or sweep) else "figures")
 
     def bus(self, quiet):
         self.op(OP_BUS, a16=int(quiet), note="bus quiet" if quiet else "bus random")
@@ -456,9 +467,6 @@ def aspect(seed):
     # k2 written while a sweep runs applies at the next marker
     s.phase("k2")
     s.restore_terms()
-    s.drain()
-    s.marker()
-    s.drain()
     items = cell_events(rng, 30, 30, 20)
     for row, col in ((25, 30), (35, 30), (30, 25), (30, 35), (26, 26), (34, 34)):
         items += cell_events(rng, row, col, 2)
@@ -801,6 +809,51 @@ def resets(seed):
     return s
 
 
+def cover_catalog(s):
+    """Load nine entries whose radius covers the whole map, so that every maximum matches early.
+
+    A reference flux of 0 turns every maximum into a brightening alert, which keeps the list
+    visible while the match stops within the first nine entries.
+    """
+    centres = (171, 512, 853)
+    for k, (cy, cx) in enumerate((y, x) for y in centres for x in centres):
+        s.write(m.CATALOG_BASE + k, m.catalog_entry(cx, cy, 255, 0, spare=k), nowait=True)
+    s.sync()
+
+
+def ring_offsets():
+    """Annulus offsets of a cell, outer ring first, in raster order within each ring."""
+    offsets = [(i, j) for i in range(-5, 6) for j in range(-5, 6) if max(abs(i), abs(j)) >= 4]
+    return sorted(offsets, key=lambda o: -max(abs(o[0]), abs(o[1])))
+
+
+def source_events(rng, row, col, centre, annulus):
+    """Events for a cell with S = centre and B = annulus, for a cell at least 5 from each edge."""
+    items = cell_events(rng, row, col, centre)
+    offsets = ring_offsets()
+    for k in range(annulus):
+        i, j = offsets[k % len(offsets)]
+        items += cell_events(rng, row + i, col + j, 1)
+    return items
+
+
+def threshold_pairs(k2, count, rng):
+    """Choose (S, B) pairs whose significance test lands closest to the K2 threshold."""
+    product = 225 * k2
+    pairs = []
+    for annulus in range(1, 73):
+        for centre in range(annulus // 3 + 1, 41):
+            flux = 72 * centre - 25 * annulus
+            if flux <= 0:
+                continue
+            margin = 32 * flux * flux - product * annulus
+            pairs.append((abs(margin) / (product * annulus), centre, annulus, margin))
+    pairs.sort()
+    chosen = [pair[1:] for pair in pairs[:count]]
+    rng.shuffle(chosen)
+    return chosen
+
+
 def crowded(seed):
     s = Scenario("crowded", seed)
     rng = s.rng
@@ -828,21 +881,92 @@ def crowded(seed):
     s.phase("lattice")
     s.write(m.K2, 0)
     s.write(m.COMMIT, 0)
-    s.drain()
-    s.marker()
-    s.drain()
     items = []
     for row in range(10, 30, 2):
         for col in range(2, 62, 2):
             items += cell_events(rng, row, col, 2 + (row * col) % 3)
     s.stream(items)
     s.drain()
-    result = preview(s, [])
-    assert result.beyond + len(result.candidates) > 200
+    result = preview(s, [MARK])
+    assert result.k2 == 0 and result.beyond + len(result.candidates) > 200
     s.marker()
     s.drain()
     s.read(m.MAXIMA)
     s.figures(sweep=True)
+    s.check_counters()
+    s.flush()
+
+    # maxima of the last row leave the line during the flush, one pair a cycle, into an empty list
+    s.phase("lastrow")
+    s.stream(cell_events(rng, 63, 62, 3))
+    s.drain()
+    result = preview(s, [MARK])
+    assert [(c.row, c.col) for c in result.candidates] == [(63, 62)]
+    s.marker()
+    s.drain()
+    s.read(m.MAXIMA)
+    s.stream(cell_events(rng, 63, 57, 3) + cell_events(rng, 63, 59, 4))
+    s.drain()
+    result = preview(s, [MARK])
+    assert [(c.row, c.col) for c in result.candidates] == [(63, 57), (63, 59)]
+    s.marker()
+    s.drain()
+    s.read(m.MAXIMA)
+    s.flush()
+
+    # a full list meets last-row maxima in consecutive pairs; the lowest S sits in a chosen entry
+    spots = [(r, c) for r in range(5, 57, 6) for c in range(5, 57, 6)]
+    for case, (lowest, ties) in enumerate(((10, 0), (27, 5))):
+        s.phase(f"rank{case}")
+        cover_catalog(s)
+        places = sorted(rng.sample(spots, 32))
+        counts = [rng.randrange(6, 15) for _ in places]
+        for k in rng.sample([k for k in range(32) if k != lowest], ties):
+            counts[k] = 5
+        counts[lowest] = 3 + case
+        items = []
+        for (row, col), count in zip(places, counts):
+            items += cell_events(rng, row, col, count)
+
+        # (63, 31) and (63, 33) share S = 5, and (63, 34) lifts the second by one
+        items += cell_events(rng, 63, 31, 2) + cell_events(rng, 63, 33, 3) + cell_events(rng, 63, 34, 1)
+        rng.shuffle(items)
+        s.stream(items)
+        s.drain()
+        result = preview(s, [MARK])
+        kept = [(c.row, c.col) for c in result.candidates]
+        assert len(kept) == 32 and result.beyond == 2
+        assert (63, 33) in kept and (63, 31) not in kept and places[lowest] not in kept
+        s.marker()
+        s.drain()
+        s.read(m.MAXIMA)
+        s.flush()
+
+    # isolated sources right at the significance threshold, against two K2 settings
+    centres = [(r, c) for r in range(5, 50, 11) for c in range(5, 50, 11)]
+    for k2 in (0x00E0, 0x1934):
+        s.phase(f"k2_{k2:04x}")
+        cover_catalog(s)
+        s.write(m.K2, k2)
+        s.write(m.COMMIT, 0)
+        pairs = threshold_pairs(k2, len(centres), rng)
+        items = []
+        for (row, col), (centre, annulus, _) in zip(centres, pairs):
+            items += source_events(rng, row, col, centre, annulus)
+        rng.shuffle(items)
+        s.stream(items)
+        s.drain()
+        result = preview(s, [MARK])
+        flagged = {(c.row, c.col) for c in result.candidates}
+        near = sum(1 for (row, col), pair in zip(centres, pairs) if pair[2] >= 0)
+        print(f"  K2 {k2:#06x}: {near} of {len(centres)} centres at or above the threshold, "
+              f"{len(result.candidates)} kept, {result.beyond} beyond", file=sys.stderr)
+        assert all(((row, col) in flagged) == (pair[2] >= 0) or result.beyond
+                   for (row, col), pair in zip(centres, pairs))
+        s.marker()
+        s.drain()
+        s.read(m.MAXIMA)
+        s.flush()
     s.check_counters()
     return s
 
@@ -901,20 +1025,14 @@ def rotation(seed):
         after = [ev(x + 1, y)] * (count + 1)
         s.stream(before + [MARK] + after)
         s.drain()
-    s.marker()
-    s.drain()
-    s.flush()
 
-    # a marker straight after an event in rows 0 to 4
+    # a marker straight after an event in rows 0 to 4, which also sweeps the pairs' last events
     s.phase("rows")
     for row in range(5):
         col = 5 + 11 * row
         items = cell_events(rng, row, col, 2 + row) + [MARK] + cell_events(rng, row, col, 1)
         s.stream(items)
         s.drain()
-    s.marker()
-    s.drain()
-    s.flush()
 
     # alternating cells around markers with events in flight
     s.phase("stream")
