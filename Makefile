@@ -102,12 +102,34 @@ $(RESULTS_DIR)/7_final.odb: $(RESULTS_DIR)/6_eco.odb FORCE
 $(RESULTS_DIR)/7_final.def $(RESULTS_DIR)/7_final.v $(RESULTS_DIR)/7_final.gds: $(RESULTS_DIR)/7_final.odb ;
 
 # Hand-off views
-views: $(RESULTS_DIR)/views/$(DESIGN_NAME).lef
+# The abstract, each mode's constraints and each corner's timing model come from sessions of their own,
+# because a session with several corners gives every timing model the slow corner's clock-to-output.
+VIEWS_DIR := $(RESULTS_DIR)/views
+VIEWS := $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc \
+  $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+VIEWS_SESSION_COMMAND = VIEWS_SESSION=$(1) $(STAMP) $(STAMP_DIR)/views_$(1).json --name views_$(1) \
+  --log $(LOG_DIR)/views_$(1).log --inputs $(RESULTS_DIR)/7_final.odb $(wildcard $(STAGE_COMMON) $(VIEWS_SCRIPTS)) \
+  $(STAGE_CONSTRAINTS) $(2) --env $(STAGE_ENV) VIEWS_SESSION --outputs $(3) -- $(call LAYOUT_COMMAND,flow/scripts/views.tcl)
 
-$(RESULTS_DIR)/views/$(DESIGN_NAME).lef: $(RESULTS_DIR)/7_final.odb FORCE
-	@$(STAMP) $(STAMP_DIR)/views.json --name views --log $(LOG_DIR)/views.log \
-	  --inputs $< $(wildcard $(STAGE_COMMON) $(VIEWS_SCRIPTS)) $(STAGE_CONSTRAINTS) --env $(STAGE_ENV) \
-	  --outputs $(RESULTS_DIR)/views -- $(call LAYOUT_COMMAND,flow/scripts/views.tcl)
+views: $(VIEWS)
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/7_final.odb FORCE
+	@$(call VIEWS_SESSION_COMMAND,layout,$(RESULTS_DIR)/7_final.v $(RESULTS_DIR)/7_final.gds,\
+	  $@ $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).gds)
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(RESULTS_DIR)/7_final.odb FORCE
+	@$(call VIEWS_SESSION_COMMAND,$*,$(SDC_SHIFT_FILE) $(RESULTS_DIR)/7_final_slow.spef,$@)
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/7_final.odb FORCE
+	@$(call VIEWS_SESSION_COMMAND,$*,flow/constraints/func.sdc $(RESULTS_DIR)/7_final_$*.spef,\
+	  $@ $(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef)
+
+# Hand-off to chip integration
+.PHONY: handoff
+
+handoff: views
+	python3 flow/checks/bus_pin_order.py --self-test
+	python3 flow/checks/bus_pin_order.py
 
 # Continuous integration
 ci:
@@ -139,9 +161,44 @@ picture: $(RESULTS_DIR)/3_place.def
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/scripts/place_picture.tcl
 	test $(REPORTS_DIR)/3_place.png -nt $<
 
+# Own sign-off checks
+# Each check first runs on its bad case in tests/cases and must see it fail. The netlist checks take the
+# final netlist, or the placed one until routing has run.
+OWN_CHECKS_DIR ?= build/own_checks
+OWN_NETLIST = $(firstword $(wildcard $(RESULTS_DIR)/7_final.v) $(RESULTS_DIR)/3_place.v)
+OWN_CHECKS := scan-shift reset-xstate gated-flops power-ratio no-topmetal2
+export OWN_CHECKS_DIR
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+scan-shift:
+	python3 flow/checks/scan_shift.py --self-test
+	python3 flow/checks/scan_shift.py $(OWN_NETLIST)
+
+reset-xstate:
+	python3 flow/checks/reset_xstate.py --self-test
+	python3 flow/checks/reset_xstate.py
+
+gated-flops:
+	python3 flow/checks/gated_flops.py --self-test
+	python3 flow/checks/gated_flops.py $(OWN_NETLIST)
+
+power-ratio:
+	python3 flow/checks/power_ratio.py --self-test
+	python3 flow/checks/power_ratio.py
+
+no-topmetal2:
+	$${PYTHON_EXE:-python3} flow/checks/no_topmetal2.py --self-test
+	$${PYTHON_EXE:-python3} flow/checks/no_topmetal2.py
+
+# Every check runs even when an earlier one fails.
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
 # Sign-off
 signoff: $(RESULTS_DIR)/7_final.def
-	signoff run $(SIGNOFF_CONFIG)
+	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(RESULTS_DIR)

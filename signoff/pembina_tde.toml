@@ -4,6 +4,7 @@ design = "design.json"
 [files]
 synth = "build/pembina_tde/1_synth.v"
 def = "build/pembina_tde/7_final.def"
+gds = "build/pembina_tde/7_final.gds"
 
 # Modes
 [[mode]]
@@ -78,12 +79,6 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset asserts at once and releases through a two-flop synchronizer in its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, and the tester holds both resets high while the chains shift"
 
 # Scan
 [[inserted]]

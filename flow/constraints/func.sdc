@@ -27,7 +27,11 @@ if {![info exists ::scan_free] || !$::scan_free} {
 }
 
 # Drive and load
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Leave the driver out where ::timing_model is set. A timing model counts the driver of the clock pin
+# into every arc it writes, and the top drives these pins with its own cells.
+if {![info exists ::timing_model] || !$::timing_model} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers
