@@ -1,0 +1,70 @@
+// Eight short chains, with the scan enable of one flop in chain 5 tied low
+module pembina_tde (clk, rst_n, ring_clk, ring_rst_n, evt_valid, evt_ready, evt_data, evt_mark,
+    alert_valid, alert_ready, alert_data, mmw_in, mmw_out, ring_in_valid, ring_in_data,
+    ring_out_valid, ring_out_data, scan_en, scan_mode, scan_in, scan_out);
+ input clk;
+ input rst_n;
+ input ring_clk;
+ input ring_rst_n;
+ input evt_valid;
+ output evt_ready;
+ input [31:0] evt_data;
+ input evt_mark;
+ output alert_valid;
+ input alert_ready;
+ output [63:0] alert_data;
+ input [135:0] mmw_in;
+ output [135:0] mmw_out;
+ input ring_in_valid;
+ input [7:0] ring_in_data;
+ output ring_out_valid;
+ output [7:0] ring_out_data;
+ input scan_en;
+ input scan_mode;
+ input [7:0] scan_in;
+ output [7:0] scan_out;
+
+ wire low;
+ wire [2:0] chain0;
+ wire [2:0] chain1;
+ wire [2:0] chain2;
+ wire [2:0] chain3;
+ wire [2:0] chain4;
+ wire [2:0] chain5;
+ wire [2:0] chain6;
+ wire [2:0] chain7;
+
+ sg13g2_tielo tie (.L_LO(low));
+ sg13g2_sdfrbpq_1 \u_chain0.stage[0]$_DFF_PN0_  (.CLK(clk), .D(low), .RESET_B(rst_n), .SCD(scan_in[0]), .SCE(scan_en), .Q(chain0[0]));
+ sg13g2_sdfrbpq_1 \u_chain0.stage[1]$_DFF_PN0_  (.CLK(clk), .D(low), .RESET_B(rst_n), .SCD(chain0[0]), .SCE(scan_en), .Q(chain0[1]));
+ sg13g2_sdfrbpq_1 \u_chain0.stage[2]$_DFF_PN0_  (.CLK(clk), .D(low), .RESET_B(rst_n), .SCD(chain0[1]), .SCE(scan_en), .Q(chain0[2]));
+ sg13g2_buf_1 \u_chain0.out  (.A(chain0[2]), .X(scan_out[0]));
+ sg13g2_sdfrbpq_1 \u_chain1.stage[0]$_DFF_PN0_  (.CLK(clk), .D(low), .RESET_B(rst_n), .SCD(scan_in[1]), .SCE(scan_en), .Q(chain1[0]));
+ sg13g2_sdfrbpq_1 \u_chain1.stage[1]$_DFF_PN0_  (.CLK(clk), .D(low), .RESET_B(rst_n), .SCD(chain1[0]), .SCE(scan_en), .Q(chain1[1]));
+ sg13g2_sdfrbpq_1 \u_chain1.stage[2]$_DFF_PN0_  (.CLK(clk), .D(low), .RESET_B(rst_n), .SCD(chain1[1]), .SCE(scan_en), .Q(chain1[2]));
+ sg13g2_buf_1 \u_chain1.out  (.A(chain1[2]), .X(scan_out[1]));
+ sg13g2_sdfrbpq_1 \u_chain2.stage[0]$_DFF_PN0_  (.CLK(clk), .D(low), .RESET_B(rst_n), .SCD(scan_in[2]), .SCE(scan_en), .Q(chain2[0]));
+ sg13g2_sdfrbpq_1 \u_chain2.stage[1]$_DFF_PN0_  (.CLK(clk), .D(low), .RESET_B(rst_n), .SCD(chain2[0]), .SCE(scan_en), .Q(chain2[1]));
+ sg13g2_sdfrbpq_1 \u_chain2.stage[2]$_DFF_PN0_  (.CLK(clk), .D(low), .RESET_B(rst_n), .SCD(chain2[1]), .SCE(scan_en), .Q(chain2[2]));
+ sg13g2_buf_1 \u_chain2.out  (.A(chain2[2]), .X(scan_out[2]));
+ sg13g2_sdfrbpq_1 \u_chain3.stage[0]$_DFF_PN0_  (.CLK(clk), .D(low), .RESET_B(rst_n), .SCD(scan_in[3]), .SCE(scan_en), .Q(chain3[0]));
+ sg13g2_sdfrbpq_1 \u_chain3.stage[1]$_DFF_PN0_  (.CLK(clk), .D(low), .RESET_B(rst_n), .SCD(chain3[0]), .SCE(scan_en), .Q(chain3[1]));
+ sg13g2_sdfrbpq_1 \u_chain3.stage[2]$_DFF_PN0_  (.CLK(clk), .D(low), .RESET_B(rst_n), .SCD(chain3[1]), .SCE(scan_en), .Q(chain3[2]));
+ sg13g2_buf_1 \u_chain3.out  (.A(chain3[2]), .X(scan_out[3]));
+ sg13g2_sdfrbpq_1 \u_chain4.stage[0]$_DFF_PN0_  (.CLK(clk), .D(low), .RESET_B(rst_n), .SCD(scan_in[4]), .SCE(scan_en), .Q(chain4[0]));
+ sg13g2_sdfrbpq_1 \u_chain4.stage[1]$_DFF_PN0_  (.CLK(clk), .D(low), .RESET_B(rst_n), .SCD(chain4[0]), .SCE(scan_en), .Q(chain4[1]));
+ sg13g2_sdfrbpq_1 \u_chain4.stage[2]$_DFF_PN0_  (.CLK(clk), .D(low), .RESET_B(rst_n), .SCD(chain4[1]), .SCE(scan_en), .Q(chain4[2]));
+ sg13g2_buf_1 \u_chain4.out  (.A(chain4[2]), .X(scan_out[4]));
+ sg13g2_sdfrbpq_1 \u_chain5.stage[0]$_DFF_PN0_  (.CLK(clk), .D(low), .RESET_B(rst_n), .SCD(scan_in[5]), .SCE(scan_en), .Q(chain5[0]));
+ sg13g2_sdfrbpq_1 \u_chain5.stage[1]$_DFF_PN0_  (.CLK(clk), .D(low), .RESET_B(rst_n), .SCD(chain5[0]), .SCE(low), .Q(chain5[1]));
+ sg13g2_sdfrbpq_1 \u_chain5.stage[2]$_DFF_PN0_  (.CLK(clk), .D(low), .RESET_B(rst_n), .SCD(chain5[1]), .SCE(scan_en), .Q(chain5[2]));
+ sg13g2_buf_1 \u_chain5.out  (.A(chain5[2]), .X(scan_out[5]));
+ sg13g2_sdfrbpq_1 \u_chain6.stage[0]$_DFF_PN0_  (.CLK(clk), .D(low), .RESET_B(rst_n), .SCD(scan_in[6]), .SCE(scan_en), .Q(chain6[0]));
+ sg13g2_sdfrbpq_1 \u_chain6.stage[1]$_DFF_PN0_  (.CLK(clk), .D(low), .RESET_B(rst_n), .SCD(chain6[0]), .SCE(scan_en), .Q(chain6[1]));
+ sg13g2_sdfrbpq_1 \u_chain6.stage[2]$_DFF_PN0_  (.CLK(clk), .D(low), .RESET_B(rst_n), .SCD(chain6[1]), .SCE(scan_en), .Q(chain6[2]));
+ sg13g2_buf_1 \u_chain6.out  (.A(chain6[2]), .X(scan_out[6]));
+ sg13g2_sdfrbpq_1 \u_chain7.stage[0]$_DFF_PN0_  (.CLK(ring_clk), .D(low), .RESET_B(ring_rst_n), .SCD(scan_in[7]), .SCE(scan_en), .Q(chain7[0]));
+ sg13g2_sdfrbpq_1 \u_chain7.stage[1]$_DFF_PN0_  (.CLK(ring_clk), .D(low), .RESET_B(ring_rst_n), .SCD(chain7[0]), .SCE(scan_en), .Q(chain7[1]));
+ sg13g2_sdfrbpq_1 \u_chain7.stage[2]$_DFF_PN0_  (.CLK(ring_clk), .D(low), .RESET_B(ring_rst_n), .SCD(chain7[1]), .SCE(scan_en), .Q(chain7[2]));
+ sg13g2_buf_1 \u_chain7.out  (.A(chain7[2]), .X(scan_out[7]));
+endmodule
