@@ -136,7 +136,7 @@ ci:
 	python3 flow/ci.py
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 model-check:
 	python3 tests/test_model.py

@@ -8,7 +8,7 @@ import time
 # Each step is a make target; a step after a failed one it needs is not run and counts as failed.
 STEPS = [
     ("reference model checks", "model-check", None),
-    ("sign-off lock, design, bench and mutants", "ci-signoff", None),
+    ("sign-off lock, design, bench, mutants and coverage", "ci-signoff", None),
     ("synthesis to placement", "place", None),
     ("placement checks", "place-checks", "place"),
     ("equivalence with the RTL", "equiv", "place"),
