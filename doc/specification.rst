@@ -169,9 +169,10 @@ The sweep length at two lanes follows from this schedule:
 That is 2,088 cycles against the limit of 4096 / `LANES` + 100 = 2,148. The
 remaining 60 cycles must hold the wait for the last write before the marker,
 the two-cycle window read, the one-word lag and the lane pipeline. At one lane
-the map takes 4,096 cycles and the margin is the same 60 cycles. `LANES` is
-planned at 2. You set it after the first synthesis to bring the cell count
-nearest the planned 31,000.
+the map takes 4,096 cycles and the margin is the same 60 cycles. `LANES` was
+planned at 2 and is set to 1, because the first synthesis gave 36,604 cells at
+one lane and 42,290 at two, and one lane is nearer the planned 31,000. The
+built sweep takes 4,164 cycles at one lane.
 
 Significance lanes
 ~~~~~~~~~~~~~~~~~~
@@ -519,8 +520,9 @@ utilization. With A the area of the standard cells and the macros::
    height     = sqrt(core area / 1.6)
 
 With the estimated 0.8 mm2 of standard cells and the macros, the core is
-about 3.0 mm2, about 2,200 um by 1,380 um. You compute the final figures from
-the first placed area at RTL freeze.
+about 3.0 mm2, about 2,200 um by 1,380 um. The floorplan computes the final
+figures from the synthesized area of the frozen RTL (0.748 mm2 of standard
+cells), which gives a die of 2189.28 um by 1368.36 um at 52.9%.
 
 Bank column
 ~~~~~~~~~~~
@@ -729,3 +731,10 @@ specification now settles them:
 
 The review table in the design review page lists each case with its fix and
 the test that covers it.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit aebbfe7, after the first full pass to GDS and
+sign-off had run on it. A later change to any file in `rtl/` needs a reason
+from a report, a review or a failing test, and its commit states that reason.
