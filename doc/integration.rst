@@ -11,8 +11,8 @@ on the north edge. What the block does at its ports is defined in the
 interface specification (Pembina-TDE interface), and how it is built in the
 specification (Pembina-TDE specification).
 
-The block is not signed off yet. The views below come from the current routed
-layout, and figures that have not been measured on it are marked as such.
+The views below come from the routed layout that passed the whole sign-off
+run r04 (see the project README for its figures).
 
 Views
 -----
@@ -260,8 +260,9 @@ they run side by side for more than 50 um (the kit's TM2.bR). Your straps
 over the block must meet that rule as well.
 
 The specification allows the block a static IR drop of 3% on each supply.
-The block's own drop has not yet been measured, and the drop in your grid adds
-to it.
+Measured at the sign-off workload (about 20 mW) with ideal supplies at every
+TopMetal1 pin shape, the block's own drop is 0.04% on VDD and on VSS. The
+drop in your grid adds to it.
 
 Resets
 ------
@@ -317,21 +318,24 @@ tester drives both clocks at 25 MHz, holds `scan_en`, `scan_mode`, `rst_n` and
 no arcs in the timing models, because the functional constraints hold them
 constant. Use the shift constraints to time the scan ports in that mode.
 
-Figures not yet measured
-------------------------
+Measured figures
+----------------
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
-     - State
+     - Value
    * - Idle power against full load (limit 15%)
-     - Not yet measured
+     - 4.2% (1.24 of 29.49 mW of standard-cell power, bus quiet)
    * - Partial-load power against full load (limit 35%)
-     - Not yet measured
+     - 6.5% (1.93 of 29.49 mW)
    * - Static IR drop of the block (limit 3% on each supply)
-     - Not yet measured
-   * - Setup, hold, DRC and LVS at sign-off
-     - Not yet signed off. The routed layout's own reports show no setup or
-       hold violation at either corner.
+     - 0.04% on VDD and VSS, ideal supplies at the TopMetal1 pins
+   * - Worst setup and hold slack over both modes and corners
+     - +0.819 ns and +0.061 ns
+
+The power ratios come from the testbench's full, partial and idle workloads
+simulated on the routed netlist without cell delays, at the typical corner
+with extracted parasitics, so glitch power is left out.
