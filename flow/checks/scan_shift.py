@@ -177,7 +177,9 @@ def run_simulation(binary, columns, build, seed):
     print(f"shifting {cycles} cycles on every chain at {PERIOD_NS:.0f} ns", flush=True)
     start = time.time()
     with open(log, "w") as handle:
-        result = subprocess.run([str(binary), f"+cycles={cycles}", f"+stimulus={stimulus}", f"+period_ns={PERIOD_NS}",
+        # Pass absolute paths, because the simulation runs inside its build folder
+        result = subprocess.run([str(binary.absolute()), f"+cycles={cycles}", f"+stimulus={stimulus.absolute()}",
+                                 f"+period_ns={PERIOD_NS}",
                                  "+verilator+rand+reset+2", f"+verilator+seed+{seed}"],
                                 stdout=handle, stderr=subprocess.STDOUT, cwd=build)
     print(f"simulated in {time.time() - start:.0f} s", flush=True)
