@@ -2,4 +2,9 @@ run,commit,stage,lanes,cells,flops,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_u
 r01-synth-lanes2,42322df,synth,2,42290,10674,-1.33,,,,,827948,first synthesis of the whole RTL
 r01-synth-lanes1,42322df,synth,1,36604,10016,-1.23,-30.85,,,,748098,first synthesis of the whole RTL
 r02-place,58446c9,place,1,42642,10016,0.315,0.000,,34 edges (38 tracks),,941982,floorplan at 53% and 1.6:1; scan swapped and stitched; repair_design only
+r04-cts,28e0539,cts,1,45912,10016,0.723,0.000,0.100,,,,two trees through the clock gates; hold into SRAM inputs repaired
+r04-groute,28e0539,global route,1,45912,10016,0.490,0.000,0.012,96 edges (222 tracks),,,all edges with free tracks
+r04-route,28e0539,route,1,45913,10016,0.751,0.000,0.028,0,0,,extracted; 3.10 m of wire
+r04-eco,28e0539,eco,1,46421,10016,0.751,0.000,0.105,0,0,,one round: 3 buffers and 1 resize for 4 slew misses, 505 hold buffers
+r04-final,28e0539,final,1,46421,10016,0.751,0.000,0.105,0,0,985415,GDS merged; no TopMetal2
 r04-signoff,28e0539,signoff,1,46421,10016,0.819,0.000,0.061,0,0,985415,whole sign-off: SIGNOFF PASS; DRC density not checked
