@@ -12,55 +12,78 @@ bus passes through the block in two register stages. The block is one level,
 `pembina_tde`, implemented flat on IHP SG13G2 with seven SRAM macros at a core
 clock of 120 MHz.
 
-![Placed layout](doc/images/placement.png)
+![Routed layout](doc/images/layout.png)
 
-The picture shows the placement of commit 58446c9: the bank column on the
-west with its two channels and the bus corridor, the line buffers and the
-catalog in the east region, and the bus stages (marked) at both ends of the
-corridor.
+The picture shows the routed block: the bank column on the west with its two
+channels and the bus corridor between `u_bank1` and `u_bank2`, the line
+buffers north of the corridor and the catalog in the south-east.
 
 ## Targets and results
 
-The block is **not signed off**. It has been synthesized and placed; the clock
-tree, routing, GDS and the full sign-off run are the next work. Figures come
-from the runs named in `runs/runs.csv`.
+The whole sign-off run r04 gave SIGNOFF PASS on the layout built from commit
+28e0539, and the project's own checks (scan shift, four-state reset, gated
+flops, power ratios, TopMetal2, floorplan and bus pin order) pass on it.
+
+The figures come from that run and those checks, unless a row names another
+run (see `runs/runs.csv` and the records in `runs/`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 120 MHz at slow, 1.08 V, 125 C, 5% OCV | placed WNS +0.32 ns, TNS 0 (ideal clocks) | r02, 58446c9 |
-| Ring clock | 30 MHz, asynchronous | placed, no failing path | r02, 58446c9 |
-| Cells | about 31,000 placed | 36,592 synthesized at one lane, 42,642 placed with scan and repair | r01, r02 |
-| SRAM area | 794,568 um2 | 794,568 um2 (seven kit macros) | r02 |
-| Accumulator rate | at most 2.0 cycles per event | 1.998 | sign-off bench, workload run |
-| Sweep length | at most 4096 / lanes + 100 | 4,164 cycles at one lane (limit 4,196) | sign-off bench |
+| Core clock, setup | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | +0.819 ns worst slack, both modes | sign-off slack |
+| Hold | fast corner too, 0.05 ns uncertainty | +0.061 ns worst slack | sign-off slack |
+| Ring clock | 30 MHz, asynchronous, 1 ns uncertainty | met, crossings bounded at 8.333 ns | sign-off slack, crossings |
+| Port budgets | events 3.3, alerts 3.8, bus 4.2, ring 13 ns | met from the mean clock arrival | sign-off sdc, slack |
+| Cells | about 31,000 placed | 36,585 synthesized, 46,421 placed with scan, clock tree and repair | sign-off size, r04 |
+| SRAM area | 794,568 um2 | 794,568 um2 | sign-off goals |
+| Accumulator rate | at most 2.0 cycles per event | 1.998 | testbench workload run |
+| Sweep length | at most 4096 / lanes + 100 | 4,164 cycles at one lane | testbench |
 | Lanes | 1 to 4 | 1 | r01 |
-| Outline | 53% starting utilization, 1.6:1 | 52.9%, 2189.28 x 1368.36 um, 1.5999 | r02 floorplan report |
-| Bus pin order | bit i at the same y on both edges | held on all 136 bits, 0.84 um pitch on Metal3 | floorplan check, r02 |
-| Bus stages | first within 300 um of the west edge, second of the east | 215 and 226 um | floorplan check, r02 |
-| Flops behind clock gates | at least 85% | about 99% by the unit synthesis reports (not yet measured on the layout) | open |
-| Scan | full scan, chains balanced within 10% | 8 chains, 10,016 flops, core chains 1,404 to 1,405 | floorplan check, r02 |
-| Static IR drop | at most 3% per rail | not measured on this layout | open |
-| Idle and partial power ratios | at most 15% and 35% of full load | not measured | open |
-| Setup and hold at every corner and mode | no violation | not run (no clock tree yet) | open |
-| DRC and LVS | clean | not run (no GDS yet) | open |
+| Outline | 53% starting utilization, 1.6:1 | 52.9%, 2189.28 x 1368.36 um, 1.5999 | floorplan check |
+| Bus pin order | bit i at the same y on both edges | all 136 bits, 0.84 um pitch on Metal3 | bus pin order check |
+| Bus stages | within 300 um of the west and east edges | 215 and 226 um | floorplan check |
+| Flops behind clock gates | at least 85% | 99.34% (9,950 of 10,016) | gated flops check |
+| Idle power | at most 15% of full load, standard cells, bus quiet | 4.2% (1.24 of 29.49 mW) | power ratio check |
+| Partial-load power | at most 35% of full load | 6.5% (1.93 of 29.49 mW) | power ratio check |
+| Static IR drop | at most 3% per rail | 0.04% on VDD and VSS | sign-off ir |
+| Scan | full scan, chains balanced within 10% | 8 chains, core chains 1,404 to 1,405 flops, all shift | scan shift check |
+| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | held | sign-off routing, TopMetal2 check |
+| DRC and LVS | clean, no waiver | clean (metal density not checked by the deck) | sign-off drc, lvs |
+
+The IR figure is taken at the sign-off workload's power (about 20 mW) with
+ideal supplies at every TopMetal1 pin shape of the block. The chip's grid
+above those pins is not included, and the share of the drop that the chip
+level may take is for chip integration to allot. The power ratios come from
+two-state simulation without cell delays, so glitch power is left out.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/specification.rst`, `doc/interface.rst`),
-the review table (`doc/design_review.rst`), the reference model and its
-checks, the whole RTL at full size, the self-checking testbench (all twelve
-runs pass in both simulators and in sign-off's bench check), coverage, the
-constraints for both modes, synthesis, the floorplan, pins, power grid, scan
-and placement, equivalence of the placed netlist with the RTL, and the early
-sign-off on the placed layout.
+The RTL was frozen at commit aebbfe7, and no RTL file has changed since. A
+later change needs a reason from a report, a review or a failing test. The
+specification (`doc/specification.rst`), the interface specification
+(`doc/interface.rst`), the review table (`doc/design_review.rst`) and the
+integration notes (`doc/integration.rst`) describe the frozen design.
 
-Open, each listed in `signoff/pending` where sign-off reports it:
+What remains open or unchecked:
 
-- the mutant check catches 24 of 30 mutants over all modules (85% is needed);
-- clock tree, routing, the routed repair stage, GDS and hand-off views;
-- the full sign-off run, IR drop, power ratios and the scan shift and
-  four-state reset simulations on the final netlist;
-- the locked cell figure (see `signoff/pending`).
+- Metal density is not checked by the sign-off DRC run, and the three SRAMs
+  are black boxes in DRC and LVS. Fill and density belong to the chip level.
+- The IR drop is taken with ideal supplies at the block's TopMetal1 pins.
+- Four mutants survive the testbench (28 of 30 and 18 of 20 caught, above
+  the bars). `runs/r03_mutants.rst` shows that none changes a behaviour that
+  the interface specification defines.
+- The RTL comparison rests on 20,000 random cycles for 317 of 32,242 compare
+  points, as the sign-off note says.
+- The synthesized count is 18% above the planned 31,000 at one lane, mostly
+  in the candidate unit and the pipelined sweep (`runs/r01_lanes.rst`).
+- The locked cell figure misstates the plan. `signoff/pending` holds the row
+  `limit_cells` with the reason.
+
+## Hand-off
+
+`make handoff` writes the views into `build/pembina_tde/views/`: the GDS, the
+abstract LEF, Liberty timing models at the slow and fast corners, the final
+netlist, SPEF for each corner, the SDC of each mode, and the bus pin order
+table `pembina_tde_bus_pins.csv`. The two power ratios are in the table above.
 
 ## Building and testing
 
@@ -75,11 +98,13 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model checks, `signoff run --only
-lock,design,bench,mutants`, synthesis and the flow through placement with
-its constraint checks, the equivalence proof of the placed netlist against
-the RTL, `signoff run --early` on the placed layout, and the floorplan and
-scan check. Other targets: `make bench` (every testbench run in both
-simulators), `make synth`, `make place`, `make picture`, `make signoff`.
+lock,design,bench,mutants,coverage`, synthesis and the flow through placement
+with its constraint checks, the equivalence proof of the placed netlist
+against the RTL, `signoff run --early` on the placed layout, and the floorplan
+and scan check. `make signoff` builds the block to GDS and runs the whole
+sign-off and the project's own checks (about 45 minutes). Other targets:
+`make bench` (every testbench run in both simulators), `make synth`,
+`make place`, `make final`, `make handoff`, `make own-checks`.
 
-`build/` holds every result. Make it a link to a folder outside the
-checkout before you build.
+`build/` holds every result. Make it a link to a folder outside the checkout
+before you build.
