@@ -55,7 +55,8 @@ reason = "request toggle of a ring access, sampled in the core by three flops"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_registers.xack_toggle"]
-reason = "acknowledge toggle of a ring access, sampled in the ring node by two flops"
+stages = 3
+reason = "acknowledge toggle of a ring access, sampled in the ring node by three flops"
 
 [[crossing]]
 scheme = "qualified"
