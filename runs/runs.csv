@@ -8,3 +8,4 @@ r04-route,28e0539,route,1,45913,10016,0.751,0.000,0.028,0,0,,extracted; 3.10 m o
 r04-eco,28e0539,eco,1,46421,10016,0.751,0.000,0.105,0,0,,one round: 3 buffers and 1 resize for 4 slew misses, 505 hold buffers
 r04-final,28e0539,final,1,46421,10016,0.751,0.000,0.105,0,0,985415,GDS merged; no TopMetal2
 r04-signoff,28e0539,signoff,1,46421,10016,0.819,0.000,0.061,0,0,985415,whole sign-off: SIGNOFF PASS; DRC density not checked
+r05-release,13dadfd,signoff,1,46421,10016,0.819,0.000,0.061,0,0,985415,make signoff from a clean checkout: SIGNOFF PASS and own checks passed

@@ -20,9 +20,11 @@ buffers north of the corridor and the catalog in the south-east.
 
 ## Targets and results
 
-The whole sign-off run r04 gave SIGNOFF PASS on the layout built from commit
-28e0539, and the project's own checks (scan shift, four-state reset, gated
-flops, power ratios, TopMetal2, floorplan and bus pin order) pass on it.
+The block is signed off. `make signoff` from a clean checkout of commit
+13dadfd (run r05) rebuilt it to GDS and gave SIGNOFF PASS, and the project's
+own checks (scan shift, four-state reset, gated flops, power ratios and
+TopMetal2) passed in the same run. The floorplan and bus pin order checks pass
+on the same layout in `make ci` and `make handoff`.
 
 The figures come from that run and those checks, unless a row names another
 run (see `runs/runs.csv` and the records in `runs/`).
