@@ -659,8 +659,14 @@ both with 5% OCV.
    * - Clock-domain crossings
      - Named crossings only, one `clk` period
      - Sign-off command
-   * - Cells
-     - At most 62,000
+   * - Synthesized cells
+     - At most 62,000, twice the estimate of about 31,000 placed cells
+     - Sign-off command
+   * - Die area
+     - 2,935,000 to 3,055,000 um2, the outline at 53% starting utilization
+     - Sign-off command
+   * - Die aspect (width over height)
+     - 1.58 to 1.62
      - Sign-off command
    * - SRAM area
      - All seven macros at full size

@@ -3,7 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size 31,000 placed cells, ceiling at twice that
+# size ceiling: twice the estimate of about 31,000 placed cells, held to
+# this figure by size_ratio = 1.0 below
 cells = 62000
 
 [timing]
@@ -82,6 +83,8 @@ load_ff = 10
 
 [limits]
 ir_drop_pct = 3
+# the synthesized count may not exceed the cells figure above
+size_ratio = 1.0
 
 [routing]
 top_layer = "Metal5"
@@ -107,3 +110,16 @@ max = 100
 figure = "bench_lanes"
 min = 1
 max = 4
+
+# outline of the frozen RTL at 53% starting utilization, within 2%
+[[goal]]
+figure = "die_area_um2"
+min = 2935000
+max = 3055000
+
+# die 1.6:1, wider east-west
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.58
+max = 1.62

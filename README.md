@@ -77,8 +77,6 @@ What remains open or unchecked:
   points, as the sign-off note says.
 - The synthesized count is 18% above the planned 31,000 at one lane, mostly
   in the candidate unit and the pipelined sweep (`runs/r01_lanes.rst`).
-- The locked cell figure misstates the plan. `signoff/pending` holds the row
-  `limit_cells` with the reason.
 
 ## Hand-off
 
