@@ -12,8 +12,8 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_cells {u_ring_rst_sync.stag
 set_false_path -hold -from [get_cells {u_ring_rst_sync.stages*}] -to [get_cells {u_registers.u_ring_up_sync.meta*}]
 
 # Request and acknowledge toggles
-# Each toggle enters a synchronizer in the other domain (three flops in the core, two in the ring
-# node), so the path into the first stage is bounded to one core period.
+# Each toggle passes three flops in the other domain (the request in the core, the acknowledge in
+# the ring node), so the path into the first stage is bounded to one core period.
 set_max_delay 8.333 -ignore_clock_latency -from [get_cells {u_ring_node.xreq_toggle*}] -to [get_cells {u_registers.u_request_sync.meta*}]
 # The synchronizer absorbs any arrival, so there is no hold relation between the clocks.
 set_false_path -hold -from [get_cells {u_ring_node.xreq_toggle*}] -to [get_cells {u_registers.u_request_sync.meta*}]
@@ -32,7 +32,7 @@ set_false_path -hold -from [get_cells {u_ring_node.xreq_write* u_ring_node.xreq_
 
 # Bundled answer into the ring node
 # The read data and refused flag are held from the acknowledge toggle until the next request, and
-# the ring node reads them after the acknowledge has passed two flops, so they are bounded alike.
+# the ring node reads them after the acknowledge has passed three flops, so they are bounded alike.
 set_max_delay 8.333 -ignore_clock_latency -from [get_cells {u_registers.xack_rdata* u_registers.xack_refused*}] -to [get_clocks ring_clk]
 # The ring node samples the answer only while it is held, so there is no hold relation to clk.
 set_false_path -hold -from [get_cells {u_registers.xack_rdata* u_registers.xack_refused*}] -to [get_clocks ring_clk]
