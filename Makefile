@@ -204,3 +204,17 @@ clean:
 	rm -rf $(RESULTS_DIR)
 
 FORCE:
+
+# Floorplan picture
+# The picture is drawn from the final DEF and is copied into the documents by its own target, so that a
+# rebuild leaves the committed picture alone.
+FLOORPLAN_PICTURE := $(REPORTS_DIR)/7_final_floorplan.png
+
+.PHONY: floorplan-picture floorplan-picture-doc
+
+floorplan-picture: $(RESULTS_DIR)/7_final.def
+	$${PYTHON_EXE:-python3} flow/scripts/floorplan_picture.py --def $< \
+	  $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) --out $(FLOORPLAN_PICTURE)
+
+floorplan-picture-doc: floorplan-picture
+	cp $(FLOORPLAN_PICTURE) doc/images/floorplan.png
