@@ -204,3 +204,25 @@ clean:
 	rm -rf $(RESULTS_DIR)
 
 FORCE:
+
+# Reports behind the path and size record
+# The layout tool alone reads its databases, so the stage listings come from it, and the path report
+# times the final netlist in the open timer. PATHS_SPEF_DIR=DIR times another extraction of the same
+# layout, with one slow_*.spef and one fast_*.spef.
+PATHS_DIR := $(REPORTS_DIR)/paths
+GROWTH_DIR := $(REPORTS_DIR)/growth
+GROWTH_STAGES := 2_floorplan 3_place 4_cts 5_route 6_eco 7_final
+
+.PHONY: path-report synth-units cell-growth
+
+path-report: $(RESULTS_DIR)/7_final.v
+	PATHS_DIR=$(PATHS_DIR) PATHS_SPEF_DIR=$(PATHS_SPEF_DIR) sta -no_splash -exit flow/reports/path_report.tcl
+
+synth-units: $(RESULTS_DIR)/1_synth.v
+	python3 flow/reports/synth_units.py $< --out $(REPORTS_DIR)/synth_units.txt
+
+cell-growth: $(RESULTS_DIR)/7_final.odb
+	@for stage in $(GROWTH_STAGES); do \
+	  GROWTH_STAGE=$$stage GROWTH_DIR=$(GROWTH_DIR) $(call LAYOUT_COMMAND,flow/reports/stage_cells.tcl) || exit 1; \
+	done
+	python3 flow/reports/cell_growth.py $(GROWTH_DIR)
