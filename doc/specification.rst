@@ -26,63 +26,94 @@ number of significance lanes is the top-level parameter `LANES`.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 26 14 12
+   :widths: 16 28 22 12 10 12
 
    * - Unit
      - Module and instance
      - Rate
      - Memory
-     - Cells (estimate)
+     - Estimate
+     - Synthesized
    * - Aspect corrector
      - `tde_aspect`, `u_aspect`
      - One event per cycle peak
      - none
      - 2,500
+     - 4,232
    * - Accumulator
      - `tde_accumulator`, `u_accumulator`, with four `tde_bank_slice`
      - One event per two cycles
      - `u_bank0` to `u_bank3`
      - 3,100
+     - 3,488
    * - Sweep
      - `tde_sweep`, `u_sweep`
      - `LANES` cells per cycle
      - `u_line0`, `u_line1`
      - 5,500
+     - 10,406
    * - Significance lanes
-     - `tde_lane`, `u_lane0` and up
+     - `tde_lane`, `u_sweep.lane[0].u_lane` and up
      - One cell per lane per cycle
      - none
      - 5,000 for two
+     - 4,476 for one
    * - Candidates
      - `tde_candidates`, `u_candidates`
      - One decision per cycle, then the centroid pass
      - none
      - 5,000
+     - 9,456
    * - Matcher
      - `tde_matcher`, `u_matcher`
      - One catalog entry per cycle
      - `u_catalog`
      - 2,000
+     - 1,572
    * - Ring node and registers
      - `tde_ring_node`, `u_ring_node` (ring domain), `tde_registers`,
        `u_registers`
      - One byte per `ring_clk` cycle
      - none
      - 1,500
+     - 2,227
    * - Bus stages
      - `tde_bus_stage`, `u_bus_west` and `u_bus_east`
      - 136 bits per cycle
      - none
      - 900
+     - 680
+   * - Clock control, reset synchronizers, top level
+     - `tde_clock_control`, `u_clock_control`, `u_rst_sync`,
+       `u_ring_rst_sync`
+     - none
+     - none
+     - none
+     - 48
    * - Clock tree, hold, scan-enable and reset buffers
      - none
      - none
      - none
      - 2,700
+     - none
 
-The estimate totals 28,200 cells. SRAMs, clock gates and synchronizers are
-always used through their wrappers: `tde_sram_512x64`, `tde_sram_64x64`,
-`tde_sram_256x64`, `tde_clock_gate`, `tde_sync` and `tde_reset_sync`.
+The estimate totaled 28,200 cells. Synthesis of the frozen RTL gives 36,585
+standard cells at one lane (run r05, commit 13dadfd), 30% more. The sweep and
+the candidate unit take most of the difference: with their pipeline, column
+sums and row stores they hold 3,442 and 3,917 flops. The synthesized netlist
+is flat. Registers, clock gates and macros keep the
+hierarchical path of their unit in the instance name (for example
+`u_sweep.lane[0].u_lane.flux[0]`), and each logic cell is counted with the
+unit whose registers and macros its outputs reach, or with the unit that feeds
+it where it reaches several. Every unit's count includes its own clock gates.
+The layout adds the buffers of the last row and the tie cells, 9,829 cells in
+all, so the routed block holds 46,414 standard cells and the seven macros.
+The record of run r07 (worst paths, unit sizes and cell growth) gives the
+count of each unit and of each kind of added cell.
+
+SRAMs, clock gates and synchronizers are always used through their
+wrappers: `tde_sram_512x64`, `tde_sram_64x64`, `tde_sram_256x64`,
+`tde_clock_gate`, `tde_sync` and `tde_reset_sync`.
 
 Aspect corrector
 ~~~~~~~~~~~~~~~~
