@@ -93,6 +93,66 @@ that arrives while the previous interval's sweep, candidate pass, match or bank
 clear is still running waits inside the block, and `evt_ready` falls once the
 input pipeline behind it is full.
 
+When `evt_ready` is high
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+`evt_ready` follows the state of the input path, which carries each transfer
+from the port to the image. The path has three places, and each is empty or
+holds one event or one marker:
+
+===================== ==========================================================
+Place                 Holds
+===================== ==========================================================
+Input register        A transfer from the edge that accepted it until it moves on
+Correction stage      A transfer during its aspect correction
+Accumulator input     A kept event or a marker until the accumulator takes it
+===================== ==========================================================
+
+The accumulator offers a slot in every other cycle. In a cycle in which any
+place holds a transfer, the offer alternates: a cycle with an offer is followed
+by one without and the reverse. After a cycle in which all three places are
+empty, the next cycle may or may not have an offer, because the phase then
+depends on the back end's own activity.
+
+At each rising edge of `clk` the path moves as follows, judged on the state of
+the cycle that the edge ends:
+
+#. The accumulator input is free when it is empty or the slot is offered. It
+   then takes what the correction stage holds, except an event that the
+   aspect correction drops, which leaves the path there.
+#. The correction stage is free when it is empty or the accumulator input is
+   free. It then takes the transfer that moves out of the input register, or
+   becomes empty.
+#. An event in the input register moves on when the correction stage is free.
+   A marker moves on when the correction stage is free, neither of the other
+   places holds a marker, and the back end is idle. The back end is busy from
+   the edge that takes the previous marker into the accumulator until that
+   interval's sweep, candidate pass, match and bank clear have all finished,
+   and during the init clear.
+#. A transfer at the edge enters the input register.
+
+`evt_ready` in the cycle after the edge is 1 exactly when the input register is
+then empty, or when it then holds an event and at least one of these holds:
+
+* the correction stage is empty after the edge,
+* the accumulator input will not be busy, which means that at the edge the
+  correction stage handed nothing on and the accumulator input was empty or
+  its slot was offered.
+
+An event that the correction stage hands on counts as filling the accumulator
+input for this rule even when the correction drops it. In every other cycle
+`evt_ready` is 0. A marker in the input register therefore holds `evt_ready`
+at 0 until it moves on, and the path never holds more than three transfers.
+
+After `rst_n` the path is empty and `evt_ready` stays 0 through the init clear.
+It rises at the 515th rising edge of `clk` at which `rst_n` is sampled high.
+
+The ports do not show three of the inputs to this rule: the slot phase after a
+cycle with an empty path, whether the correction drops an event, and the edge
+at which the back end becomes idle for a waiting marker. A testbench that
+cannot see them must allow either outcome for each and reject a value of
+`evt_ready` that no choice of them explains.
+
 Aspect correction
 ~~~~~~~~~~~~~~~~~
 

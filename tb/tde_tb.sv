@@ -120,6 +120,7 @@ module tde_tb;
     .ring_rst_n(ring_rst_n),
     .evt_valid(evt_valid),
     .evt_ready(evt_ready),
+    .evt_mark(evt_mark),
     .alert_valid(alert_valid),
     .alert_ready(alert_ready),
     .alert_data(alert_data),
