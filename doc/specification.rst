@@ -445,6 +445,43 @@ Every enable register is clocked on the open side of the gates that it
 drives. Every gate is a `tde_clock_gate`, and no clock is gated by plain logic.
 The SRAM clocks are gated by their own access requests.
 
+Unit gates
+~~~~~~~~~~
+
+`u_clock_control` holds one enable for each unit gate. The enable of a unit is
+high in cycle n exactly when the unit had work in cycle n-1 or n-2, and in
+every other cycle the unit's clock must be stopped. The extra cycle lets the
+last result of the work settle in the unit's registers. The enables and the
+registers that remember the work reset to 1, so every unit clock runs in reset
+and in the first two cycles after it.
+
+================== ===================== ==================================================
+Unit               Enable                Work
+================== ===================== ==================================================
+Aspect corrector   `aspect_enable`       An event transfer at the port, or a transfer in the
+                                         input register, the correction stage or the
+                                         accumulator input
+Accumulator        `accumulator_enable`  Aspect work, an event in the accumulator's
+                                         pipeline, a marker in its four marker cycles, a
+                                         bank clear or the init clear, a busy sweep or a
+                                         busy candidate unit
+Sweep              `sweep_enable`        A marker in the accumulator's four marker cycles, or
+                                         a busy or active sweep
+Candidates         `candidates_enable`   Sweep work, a busy candidate unit, or a busy matcher
+Matcher            `matcher_enable`      A list waiting for the matcher, or a matcher that is
+                                         not idle, including the catalog clear
+================== ===================== ==================================================
+
+The candidate unit counts as busy up to and including the cycle in which it
+offers the finished list to the matcher, because the matcher's busy flag is
+registered and rises only in the next cycle. The back end is then busy without
+a gap from the sweep to the last alert.
+
+Assertions in `tde_clock_control` check the enable of every unit gate in every
+cycle of every testbench run, so a clock that runs while its unit is idle, or
+stops while it has work, fails the run. An assertion in `tde_candidates` checks
+that the candidate unit is busy while it offers its list.
+
 Port-facing registers
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -885,6 +885,9 @@ module tde_candidates #(
     end
   end
 
+  // Stay busy while the list is offered, because the matcher reports busy only from the next cycle
+  assert property (@(posedge clk) disable iff (!rst_n) list_valid |-> cand_busy);
+
   // Serve the finished list
   logic serve_enable_q;
   logic serve_clk;

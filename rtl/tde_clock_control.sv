@@ -64,4 +64,16 @@ module tde_clock_control (
     end
   end
 
+  // Open each gate exactly in the two cycles after work, once the reset values have passed
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n, 2) |-> aspect_enable == ($past(aspect_work) || $past(aspect_work, 2)));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n, 2) |-> accumulator_enable == ($past(accumulator_work) || $past(accumulator_work, 2)));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n, 2) |-> sweep_enable == ($past(sweep_work) || $past(sweep_work, 2)));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n, 2) |-> candidates_enable == ($past(candidates_work) || $past(candidates_work, 2)));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n, 2) |-> matcher_enable == ($past(matcher_work) || $past(matcher_work, 2)));
+
 endmodule
