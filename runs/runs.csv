@@ -9,3 +9,4 @@ r04-eco,28e0539,eco,1,46421,10016,0.751,0.000,0.105,0,0,,one round: 3 buffers an
 r04-final,28e0539,final,1,46421,10016,0.751,0.000,0.105,0,0,985415,GDS merged; no TopMetal2
 r04-signoff,28e0539,signoff,1,46421,10016,0.819,0.000,0.061,0,0,985415,whole sign-off: SIGNOFF PASS; DRC density not checked
 r05-release,13dadfd,signoff,1,46421,10016,0.819,0.000,0.061,0,0,985415,make signoff from a clean checkout: SIGNOFF PASS and own checks passed
+r06-mutants,cc4ddce,signoff (lock design bench mutants coverage),1,,,,,,,,,mutants 29 of 30 and 18 of 20 caught; evt_ready rule kills the aspect stall mutant; three survive

@@ -1,0 +1,121 @@
+Run r06: the four surviving mutants
+===================================
+
+Run r03 left four mutants alive, each explained there by a behaviour that the
+interface specification did not define. This run gives two of those
+behaviours a rule, checks the rules, and reruns the sign-off set of CI
+(`signoff run signoff/pembina_tde.toml --only
+lock,design,bench,mutants,coverage`). The draw is the same as in r03, so the
+rows below compare like with like.
+
+============================ ================= =================
+Draw                         Before (r03)      After (r06)
+============================ ================= =================
+All modules                  28 of 30          29 of 30
+Control logic                18 of 20          18 of 20
+Line coverage                99.678 %          99.678 %
+Branch coverage              98.936 %          98.936 %
+Bench, twelve runs           27.6 s            29.3 s
+============================ ================= =================
+
+::
+
+   PASS  bench        16 of 16 items passed, 29 s
+   PASS  coverage     3 of 3 items passed, 34 s
+   PASS  mutants      2 of 2 items passed, 247 s
+   all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+   control pass 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+   4,all,caught,"test=random,seed=1","rtl/tde_aspect.sv:107: 's1_valid & ~s2_free' inverted, ..."
+   10,all,survived,,rtl/tde_clock_control.sv:41: u_clock_control.sweep_work_last inverted
+   90,control,survived,,"rtl/tde_candidates.sv:883: 'phase_q == FINISH' stuck at 0 ..."
+   92,control,survived,,"rtl/tde_sweep.sv:117: u_sweep.slot[8] stuck at 0 ..."
+
+Stage-1 stall term of the aspect corrector (mutant 4)
+------------------------------------------------------
+
+The mutant inverts `s1_valid & ~s2_free` in the prediction that sets
+`evt_ready`. It raises `evt_ready` into a full input path one cycle before the
+accumulator's slot, and lowers it after an event enters an empty input
+register while the accumulator input is about to fill. No event is lost, so only a
+cycle-exact rule could see it. The interface specification now says exactly
+when `evt_ready` is high (Events, When `evt_ready` is high): three places,
+the accumulator's slot in alternate cycles, the marker's wait for the back
+end, and the rise at the 515th edge after `rst_n`. The port checker follows
+every state of the input path that the ports leave open (slot phase after an
+empty cycle, dropped events, marker release) and fails when none explains the
+observed `evt_ready`. It is caught now. Run on the mutated RTL, the checker
+failed five of the twelve runs (detect, aspect, rotation and both random
+runs), for example::
+
+   ERROR 355732.6 ns: evt_ready is 0, the input path allows only 1 (states E-M/0)
+
+Sweep gate held one cycle past the work (mutant 10)
+---------------------------------------------------
+
+The mutant stops the sweep's clock one cycle early and then runs it while the
+sweep is idle. The sweep's registers hold in those cycles, so nothing changes
+at the ports. The specification now gives the rule for every unit gate
+(Clock gating, Unit gates): the enable is high exactly in the two cycles after
+the unit's work. Assertions in `tde_clock_control` check all five enables in
+every cycle. On the mutated RTL every run fails 233 ns after the start::
+
+   [233000] %Error: tde_clock_control.sv:72: Assertion failed in tde_tb.dut.u_clock_control: 'assert' failed.
+
+The sign-off's mutant check still counts it as a survivor. It does not
+simulate the RTL: it reads the design with `read_slang --ignore-assertions`,
+removes every formal cell (`chformal -remove`), flattens it and runs the
+testbench on the Verilog that it writes back (`mutants/mutated.v`, which
+holds no assertion). No assertion form placed in the RTL reaches that
+simulation, and the testbench may not look inside the block, so an internal
+check cannot kill this mutant in the sign-off.
+
+Candidate busy in the list hand-off cycle (mutant 90)
+-----------------------------------------------------
+
+The mutant drops `cand_busy` in the cycle in which the candidate unit offers
+its list (`list_valid`). The matcher's busy flag is registered and rises one
+cycle later, so the back end would look idle for that cycle. The bank clear
+hides it at the ports: it starts at the end of the candidate pass and takes
+512 cycles, and the hand-off follows at most 16 cycles after the clear starts
+(the 14 divider steps of the last centroid and two phase steps), so
+`clear_busy` holds STATUS, the marker gate and the accumulator's clock in that
+cycle. The specification now says that the candidate unit is busy through the
+hand-off, and an assertion in `tde_candidates` (`list_valid |-> cand_busy`)
+fails all twelve runs on the mutated RTL. For the reason given under mutant
+10, the sign-off's mutant check cannot see that assertion, and the mutant
+survives there. No proof of equivalence was made.
+
+Slot counter bit 8 in the hold branch (mutant 92)
+-------------------------------------------------
+
+In the flattened design the mutant clears bit 8 of `slot` on the hold path of
+`else if (sweep_active && slot <= FINAL_SLOT)`. That path is taken only while
+the sweep is idle or past slot 513, and then bit 8 is already 0, because
+`slot` ends each sweep at 514. The mutated RTL passes all twelve runs. A
+proof was attempted: the invariant that bit 8 is set only while the sweep is
+active and `slot <= FINAL_SLOT`, from reset, on `tde_sweep` alone with the
+clock gates modelled and the line buffers cut, with `abc pdr` under
+SymbiYosys. It was still open at frame 484 after 15 minutes and was stopped.
+That is not a proof, so nothing was committed and the mutant is listed as a
+survivor.
+
+Checks on the assertion form
+----------------------------
+
+The assertions are concurrent properties with `disable iff` and `$past`, the
+form that the RTL already used. Synthesis of the changed RTL gave
+`build/pembina_tde/1_synth.v` identical byte for byte to the netlist of the
+released build (SHA-256 382ce466...d5cde829 for both). The design check of the
+sign-off accepted the files, both simulators passed every run
+(`tools/run_bench.sh`: 13 passed, Verilator runs 30.1 s on a shared machine),
+the four-state reset check passed on the RTL and on the final netlist, and
+`make equiv` proved the placed netlist equal to the RTL with the assertions in
+it (EQUIVALENT, exit 0).
+
+What stays open
+---------------
+
+Mutants 10, 90 and 92 survive the sign-off's mutant check, which stays above
+both bars. Mutants 10 and 90 change nothing at the ports, and the assertions
+that catch them act only in the testbench runs on the RTL. Mutant 92 is
+believed equivalent but is not proved.
