@@ -26,3 +26,7 @@ EQUIV_COMMAND = python3 tools/equiv.py $(1)
 
 # Testbench runs
 BENCH_COMMAND := tools/run_bench.sh
+
+# First line of every view that the router writes
+# It names the router's build, so the hand-off copies drop it and put their own generator line first.
+VIEW_STAMP_PATTERN := ^\(\# \|\/\* \)generated-by: $(ROUTER)
