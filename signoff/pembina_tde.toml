@@ -87,3 +87,28 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Hand-off views that integration reads first
+[[rebuilt]]
+committed = "views/pembina_tde.lef"
+built = "build/pembina_tde/handoff/pembina_tde.lef"
+
+[[rebuilt]]
+committed = "views/pembina_tde_slow.lib"
+built = "build/pembina_tde/handoff/pembina_tde_slow.lib"
+
+[[rebuilt]]
+committed = "views/pembina_tde_fast.lib"
+built = "build/pembina_tde/handoff/pembina_tde_fast.lib"
+
+[[rebuilt]]
+committed = "views/pembina_tde_func.sdc"
+built = "build/pembina_tde/handoff/pembina_tde_func.sdc"
+
+[[rebuilt]]
+committed = "views/pembina_tde_shift.sdc"
+built = "build/pembina_tde/handoff/pembina_tde_shift.sdc"
+
+[[rebuilt]]
+committed = "views/pembina_tde_bus_pins.csv"
+built = "build/pembina_tde/handoff/pembina_tde_bus_pins.csv"
