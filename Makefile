@@ -154,9 +154,11 @@ $(HANDOFF_DIR)/%.csv: $(VIEWS_DIR)/%.csv FORCE
 	$(call HANDOFF_COPY,# $(call HANDOFF_NOTE,flow/checks/bus_pin_order.py))
 
 # Hand-off to chip integration
+# The view checks read the hand-off copies, the built netlist and parasitics, and the committed bus pin order.
 .PHONY: handoff update-views
 
 handoff: $(HANDOFF_FILES)
+	@$(MAKE) --no-print-directory lef-view
 
 update-views: $(HANDOFF_FILES)
 	cp $(HANDOFF_FILES) views/
@@ -196,7 +198,7 @@ picture: $(RESULTS_DIR)/3_place.def
 # final netlist, or the placed one until routing has run.
 OWN_CHECKS_DIR ?= build/own_checks
 OWN_NETLIST = $(firstword $(wildcard $(RESULTS_DIR)/7_final.v) $(RESULTS_DIR)/3_place.v)
-OWN_CHECKS := scan-shift reset-xstate gated-flops power-ratio no-topmetal2
+OWN_CHECKS := scan-shift reset-xstate gated-flops power-ratio no-topmetal2 lef-view
 export OWN_CHECKS_DIR
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -220,6 +222,10 @@ power-ratio:
 no-topmetal2:
 	$${PYTHON_EXE:-python3} flow/checks/no_topmetal2.py --self-test
 	$${PYTHON_EXE:-python3} flow/checks/no_topmetal2.py
+
+lef-view:
+	python3 flow/checks/lef_view.py --self-test
+	python3 flow/checks/lef_view.py
 
 # Every check runs even when an earlier one fails.
 own-checks:
