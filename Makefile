@@ -158,7 +158,7 @@ $(HANDOFF_DIR)/%.csv: $(VIEWS_DIR)/%.csv FORCE
 .PHONY: handoff update-views
 
 handoff: $(HANDOFF_FILES)
-	@$(MAKE) --no-print-directory lef-view
+	@$(MAKE) --no-print-directory lef-view liberty-view
 
 update-views: $(HANDOFF_FILES)
 	cp $(HANDOFF_FILES) views/
@@ -198,7 +198,7 @@ picture: $(RESULTS_DIR)/3_place.def
 # final netlist, or the placed one until routing has run.
 OWN_CHECKS_DIR ?= build/own_checks
 OWN_NETLIST = $(firstword $(wildcard $(RESULTS_DIR)/7_final.v) $(RESULTS_DIR)/3_place.v)
-OWN_CHECKS := scan-shift reset-xstate gated-flops power-ratio no-topmetal2 lef-view
+OWN_CHECKS := scan-shift reset-xstate gated-flops power-ratio no-topmetal2 lef-view liberty-view
 export OWN_CHECKS_DIR
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -226,6 +226,10 @@ no-topmetal2:
 lef-view:
 	python3 flow/checks/lef_view.py --self-test
 	python3 flow/checks/lef_view.py
+
+liberty-view:
+	python3 flow/checks/liberty_view.py --self-test
+	python3 flow/checks/liberty_view.py
 
 # Every check runs even when an earlier one fails.
 own-checks:
