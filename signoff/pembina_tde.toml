@@ -87,3 +87,17 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Mutants caught only by assertions
+# The mutant check simulates the design without its assertions and counts these two as survivors,
+# so they are planted here against the bench on the RTL.
+
+# Sweep gate enable with sweep_work_last inverted
+[[fault]]
+patch = "tests/faults/sweep_gate_held.patch"
+fails = "bench"
+
+# Candidate unit idle in the list hand-off cycle
+[[fault]]
+patch = "tests/faults/cand_busy_early.patch"
+fails = "bench"
