@@ -67,7 +67,14 @@ removes every formal cell (`chformal -remove`), flattens it and runs the
 testbench on the Verilog that it writes back (`mutants/mutated.v`, which
 holds no assertion). No assertion form placed in the RTL reaches that
 simulation, and the testbench may not look inside the block, so an internal
-check cannot kill this mutant in the sign-off.
+check cannot kill this mutant in the mutant check.
+
+The same change is planted as a sign-off fault instead
+(`tests/faults/sweep_gate_held.patch`, with `fails = "bench"`). The faults
+check applies it to a copy of the project and runs the bench on the RTL with
+its assertions, and all twelve runs fail::
+
+   pass sweep_gate_held: caught by bench:run/test=workload: %Error: tde_clock_control.sv:72: Assertion failed in tde_tb.dut.u_clock_control: 'assert' failed.
 
 Candidate busy in the list hand-off cycle (mutant 90)
 -----------------------------------------------------
@@ -84,6 +91,12 @@ hand-off, and an assertion in `tde_candidates` (`list_valid |-> cand_busy`)
 fails all twelve runs on the mutated RTL. For the reason given under mutant
 10, the sign-off's mutant check cannot see that assertion, and the mutant
 survives there. No proof of equivalence was made.
+
+The mutant is planted as the fault `tests/faults/cand_busy_early.patch`, in
+which the `phase_q == FINISH` term of `cand_busy` is replaced by `1'b0`. The
+faults check fails all twelve runs on it::
+
+   pass cand_busy_early: caught by bench:run/test=workload: %Error: tde_candidates.sv:889: Assertion failed in tde_tb.dut.u_candidates: 'assert' failed.
 
 Slot counter bit 8 in the hold branch (mutant 92)
 -------------------------------------------------
@@ -116,6 +129,15 @@ What stays open
 ---------------
 
 Mutants 10, 90 and 92 survive the sign-off's mutant check, which stays above
-both bars. Mutants 10 and 90 change nothing at the ports, and the assertions
-that catch them act only in the testbench runs on the RTL. Mutant 92 is
-believed equivalent but is not proved.
+both bars (29 of 30 and 18 of 20 in `make ci-signoff` after the faults were
+added). Mutants 10 and 90 change nothing at the ports, and the mutant check
+will keep counting them as survivors because it cannot see assertions. The
+faults check, which runs in the whole sign-off but not in the CI set, shows
+the bench catching both. It needs no build and took 34 to 46 s alone,
+including a clean bench run::
+
+   PASS  faults       2 of 2 items passed, 34 s
+
+You can repeat it with `signoff run signoff/pembina_tde.toml --only faults
+--out build/signoff/faults`. Mutant 92 is believed equivalent but is not
+proved.
