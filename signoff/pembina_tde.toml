@@ -112,3 +112,17 @@ built = "build/pembina_tde/handoff/pembina_tde_shift.sdc"
 [[rebuilt]]
 committed = "views/pembina_tde_bus_pins.csv"
 built = "build/pembina_tde/handoff/pembina_tde_bus_pins.csv"
+
+# Mutants caught only by assertions
+# The mutant check simulates the design without its assertions and counts these two as survivors,
+# so they are planted here against the bench on the RTL.
+
+# Sweep gate enable with sweep_work_last inverted
+[[fault]]
+patch = "tests/faults/sweep_gate_held.patch"
+fails = "bench"
+
+# Candidate unit idle in the list hand-off cycle
+[[fault]]
+patch = "tests/faults/cand_busy_early.patch"
+fails = "bench"
