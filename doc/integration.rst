@@ -11,66 +11,144 @@ on the north edge. What the block does at its ports is defined in the
 interface specification (Pembina-TDE interface), and how it is built in the
 specification (Pembina-TDE specification).
 
-The views below come from the routed layout that passed the whole sign-off
-run r04 (see the project README for its figures).
+The views below come from the routed layout of run r05 (commit 13dadfd),
+which later commits leave unchanged. Its whole sign-off was repeated in run
+r08 with the same figures.
 
 Views
 -----
 
-You build the views with::
+The text views that you read first are committed in `views/`. Each begins
+with a comment line that names its generator, and the sign-off compares every
+one of them with a fresh build of the same layout (`[[rebuilt]]` in
+`signoff/pembina_tde.toml`). The GDS, the netlist and the SPEF files are
+built and not committed. You build every view with::
 
    make handoff
 
-This runs the hand-off views stage on the final layout and then checks the
-bus pin order and writes it as a table. Every file is placed in
-`build/pembina_tde/views/`.
+This writes the views into `build/pembina_tde/views/`, the headed copies of
+the text views into `build/pembina_tde/handoff/`, and then runs the checks
+of the next section. `make update-views` copies a new build into `views/`.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 32 14 54
 
    * - File
+     - Committed
      - Contents
-   * - `pembina_tde.gds`
-     - Layout of the block with the cells and SRAMs merged in
    * - `pembina_tde.lef`
+     - yes
      - Abstract with the pins on their layers, antenna data and obstructions
    * - `pembina_tde_slow.lib`
+     - yes
      - Timing model at 1.08 V and 125 C
    * - `pembina_tde_fast.lib`
+     - yes
      - Timing model at 1.32 V and -40 C (the SRAMs' fast view is at -55 C)
-   * - `pembina_tde.v`
-     - Final netlist without supply pins and fill cells
-   * - `pembina_tde_slow.spef`, `pembina_tde_fast.spef`
-     - Extracted parasitics of the final layout at each corner
    * - `pembina_tde_func.sdc`, `pembina_tde_shift.sdc`
+     - yes
      - Constraints of the functional and scan shift modes, as the block was
        closed against them
    * - `pembina_tde_bus_pins.csv`
+     - yes
      - Bus pin order, one row for each bit
+   * - `pembina_tde.gds`
+     - no
+     - Layout of the block with the cells and SRAMs merged in
+   * - `pembina_tde.v`
+     - no
+     - Final netlist without supply pins and fill cells
+   * - `pembina_tde_slow.spef`, `pembina_tde_fast.spef`
+     - no
+     - Extracted parasitics of the final layout at each corner
+
+The release record in `runs/` gives the size and checksum of each built view.
 
 The abstract blocks Metal1 to TopMetal1 over the whole die, so the top reaches
 the block only at its pins. It has no shape on TopMetal2.
-
-Each timing model is written in a session that loads only its own corner,
-because a session with both corners gives every model the slow corner's
-clock-to-output. Time each corner of the top with only that corner's model
-loaded as well. When both models were read into one session, the fast corner
-took the slow corner's clock tree delay (1.59 ns instead of 0.66 ns).
-
-The models are written from the functional constraints without the driving
-cell on the inputs, because a model counts the clock port's driver into every
-arc. They already contain the 5% on-chip variation of the block's own paths.
-To avoid counting it twice, set the derate of the block's cell to 1.0 in the
-top, for example at the slow corner (`pembina_tde_fast` at the fast one)::
-
-   set_timing_derate -early 1.0 -cell_delay [get_lib_cells pembina_tde_slow/pembina_tde]
-   set_timing_derate -late 1.0 -cell_delay [get_lib_cells pembina_tde_slow/pembina_tde]
 
 The written mode constraints have the port budgets resolved against this
 layout, so they name the clock pin of a register near the mean clock arrival
 as the reference pin. They are meant for flat timing of the block in the top
 and for reference, not for another implementation run.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+Two checks read the views alone, as a chip flow would. Both run in
+`make handoff` and among the project's own checks in `make signoff`, and each
+first runs on bad copies of the views and must see them fail.
+
+`make lef-view` reads only the abstract and the committed bus pin table. It
+checks that every pin is on the edge given below (171 west, 202 east, 20
+north, 20 south), that every signal pin is on Metal1 to Metal5 and both
+supplies are on TopMetal1 only, that bit i of `mmw_in` and `mmw_out` lie at
+the same y on Metal3 in the order of the table, and that nothing is drawn on
+TopMetal2 or TopVia2. Its bad cases are two bus pins swapped on one edge, the
+same swap on both edges, a ring pin moved south, a TopMetal2 strap on `VDD`
+and a missing file.
+
+`make liberty-view` times a small top that holds only the timing model, at
+each corner, against the routed netlist with that corner's SPEF under the
+same budgets, and compares the slack of every interface port. A model may be
+at most 5 ps optimistic, a tenth of the 50 ps hold uncertainty, which is the
+tightest margin at any port. It may be at most 25 ps pessimistic, under 1%
+of the tightest budget, because a larger difference points to a wrong arc
+even though it is safe. Its bad cases are a model with the setup arc of
+`mmw_in[5]` removed, one with the `alert_valid` output arcs 10% faster, and
+a missing model. On the current views the models agree with the block within
+2.3 ps on all 391 interface ports at both corners:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 15 15 15
+
+   * - Group, worst slack in ns
+     - Setup slow
+     - Hold slow
+     - Setup fast
+     - Hold fast
+     - Largest difference
+   * - Events
+     - 2.044
+     - 0.546
+     - 3.793
+     - 0.149
+     - 1 ps
+   * - Alerts
+     - 1.878
+     - 0.605
+     - 3.371
+     - 0.193
+     - 1 ps
+   * - Bus in
+     - 2.107
+     - 0.334
+     - 3.186
+     - 0.118
+     - 1 ps
+   * - Bus out
+     - 2.726
+     - 0.572
+     - 3.474
+     - 0.196
+     - 1 ps
+   * - Ring in
+     - 16.478
+     - 0.335
+     - 18.256
+     - 0.109
+     - 2 ps
+   * - Ring out
+     - 18.692
+     - 0.415
+     - 19.081
+     - 0.139
+     - 2 ps
+
+The slack values are the block's own, from the flow's extraction, with the
+budgets counted from the mean clock arrival as described below.
 
 Pins
 ----
@@ -210,9 +288,9 @@ tree delay would not meet.
      - 8 ns
      - Its own clock
 
-The minimum budget is 0 ns on every port in the table, in both modes. The following arcs
-were read back from the models, with propagated clocks and times counted from
-the edge at the clock pin:
+The minimum budget is 0 ns on every port in the table, in both modes. The
+following arcs were read back from the models of the run r05 layout, with
+propagated clocks and times counted from the edge at the clock pin:
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +321,48 @@ the edge at the clock pin:
      - 0.97 ns
      - 0.41 ns
 
+Timing models
+-------------
+
+The timing models describe the block in the functional mode only, at the
+slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C, SRAMs at
+-55 C). Each is written in a session that loads only its own corner, because
+a session with both corners gives every model the slow corner's
+clock-to-output. Load only one corner's model in each timing run of the top
+as well. The models come from the flow's own extraction of the routed layout,
+not from the sign-off's extraction, which reads the worst path 0.07 ns better
+at the slow corner and 0.04 ns worse at the fast one (run r07).
+
+For every signal pin a model holds the setup and hold arcs of the inputs and
+the clock-to-output arcs of the outputs against the pin's clock, with the
+block's clock tree folded in. The tree's insertion delay is given as minimum
+and maximum clock tree paths (the table above). The setup and hold arcs
+already contain the block's 5% on-chip variation, but the clock-to-output
+arcs are nominal. Derate the block's cell as you derate your own cells, for
+example at the slow corner (`pembina_tde_fast` at the fast one)::
+
+   set_timing_derate -early 0.95 -cell_delay [get_lib_cells pembina_tde_slow/pembina_tde]
+   set_timing_derate -late 1.05 -cell_delay [get_lib_cells pembina_tde_slow/pembina_tde]
+
+A cell-delay derate leaves the setup and hold arcs unchanged. Without it an
+output reads up to 0.15 ns too much slack at the slow corner (`evt_ready`,
+and 0.14 ns on the bus outputs) and about 0.055 ns at the fast corner.
+
+The port budgets count from the block's mean clock arrival at its registers:
+`clk` 1.663 ns at slow and 0.696 ns at fast, `ring_clk` 0.514 ns and
+0.223 ns. Clock the neighbouring registers at that latency and derate it as
+you derate your own tree. Timed that way, with propagated clocks, a
+`sg13g2_buf_4` on each data input and 10 fF on each output, the models agree
+with the routed block within 2.3 ps on every interface port.
+
+The models leave out the exceptions between `clk` and `ring_clk`, which name
+registers inside the block and no port, so no crossing is timed through a
+model. They have no arcs for `scan_en` and `scan_mode`, which the functional
+constraints hold at 0. The reset pins carry only a setup arc against their
+own clock, from the one-period bound in the functional constraints, and no
+hold arc. Time the shift mode, and any path that needs the sign-off's
+extraction, flat with the netlist, the corner's SPEF and the mode's SDC.
+
 Supplies and power grid
 -----------------------
 
@@ -259,10 +379,13 @@ TopMetal2 lines must keep 5 um apart where one of them is wider than 5 um and
 they run side by side for more than 50 um (the kit's TM2.bR). Your straps
 over the block must meet that rule as well.
 
-The specification allows the block a static IR drop of 3% on each supply.
-Measured at the sign-off workload (about 20 mW) with ideal supplies at every
-TopMetal1 pin shape, the block's own drop is 0.04% on VDD and on VSS. The
-drop in your grid adds to it.
+The specification allows a static IR drop of 3% on each supply, from the
+chip's supply to the cells, and the drops of the levels add. Measured at the
+sign-off workload (19.98 mW) with ideal supplies at every TopMetal1 pin
+shape, the block's own drop is 0.04% on `VDD` and on `VSS` (runs r05 and
+r08). The block therefore uses about 1.3% of the limit and leaves 2.96% of
+the supply voltage (32 mV of 1.08 V) to the chip's grid and pads down to the
+block's pins.
 
 Resets
 ------
@@ -286,9 +409,25 @@ any clock or none.
      - `ring_clk`
      - 4 `ring_clk` cycles (133.3 ns) with both clocks running
 
-Either reset can be applied alone. After `rst_n` the block clears its image
-banks and catalog for 512 `clk` cycles and keeps `evt_ready` at 0 until that
-is done. In the functional constraints each reset pin is bounded to 8.333 ns
+Either reset can be applied alone, and no port accepts a transfer while the
+logic behind it is in reset.
+
+`rst_n` alone
+  The core stops whatever it was doing, `evt_ready` and `alert_valid` fall,
+  and after release the block clears its image banks and catalog for 512
+  `clk` cycles. `evt_ready` stays 0 until that is done and rises at the
+  515th rising `clk` edge at which `rst_n` is high. The ring keeps running,
+  and a packet for this node during the reset or the clear is forwarded with
+  its refused flag set and changes nothing.
+
+`ring_rst_n` alone
+  The ring node restarts, `ring_out_valid` falls and a packet inside the node
+  is lost. A packet whose first byte arrives at the third rising `ring_clk`
+  edge after release, or later, is handled normally. The core keeps running
+  with its register values, and a core access requested before the reset
+  either completes whole or does not happen.
+
+The interface specification (Resets) gives the exact rules. In the functional constraints each reset pin is bounded to 8.333 ns
 into its synchronizers and carries no hold requirement. The interface
 specification describes what each reset does at the ports.
 
@@ -311,31 +450,74 @@ Scan
    * - `scan_out[7:0]`
      - Chain outputs
 
-Chains 0 to 6 hold the `clk` flip-flops (1,404 or 1,405 each in the current
-layout) and chain 7 holds the 186 `ring_clk` flip-flops. In the shift mode the
-tester drives both clocks at 25 MHz, holds `scan_en`, `scan_mode`, `rst_n` and
-`ring_rst_n` at 1, and has 8 ns on every port. `scan_en` and `scan_mode` have
-no arcs in the timing models, because the functional constraints hold them
-constant. Use the shift constraints to time the scan ports in that mode.
+The block has eight chains of full scan, stitched by location after global
+placement. Chains 0 to 6 hold the `clk` flip-flops (1,404 or 1,405 each) and
+chain 7 holds the 186 `ring_clk` flip-flops, 10,016 in all. Every chain is
+shifted end to end in the scan shift check of runs r05 and r08. In the shift
+mode the tester drives both clocks at 25 MHz (40 ns) and has 8 ns on every
+port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - Pin
+     - Functional
+     - Shift
+     - Capture
+   * - `scan_mode`
+     - 0
+     - 1
+     - 1
+   * - `scan_en`
+     - 0
+     - 1
+     - 0
+   * - `rst_n`, `ring_rst_n`
+     - As needed
+     - 1
+     - Tester's choice
+   * - `clk`, `ring_clk`
+     - 120 MHz, 30 MHz
+     - 25 MHz
+     - 25 MHz
+
+`scan_en` and `scan_mode` have no arcs in the timing models, because the
+functional constraints hold them constant. Use the shift constraints to time
+the scan ports in that mode. The capture mode has no constraints of its own
+and was not timed.
 
 Measured figures
 ----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 44 36 20
 
    * - Figure
      - Value
+     - Run
    * - Idle power against full load (limit 15%)
      - 4.2% (1.24 of 29.49 mW of standard-cell power, bus quiet)
+     - r05, r08
    * - Partial-load power against full load (limit 35%)
      - 6.5% (1.93 of 29.49 mW)
+     - r05, r08
    * - Static IR drop of the block (limit 3% on each supply)
-     - 0.04% on VDD and VSS, ideal supplies at the TopMetal1 pins
+     - 0.04% on `VDD` and `VSS`, ideal supplies at the TopMetal1 pins
+     - r05, r08
    * - Worst setup and hold slack over both modes and corners
      - +0.819 ns and +0.061 ns
+     - r05, r08
+   * - Flops behind clock gates (limit 85%)
+     - 99.34% (9,950 of 10,016)
+     - r05, r08
 
-The power ratios come from the testbench's full, partial and idle workloads
-simulated on the routed netlist without cell delays, at the typical corner
-with extracted parasitics, so glitch power is left out.
+The power ratios use three testbench workloads with the bus quiet: full load
+is one event every two cycles with a sweep running (`test=workload`), partial
+load one event every 32 cycles without a sweep (`test=partial`), and idle no
+events and no sweep (`test=idle`). Each is simulated on the routed netlist
+without cell delays, and its switching activity is read into the timer with
+the extracted parasitics at the typical corner. The ratio is the
+standard-cell power of each against full load, SRAMs left out, so glitch
+power is not counted.
