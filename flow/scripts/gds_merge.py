@@ -107,7 +107,10 @@ def main():
             failures += 1
 
     # Write the merged layout
-    layout.write(args.out)
+    # Timestamps are left out so that a rebuild gives the same bytes and the release checksum holds.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"wrote {args.out}")
     if failures:
         print(f"{failures} checks failed")
