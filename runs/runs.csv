@@ -10,3 +10,4 @@ r04-final,28e0539,final,1,46421,10016,0.751,0.000,0.105,0,0,985415,GDS merged; n
 r04-signoff,28e0539,signoff,1,46421,10016,0.819,0.000,0.061,0,0,985415,whole sign-off: SIGNOFF PASS; DRC density not checked
 r05-release,13dadfd,signoff,1,46421,10016,0.819,0.000,0.061,0,0,985415,make signoff from a clean checkout: SIGNOFF PASS and own checks passed
 r06-mutants,cc4ddce,signoff (lock design bench mutants coverage),1,,,,,,,,,mutants 29 of 30 and 18 of 20 caught; evt_ready rule kills the aspect stall mutant; three survive
+r08-closure,3cdd33e,signoff,1,46421,10016,0.819,0.000,0.061,0,0,985415,whole sign-off with the die area and aspect goals and size ratio 1.0: SIGNOFF PASS; nothing pending; recorded

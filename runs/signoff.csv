@@ -7,6 +7,7 @@ pembina_tde,bench_window_start_ns,151162
 pembina_tde,cell_area_um2,985415
 pembina_tde,core_area_um2,2.91894e+06
 pembina_tde,die_area_um2,2.99572e+06
+pembina_tde,die_aspect,1.59993
 pembina_tde,excepted_endpoints,1176
 pembina_tde,exceptions,20
 pembina_tde,hold_slack_ns,0.061171
