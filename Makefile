@@ -240,3 +240,20 @@ cell-growth: $(RESULTS_DIR)/7_final.odb
 	  GROWTH_STAGE=$$stage GROWTH_DIR=$(GROWTH_DIR) $(call LAYOUT_COMMAND,flow/reports/stage_cells.tcl) || exit 1; \
 	done
 	python3 flow/reports/cell_growth.py $(GROWTH_DIR)
+
+# Slot counter proof
+# proof-sweep-slot proves by induction that the slot counter never takes its hold path with bit 8 set,
+# and fails on any other outcome. proof-sweep-slot-fail runs a false claim on the same harness (bit 8
+# never set) and passes only when the prover finds it broken, at slot 256 after about two minutes.
+FORMAL_DIR := $(abspath $(RESULTS_DIR)/formal)
+
+.PHONY: proof-sweep-slot proof-sweep-slot-fail
+
+proof-sweep-slot:
+	cd formal/sweep_slot && sby -f -d $(FORMAL_DIR)/sweep_slot_prove sweep_slot.sby prove
+	grep -q '^PASS 0 ' $(FORMAL_DIR)/sweep_slot_prove/status
+
+proof-sweep-slot-fail:
+	cd formal/sweep_slot && sby -f -d $(FORMAL_DIR)/sweep_slot_seen_to_fail sweep_slot.sby seen_to_fail
+	grep -q '^FAIL 0 ' $(FORMAL_DIR)/sweep_slot_seen_to_fail/status
+	grep 'asserted in frame' $(FORMAL_DIR)/sweep_slot_seen_to_fail/logfile.txt
