@@ -9,6 +9,7 @@ import time
 STEPS = [
     ("reference model checks", "model-check", None),
     ("sign-off lock, design, bench, mutants and coverage", "ci-signoff", None),
+    ("proof of the sweep slot mutant", "proof-sweep-slot", None),
     ("synthesis to placement", "place", None),
     ("placement checks", "place-checks", "place"),
     ("equivalence with the RTL", "equiv", "place"),

@@ -103,14 +103,46 @@ Slot counter bit 8 in the hold branch (mutant 92)
 
 In the flattened design the mutant clears bit 8 of `slot` on the hold path of
 `else if (sweep_active && slot <= FINAL_SLOT)`. That path is taken only while
-the sweep is idle or past slot 513, and then bit 8 is already 0, because
-`slot` ends each sweep at 514. The mutated RTL passes all twelve runs. A
-proof was attempted: the invariant that bit 8 is set only while the sweep is
-active and `slot <= FINAL_SLOT`, from reset, on `tde_sweep` alone with the
-clock gates modelled and the line buffers cut, with `abc pdr` under
-SymbiYosys. It was still open at frame 484 after 15 minutes and was stopped.
-That is not a proof, so nothing was committed and the mutant is listed as a
-survivor.
+the sweep is idle or past slot 513, and `slot` ends each sweep at 514, so bit
+8 should already be 0 there. The mutated RTL passes all twelve runs.
+
+A first proof attempt on the whole `tde_sweep` with `abc pdr` was still open
+at frame 484 after 15 minutes and proved nothing. The proof that followed
+cuts the problem down to the sweep's control cone. The harness in
+`formal/sweep_slot/` instantiates `tde_sweep` at one lane, replaces the clock
+gate, the line buffer and the lane by cut cells whose outputs are free, and
+keeps 316 cells with 24 flops. It treats the gated unit clock as the only
+clock, which is sound because every register in the cone is clocked by
+`unit_clk` with the asynchronous `rst_n`. A cycle counter from the accepted
+start pins every control register to an exact function of the count (preload
+of 43 cycles, main loop at `8 * slot + phase`, the valid delay line, the
+output row and column, `cell_last` and `sweep_done`), and summary invariants
+state that `slot <= 514`, that `slot` is 0 or 514 while the sweep is not
+active, and that `cell_valid && cell_last` implies `slot >= 512`. All of them
+are proved together with the main property by k-induction::
+
+   make proof-sweep-slot      (SymbiYosys, smtbmc z3, prove mode, depth 4)
+   summary: engine_0 (smtbmc z3) returned pass for basecase
+   summary: engine_0 (smtbmc z3) returned pass for induction
+   summary: successful proof by k-induction.
+   DONE (PASS, rc=0)
+
+The proof takes about 2 seconds and runs in CI. In every reachable state
+either reset, a start, the preload branch or the main-loop branch overrides
+the mutated mux, or `slot[8]` is 0, in which case the mutated value
+`{slot[9], slot[8] & ~on, slot[7:0]}` equals `slot`. The mutant therefore has
+the same next state as the design in every reachable state, and it is listed
+as proved equivalent. The sign-off's own equivalence attempt for survivors
+runs for about a minute from a start of zeros and did not decide it, so its
+count still shows a survivor.
+
+`make proof-sweep-slot-fail` runs the same harness with a false claim (bit 8
+of `slot` is never 1) under `abc bmc3` and passes only when the claim breaks.
+It breaks at frame 2093, where the schedule puts slot 256, after about two
+minutes. The proof also failed, as it should, when the expected `cell_last`
+time was moved by one cycle and when the property named `slot[9]` instead of
+`slot[8]`. A cross-check with `abc pdr` had not finished at frame 146 after
+10 minutes and claims nothing.
 
 Checks on the assertion form
 ----------------------------
@@ -139,5 +171,6 @@ including a clean bench run::
    PASS  faults       2 of 2 items passed, 34 s
 
 You can repeat it with `signoff run signoff/pembina_tde.toml --only faults
---out build/signoff/faults`. Mutant 92 is believed equivalent but is not
-proved.
+--out build/signoff/faults`. Mutant 92 is proved equivalent by
+`make proof-sweep-slot`, which CI runs, and the mutant check still counts it
+as a survivor because its own proof stops after about a minute.

@@ -12,78 +12,103 @@ bus passes through the block in two register stages. The block is one level,
 `pembina_tde`, implemented flat on IHP SG13G2 with seven SRAM macros at a core
 clock of 120 MHz.
 
-![Routed layout](doc/images/layout.png)
+![Floorplan of the final layout](doc/images/floorplan.png)
 
-The picture shows the routed block: the bank column on the west with its two
-channels and the bus corridor between `u_bank1` and `u_bank2`, the line
-buffers north of the corridor and the catalog in the south-east.
+The picture shows the final layout by unit (run r05 layout, drawn by
+`make floorplan-picture`): the four image banks in a column on the west with
+the bus corridor between `u_bank1` and `u_bank2`, the bus stages at both ends
+of the corridor, the line buffers and the sweep in the north-east, the
+candidate unit in the south and the matcher beside the catalog. Synthesis
+numbers most logic gates without a unit prefix, so the picture gives each
+such gate the unit of the cells that it is wired to.
+
+The block is judged by the installed sign-off command, `signoff`, which the
+project configures in `signoff/` and never modifies. Only its SIGNOFF PASS
+counts as signed off.
 
 ## Targets and results
 
-The block is signed off. `make signoff` from a clean checkout of commit
-13dadfd (run r05) rebuilt it to GDS and gave SIGNOFF PASS, and the project's
-own checks (scan shift, four-state reset, gated flops, power ratios and
-TopMetal2) passed in the same run. The floorplan and bus pin order checks pass
-on the same layout in `make ci` and `make handoff`.
+The block is signed off. A whole sign-off from a clean checkout of commit
+3cdd33e (run r08, `runs/r08_closure.rst`) gave SIGNOFF PASS with nothing
+pending under the specification's limits as locked at the RTL freeze, and
+the project's own checks passed on the same build. Run r05 (13dadfd) built
+the same layout, byte for byte, with the same figures.
 
-The figures come from that run and those checks, unless a row names another
-run (see `runs/runs.csv` and the records in `runs/`).
+| Target | Specification | Measured | Check | Run, commit |
+|---|---|---|---|---|
+| Core clock, setup | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | +0.819 ns worst slack, both modes | sign-off slack | r08, 3cdd33e |
+| Hold | fast corner too, 0.05 ns uncertainty | +0.061 ns worst slack | sign-off slack | r08, 3cdd33e |
+| Ring clock | 30 MHz, asynchronous, 1 ns uncertainty | met, crossings bounded at 8.333 ns | sign-off slack, crossings | r08, 3cdd33e |
+| Port budgets | events 3.3, alerts 3.8, bus 4.2, ring 13 ns | met from the mean clock arrival | sign-off sdc, slack | r08, 3cdd33e |
+| Synthesized cells | at most 62,000 (twice the estimate of about 31,000) | 36,585 | sign-off size | r08, 3cdd33e |
+| Placed cells | about 31,000 (estimate) | 46,421 with scan, clock tree and repair | flow | r05, 13dadfd; r07 |
+| Die area | 2,935,000 to 3,055,000 um2 | 2,995,720 um2 (2189.28 x 1368.36 um) | sign-off goals | r08, 3cdd33e |
+| Die aspect | 1.58 to 1.62, wider east-west | 1.5999 | sign-off goals | r08, 3cdd33e |
+| Starting utilization | 53% | 52.9% | floorplan check | r02; CI |
+| SRAM area | 794,568 um2 | 794,568 um2 | sign-off goals | r08, 3cdd33e |
+| Accumulator rate | at most 2.0 cycles per event | 1.998 | testbench workload run | r08, 3cdd33e |
+| Sweep length | at most 4096 / lanes + 100 | 4,164 cycles at one lane | testbench | r08, 3cdd33e |
+| Lanes | 1 to 4 | 1 | r01 | r01, 42322df |
+| Bus pin order | bit i at the same y on both edges | all 136 bits, 0.84 um pitch on Metal3 | bus pin order check, LEF check | r08, 3cdd33e; LEF check: make handoff at 05f4f12 |
+| Flops behind clock gates | at least 85% | 99.34% (9,950 of 10,016) | gated flops check | r08, 3cdd33e |
+| Idle power | at most 15% of full load, standard cells, bus quiet | 4.2% (1.24 of 29.49 mW) | power ratio check | r08, 3cdd33e |
+| Partial-load power | at most 35% of full load | 6.5% (1.93 of 29.49 mW) | power ratio check | r08, 3cdd33e |
+| Static IR drop | at most 3% per rail | 0.04% on VDD and VSS | sign-off ir | r08, 3cdd33e |
+| Scan | full scan | 8 chains, core chains 1,404 to 1,405 flops, all shift | scan shift check | r08, 3cdd33e |
+| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | held | sign-off routing, TopMetal2 and LEF checks | r08, 3cdd33e; LEF check: make handoff at 05f4f12 |
+| DRC and LVS | clean, no waiver | clean (metal density not checked by the deck) | sign-off drc, lvs | r08, 3cdd33e |
+| Timing models | agree with the block | within 2.3 ps on all 391 interface ports, both corners | Liberty check | make handoff at 05f4f12 |
+| Testbench mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | sign-off mutants, faults, slot proof | r06, d145d24; proof 9b37ebe |
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock, setup | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | +0.819 ns worst slack, both modes | sign-off slack |
-| Hold | fast corner too, 0.05 ns uncertainty | +0.061 ns worst slack | sign-off slack |
-| Ring clock | 30 MHz, asynchronous, 1 ns uncertainty | met, crossings bounded at 8.333 ns | sign-off slack, crossings |
-| Port budgets | events 3.3, alerts 3.8, bus 4.2, ring 13 ns | met from the mean clock arrival | sign-off sdc, slack |
-| Cells | about 31,000 placed | 36,585 synthesized, 46,421 placed with scan, clock tree and repair | sign-off size, r04 |
-| SRAM area | 794,568 um2 | 794,568 um2 | sign-off goals |
-| Accumulator rate | at most 2.0 cycles per event | 1.998 | testbench workload run |
-| Sweep length | at most 4096 / lanes + 100 | 4,164 cycles at one lane | testbench |
-| Lanes | 1 to 4 | 1 | r01 |
-| Outline | 53% starting utilization, 1.6:1 | 52.9%, 2189.28 x 1368.36 um, 1.5999 | floorplan check |
-| Bus pin order | bit i at the same y on both edges | all 136 bits, 0.84 um pitch on Metal3 | bus pin order check |
-| Bus stages | within 300 um of the west and east edges | 215 and 226 um | floorplan check |
-| Flops behind clock gates | at least 85% | 99.34% (9,950 of 10,016) | gated flops check |
-| Idle power | at most 15% of full load, standard cells, bus quiet | 4.2% (1.24 of 29.49 mW) | power ratio check |
-| Partial-load power | at most 35% of full load | 6.5% (1.93 of 29.49 mW) | power ratio check |
-| Static IR drop | at most 3% per rail | 0.04% on VDD and VSS | sign-off ir |
-| Scan | full scan, chains balanced within 10% | 8 chains, core chains 1,404 to 1,405 flops, all shift | scan shift check |
-| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | held | sign-off routing, TopMetal2 check |
-| DRC and LVS | clean, no waiver | clean (metal density not checked by the deck) | sign-off drc, lvs |
-
-The IR figure is taken at the sign-off workload's power (about 20 mW) with
-ideal supplies at every TopMetal1 pin shape of the block. The chip's grid
-above those pins is not included, and the share of the drop that the chip
-level may take is for chip integration to allot. The power ratios come from
-two-state simulation without cell delays, so glitch power is left out.
+The IR figure is taken at the sign-off workload's power (19.98 mW) with ideal
+supplies at every TopMetal1 pin shape of the block, so the chip's grid above
+those pins is not included. The power ratios come from simulation without
+cell delays, so glitch power is left out. The worst paths behind the slack
+figures, the synthesized size of each unit and the cells that each layout
+stage adds are in `runs/r07_paths_and_size.rst`. Setup margin lies in the
+aspect corrector's multiply-add stage (+0.819 ns) and the bank read paths
+(+0.83 ns). The accumulator's increment-and-forward step keeps 3.9 ns, and
+the thinnest hold margin is +0.061 ns on scan hops at the fast corner.
 
 ## What is closed and what is open
 
-The RTL was frozen at commit aebbfe7, and no RTL file has changed since. A
-later change needs a reason from a report, a review or a failing test. The
-specification (`doc/specification.rst`), the interface specification
-(`doc/interface.rst`), the review table (`doc/design_review.rst`) and the
-integration notes (`doc/integration.rst`) describe the frozen design.
+The RTL was frozen at commit aebbfe7. Since then only assertions have been
+added to it, and the synthesized netlist is identical byte for byte
+(`runs/r06_mutants.rst`). `signoff/pending` is empty.
 
-What remains open or unchecked:
+What is not checked, or checked only in part:
 
-- Metal density is not checked by the sign-off DRC run, and the three SRAMs
-  are black boxes in DRC and LVS. Fill and density belong to the chip level.
+- The DRC deck leaves metal density unchecked, and the three SRAM types are
+  black boxes in DRC and LVS. Fill and density belong to the chip level.
 - The IR drop is taken with ideal supplies at the block's TopMetal1 pins.
-- Four mutants survive the testbench (28 of 30 and 18 of 20 caught, above
-  the bars). `runs/r03_mutants.rst` shows that none changes a behaviour that
-  the interface specification defines.
-- The RTL comparison rests on 20,000 random cycles for 317 of 32,242 compare
-  points, as the sign-off note says.
-- The synthesized count is 18% above the planned 31,000 at one lane, mostly
-  in the candidate unit and the pipelined sweep (`runs/r01_lanes.rst`).
+- The rtl check proves all but 317 of 32,242 compare points. Those rest on
+  20,000 random cycles, as the sign-off notes. The equivalence proof of the
+  placed netlist in CI is complete.
+- The mutant check counts three survivors (29 of 30 and 18 of 20 caught,
+  above both bars). Mutants 10 and 90 change only internal signals that RTL
+  assertions check, and the mutant check simulates the design without its
+  assertions. The same changes are planted as sign-off faults, and the
+  faults check sees the testbench fail on each. Mutant 92 is proved
+  equivalent to the design by `make proof-sweep-slot` (k-induction, in CI),
+  which the mutant check's own short proof does not reach.
+- The power ratios come from simulation without cell delays, so glitch
+  power is not counted.
+- The timing models come from the flow's extraction, which reads the worst
+  setup 0.07 ns worse and the worst hold 0.04 ns better than the sign-off's.
+- The scan capture mode has no constraints of its own and was not timed.
+- The synthesized count is 18% above the estimate of about 31,000 cells
+  (`runs/r01_lanes.rst`, `runs/r07_paths_and_size.rst`).
 
 ## Hand-off
 
-`make handoff` writes the views into `build/pembina_tde/views/`: the GDS, the
-abstract LEF, Liberty timing models at the slow and fast corners, the final
-netlist, SPEF for each corner, the SDC of each mode, and the bus pin order
-table `pembina_tde_bus_pins.csv`. The two power ratios are in the table above.
+The text views that chip integration reads first (abstract LEF, Liberty at
+the slow and fast corners, the SDC of each mode and the bus pin order table)
+are committed in `views/`, and the sign-off shows them equal to a fresh
+build. `make handoff` builds every view into `build/pembina_tde/views/`,
+GDS, netlist and SPEF included, and checks the LEF and both timing models as
+a chip flow would read them. `doc/integration.rst` holds the integration
+notes: pins, bus pin order, clocks and budgets, timing models, supplies and
+IR share, resets, scan and the two measured power ratios.
 
 ## Building and testing
 
@@ -98,11 +123,14 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model checks, `signoff run --only
-lock,design,bench,mutants,coverage`, synthesis and the flow through placement
+lock,design,bench,mutants,coverage`, the proof of the sweep slot mutant,
+synthesis and the flow through placement
 with its constraint checks, the equivalence proof of the placed netlist
 against the RTL, `signoff run --early` on the placed layout, and the floorplan
 and scan check. `make signoff` builds the block to GDS and runs the whole
-sign-off and the project's own checks (about 45 minutes). Other targets:
+sign-off and the project's own checks (about 90 minutes, most of it in the
+DRC deck's extra rules). `signoff run signoff/pembina_tde.toml --release` on
+that build applies the release bars, which leave nothing open. Other targets:
 `make bench` (every testbench run in both simulators), `make synth`,
 `make place`, `make final`, `make handoff`, `make own-checks`.
 
