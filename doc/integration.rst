@@ -11,9 +11,10 @@ on the north edge. What the block does at its ports is defined in the
 interface specification (Pembina-TDE interface), and how it is built in the
 specification (Pembina-TDE specification).
 
-The views below come from the routed layout of run r05 (commit 13dadfd),
-which later commits leave unchanged. Its whole sign-off was repeated in run
-r08 with the same figures.
+The views below are those of release 1.0, commit a2c8e52, which passed the
+whole sign-off and its release bars in run r09. Its layout is the one of run
+r05 (commit 13dadfd), unchanged byte for byte, and every figure below
+repeated in runs r05, r08 and r09.
 
 Views
 -----
@@ -97,8 +98,8 @@ tightest margin at any port. It may be at most 25 ps pessimistic, under 1%
 of the tightest budget, because a larger difference points to a wrong arc
 even though it is safe. Its bad cases are a model with the setup arc of
 `mmw_in[5]` removed, one with the `alert_valid` output arcs 10% faster, and
-a missing model. On the current views the models agree with the block within
-2.3 ps on all 391 interface ports at both corners:
+a missing model. On the release views the models agree with the block within
+2.3 ps on all 391 interface ports at both corners (run r09):
 
 .. list-table::
    :header-rows: 1
@@ -382,9 +383,9 @@ over the block must meet that rule as well.
 The specification allows a static IR drop of 3% on each supply, from the
 chip's supply to the cells, and the drops of the levels add. Measured at the
 sign-off workload (19.98 mW) with ideal supplies at every TopMetal1 pin
-shape, the block's own drop is 0.04% on `VDD` and on `VSS` (runs r05 and
-r08). The block therefore uses about 1.3% of the limit and leaves 2.96% of
-the supply voltage (32 mV of 1.08 V) to the chip's grid and pads down to the
+shape, the block's own drop is 0.04% on `VDD` and on `VSS` (run r09). The
+block therefore uses about 1.3% of the limit and leaves 2.96% of the supply
+voltage (32 mV of 1.08 V) to the chip's grid and pads down to the
 block's pins.
 
 Resets
@@ -453,7 +454,7 @@ Scan
 The block has eight chains of full scan, stitched by location after global
 placement. Chains 0 to 6 hold the `clk` flip-flops (1,404 or 1,405 each) and
 chain 7 holds the 186 `ring_clk` flip-flops, 10,016 in all. Every chain is
-shifted end to end in the scan shift check of runs r05 and r08. In the shift
+shifted end to end in the scan shift check of run r09. In the shift
 mode the tester drives both clocks at 25 MHz (40 ns) and has 8 ns on every
 port.
 
@@ -499,19 +500,19 @@ Measured figures
      - Run
    * - Idle power against full load (limit 15%)
      - 4.2% (1.24 of 29.49 mW of standard-cell power, bus quiet)
-     - r05, r08
+     - r09
    * - Partial-load power against full load (limit 35%)
      - 6.5% (1.93 of 29.49 mW)
-     - r05, r08
+     - r09
    * - Static IR drop of the block (limit 3% on each supply)
      - 0.04% on `VDD` and `VSS`, ideal supplies at the TopMetal1 pins
-     - r05, r08
+     - r09
    * - Worst setup and hold slack over both modes and corners
      - +0.819 ns and +0.061 ns
-     - r05, r08
+     - r09
    * - Flops behind clock gates (limit 85%)
      - 99.34% (9,950 of 10,016)
-     - r05, r08
+     - r09
 
 The power ratios use three testbench workloads with the bus quiet: full load
 is one event every two cycles with a sweep running (`test=workload`), partial

@@ -11,3 +11,5 @@ r04-signoff,28e0539,signoff,1,46421,10016,0.819,0.000,0.061,0,0,985415,whole sig
 r05-release,13dadfd,signoff,1,46421,10016,0.819,0.000,0.061,0,0,985415,make signoff from a clean checkout: SIGNOFF PASS and own checks passed
 r06-mutants,cc4ddce,signoff (lock design bench mutants coverage),1,,,,,,,,,mutants 29 of 30 and 18 of 20 caught; evt_ready rule kills the aspect stall mutant; three survive
 r08-closure,3cdd33e,signoff,1,46421,10016,0.819,0.000,0.061,0,0,985415,whole sign-off with the die area and aspect goals and size ratio 1.0: SIGNOFF PASS; nothing pending; recorded
+r09-release-make,a2c8e52,signoff,1,46421,10016,0.819,0.000,0.061,0,0,985415,release 1.0: make signoff from a clean checkout: SIGNOFF PASS (32 passed) and own checks passed
+r09-release-bars,a2c8e52,signoff --release,1,46421,10016,0.819,0.000,0.061,0,0,985415,release 1.0: signoff run --release from a clean checkout: SIGNOFF PASS (32 passed) with nothing open

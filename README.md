@@ -28,37 +28,40 @@ counts as signed off.
 
 ## Targets and results
 
-The block is signed off. A whole sign-off from a clean checkout of commit
-3cdd33e (run r08, `runs/r08_closure.rst`) gave SIGNOFF PASS with nothing
-pending under the specification's limits as locked at the RTL freeze, and
-the project's own checks passed on the same build. Run r05 (13dadfd) built
-the same layout, byte for byte, with the same figures.
+Release 1.0 is commit a2c8e52. From clean checkouts of that commit,
+`make signoff` gave SIGNOFF PASS with every own check passing, and
+`signoff run signoff/pembina_tde.toml --release` gave SIGNOFF PASS with
+nothing open (run r09, `runs/r09_release.rst`, with the checksums of the
+views). `signoff/pending` is empty. The whole sign-off was also recorded
+under the specification's limits as locked at the RTL freeze (run r08,
+commit 3cdd33e), and runs r05, r08 and r09 built the same layout byte for
+byte with the same figures.
 
 | Target | Specification | Measured | Check | Run, commit |
 |---|---|---|---|---|
-| Core clock, setup | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | +0.819 ns worst slack, both modes | sign-off slack | r08, 3cdd33e |
-| Hold | fast corner too, 0.05 ns uncertainty | +0.061 ns worst slack | sign-off slack | r08, 3cdd33e |
-| Ring clock | 30 MHz, asynchronous, 1 ns uncertainty | met, crossings bounded at 8.333 ns | sign-off slack, crossings | r08, 3cdd33e |
-| Port budgets | events 3.3, alerts 3.8, bus 4.2, ring 13 ns | met from the mean clock arrival | sign-off sdc, slack | r08, 3cdd33e |
-| Synthesized cells | at most 62,000 (twice the estimate of about 31,000) | 36,585 | sign-off size | r08, 3cdd33e |
+| Core clock, setup | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | +0.819 ns worst slack, both modes | sign-off slack | r09, a2c8e52 |
+| Hold | fast corner too, 0.05 ns uncertainty | +0.061 ns worst slack | sign-off slack | r09, a2c8e52 |
+| Ring clock | 30 MHz, asynchronous, 1 ns uncertainty | met, crossings bounded at 8.333 ns | sign-off slack, crossings | r09, a2c8e52 |
+| Port budgets | events 3.3, alerts 3.8, bus 4.2, ring 13 ns | met from the mean clock arrival | sign-off sdc, slack | r09, a2c8e52 |
+| Synthesized cells | at most 62,000 (twice the estimate of about 31,000) | 36,585 | sign-off size | r09, a2c8e52 |
 | Placed cells | about 31,000 (estimate) | 46,421 with scan, clock tree and repair | flow | r05, 13dadfd; r07 |
-| Die area | 2,935,000 to 3,055,000 um2 | 2,995,720 um2 (2189.28 x 1368.36 um) | sign-off goals | r08, 3cdd33e |
-| Die aspect | 1.58 to 1.62, wider east-west | 1.5999 | sign-off goals | r08, 3cdd33e |
+| Die area | 2,935,000 to 3,055,000 um2 | 2,995,720 um2 (2189.28 x 1368.36 um) | sign-off goals | r09, a2c8e52 |
+| Die aspect | 1.58 to 1.62, wider east-west | 1.5999 | sign-off goals | r09, a2c8e52 |
 | Starting utilization | 53% | 52.9% | floorplan check | r02; CI |
-| SRAM area | 794,568 um2 | 794,568 um2 | sign-off goals | r08, 3cdd33e |
-| Accumulator rate | at most 2.0 cycles per event | 1.998 | testbench workload run | r08, 3cdd33e |
-| Sweep length | at most 4096 / lanes + 100 | 4,164 cycles at one lane | testbench | r08, 3cdd33e |
+| SRAM area | 794,568 um2 | 794,568 um2 | sign-off goals | r09, a2c8e52 |
+| Accumulator rate | at most 2.0 cycles per event | 1.998 | testbench workload run | r09, a2c8e52 |
+| Sweep length | at most 4096 / lanes + 100 | 4,164 cycles at one lane | testbench | r09, a2c8e52 |
 | Lanes | 1 to 4 | 1 | r01 | r01, 42322df |
-| Bus pin order | bit i at the same y on both edges | all 136 bits, 0.84 um pitch on Metal3 | bus pin order check, LEF check | r08, 3cdd33e; LEF check: make handoff at 05f4f12 |
-| Flops behind clock gates | at least 85% | 99.34% (9,950 of 10,016) | gated flops check | r08, 3cdd33e |
-| Idle power | at most 15% of full load, standard cells, bus quiet | 4.2% (1.24 of 29.49 mW) | power ratio check | r08, 3cdd33e |
-| Partial-load power | at most 35% of full load | 6.5% (1.93 of 29.49 mW) | power ratio check | r08, 3cdd33e |
-| Static IR drop | at most 3% per rail | 0.04% on VDD and VSS | sign-off ir | r08, 3cdd33e |
-| Scan | full scan | 8 chains, core chains 1,404 to 1,405 flops, all shift | scan shift check | r08, 3cdd33e |
-| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | held | sign-off routing, TopMetal2 and LEF checks | r08, 3cdd33e; LEF check: make handoff at 05f4f12 |
-| DRC and LVS | clean, no waiver | clean (metal density not checked by the deck) | sign-off drc, lvs | r08, 3cdd33e |
-| Timing models | agree with the block | within 2.3 ps on all 391 interface ports, both corners | Liberty check | make handoff at 05f4f12 |
-| Testbench mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | sign-off mutants, faults, slot proof | r06, d145d24; proof 9b37ebe |
+| Bus pin order | bit i at the same y on both edges | all 136 bits, 0.84 um pitch on Metal3 | bus pin order check, LEF check | r09, a2c8e52 |
+| Flops behind clock gates | at least 85% | 99.34% (9,950 of 10,016) | gated flops check | r09, a2c8e52 |
+| Idle power | at most 15% of full load, standard cells, bus quiet | 4.2% (1.24 of 29.49 mW) | power ratio check | r09, a2c8e52 |
+| Partial-load power | at most 35% of full load | 6.5% (1.93 of 29.49 mW) | power ratio check | r09, a2c8e52 |
+| Static IR drop | at most 3% per rail | 0.04% on VDD and VSS | sign-off ir | r09, a2c8e52 |
+| Scan | full scan | 8 chains, core chains 1,404 to 1,405 flops, all shift | scan shift check | r09, a2c8e52 |
+| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | held | sign-off routing, TopMetal2 and LEF checks | r09, a2c8e52 |
+| DRC and LVS | clean, no waiver | clean (metal density not checked by the deck) | sign-off drc, lvs | r09, a2c8e52 |
+| Timing models | agree with the block | within 2.3 ps on all 391 interface ports, both corners | Liberty check | r09, a2c8e52 |
+| Testbench mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | sign-off mutants, faults, slot proof | r09, a2c8e52; r06 |
 
 The IR figure is taken at the sign-off workload's power (19.98 mW) with ideal
 supplies at every TopMetal1 pin shape of the block, so the chip's grid above
