@@ -45,6 +45,27 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# Release 1.1 recovery targets
+[[goal]]
+figure = "power_mw"
+max = 17.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 965000
+
+[[goal]]
+figure = "placed_cells"
+max = 44000
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.7
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
+
 # Ring requests and acknowledges
 [[crossing]]
 scheme = "synchroniser"
