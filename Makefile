@@ -198,7 +198,7 @@ picture: $(RESULTS_DIR)/3_place.def
 # final netlist, or the placed one until routing has run.
 OWN_CHECKS_DIR ?= build/own_checks
 OWN_NETLIST = $(firstword $(wildcard $(RESULTS_DIR)/7_final.v) $(RESULTS_DIR)/3_place.v)
-OWN_CHECKS := scan-shift reset-xstate gated-flops power-ratio no-topmetal2 lef-view liberty-view
+OWN_CHECKS := scan-shift reset-xstate gated-flops power-ratio no-topmetal2 lef-view liberty-view sram-hold
 export OWN_CHECKS_DIR
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -218,6 +218,10 @@ gated-flops:
 power-ratio:
 	python3 flow/checks/power_ratio.py --self-test
 	python3 flow/checks/power_ratio.py
+
+sram-hold:
+	python3 flow/checks/sram_hold.py --self-test
+	python3 flow/checks/sram_hold.py
 
 no-topmetal2:
 	$${PYTHON_EXE:-python3} flow/checks/no_topmetal2.py --self-test

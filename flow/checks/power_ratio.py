@@ -18,6 +18,8 @@ GATE_MODEL = ROOT / "tb" / "sg13g2_slgcp_1.v"
 POWER_SCRIPT = Path(__file__).resolve().parent / "power_ratio.tcl"
 RUNS = ("workload", "partial", "idle")
 LIMITS_PCT = {"idle": 15.0, "partial": 35.0}
+# Release 1.0 measured these on its routed layout (run r09), and a later release may not spend more.
+LIMITS_MW = {"idle": 1.2417, "partial": 1.9271}
 STANDARD_GROUPS = ("Sequential", "Combinational", "Clock")
 
 
@@ -149,6 +151,11 @@ def judge(powers):
         results.append(ok)
         print(f"check {test} ratio: {1e3 * powers[test]:.4f} mW, {ratio:.1f}% of full load "
               f"(limit {limit:.0f}%): {'pass' if ok else 'FAIL'}", flush=True)
+    for test, limit in LIMITS_MW.items():
+        ok = 1e3 * powers[test] <= limit
+        results.append(ok)
+        print(f"check {test} power: {1e3 * powers[test]:.4f} mW (limit {limit:.4f} mW): "
+              f"{'pass' if ok else 'FAIL'}", flush=True)
     return results
 
 
@@ -180,19 +187,25 @@ def check(build):
 
 
 def self_test():
-    case = CASES / "power_idle_high.txt"
-    print(f"self-test: {case.name}, expecting the idle ratio to fail", flush=True)
-    try:
-        sections = re.split(r"^=== (\S+) ===$", case.read_text(), flags=re.M)
-        reports = dict(zip(sections[1::2], sections[2::2]))
-        powers = {test: standard_cell_power(reports[test])[0] for test in RUNS}
-        expected = judge(powers) == [False, True]
-    except (CheckFailed, OSError, KeyError) as error:
-        print(f"self-test: the case could not be read: {error}")
-        expected = False
-    print(f"self-test: {case.name}: {'as expected' if expected else 'NOT as expected'}")
-    print(f"{int(expected)} passed, {int(not expected)} failed")
-    return expected
+    # Each bad case and the verdicts it must give: idle ratio, partial ratio, idle power, partial power
+    cases = {"power_idle_high.txt": [False, True, False, True],
+             "power_partial_above_release.txt": [True, True, True, False]}
+    passed = 0
+    for name, verdicts in cases.items():
+        case = CASES / name
+        print(f"self-test: {name}, expecting {verdicts}", flush=True)
+        try:
+            sections = re.split(r"^=== (\S+) ===$", case.read_text(), flags=re.M)
+            reports = dict(zip(sections[1::2], sections[2::2]))
+            powers = {test: standard_cell_power(reports[test])[0] for test in RUNS}
+            expected = judge(powers) == verdicts
+        except (CheckFailed, OSError, KeyError) as error:
+            print(f"self-test: the case could not be read: {error}")
+            expected = False
+        print(f"self-test: {name}: {'as expected' if expected else 'NOT as expected'}")
+        passed += int(expected)
+    print(f"{passed} passed, {len(cases) - passed} failed")
+    return passed == len(cases)
 
 
 def main():
