@@ -266,11 +266,16 @@ floorplan-picture-doc: floorplan-picture
 PATHS_DIR := $(REPORTS_DIR)/paths
 GROWTH_DIR := $(REPORTS_DIR)/growth
 GROWTH_STAGES := 2_floorplan 3_place 4_cts 5_route 6_eco 7_final
+SRAM_REPORT_DIR := $(REPORTS_DIR)/sram
 
-.PHONY: path-report synth-units cell-growth
+.PHONY: path-report synth-units cell-growth sram-clock
 
 path-report: $(RESULTS_DIR)/7_final.v
 	PATHS_DIR=$(PATHS_DIR) PATHS_SPEF_DIR=$(PATHS_SPEF_DIR) sta -no_splash -exit flow/reports/path_report.tcl
+
+# Clock arrival, hold and read slack at each SRAM, and the hold buffers on its inputs
+sram-clock: $(RESULTS_DIR)/7_final.v
+	SRAM_REPORT_DIR=$(SRAM_REPORT_DIR) sta -no_splash -exit flow/reports/sram_clock.tcl
 
 synth-units: $(RESULTS_DIR)/1_synth.v
 	python3 flow/reports/synth_units.py $< --out $(REPORTS_DIR)/synth_units.txt
