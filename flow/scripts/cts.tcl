@@ -63,6 +63,142 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_stage_figures 4_1_tree
 
+# Clock the SRAMs early
+# The SRAM inputs need about 0.4 ns of hold at the fast corner and 1.0 ns at
+# the slow one, and the tree clocks each SRAM's gate with the flops that
+# launch into it. Each SRAM gate is moved up its own unit's tree, never past
+# the unit's gate, to the lowest point whose arrival covers the hold that its
+# inputs miss, and is placed beside that point's driver. Its buffer then
+# drives the long wire to the macro.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc pin_arrivals {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+
+proc hold_slack {pins scene} {
+  set paths [find_timing_paths -to $pins -path_delay min -scenes $scene -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set fanout_limit 8
+foreach {name pin_name} [clock_tree_pins] {
+  set macro [$block findInst [regsub {/[^/]+$} $pin_name {}]]
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+
+  # Find the macro's own gate behind its clock buffers
+  set buffers {}
+  set gate ""
+  set net [$block findNet $name]
+  while {[set driver [net_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      lappend buffers $inst
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {lgcp} $master]} {
+      set gate $inst
+      break
+    } else {
+      break
+    }
+  }
+  if {$gate eq ""} {
+    error "[$macro getName] has no clock gate of its own"
+  }
+  set gate_clock [$gate findITerm CLK]
+
+  # Measure the hold that its inputs miss before repair
+  set inputs {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isInputSignal] && ![$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set need_fast [expr {$::env(HOLD_SLACK_MARGIN) - [hold_slack $inputs fast]}]
+  set need_slow [expr {$::env(HOLD_SLACK_MARGIN) - [hold_slack $inputs slow]}]
+  lassign [pin_arrivals $gate_clock] gate_fast gate_slow
+  puts [format "%s: gate %s at %.3f ns fast, %.3f ns slow; inputs miss %.3f ns fast, %.3f ns slow" \
+    [$macro getName] [$gate getName] $gate_fast $gate_slow $need_fast $need_slow]
+  if {$need_fast <= 0 && $need_slow <= 0} {
+    continue
+  }
+
+  # Walk up the unit's tree to the lowest point that covers it
+  set chosen ""
+  set net [$gate_clock getNet]
+  while {[set driver [net_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {![regexp {lgcp} $master]} {
+      break
+    }
+    set higher [[$inst findITerm [expr {[regexp {lgcp} $master] ? "GCLK" : "X"}]] getNet]
+    if {[net_loads $higher] >= $fanout_limit} {
+      if {[regexp {lgcp} $master]} {
+        break
+      }
+      continue
+    }
+    set chosen $higher
+    lassign [pin_arrivals [net_driver $higher]] arrival_fast arrival_slow
+    if {$gate_fast - $arrival_fast >= $need_fast && $gate_slow - $arrival_slow >= $need_slow} {
+      break
+    }
+    if {[regexp {lgcp} $master]} {
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    puts "[$macro getName]: no point of its tree has room"
+    continue
+  }
+
+  # Hang the gate there and place it and its buffers beside the driver
+  set driver [[net_driver $chosen] getInst]
+  $gate_clock disconnect
+  $gate_clock connect $chosen
+  set location [list [[$driver getBBox] xMin] [[$driver getBBox] yMin]]
+  foreach inst [concat [list $gate] $buffers] {
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $buffers {
+    $inst swapMaster [[ord::get_db] findMaster $cts_sram_clock_buffer]
+  }
+  lassign [pin_arrivals [net_driver $chosen]] arrival_fast arrival_slow
+  puts [format "%s: gate hung on %s (%s), %.3f ns fast and %.3f ns slow earlier" [$macro getName] \
+    [$chosen getName] [$driver getName] [expr {$gate_fast - $arrival_fast}] [expr {$gate_slow - $arrival_slow}]]
+}
+detailed_placement
+estimate_parasitics -placement
+report_stage_figures 4_2_sram
+
 # Repair setup, then hold
 # Hold into the SRAM inputs needs its own margin at the slow corner.
 repair_timing -setup
