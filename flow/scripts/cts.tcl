@@ -103,6 +103,7 @@ proc hold_slack {pins scene} {
 }
 
 set fanout_limit 8
+set sram_clocks {}
 foreach {name pin_name} [clock_tree_pins] {
   set macro [$block findInst [regsub {/[^/]+$} $pin_name {}]]
   if {![[$macro getMaster] isBlock]} {
@@ -138,6 +139,7 @@ foreach {name pin_name} [clock_tree_pins] {
       lappend inputs [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"]
     }
   }
+  lappend sram_clocks $gate $inputs
   set need_fast [expr {$::env(HOLD_SLACK_MARGIN) - [hold_slack $inputs fast]}]
   set need_slow [expr {$::env(HOLD_SLACK_MARGIN) - [hold_slack $inputs slow]}]
   lassign [pin_arrivals $gate_clock] gate_fast gate_slow
@@ -197,10 +199,64 @@ foreach {name pin_name} [clock_tree_pins] {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Clock the flops that launch into the SRAMs later
+# Where an SRAM gate hangs at the top of its unit's tree and its inputs still
+# miss the hold margin at the fast corner, the gate of the flops that launch
+# into them gets a clock buffer ahead of its clock pin, up to three. This
+# gives every input of the SRAM hold for the cost of one cell, and takes
+# setup from the paths into the SRAM, which keep over 1 ns at the slow
+# corner. A gate above the SRAM's own gate is never delayed.
+proc clock_gate_of {net} {
+  while {[set driver [net_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    if {[regexp {lgcp} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+for {set round 1} {$round <= $cts_launch_delay_limit} {incr round} {
+  set late [dict create]
+  foreach {gate inputs} $sram_clocks {
+    set above {}
+    for {set step $gate} {$step ne ""} {set step [clock_gate_of [[$step findITerm CLK] getNet]]} {
+      lappend above [$step getName]
+    }
+    foreach path [find_timing_paths -to $inputs -path_delay min -scenes fast -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] {
+      set start [get_full_name [get_property $path startpoint]]
+      set flop [$block findInst [regsub {/[^/]+$} $start {}]]
+      if {$flop eq "NULL" || [$flop findITerm CLK] eq "NULL"} {
+        continue
+      }
+      set launch [clock_gate_of [[$flop findITerm CLK] getNet]]
+      if {$launch ne "" && [$launch getName] ni $above} {
+        dict incr late [$launch getName]
+      }
+    }
+  }
+  if {[dict size $late] == 0} {
+    break
+  }
+  dict for {name paths} $late {
+    set gate [$block findInst $name]
+    set box [$gate getBBox]
+    set buffer [insert_buffer -buffer_cell $cts_launch_delay_buffer -load_pins [list $name/CLK] \
+      -buffer_name clkbuf_delay -net_name clknet_delay -location [list [um [$box xMin]] [um [$box yMin]]]]
+    puts "round $round: $name launches $paths short hold paths into an SRAM, delayed by [get_name $buffer]"
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_stage_figures 4_2_sram
 
 # Repair setup, then hold
-# Hold into the SRAM inputs needs its own margin at the slow corner.
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 

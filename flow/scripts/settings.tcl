@@ -50,6 +50,8 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_small_tree 10
 set cts_small_tree_buffer sg13g2_buf_4
 set cts_sram_clock_buffer sg13g2_buf_8
+set cts_launch_delay_buffer sg13g2_buf_2
+set cts_launch_delay_limit 3
 
 # Routing stage
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
