@@ -25,7 +25,7 @@ detailed_placement
 # Every cell of the kit has a fanout limit of 8, the tree's leaves included.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
-  -buf_list $cts_buffers
+  -max_slew $cts_max_slew -buf_list $cts_buffers
 report_cts -out_file $reports/4_cts_tree.rpt
 
 # Buffer the clock nets left without a tree

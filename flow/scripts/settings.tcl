@@ -46,6 +46,7 @@ set util_placed_max 0.70
 # Clock tree stage
 set cts_cluster_size 8
 set cts_max_skew 0.20
+set cts_max_slew 0.15
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_small_tree 10
 set cts_small_tree_buffer sg13g2_buf_4
