@@ -40,7 +40,7 @@ SDC_SHIFT_FILE := flow/constraints/shift.sdc
 STAGE_CONSTRAINTS := $(SDC_FILE) flow/constraints/crossings.sdc
 
 # Placement and timing repair
-HOLD_SLACK_MARGIN := 0.1
+HOLD_SLACK_MARGIN := 0.08
 
 # Scripts read by each layout stage
 STAGE_COMMON := flow/scripts/common.tcl flow/scripts/settings.tcl
