@@ -348,8 +348,16 @@ way. These figures come from the kit's slow-corner Liberty model of the macros
 and are estimates until the routed design is timed.
 
 The SRAM inputs need about 1 ns of hold time on data and mask at the slow
-corner. The hold buffers for the banks are placed in the channels beside
-them.
+corner and 0.4 ns at the fast corner, more than a flop and a gate take to
+reach them. The macros are therefore clocked early rather than their inputs
+delayed. The clock tree stage hangs each wrapper's clock gate at the top of
+its unit's tree, right behind the unit gate, so that the macro is clocked 0.1
+to 0.3 ns before the flops that launch into it at the fast corner and 0.3 to
+0.7 ns before them at the slow corner. The bank data inputs come straight
+from the count registers of the slice, so each slice's step gate also gets
+three clock buffers ahead of it. No SRAM input then needs a hold buffer, and
+every read gains the same time: the bank reads keep about 1.3 ns of slack in
+place of the 0.9 ns above (run r10).
 
 Clocks, modes and resets
 ------------------------
