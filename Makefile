@@ -198,7 +198,7 @@ picture: $(RESULTS_DIR)/3_place.def
 # final netlist, or the placed one until routing has run.
 OWN_CHECKS_DIR ?= build/own_checks
 OWN_NETLIST = $(firstword $(wildcard $(RESULTS_DIR)/7_final.v) $(RESULTS_DIR)/3_place.v)
-OWN_CHECKS := scan-shift reset-xstate gated-flops power-ratio no-topmetal2 lef-view liberty-view
+OWN_CHECKS := scan-shift reset-xstate gated-flops sram-hold power-ratio no-topmetal2 lef-view liberty-view
 export OWN_CHECKS_DIR
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -214,6 +214,10 @@ reset-xstate:
 gated-flops:
 	python3 flow/checks/gated_flops.py --self-test
 	python3 flow/checks/gated_flops.py $(OWN_NETLIST)
+
+sram-hold:
+	python3 flow/checks/sram_hold.py --self-test
+	python3 flow/checks/sram_hold.py $(RESULTS_DIR)/7_final.v
 
 power-ratio:
 	python3 flow/checks/power_ratio.py --self-test
