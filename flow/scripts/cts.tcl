@@ -89,6 +89,8 @@ proc net_loads {net} {
   return $loads
 }
 
+# Read the earliest and latest arrival at a pin, which are the fast corner's
+# and the slow corner's
 proc pin_arrivals {iterm} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   return [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
@@ -102,7 +104,6 @@ proc hold_slack {pins scene} {
   return [get_property [lindex $paths 0] slack]
 }
 
-set fanout_limit 8
 set sram_clocks {}
 foreach {name pin_name} [clock_tree_pins] {
   set macro [$block findInst [regsub {/[^/]+$} $pin_name {}]]
@@ -161,7 +162,7 @@ foreach {name pin_name} [clock_tree_pins] {
       break
     }
     set higher [[$inst findITerm [expr {[regexp {lgcp} $master] ? "GCLK" : "X"}]] getNet]
-    if {[net_loads $higher] >= $fanout_limit} {
+    if {[net_loads $higher] >= $cts_fanout_limit} {
       if {[regexp {lgcp} $master]} {
         break
       }

@@ -45,6 +45,7 @@ set util_placed_max 0.70
 
 # Clock tree stage
 set cts_cluster_size 8
+set cts_fanout_limit 8
 set cts_max_skew 0.20
 set cts_max_slew 0.15
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
