@@ -5,8 +5,8 @@ Release 1.0 spent 1,412 hold buffers and 2,156 clock buffers, and its clock
 buffers took 5.5 of its 19.98 mW. This run changes the clock tree stage
 alone, on the RTL, floorplan and placement of release 1.0: the placed DEF of
 this run is identical to release 1.0's. The layout was built with
-`make final NUM_CORES=4` at commit 909644a (the run's scripts differed from it by one comment) and
-timed with
+`make final NUM_CORES=4` at commit 1862b2e, whose final DEF and netlist are
+identical to those of the first build at 909644a, and timed with
 `signoff run signoff/pembina_tde.toml --only timing,power`. The SRAM figures
 come from `make sram-clock`, which times the final netlist in the open timer
 on the flow's own extraction.
@@ -20,8 +20,9 @@ balances it with the flops, so in release 1.0 each macro was clocked up to
 0.17 ns after the flops that launch into it at the fast corner. The macro
 pins need up to 0.4 ns of hold there (about 1 ns at the slow corner), while a
 flop and one gate reach them in about 0.22 ns. Hold repair therefore padded
-nearly every data, mask and address pin, 739 buffers in the cones of the
-SRAM inputs (run r07 counted 701 of them as SRAM buffers alone):
+nearly every data, mask and address pin, with 701 buffers in the cones of the
+SRAM inputs. Some cones share buffers, so the figures for each macro below
+add up to more:
 
 ================ ======== ======== ========= ============ ========
 Macro (1.0)      Launch   A_CLK    Hold time Slack, fast  Hold
@@ -45,8 +46,8 @@ macro's inputs miss before repair, with room under the fanout limit of 8. The
 gate and its buffer are placed beside the new driver, the buffer becomes a
 `sg13g2_buf_8` for the long wire to the macro, and the cells are legalized.
 The four banks and `u_line1` end at the unit gate itself, `u_line0` at the
-root buffer of the sweep's tree and `u_catalog`, which has no unit gate above it, on an
-inner buffer of the root tree.
+root buffer of the sweep's tree and `u_catalog`, which has no unit gate above
+it, on an inner buffer of the root tree.
 
 At the top of the accumulator's tree the bank data inputs still missed the
 margin by a few tens of ps at the fast corner. They come straight from the
@@ -127,7 +128,7 @@ Results
 =============================== ================ ================
 Figure                          Release 1.0      r10
 =============================== ================ ================
-Hold buffers on SRAM inputs     739              0
+Hold buffers on SRAM inputs     701              0
 Hold buffers                    1,412            274
 Clock buffers                   2,156            1,909
 Leaves (`clkbuf_leaf_`)         1,644            1,437
@@ -141,18 +142,24 @@ Standard cell area              985,415 um2      970,089 um2
 Power, whole block              19.983 mW        19.284 mW
 Power, clock buffers            5.535 mW         4.881 mW
 Power, flops                    11.687 mW        11.617 mW
+Idle power, standard cells      1.24 mW          1.161 mW
+Partial-load power              1.93 mW          1.844 mW
 Setup, `func`                   +0.819 ns        +0.921 ns
 Setup, `shift`                  +1.249 ns        +1.612 ns
 Hold                            +0.061 ns        +0.0597 ns
 Worst bank read, slow           +0.828 ns        +1.319 ns
 =============================== ================ ================
 
-Cell counts are by instance name in `7_final.v`. The other repair buffers are
+Cell counts are by instance name in `7_final.v`, and the SRAM hold buffers
+come from the new own check (`make sram-hold`). The other repair buffers are
 `load_slew` (2,625 and 2,679), `fanout` (681 and 643), `max_cap` (211 and 223)
 and `rebuffer` (1,412 and 1,789). Power, setup, hold and the bank read are
 sign-off's. The r10 cell area is the final stage's design area less the
 macros. Sign-off passed parasitics, electrical, corners, slack, power,
-constrained, clocks, exceptions and sdc.
+constrained, clocks, exceptions and sdc, and reads a clock slew of 102.7 ps at
+the typical corner (137.2 ps in release 1.0). The idle and partial-load figures
+come from the power ratio check, which also passed (4.1% and 6.5% of 28.53 mW
+at full load).
 
 What was not checked
 --------------------
@@ -161,8 +168,14 @@ Only the timing and power groups of sign-off were run, so placement, routing,
 DRC, LVS, IR drop, equivalence and the gate-level testbench runs are
 unchecked on this layout. The setup repair of the clock tree stage now adds
 about 300 more buffers than in release 1.0 (`rebuffer`), which this run did
-not take back: `-skip_buffering` changed nothing. The latencies and port
-budgets in the integration notes and the timing views come from release 1.0's
-tree and were not rebuilt. The SRAM step picks its points on the placed
+not take back. `-skip_buffering` changed nothing, and `-sequence {size swap}`
+left setup at +0.36 ns and four slew misses on the new SRAM clock wires at the
+tree stage, so neither was kept. The mean clock arrival at the slow corner
+rose from 1.908 to 2.210 ns and sign-off's clock skew figure from 0.277 to
+0.638 ns, since the early macros and the delayed step gates count in it. Port
+skew rose from 0.083 to 0.120 ns and passes. The latencies and port budgets
+in the integration notes and the timing views come from release 1.0's tree
+and were not rebuilt. The step was run on release 1.0's RTL only, not with
+the candidate unit's new clock gates. The SRAM step picks its points on the placed
 estimate, so a placement that moves the banks or the unit gates can leave a
 few SRAM inputs with hold buffers again.

@@ -13,5 +13,5 @@ r06-mutants,cc4ddce,signoff (lock design bench mutants coverage),1,,,,,,,,,mutan
 r08-closure,3cdd33e,signoff,1,46421,10016,0.819,0.000,0.061,0,0,985415,whole sign-off with the die area and aspect goals and size ratio 1.0: SIGNOFF PASS; nothing pending; recorded
 r09-release-make,a2c8e52,signoff,1,46421,10016,0.819,0.000,0.061,0,0,985415,release 1.0: make signoff from a clean checkout: SIGNOFF PASS (32 passed) and own checks passed
 r09-release-bars,a2c8e52,signoff --release,1,46421,10016,0.819,0.000,0.061,0,0,985415,release 1.0: signoff run --release from a clean checkout: SIGNOFF PASS (32 passed) with nothing open
-r10-clock-cts,909644a,cts,1,45479,10016,1.263,0.000,0.080,,,,SRAM gates at the top of their units' trees and step gates delayed: no SRAM input hold buffer; leaves at a 150 ps slew; hold margin 0.08 ns; 274 hold buffers
-r10-clock-signoff,909644a,signoff (timing power),1,45481,10016,0.921,0.000,0.060,,,970089,release 1.1 clock tree: 19.284 mW (clock buffers 4.881 mW); shift setup +1.612 ns; 1909 clock buffers; only timing and power run
+r10-clock-cts,1862b2e,cts,1,45479,10016,1.263,0.000,0.080,,,,SRAM gates at the top of their units' trees and step gates delayed: no SRAM input hold buffer; leaves at a 150 ps slew; hold margin 0.08 ns; 274 hold buffers
+r10-clock-signoff,1862b2e,signoff (timing power),1,45481,10016,0.921,0.000,0.060,,,970089,release 1.1 clock tree: 19.284 mW (clock buffers 4.881 mW); shift setup +1.612 ns; 1909 clock buffers; only timing and power run
