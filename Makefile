@@ -198,7 +198,7 @@ picture: $(RESULTS_DIR)/3_place.def
 # final netlist, or the placed one until routing has run.
 OWN_CHECKS_DIR ?= build/own_checks
 OWN_NETLIST = $(firstword $(wildcard $(RESULTS_DIR)/7_final.v) $(RESULTS_DIR)/3_place.v)
-OWN_CHECKS := scan-shift reset-xstate gated-flops power-ratio no-topmetal2 lef-view liberty-view sram-hold
+OWN_CHECKS := scan-shift reset-xstate gated-flops sram-hold power-ratio no-topmetal2 lef-view liberty-view
 export OWN_CHECKS_DIR
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -215,13 +215,13 @@ gated-flops:
 	python3 flow/checks/gated_flops.py --self-test
 	python3 flow/checks/gated_flops.py $(OWN_NETLIST)
 
+sram-hold:
+	python3 flow/checks/sram_hold.py --self-test
+	python3 flow/checks/sram_hold.py $(RESULTS_DIR)/7_final.v
+
 power-ratio:
 	python3 flow/checks/power_ratio.py --self-test
 	python3 flow/checks/power_ratio.py
-
-sram-hold:
-	python3 flow/checks/sram_hold.py --self-test
-	python3 flow/checks/sram_hold.py
 
 no-topmetal2:
 	$${PYTHON_EXE:-python3} flow/checks/no_topmetal2.py --self-test
@@ -270,11 +270,16 @@ floorplan-picture-doc: floorplan-picture
 PATHS_DIR := $(REPORTS_DIR)/paths
 GROWTH_DIR := $(REPORTS_DIR)/growth
 GROWTH_STAGES := 2_floorplan 3_place 4_cts 5_route 6_eco 7_final
+SRAM_REPORT_DIR := $(REPORTS_DIR)/sram
 
-.PHONY: path-report synth-units cell-growth
+.PHONY: path-report synth-units cell-growth sram-clock
 
 path-report: $(RESULTS_DIR)/7_final.v
 	PATHS_DIR=$(PATHS_DIR) PATHS_SPEF_DIR=$(PATHS_SPEF_DIR) sta -no_splash -exit flow/reports/path_report.tcl
+
+# Clock arrival, hold and read slack at each SRAM, and the hold buffers on its inputs
+sram-clock: $(RESULTS_DIR)/7_final.v
+	SRAM_REPORT_DIR=$(SRAM_REPORT_DIR) sta -no_splash -exit flow/reports/sram_clock.tcl
 
 synth-units: $(RESULTS_DIR)/1_synth.v
 	python3 flow/reports/synth_units.py $< --out $(REPORTS_DIR)/synth_units.txt

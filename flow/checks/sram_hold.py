@@ -4,60 +4,67 @@
 import argparse
 import os
 import sys
-from collections import Counter
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import Connectivity, Netlist, NetlistError, library_files, read_liberty  # noqa: E402
 
 ROOT = Path(__file__).resolve().parents[2]
-sys.path.insert(0, str(ROOT / "tests" / "cases"))
+CASES = ROOT / "tests" / "cases"
 LIMIT = 100
-MACRO_PREFIX = "RM_IHPSG13_"
-CLOCK_PINS = ("A_CLK", "A_BIST_CLK")
-# The router names every buffer that hold repair inserts with this prefix.
 HOLD_PREFIX = "hold"
+MACRO_PREFIX = "RM_IHPSG13_"
 
 
-# Walk back from each SRAM input through buffers and delay cells, and collect the hold buffers
+# Collect the hold buffers in the logic cone that drives a net
+# The walk goes back through logic cells and stops at flops, latches, gates,
+# macros, tie cells and ports, so a buffer shared by several pins counts once.
+def cone_buffers(connectivity, net, found, seen):
+    front = [net]
+    while front:
+        net = front.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for owner, pin in connectivity.drivers.get(net, []):
+            if owner == "PORT":
+                continue
+            instance = connectivity.netlist.instances[owner]
+            cell = connectivity.cells[instance.master]
+            if instance.master.startswith(MACRO_PREFIX) or cell.is_flop or cell.is_latch or cell.is_clock_gate:
+                continue
+            if owner.startswith(HOLD_PREFIX):
+                found.add(owner)
+            for input_pin, direction in cell.directions.items():
+                if direction == "input":
+                    for bit in instance.pins.get(input_pin, []):
+                        front.append(connectivity.find(bit))
+
+
 def measure(netlist_path):
     print(f"reading {netlist_path}", flush=True)
     netlist = Netlist(netlist_path)
     connectivity = Connectivity(netlist, read_liberty(library_files()))
+    if connectivity.unknown:
+        raise NetlistError(f"no Liberty for {sorted(connectivity.unknown)[0]}")
     macros = [instance for instance in netlist.instances.values() if instance.master.startswith(MACRO_PREFIX)]
-    print(f"{len(netlist.instances)} instances, {len(macros)} SRAMs", flush=True)
     if not macros:
         raise NetlistError("the netlist has no SRAM")
 
-    found = {}
-    for macro in macros:
-        cell = connectivity.cells.get(macro.master)
-        if cell is None:
-            raise NetlistError(f"no Liberty for {macro.master}")
-        for pin in macro.pins:
-            if cell.directions.get(pin) != "input" or pin in CLOCK_PINS:
+    total = set()
+    for macro in sorted(macros, key=lambda instance: instance.name):
+        cell = connectivity.cells[macro.master]
+        found = set()
+        seen = set()
+        for pin, bits in macro.pins.items():
+            if cell.directions.get(pin) != "input" or pin.endswith("CLK"):
                 continue
-            for bit in macro.pins[pin]:
-                net = connectivity.find(bit)
-                seen = set()
-                while net not in seen:
-                    seen.add(net)
-                    driver = connectivity.driver(net)
-                    if driver is None or driver[0] == "PORT":
-                        break
-                    owner = driver[0]
-                    follower = connectivity.cell(owner).follower()
-                    if follower is None:
-                        break
-                    if owner.startswith(HOLD_PREFIX):
-                        found.setdefault(owner, macro.name)
-                    net = connectivity.net(owner, follower[0])
-
-    per_macro = Counter(found.values())
-    for macro in macros:
-        print(f"  {macro.name}: {per_macro[macro.name]} hold buffers")
-    print(f"{len(found)} hold buffers on SRAM inputs (limit at most {LIMIT})")
-    return len(found)
+            for bit in bits:
+                cone_buffers(connectivity, connectivity.find(bit), found, seen)
+        print(f"  {macro.name}: {len(found)} hold buffers")
+        total |= found
+    print(f"{len(total)} hold buffers on the inputs of {len(macros)} SRAMs (limit at most {LIMIT})")
+    return len(total)
 
 
 def default_netlist():
@@ -72,9 +79,8 @@ def check(path):
     return ok
 
 
-def self_test(build):
-    from sram_hold_case import write_case
-    case = write_case(build, LIMIT + 1)
+def self_test():
+    case = CASES / "sram_hold_padded.v"
     print(f"self-test: {case.name}, expecting a failure", flush=True)
     try:
         expected = not check(case)
@@ -87,14 +93,13 @@ def self_test(build):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Count the hold buffers on SRAM inputs.")
+    parser = argparse.ArgumentParser(description="Count the hold buffers on the SRAM inputs of a netlist.")
     parser.add_argument("netlist", nargs="?", help="gate netlist (default: 7_final.v)")
-    parser.add_argument("--self-test", action="store_true", help="run on a bad case made by tests/cases")
+    parser.add_argument("--self-test", action="store_true", help="run on the bad case in tests/cases")
     arguments = parser.parse_args()
-    build = Path(os.environ.get("OWN_CHECKS_DIR", "build/own_checks")) / "sram_hold"
     try:
         if arguments.self_test:
-            return 0 if self_test(build) else 1
+            return 0 if self_test() else 1
         ok = check(Path(arguments.netlist) if arguments.netlist else default_netlist())
     except (NetlistError, OSError, KeyError, ValueError) as error:
         print(f"check could not run: {error}")

@@ -25,7 +25,7 @@ detailed_placement
 # Every cell of the kit has a fanout limit of 8, the tree's leaves included.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
-  -buf_list $cts_buffers
+  -max_slew $cts_max_slew -buf_list $cts_buffers
 report_cts -out_file $reports/4_cts_tree.rpt
 
 # Buffer the clock nets left without a tree
@@ -63,8 +63,201 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_stage_figures 4_1_tree
 
+# Clock the SRAMs early
+# The SRAM inputs need about 0.4 ns of hold at the fast corner and 1.0 ns at
+# the slow one, and the tree clocks each SRAM's gate with the flops that
+# launch into it. Each SRAM gate is moved up its own unit's tree, never past
+# the unit's gate, to the lowest point whose arrival covers the hold that its
+# inputs miss, and is placed beside that point's driver. Its buffer then
+# drives the long wire to the macro.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Read the earliest and latest arrival at a pin, which are the fast corner's
+# and the slow corner's
+proc pin_arrivals {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+
+proc hold_slack {pins scene} {
+  set paths [find_timing_paths -to $pins -path_delay min -scenes $scene -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set sram_clocks {}
+foreach {name pin_name} [clock_tree_pins] {
+  set macro [$block findInst [regsub {/[^/]+$} $pin_name {}]]
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+
+  # Find the macro's own gate behind its clock buffers
+  set buffers {}
+  set gate ""
+  set net [$block findNet $name]
+  while {[set driver [net_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      lappend buffers $inst
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {lgcp} $master]} {
+      set gate $inst
+      break
+    } else {
+      break
+    }
+  }
+  if {$gate eq ""} {
+    error "[$macro getName] has no clock gate of its own"
+  }
+  set gate_clock [$gate findITerm CLK]
+
+  # Measure the hold that its inputs miss before repair
+  set inputs {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isInputSignal] && ![$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  lappend sram_clocks $gate $inputs
+  set need_fast [expr {$::env(HOLD_SLACK_MARGIN) - [hold_slack $inputs fast]}]
+  set need_slow [expr {$::env(HOLD_SLACK_MARGIN) - [hold_slack $inputs slow]}]
+  lassign [pin_arrivals $gate_clock] gate_fast gate_slow
+  puts [format "%s: gate %s at %.3f ns fast, %.3f ns slow; inputs miss %.3f ns fast, %.3f ns slow" \
+    [$macro getName] [$gate getName] $gate_fast $gate_slow $need_fast $need_slow]
+  if {$need_fast <= 0 && $need_slow <= 0} {
+    continue
+  }
+
+  # Walk up the unit's tree to the lowest point that covers it
+  set chosen ""
+  set net [$gate_clock getNet]
+  while {[set driver [net_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {![regexp {lgcp} $master]} {
+      break
+    }
+    set higher [[$inst findITerm [expr {[regexp {lgcp} $master] ? "GCLK" : "X"}]] getNet]
+    if {[net_loads $higher] >= $cts_fanout_limit} {
+      if {[regexp {lgcp} $master]} {
+        break
+      }
+      continue
+    }
+    set chosen $higher
+    lassign [pin_arrivals [net_driver $higher]] arrival_fast arrival_slow
+    if {$gate_fast - $arrival_fast >= $need_fast && $gate_slow - $arrival_slow >= $need_slow} {
+      break
+    }
+    if {[regexp {lgcp} $master]} {
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    puts "[$macro getName]: no point of its tree has room"
+    continue
+  }
+
+  # Hang the gate there and place it and its buffers beside the driver
+  set driver [[net_driver $chosen] getInst]
+  $gate_clock disconnect
+  $gate_clock connect $chosen
+  set location [list [[$driver getBBox] xMin] [[$driver getBBox] yMin]]
+  foreach inst [concat [list $gate] $buffers] {
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $buffers {
+    $inst swapMaster [[ord::get_db] findMaster $cts_sram_clock_buffer]
+  }
+  lassign [pin_arrivals [net_driver $chosen]] arrival_fast arrival_slow
+  puts [format "%s: gate hung on %s (%s), %.3f ns fast and %.3f ns slow earlier" [$macro getName] \
+    [$chosen getName] [$driver getName] [expr {$gate_fast - $arrival_fast}] [expr {$gate_slow - $arrival_slow}]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Clock the flops that launch into the SRAMs later
+# Where an SRAM gate hangs at the top of its unit's tree and its inputs still
+# miss the hold margin at the fast corner, the gate of the flops that launch
+# into them gets a clock buffer ahead of its clock pin, up to three. This
+# gives every input of the SRAM hold for the cost of one cell, and takes
+# setup from the paths into the SRAM, which keep over 1 ns at the slow
+# corner. A gate above the SRAM's own gate is never delayed.
+proc clock_gate_of {net} {
+  while {[set driver [net_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    if {[regexp {lgcp} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+for {set round 1} {$round <= $cts_launch_delay_limit} {incr round} {
+  set late [dict create]
+  foreach {gate inputs} $sram_clocks {
+    set above {}
+    for {set step $gate} {$step ne ""} {set step [clock_gate_of [[$step findITerm CLK] getNet]]} {
+      lappend above [$step getName]
+    }
+    foreach path [find_timing_paths -to $inputs -path_delay min -scenes fast -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] {
+      set start [get_full_name [get_property $path startpoint]]
+      set flop [$block findInst [regsub {/[^/]+$} $start {}]]
+      if {$flop eq "NULL" || [$flop findITerm CLK] eq "NULL"} {
+        continue
+      }
+      set launch [clock_gate_of [[$flop findITerm CLK] getNet]]
+      if {$launch ne "" && [$launch getName] ni $above} {
+        dict incr late [$launch getName]
+      }
+    }
+  }
+  if {[dict size $late] == 0} {
+    break
+  }
+  dict for {name paths} $late {
+    set gate [$block findInst $name]
+    set box [$gate getBBox]
+    set buffer [insert_buffer -buffer_cell $cts_launch_delay_buffer -load_pins [list $name/CLK] \
+      -buffer_name clkbuf_delay -net_name clknet_delay -location [list [um [$box xMin]] [um [$box yMin]]]]
+    puts "round $round: $name launches $paths short hold paths into an SRAM, delayed by [get_name $buffer]"
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+report_stage_figures 4_2_sram
+
 # Repair setup, then hold
-# Hold into the SRAM inputs needs its own margin at the slow corner.
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
