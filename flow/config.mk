@@ -45,7 +45,7 @@ HOLD_SLACK_MARGIN := 0.1
 # Scripts read by each layout stage
 STAGE_COMMON := flow/scripts/common.tcl flow/scripts/settings.tcl
 FLOORPLAN_SCRIPTS := flow/scripts/floorplan.tcl flow/scripts/pins.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
-PLACE_SCRIPTS := flow/scripts/place.tcl flow/scripts/scan_stitch.tcl
+PLACE_SCRIPTS := flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/tie_share.tcl
 CTS_SCRIPTS := flow/scripts/cts.tcl flow/scripts/corners.tcl
 ROUTE_SCRIPTS := flow/scripts/route.tcl flow/scripts/corners.tcl
 ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/corners.tcl

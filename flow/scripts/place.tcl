@@ -27,6 +27,13 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+
+# Share tie cells
+# Repair merges only ties that stand side by side and leaves about twice
+# the count that the fanout limit needs, so nearby loads are regrouped onto
+# one tie each.
+source $::env(SCRIPTS_DIR)/tie_share.tcl
+detailed_placement
 check_placement -verbose
 
 # Connect the new cells to the grid

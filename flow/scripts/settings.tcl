@@ -42,6 +42,8 @@ set ring_width 300.0
 set ring_height 150.0
 set place_density 0.62
 set util_placed_max 0.70
+set tie_share_reach 60.0
+set tie_share_fanout 8
 
 # Clock tree stage
 set cts_cluster_size 8
