@@ -11,6 +11,13 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Share the tie cells again
+# The clock tree stage gives every macro pin its own tie cell once more, so
+# the ties are regrouped before any wire is laid.
+source $::env(SCRIPTS_DIR)/tie_share.tcl
+detailed_placement
+global_connect
+
 # Route globally
 # Timing is only reported here. A repair on these routes is undone by the
 # incremental reroute around u_line1, so the routed design is repaired on
