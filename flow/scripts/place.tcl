@@ -33,6 +33,7 @@ improve_placement
 # the count that the fanout limit needs, so nearby loads are regrouped onto
 # one tie each.
 source $::env(SCRIPTS_DIR)/tie_share.tcl
+share_ties
 detailed_placement
 check_placement -verbose
 

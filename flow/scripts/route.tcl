@@ -15,6 +15,7 @@ foreach {layer adjustment} $route_adjustments {
 # The clock tree stage gives every macro pin its own tie cell once more, so
 # the ties are regrouped before any wire is laid.
 source $::env(SCRIPTS_DIR)/tie_share.tcl
+share_ties
 detailed_placement
 global_connect
 

@@ -34,6 +34,7 @@ set scan_chains_ring 1
 set scan_balance_pct 10.0
 
 # Placement
+set fanout_limit 8
 set bus_stage_reach 300.0
 set aspect_width 400.0
 set aspect_reach 100.0
@@ -43,7 +44,6 @@ set ring_height 150.0
 set place_density 0.62
 set util_placed_max 0.70
 set tie_share_reach 60.0
-set tie_share_fanout 8
 
 # Clock tree stage
 set cts_cluster_size 8
