@@ -16,6 +16,13 @@ foreach {layer adjustment} $route_adjustments {
 # the ties are regrouped before any wire is laid.
 source $::env(SCRIPTS_DIR)/tie_share.tcl
 share_ties
+
+# Take out the repair buffers that no limit needs
+# Behind the tree the clocks are propagated, so slack here is close to the
+# routed result, which the estimate at placement is not.
+source $::env(SCRIPTS_DIR)/buffer_prune.tcl
+prune_repair_buffers {load_slew fanout max_cap rebuffer} $buffer_prune_share $buffer_prune_slack \
+  $buffer_prune_cost_factor 4
 detailed_placement
 global_connect
 

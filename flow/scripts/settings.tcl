@@ -53,6 +53,9 @@ set cts_small_tree 10
 set cts_small_tree_buffer sg13g2_buf_4
 
 # Routing stage
+set buffer_prune_share 0.5
+set buffer_prune_slack 1.0
+set buffer_prune_cost_factor 3.0
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
