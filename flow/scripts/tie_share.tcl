@@ -86,8 +86,12 @@ proc share_ties {} {
 
     # Wire each group to one tie cell at its middle
     # The old ties and their nets go first, so that the names are free.
-    set port [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
     set library_master [[ord::get_db] findMaster $master]
+    foreach mterm [$library_master getMTerms] {
+      if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL"} {
+        set port [$mterm getName]
+      }
+    }
     foreach inst [dict get $ties $master] {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
