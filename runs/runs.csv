@@ -13,3 +13,5 @@ r06-mutants,cc4ddce,signoff (lock design bench mutants coverage),1,,,,,,,,,mutan
 r08-closure,3cdd33e,signoff,1,46421,10016,0.819,0.000,0.061,0,0,985415,whole sign-off with the die area and aspect goals and size ratio 1.0: SIGNOFF PASS; nothing pending; recorded
 r09-release-make,a2c8e52,signoff,1,46421,10016,0.819,0.000,0.061,0,0,985415,release 1.0: make signoff from a clean checkout: SIGNOFF PASS (32 passed) and own checks passed
 r09-release-bars,a2c8e52,signoff --release,1,46421,10016,0.819,0.000,0.061,0,0,985415,release 1.0: signoff run --release from a clean checkout: SIGNOFF PASS (32 passed) with nothing open
+r11-cells-place,c721aec,place,1,41500,10016,0.315,0.000,,31 edges (41 tracks),,933694,tie cells shared within 60 um of their loads: 2485 to 1343
+r11-cells-signoff,e5cbc16,signoff (timing layout),1,44697,10016,0.821,0.000,0.091,0,,971615,ties shared again before routing and 453 repair buffers pruned behind the tree; area and placed-cell goals still missed

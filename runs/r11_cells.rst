@@ -1,0 +1,154 @@
+Run r11: tie cells and repair buffers
+=====================================
+
+The routed layout of release 1.0 (run r09, commit a2c8e52) holds 46,414
+standard cells in 985,415 um2 against 36,585 cells from synthesis. Of the
+cells that the layout adds, tie cells and repair buffers are the two kinds that
+no limit of the design needs in full. This run shares the tie cells between
+nearby loads and takes out the repair buffers that no limit needs, on commits
+c721aec to 17556b3. The layout was signed off at e5cbc16, and 17556b3 gives
+byte-identical placed and final DEF files and final netlist. The RTL, the clock
+tree stage and the hold margin are unchanged.
+
+Tie cells
+---------
+
+Placement gives each of the 10,257 tie loads its own cell
+(``repair_tie_fanout``). Repair then merges only the 7,764 ties that stand
+side by side with another, which leaves 2,603. The clock tree stage splits the ties of macro pins once more, so
+``tielo`` goes from 141 back to 1,002 (one per SRAM test pin) and ``tiehi``
+rises by 174. At the fanout limit of 8 the loads need 1,282 ties.
+
+``share_ties`` (``flow/scripts/tie_share.tcl``) now regroups the loads after
+placement and again before global routing. Loads are taken along the rows, and
+each group takes up to eight free loads within 60 um of its first load, on one
+tie at the group's middle. A tie that drives a port keeps its own net::
+
+   sg13g2_tiehi: 9223 loads on 1204 shared tie cells
+   sg13g2_tielo: 1026 loads on 141 shared tie cells
+   tie cells: 2378 replaced by 1345
+
+A reach of 20 um gave 3,086 ties, 40 um gave 1,462, 60 um 1,343 and 80 um
+1,320, with the same slack and electrical figures at placement.
+
+Repair buffers
+--------------
+
+To find why buffers were added, the repair of placement was run again on the
+release's placed netlist and each buffer tree was followed from its driver. It
+inserts 4,976 buffers on 1,258 nets (4,970 on 1,256 in the flow's own run). The fanout limit forces 2,975 of them
+(``ceil((n - 8) / 7)`` for a net of n loads), and 940 of the other 2,001 sit
+on nets of eight loads or fewer. Before repair, 461 of the buffered nets (533
+buffers) broke no slew, capacitance or fanout limit at all. Of these, 414 have
+seven or eight loads, their median half-perimeter is 221 um, and half of them
+have more than 2 ns of setup slack. The following were tried on the same
+placement, and none explains the count:
+
+================================================= =======
+Repair setting                                    Buffers
+================================================= =======
+As in the flow                                    4,976
+Wires estimated with sign-off's extraction rules  4,789
+Explicit zero slew and capacitance margins        4,976
+A design-wide fanout limit of 8 for repair        4,886
+Longest wire 2,000 um                             4,910
+================================================= =======
+
+The tree stage's setup repair then rebuilds the buffering, although it finds
+no setup violation. In the release it took out 1,865 buffers and
+put in 1,725 ``rebuffer`` cells, and in this run 1,534 and 1,856, because
+before detailed routing it sizes all cells together for slack and area.
+
+``prune_repair_buffers`` (``flow/scripts/buffer_prune.tcl``) runs behind the
+tree, where the clocks are propagated, before global routing. A
+``load_slew``, ``fanout``, ``max_cap`` or ``rebuffer`` cell goes where its
+driver can take the joined net within the fanout limit of 8 and within half
+of the slew and capacitance limits, where the net feeds no macro, and where the
+driver keeps 1 ns of slack beyond three times the delay that the added load
+costs it. It took out 453 buffers::
+
+   buffer pruning pass 1: 437 buffers
+   buffer pruning pass 2: 14 buffers
+   buffer pruning pass 3: 2 buffers
+
+Results
+-------
+
+Cells in the final netlist, by the prefix of their instance names (ties and
+flops by cell):
+
+==================== ============== ============== ============= =============
+Kind                 Cells, r09     Cells, r11     Area, r09     Area, r11
+==================== ============== ============== ============= =============
+Flops                10,016         10,016         636,132       636,136
+Logic of synthesis   24,682         24,692         237,331       237,215
+Clock buffers        2,156          1,874          32,679        30,085
+Clock gates          174            174            5,367         5,367
+``load_slew``        2,625          2,540          19,991        19,363
+``rebuffer``         1,412          1,681          8,716         10,257
+``fanout``           681            440            4,988         3,233
+``max_cap``          211            195            1,548         1,444
+Tie cells            2,485          1,345          18,035        9,761
+Hold buffers         1,412          1,144          16,065        13,811
+Port buffers         408            408            2,984         2,986
+``remap``            151            180            1,573         1,950
+Antenna diodes       1              1              5             5
+Total                46,414         44,690         985,415       971,615
+==================== ============== ============== ============= =============
+
+Areas are in um2. The repair buffers fall from 4,929 to 4,856 and the tie
+cells from 2,485 to 1,345. The clock and hold buffers are built by the clock
+tree stage, which this run does not change. Their counts move because the
+placement that the tree starts from has other ties.
+
+``signoff run signoff/pembina_tde.toml --only timing,layout --out
+build/signoff/cells`` passed all 15 checks that it ran on this layout
+(commit e5cbc16)::
+
+   PASS  electrical   19 of 19 items passed, 173 s
+   PASS  slack        36 of 36 items passed, 174 s
+   PASS  power        4 of 4 items passed, 239 s
+   PASS  clocks       16 of 16 items passed, 330 s
+   PASS  ir           2 of 2 items passed, 340 s
+   PASS  routing      6 of 6 items passed, 553 s
+   figures: ... cell_area_um2=9.7161e+05 ... power_mw=19.435 period_ns=8.333 setup_slack_ns=0.82075 hold_slack_ns=0.091013
+
+================================ ========= =========
+Figure                           r09       r11
+================================ ========= =========
+Setup slack, func, slow (ns)     +0.819    +0.821
+Setup slack, shift, slow (ns)    +1.249    +1.864
+Hold slack, fast (ns)            +0.061    +0.091
+Cell area (um2)                  985,415   971,615
+Placed cells                     46,414    44,690
+Power (mW)                       19.98     19.435
+Electrical                       PASS      PASS
+================================ ========= =========
+
+What failed
+-----------
+
+Pruning at placement took out 1,010 buffers, but placement times ideal clocks,
+and several buffers taken out along one path added up. The worst path moved
+into the sweep (``u_sweep.slot[3]`` to ``u_sweep.line_addr[0][3]``) and
+sign-off read +0.678 ns, under the goal of +0.7 ns. A slack margin of 2 ns at
+placement gave +0.574 ns in the flow's own figures. The tree stage had also
+put back most of those buffers. Pruning on the extracted wires of the routed
+design found only 82 buffers, and raising the routed repair's setup margin to
+0.78 ns left +0.623 ns, below the +0.685 ns that the plain margin gave. These
+settings were dropped.
+
+The cell area goal of 965,000 um2 and the placed cell goal of 44,000 are still
+missed by 6,615 um2 and 690 cells. Most of what is left among the repair
+buffers comes from the tree stage's setup repair, which adds ``rebuffer``
+cells on paths that meet, and from the ``scan_en`` tree (1,542 buffers, of
+which the fanout limit forces 1,454).
+
+What was not checked
+--------------------
+
+Ties into SRAM pins are shared now, where the tree stage had given each macro
+pin its own. No check of the project measures noise on tie nets. The checks
+of the function and the logic (gatesim, equiv, rtl, structure, crossings),
+DRC, LVS, the goals and the project's own checks were not run on this layout,
+and the hold buffers on SRAM inputs were not counted.
