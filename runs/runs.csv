@@ -15,3 +15,5 @@ r09-release-make,a2c8e52,signoff,1,46421,10016,0.819,0.000,0.061,0,0,985415,rele
 r09-release-bars,a2c8e52,signoff --release,1,46421,10016,0.819,0.000,0.061,0,0,985415,release 1.0: signoff run --release from a clean checkout: SIGNOFF PASS (32 passed) with nothing open
 r10-clock-cts,1862b2e,cts,1,45479,10016,1.263,0.000,0.080,,,,SRAM gates at the top of their units' trees and step gates delayed: no SRAM input hold buffer; leaves at a 150 ps slew; hold margin 0.08 ns; 274 hold buffers
 r10-clock-signoff,1862b2e,signoff (timing power),1,45481,10016,0.921,0.000,0.060,,,970089,release 1.1 clock tree: 19.284 mW (clock buffers 4.881 mW); shift setup +1.612 ns; 1909 clock buffers; only timing and power run
+r11-cells-place,c721aec,place,1,41500,10016,0.315,0.000,,31 edges (41 tracks),,933694,tie cells shared within 60 um of their loads: 2485 to 1343
+r11-cells-signoff,e5cbc16,signoff (timing layout),1,44697,10016,0.821,0.000,0.091,0,,971615,ties shared again before routing and 453 repair buffers pruned behind the tree; area and placed-cell goals still missed

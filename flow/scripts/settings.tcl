@@ -34,6 +34,7 @@ set scan_chains_ring 1
 set scan_balance_pct 10.0
 
 # Placement
+set fanout_limit 8
 set bus_stage_reach 300.0
 set aspect_width 400.0
 set aspect_reach 100.0
@@ -42,6 +43,7 @@ set ring_width 300.0
 set ring_height 150.0
 set place_density 0.62
 set util_placed_max 0.70
+set tie_share_reach 60.0
 
 # Clock tree stage
 set cts_cluster_size 8
@@ -56,6 +58,9 @@ set cts_launch_delay_buffer sg13g2_buf_2
 set cts_launch_delay_limit 3
 
 # Routing stage
+set buffer_prune_share 0.5
+set buffer_prune_slack 1.0
+set buffer_prune_cost_factor 3.0
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
