@@ -258,9 +258,9 @@ module tde_candidates #(
 
   // Open maxima, at most one per pair, wait here until the row below has passed
   logic [33:1]       open_pending;
-  logic [33:1]       open_lane;
-  logic [33:1][12:0] open_s;
-  logic [33:1][19:0] open_f;
+  logic              open_lane [1:33];
+  logic [12:0]       open_s    [1:33];
+  logic [19:0]       open_f    [1:33];
   logic              kill_right;
   logic              kill_31;
   logic              kill_32;
@@ -287,16 +287,47 @@ module tde_candidates #(
     end
   end
 
+  logic        first_lane;
+  logic [12:0] first_s;
+  logic [19:0] first_f;
+
   always_ff @(posedge store_clk) begin
-    open_lane[1] <= before1;
-    open_s[1] <= before1 ? pair_s1 : pair_s0;
-    open_f[1] <= before1 ? pair_f1 : pair_f0;
-    for (int i = 2; i <= 33; i++) begin
-      open_lane[i] <= open_lane[i-1];
-      open_s[i] <= open_s[i-1];
-      open_f[i] <= open_f[i-1];
-    end
+    first_lane <= before1;
+    first_s <= before1 ? pair_s1 : pair_s0;
+    first_f <= before1 ? pair_f1 : pair_f0;
   end
+
+  assign open_lane[1] = first_lane;
+  assign open_s[1] = first_s;
+  assign open_f[1] = first_f;
+
+  // Clock each later stage only when it takes a pending maximum. Every reader of a stage's lane, S and F
+  // is qualified by that stage's pending flag, so a stage without one may hold stale data.
+  generate
+    for (genvar i = 2; i <= 33; i++) begin : g_open
+      logic        open_clk;
+      logic        lane;
+      logic [12:0] s;
+      logic [19:0] f;
+
+      tde_clock_gate u_open_gate (
+        .clk       (store_clk),
+        .enable    (open_pending[i-1]),
+        .scan_en   (scan_en),
+        .gated_clk (open_clk)
+      );
+
+      always_ff @(posedge open_clk) begin
+        lane <= open_lane[i-1];
+        s <= open_s[i-1];
+        f <= open_f[i-1];
+      end
+
+      assign open_lane[i] = lane;
+      assign open_s[i] = s;
+      assign open_f[i] = f;
+    end
+  endgenerate
 
   // Maximum leaving the line
   logic        final_valid;
