@@ -465,7 +465,18 @@ module tde_candidates #(
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  // Clock the insert data only while a maximum waits at the end of the line, because final_valid needs
+  // open_pending[33] and is itself too late for a gate enable
+  logic insert_clk;
+
+  tde_clock_gate u_insert_gate (
+    .clk       (unit_clk),
+    .enable    (open_pending[33]),
+    .scan_en   (scan_en),
+    .gated_clk (insert_clk)
+  );
+
+  always_ff @(posedge insert_clk) begin
     if (final_valid) begin
       insert_key_q <= final_s;
       insert_flux_q <= open_f[33];
