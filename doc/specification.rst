@@ -63,7 +63,7 @@ number of significance lanes is the top-level parameter `LANES`.
      - One decision per cycle, then the centroid pass
      - none
      - 5,000
-     - 9,456
+     - 9,433
    * - Matcher
      - `tde_matcher`, `u_matcher`
      - One catalog entry per cycle
@@ -108,6 +108,10 @@ unit whose registers and macros its outputs reach, or with the unit that feeds
 it where it reaches several. Every unit's count includes its own clock gates.
 The layout adds the buffers of the last row and the tie cells, 9,829 cells in
 all, so the routed block holds 46,414 standard cells and the seven macros.
+The candidate unit's figure is that of release 1.1, whose 33 added gates on
+the open line and the insert registers leave the unit 23 cells smaller in
+synthesis. The whole block then synthesizes to 36,656 cells, because the
+other units, whose RTL is unchanged, come out 94 cells larger in that run.
 The record of run r07 (worst paths, unit sizes and cell growth) gives the
 count of each unit and of each kind of added cell.
 
@@ -233,6 +237,16 @@ arrived. It keeps the window counts of the two rows above the incoming row
 beats its neighbours by the rule of the interface specification. At two lanes
 the two cells given in one cycle are neighbours, so at most one of them is a
 maximum and the list takes at most one entry per cycle.
+
+The window counts pass through a line of 32 pair registers (`w_line`), and
+the maxima through an open line of 33 stages (`open_pending`, `open_lane`,
+`open_s`, `open_f`). Both lines move on the store clock, which runs in every
+pair step of a sweep and in the flush. A maximum enters stage 1 in the pair
+step that finds it and leaves stage 33 one row later, unless a neighbour
+removes it on the way. The lane, S and F of a stage are read only while the
+pending flag of that stage is set, so stages 2 to 33 are clocked only when
+they take a pending maximum and otherwise keep stale data. The clock gating
+section lists the gates.
 
 The list holds 32 entries of row, column, S and F, ordered by S with ties in
 raster order. A new maximum is inserted in one cycle by comparing its S with
@@ -512,6 +526,65 @@ Assertions in `tde_clock_control` check the enable of every unit gate in every
 cycle of every testbench run, so a clock that runs while its unit is idle, or
 stops while it has work, fails the run. An assertion in `tde_candidates` checks
 that the candidate unit is busy while it offers its list.
+
+Candidate unit gates
+~~~~~~~~~~~~~~~~~~~~
+
+The candidate unit has a register-group gate for each store of its own. The
+open line has one gate per stage, behind the store gate, so a maximum clocks
+only the stage that it enters. In the workload window of the testbench no
+maximum is open, and the 1,088 flops of stages 2 to 33 and the 45 insert
+flops take no clock edge there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 28 34
+
+   * - Gate
+     - Clock
+     - Enable
+     - Registers
+   * - `u_store_gate`
+     - unit clock
+     - `store_enable_q`, a pair or flush step in the next cycle
+     - `w_line`, `w_tail`, `open_pending`, stage 1 of the open line
+   * - `g_open[i].u_open_gate`, i from 2 to 33
+     - store clock
+     - `open_pending[i-1]`
+     - Lane, S and F of stage i
+   * - `u_insert_gate`
+     - unit clock
+     - `open_pending[33]`
+     - `insert_key_q`, `insert_flux_q`, `insert_place_q`
+   * - `g_entry[i].u_entry_gate`, `g_entry[i].u_flux_gate`
+     - unit clock
+     - `entry_enable_q[i]`, `flux_enable_q[i]`
+     - Key and place, and flux, of list entry i
+   * - `u_rank_gate`
+     - unit clock
+     - `insert_valid_q`
+     - `rank_entry`
+   * - `u_centroid_gate`
+     - unit clock
+     - `centroid_enable_q`
+     - Reader and divider datapath
+   * - `u_word_gate`
+     - unit clock
+     - `tag_valid_q[2]`
+     - `word_q`
+   * - `u_serve_gate`
+     - unit clock
+     - `serve_enable_q`
+     - `list_cx`, `list_cy`, `list_flux`
+
+The insert registers load only with `final_valid`, which needs
+`open_pending[33]`. `final_valid` itself depends on the neighbour compares of
+the current pair and is too late for a gate, so the registered flag opens the
+gate and `final_valid` still selects the load. The remaining unit-clock
+registers of the list (`filled_q`, `entry_enable_q`, `flux_enable_q`,
+`early_not_below_q`, `over_q` and the insert rank) are clocked in every unit
+cycle, because a gate for them would need an enable register or decode of its
+own.
 
 Port-facing registers
 ~~~~~~~~~~~~~~~~~~~~~
