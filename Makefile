@@ -297,3 +297,37 @@ proof-sweep-slot-fail:
 	cd formal/sweep_slot && sby -f -d $(FORMAL_DIR)/sweep_slot_seen_to_fail sweep_slot.sby seen_to_fail
 	grep -q '^FAIL 0 ' $(FORMAL_DIR)/sweep_slot_seen_to_fail/status
 	grep 'asserted in frame' $(FORMAL_DIR)/sweep_slot_seen_to_fail/logfile.txt
+
+# Candidate line proof
+# proof-candidates-line puts the candidate unit and that of release 1.0 into one miter on the same inputs
+# and checks by bounded model check that every output is equal in every cycle for the first 38 cycles
+# from reset (77 half-cycle steps, about two minutes). Free inputs can make a pair step in every cycle,
+# so the bound covers one full line of 33 pair steps and the first maximum that leaves it, but not the
+# 70 cycles that a line takes at the workload's rate: the step after the bound ran for nine minutes
+# without an answer. Registers without reset start at zero in both units. The unit's one concurrent
+# assertion is deleted from both copies, because the proof's reader can't parse it.
+# proof-candidates-line-fail runs a copy whose stage 33 is never clocked, and passes only when the
+# checker finds the outputs apart (at step 75, in about a minute).
+CANDIDATES_PROOF_SOURCES := $(FORMAL_DIR)/candidates_sources
+RELEASE_1_0 := a2c8e52
+
+.PHONY: proof-candidates-line proof-candidates-line-fail candidates-proof-sources
+
+candidates-proof-sources:
+	mkdir -p $(CANDIDATES_PROOF_SOURCES)
+	git show $(RELEASE_1_0):rtl/tde_candidates.sv | sed '/^  assert property/d; s/^module tde_candidates /module tde_candidates_release /' \
+	  > $(CANDIDATES_PROOF_SOURCES)/tde_candidates_release.sv
+	grep -q '^module tde_candidates_release ' $(CANDIDATES_PROOF_SOURCES)/tde_candidates_release.sv
+	sed '/^  assert property/d' rtl/tde_candidates.sv > $(CANDIDATES_PROOF_SOURCES)/tde_candidates.sv
+	sed '/^  assert property/d; s/(open_pending\[i-1\])/(open_pending[i-1] \&\& i != 33)/' rtl/tde_candidates.sv \
+	  > $(CANDIDATES_PROOF_SOURCES)/tde_candidates_misgated.sv
+	! cmp -s $(CANDIDATES_PROOF_SOURCES)/tde_candidates.sv $(CANDIDATES_PROOF_SOURCES)/tde_candidates_misgated.sv
+
+proof-candidates-line: candidates-proof-sources
+	cd formal/candidates_line && sby -f -d $(FORMAL_DIR)/candidates_line_equal candidates_line.sby equal
+	grep -q '^PASS' $(FORMAL_DIR)/candidates_line_equal/status
+
+proof-candidates-line-fail: candidates-proof-sources
+	cd formal/candidates_line && sby -f -d $(FORMAL_DIR)/candidates_line_seen_to_fail candidates_line.sby seen_to_fail
+	grep -q '^FAIL' $(FORMAL_DIR)/candidates_line_seen_to_fail/status
+	grep 'asserted in frame' $(FORMAL_DIR)/candidates_line_seen_to_fail/logfile.txt
