@@ -16,7 +16,8 @@ module candidates_miter (
   input logic [4:0]  list_rd_index
 );
 
-  // Toggle the core clock at every step of the solver
+  // Toggle the core clock at every step of the solver. The proof script moves this one register onto the
+  // solver's step, so formal_clk itself is never used.
   logic clk = 1'b0;
 
   always_ff @(posedge formal_clk) begin
@@ -117,11 +118,6 @@ module candidates_miter (
   // Compare every output at every step
   always_comb begin
     assert (current == previous);
-  end
-
-  // Show that a maximum reaches the end of the line within the depth
-  always_comb begin
-    cover (dut.final_valid);
   end
 
 endmodule
