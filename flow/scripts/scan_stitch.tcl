@@ -103,9 +103,26 @@ foreach inst [concat [dict get $domains clk] [dict get $domains ring_clk]] {
 }
 puts "scan stitch: [dict size $follower] synchronizer first stages kept with their second stage"
 
+# Find the clock gate nearest to a flop
+# Flops clocked straight from a port share the empty name.
+proc clock_gate_of {net} {
+  while {[set driver [driver_of $net]] ne ""} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *lgcp* $master]} {
+      return [$inst getName]
+    }
+    if {![string match *_buf_* $master] && ![string match *_inv_* $master]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 # Group the flops into units
 # A unit is a lone flop or a first stage with its second stage, and it
-# takes the place of its first flop.
+# takes the place and the clock gate of its first flop.
 proc make_units {flops} {
   upvar follower follower
   set seconds [dict create]
@@ -122,7 +139,8 @@ proc make_units {flops} {
       lappend members [dict get $follower [$inst getName]]
     }
     set location [$inst getLocation]
-    lappend units [list [um [lindex $location 0]] [um [lindex $location 1]] $members]
+    set gate [clock_gate_of [[$inst findITerm CLK] getNet]]
+    lappend units [list [um [lindex $location 0]] [um [lindex $location 1]] $members $gate]
   }
   return $units
 }
@@ -132,16 +150,45 @@ proc make_units {flops} {
 # gives one band after the other, running east and west in turn.
 set band_height 30.0
 
-proc snake {units} {
-  upvar band_height band_height
-  set keyed {}
-  foreach unit $units {
-    lassign $unit x y
+proc snake_order {keyed} {
+  global band_height
+  set banded {}
+  foreach entry $keyed {
+    lassign $entry x y
     set band [expr {int(floor($y / $band_height))}]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $unit]
+    lappend banded [list $band [expr {$band % 2 ? -$x : $x}] [lindex $entry 2]]
   }
-  set keyed [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
-  return [lmap entry $keyed {lindex $entry 2}]
+  set banded [lsort -integer -index 0 [lsort -real -index 1 $banded]]
+  return [lmap entry $banded {lindex $entry 2}]
+}
+
+# Keep the flops of one clock gate together
+# A hop between two clock gates sees the skew between two branches of the
+# tree, and its direct Q to SCD path then often needs hold buffers. The
+# gates are taken in a snake by the middle of their flops, and the flops of
+# each gate in a snake of their own.
+proc snake {units} {
+  set groups [dict create]
+  foreach unit $units {
+    dict lappend groups [lindex $unit 3] $unit
+  }
+  set centers {}
+  dict for {gate members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach unit $members {
+      set sum_x [expr {$sum_x + [lindex $unit 0]}]
+      set sum_y [expr {$sum_y + [lindex $unit 1]}]
+    }
+    set count [llength $members]
+    lappend centers [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $gate]
+  }
+  set ordered {}
+  foreach gate [snake_order $centers] {
+    set keyed [lmap unit [dict get $groups $gate] {list [lindex $unit 0] [lindex $unit 1] $unit}]
+    lappend ordered {*}[snake_order $keyed]
+  }
+  return $ordered
 }
 
 proc unit_flops {units} {
