@@ -14,6 +14,10 @@ SYNTH_COMMAND := $(SYNTHESIS) tools/synth.tcl
 LINT_COMMAND = $(SYNTHESIS) lint --rules chip --top $(DESIGN_NAME) --empty-blackboxes \
   --ours tools/lint_cells.sv $(RTL_FILES)
 
+# Repair hooks that the layout scripts source, for options of the router's own
+ROUTER_HOOKS := tools/router_hooks.tcl
+export ROUTER_HOOKS
+
 # Layout stages, one session each
 LAYOUT_COMMAND = $(ROUTER) -exit -no_init -no_splash -threads $(NUM_CORES) $(1)
 
