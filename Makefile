@@ -86,7 +86,7 @@ eco: $(RESULTS_DIR)/6_eco.odb
 
 $(RESULTS_DIR)/6_eco.odb: $(RESULTS_DIR)/5_route.odb FORCE
 	@$(STAMP) $(STAMP_DIR)/eco.json --name eco --log $(LOG_DIR)/eco.log \
-	  --inputs $< $(wildcard $(STAGE_COMMON) $(ECO_SCRIPTS)) $(STAGE_CONSTRAINTS) --env $(STAGE_ENV) \
+	  --inputs $< $(wildcard $(STAGE_COMMON) $(ECO_SCRIPTS) $(ROUTER_HOOKS)) $(STAGE_CONSTRAINTS) --env $(STAGE_ENV) \
 	  --outputs $@ -- $(call LAYOUT_COMMAND,flow/scripts/eco.tcl)
 
 # Fill, final database, DEF and netlist

@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/common.tcl
 source $::env(SCRIPTS_DIR)/corners.tcl
+source $::env(ROUTER_HOOKS)
 load_corners 5_route 1
 set block [ord::get_db_block]
 
@@ -24,7 +25,8 @@ proc net_shapes {} {
 
 # Repair in rounds until nothing violates
 # Each round times the extracted wires, repairs on them, and routes the
-# touched nets again. A design that violates nothing is left as it is.
+# touched nets again. A design that violates nothing and meets the hold
+# margin is left as it is.
 # Extraction drops the router's patches, so the design is saved before it.
 set round 0
 while {1} {
@@ -35,7 +37,7 @@ while {1} {
   set hold [worst_slack -min]
   set electrical [electrical_violations]
   set state [format "setup %.3f ns, hold %.3f ns, %d electrical violations" $setup $hold $electrical]
-  if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0} {
+  if {$setup >= 0.0 && $hold >= $eco_hold_margin && $electrical == 0} {
     puts "round $round: $state, nothing to repair"
     break
   }
@@ -54,7 +56,7 @@ while {1} {
     repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
   }
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold_misses $eco_hold_margin
   detailed_placement
   check_placement -verbose
 
