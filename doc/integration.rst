@@ -451,8 +451,8 @@ Scan
    * - `scan_out[7:0]`
      - Chain outputs
 
-The block has eight chains of full scan, stitched by location after global
-placement. Chains 0 to 6 hold the `clk` flip-flops (1,404 or 1,405 each) and
+The block has eight chains of full scan, stitched by clock gate and location
+after global placement. Chains 0 to 6 hold the `clk` flip-flops (1,404 or 1,405 each) and
 chain 7 holds the 186 `ring_clk` flip-flops, 10,016 in all. Every chain is
 shifted end to end in the scan shift check of run r09. In the shift
 mode the tester drives both clocks at 25 MHz (40 ns) and has 8 ns on every

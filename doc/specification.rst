@@ -647,7 +647,8 @@ Scan
 Scan is full scan with muxed-D scan flops and eight chains. Chains 0 to 6
 hold the `clk` flops and chain 7 holds the `ring_clk` flops, so no chain
 crosses a clock domain. The chains are stitched after synthesis and ordered by
-placement, and chains 0 to 6 are balanced within 10% of each other. The
+clock gate and placement, so that the flops of one gate follow each other, and
+chains 0 to 6 are balanced within 10% of each other. The
 length of chain 7 is set by the ring domain. The SRAMs are outside the
 chains.
 
