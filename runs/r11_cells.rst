@@ -152,3 +152,134 @@ pin its own. No check of the project measures noise on tie nets. The checks
 of the function and the logic (gatesim, equiv, rtl, structure, crossings),
 DRC, LVS, the goals and the project's own checks were not run on this layout,
 and the hold buffers on SRAM inputs were not counted.
+
+Scan hops and the routed hold repair
+====================================
+
+The combined layout of release 1.1 (commit bec73cc, with the candidate line's
+clock gates, the early SRAM clocks and the shared ties) still missed the
+placed cell goal (44,687 against 44,000), the cell area goal (966,150 against
+965,000 um2) and the hold goal (+0.0137 against +0.05 ns). By instance name,
+955 of its cells were hold buffers. Of these, 435 sat on scan paths (Q to
+SCD), and 625 were put in by the routed repair.
+
+Scan hops between clock gates
+-----------------------------
+
+The chains ran in one snake over the flops of each strip, so 4,745 of the
+9,894 hops joined two flops under different clock gates. Such a hop sees the
+skew between two branches of the tree, and every scan path that held a hold
+buffer was one of them. Sign-off's five worst hold paths were such hops, for
+example::
+
+   Startpoint: u_candidates.centroid_x_q[9]$_DFFE_PP_
+   Endpoint: u_matcher.entry_q[6]$_DFF_P_
+     ... u_candidates.u_centroid_gate.u_cell/GCLK (sg13g2_slgcp_1)
+     ... u_matcher.u_capture_gate.u_cell/GCLK (sg13g2_slgcp_1)
+                                        0.0137   slack (MET)
+
+The stitch (``flow/scripts/scan_stitch.tcl``) now keeps the flops of each
+clock gate together. The gates are taken in a snake by the middle of their
+flops, and the flops of each gate in a snake of their own. The strips and the
+chain lengths are as before (1,404 or 1,405 flops, 186 on ``ring_clk``). On
+commit 36b8338, 394 hops join two gates, the scan paths hold 27 hold cells,
+and the tree stage's hold repair puts in 171 buffers in place of 330.
+``make scan-shift`` passed on that layout (17 passed, 0 failed).
+
+Routed hold repair
+------------------
+
+The routed repair enters a round when anything violates, and on this layout
+that was two slew violations (four on the combined one). The router's hold
+repair then pads ends that already meet the margin::
+
+   round 1: repairing setup 0.854 ns, hold 0.063 ns, 2 electrical violations
+   [INFO RSZ-0032] Inserted 449 hold buffers.
+   round 1: setup 0.888 ns, hold 0.089 ns, 0 electrical violations, nothing to repair
+
+The round now repairs hold only at the ends under the margin
+(``repair_hold_misses`` in ``tools/router_hooks.tcl``), and it is also entered
+when hold is under the margin. The margin is 0.08 ns, to cover the 0.016 ns
+by which sign-off read the worst scan hop of commit 36b8338 below the flow.
+On commit 21937bc it put in 54 hold buffers and left the flow's hold at
++0.081 ns. Sign-off read +0.0312 ns, on scan hops into the flops of the bank
+slices::
+
+   0.0312 u_sweep.lane[0].u_lane.product_carry[6]$_DFF_P_ -> u_accumulator.u_bank_slice0.captured[63]$_DFF_P_/SCD
+   0.0350 u_candidates.g_open[2].f[14]$_DFF_P_ -> u_accumulator.u_bank_slice2.g_lane[0].count[0]$_DFF_P_/SCD
+
+The capture clock of these hops passes ``clkbuf_leaf_0_clk`` and the
+accumulator's unit gate, where the SRAM gates of the four banks hang, and
+arrives 0.20 ns after the launch clock. The flow read them about 0.05 ns
+better than sign-off, where the padding of the earlier repair had hidden that.
+In a trial without rerouting, a margin of 0.10 ns put in 184 buffers (44,127
+cells). Until the flow reads these clock paths as sign-off does, no margin
+both meets the hold goal and keeps the cell count.
+
+Results
+-------
+
+``signoff run signoff/pembina_tde.toml --only placement,power,slack,electrical,goals``
+on each layout. Placement, power, slack and electrical passed on all three.
+
+================================ ========= ========= =========
+Figure                           bec73cc   36b8338   21937bc
+================================ ========= ========= =========
+Placed cells                     44,687    44,392    43,997
+Cell area (um2)                  966,150   961,287   958,375
+Power (mW)                       16.34     16.284    16.281
+Setup slack, func, slow (ns)     +0.827    +0.894    +0.892
+Setup slack, shift, slow (ns)              +1.644    +1.637
+Hold slack, fast (ns)            +0.0137   +0.0730   +0.0312
+SRAM hold buffers                120                 4
+================================ ========= ========= =========
+
+Cells in the final netlist by the prefix of their instance names (ties, flops
+and clock gates by cell):
+
+==================== ============== ==============
+Kind                 Cells, bec73cc Cells, 21937bc
+==================== ============== ==============
+Flops                10,016         10,016
+Logic of synthesis   24,835         24,806
+Clock buffers        2,036          2,005
+Clock gates          207            207
+``load_slew``        2,725          2,767
+``rebuffer``         1,585          1,679
+``fanout``           406            422
+``max_cap``          180            119
+Tie cells            1,333          1,342
+Hold buffers         955            225
+Port buffers         408            408
+Antenna diodes       1              1
+Total                44,687         43,997
+==================== ============== ==============
+
+The logic of synthesis includes the 154 ``remap`` cells of bec73cc. The SRAM
+hold buffers come from ``make sram-hold``, which was not run on 36b8338.
+
+What else was measured
+----------------------
+
+The tree stage splits about 1,030 shared tie cells again, and the
+routing stage shares them once more, so the final
+netlist holds 1,342 ties against 1,282 at the fanout limit of 8. The ties
+therefore cost nothing in the final count. The tree stage's setup repair
+finds no violation and still rebuilds the buffering: on 36b8338 it took out
+1,458 buffers and put in 1,911. With ``-skip_buffering`` the tree stage ended
+at 45,247 cells against 45,541 and +1.286 ns of setup against +1.397 ns, and
+with the router's option that keeps setup repair to a few cells at a time at
+45,086 cells and +0.340 ns. That stage was not changed
+in this run. Area recovery with ``repair_timing -recover_power`` before global
+routing rebuffered in place of sizing down and added 1,167 cells, and pruning
+the repair buffers within 0.8 of the limits in place of 0.5 took out 18 more,
+so neither was kept.
+
+What was not checked
+--------------------
+
+Only the sign-off groups above were run. The equivalence proof, the
+gate-level testbench runs, DRC, LVS, IR drop and routing were not run on
+these layouts. The scan shift check ran on the chains of 36b8338, which
+21937bc does not change. The placed cell count of 21937bc is only 3 under
+the goal, and the hold goal is missed.

@@ -17,3 +17,5 @@ r10-clock-cts,1862b2e,cts,1,45479,10016,1.263,0.000,0.080,,,,SRAM gates at the t
 r10-clock-signoff,1862b2e,signoff (timing power),1,45481,10016,0.921,0.000,0.060,,,970089,release 1.1 clock tree: 19.284 mW (clock buffers 4.881 mW); shift setup +1.612 ns; 1909 clock buffers; only timing and power run
 r11-cells-place,c721aec,place,1,41500,10016,0.315,0.000,,31 edges (41 tracks),,933694,tie cells shared within 60 um of their loads: 2485 to 1343
 r11-cells-signoff,e5cbc16,signoff (timing layout),1,44697,10016,0.821,0.000,0.091,0,,971615,ties shared again before routing and 453 repair buffers pruned behind the tree; area and placed-cell goals still missed
+r11-scan-gates-signoff,36b8338,signoff (placement power slack electrical goals),1,44392,10016,0.894,0.000,0.073,,,961287,scan chains kept together by clock gate: hops between gates 4745 to 394 and hold cells on scan paths 435 to 27; 16.284 mW; placed-cell goal missed
+r11-eco-hold-signoff,21937bc,signoff (placement power slack electrical goals),1,43997,10016,0.892,0.000,0.031,,,958375,routed repair takes hold only to its 0.08 ns margin: 54 hold buffers in place of 449; 4 SRAM hold buffers; 16.281 mW; hold goal missed on scan hops into the bank slices
