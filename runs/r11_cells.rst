@@ -261,19 +261,27 @@ hold buffers come from ``make sram-hold``, which was not run on 36b8338.
 What else was measured
 ----------------------
 
-The tree stage splits about 1,030 shared tie cells again, and the
-routing stage shares them once more, so the final
-netlist holds 1,342 ties against 1,282 at the fanout limit of 8. The ties
-therefore cost nothing in the final count. The tree stage's setup repair
-finds no violation and still rebuilds the buffering: on 36b8338 it took out
-1,458 buffers and put in 1,911. With ``-skip_buffering`` the tree stage ended
-at 45,247 cells against 45,541 and +1.286 ns of setup against +1.397 ns, and
-with the router's option that keeps setup repair to a few cells at a time at
-45,086 cells and +0.340 ns. That stage was not changed
-in this run. Area recovery with ``repair_timing -recover_power`` before global
-routing rebuffered in place of sizing down and added 1,167 cells, and pruning
-the repair buffers within 0.8 of the limits in place of 0.5 took out 18 more,
-so neither was kept.
+The tree stage splits about 1,030 shared tie cells again, and the routing
+stage shares them once more, so the final netlist holds 1,342 ties against
+1,282 at the fanout limit of 8. The ties therefore cost nothing in the final
+count.
+
+The tree stage's setup repair finds no violation and still rebuilds the
+buffering. On 36b8338 it took out 1,458 buffers and put in 1,911. With
+``-skip_buffering`` the tree stage ended at 45,247 cells against 45,541, with
++1.286 ns of setup against +1.397 ns. With the router's option that keeps
+setup repair to a few cells at a time it ended at 45,086 cells and +0.340 ns.
+Taken to the end with ``-skip_buffering`` on top of 21937bc, the layout held
+43,815 cells in 957,870 um2 at 16.277 mW, and sign-off read +1.119 ns of
+setup and +0.0164 ns of hold, again on a scan hop into the accumulator
+(``u_candidates.g_one_lane.even_f[1]$_DFF_P_`` to
+``u_accumulator.marker_taken$_DFF_PP0_``). The tree stage itself was not
+changed in this run.
+
+Area recovery with ``repair_timing -recover_power`` before global routing
+rebuffered in place of sizing down and added 1,167 cells. Pruning the repair
+buffers within 0.8 of the limits in place of 0.5 took out 18 more. Neither
+was kept.
 
 What was not checked
 --------------------
