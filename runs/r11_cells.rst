@@ -286,8 +286,9 @@ was kept.
 What was not checked
 --------------------
 
-Only the sign-off groups above were run. The equivalence proof, the
-gate-level testbench runs, DRC, LVS, IR drop and routing were not run on
-these layouts. The scan shift check ran on the chains of 36b8338, which
-21937bc does not change. The placed cell count of 21937bc is only 3 under
+Only the sign-off groups above were run. The placed netlist with the new
+chains passed the placement checks of both modes and the equivalence proof
+(``make place-checks``, ``make equiv``). The gate-level testbench runs, DRC,
+LVS, IR drop and routing were not run on these layouts. The scan shift check
+ran on the chains of 36b8338, which 21937bc does not change. The placed cell count of 21937bc is only 3 under
 the goal, and the hold goal is missed.
