@@ -23,9 +23,12 @@ detailed_placement
 
 # Build the trees through the clock gates
 # Every cell of the kit has a fanout limit of 8, the tree's leaves included.
+# The upper nets get no non-default rule. Sign-off extracts its nets from the
+# DEF at twice the resistance that the database gives them, so hold behind
+# those nets was read about 0.1 ns better in the flow than at sign-off.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
-  -max_slew $cts_max_slew -buf_list $cts_buffers
+  -max_slew $cts_max_slew -buf_list $cts_buffers -apply_ndr none
 report_cts -out_file $reports/4_cts_tree.rpt
 
 # Buffer the clock nets left without a tree
@@ -62,6 +65,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_stage_figures 4_1_tree
+
+# Repair setup
+# Setup is repaired ahead of the SRAM clocks, because it sizes down cells on
+# paths into the SRAMs and left them short of hold after the clocks had been
+# moved for it.
+repair_timing -setup
+report_stage_figures 4_1_setup
 
 # Clock the SRAMs early
 # The SRAM inputs need about 0.4 ns of hold at the fast corner and 1.0 ns at
@@ -203,7 +213,7 @@ estimate_parasitics -placement
 
 # Clock the flops that launch into the SRAMs later
 # Where an SRAM gate hangs at the top of its unit's tree and its inputs still
-# miss the hold margin at the fast corner, the gate of the flops that launch
+# miss the hold margin at either corner, the gate of the flops that launch
 # into them gets a clock buffer ahead of its clock pin, up to three. This
 # gives every input of the SRAM hold for the cost of one cell, and takes
 # setup from the paths into the SRAM, which keep over 1 ns at the slow
@@ -229,8 +239,11 @@ for {set round 1} {$round <= $cts_launch_delay_limit} {incr round} {
     for {set step $gate} {$step ne ""} {set step [clock_gate_of [[$step findITerm CLK] getNet]]} {
       lappend above [$step getName]
     }
-    foreach path [find_timing_paths -to $inputs -path_delay min -scenes fast -group_path_count 1000 \
-        -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] {
+    foreach path [concat \
+        [find_timing_paths -to $inputs -path_delay min -scenes fast -group_path_count 1000 \
+          -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] \
+        [find_timing_paths -to $inputs -path_delay min -scenes slow -group_path_count 1000 \
+          -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)]] {
       set start [get_full_name [get_property $path startpoint]]
       set flop [$block findInst [regsub {/[^/]+$} $start {}]]
       if {$flop eq "NULL" || [$flop findITerm CLK] eq "NULL"} {
@@ -257,8 +270,7 @@ for {set round 1} {$round <= $cts_launch_delay_limit} {incr round} {
 }
 report_stage_figures 4_2_sram
 
-# Repair setup, then hold
-repair_timing -setup
+# Repair hold
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Legalize
