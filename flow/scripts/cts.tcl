@@ -80,6 +80,9 @@ report_stage_figures 4_1_setup
 # the unit's gate, to the lowest point whose arrival covers the hold that its
 # inputs miss, and is placed beside that point's driver. Its buffer then
 # drives the long wire to the macro.
+# The point is chosen for a margin above the repair's, because the routed
+# wire to the macro comes later than the placed estimate: `u_line0` read
+# +0.08 ns here and +0.044 ns after routing.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -151,8 +154,8 @@ foreach {name pin_name} [clock_tree_pins] {
     }
   }
   lappend sram_clocks $gate $inputs
-  set need_fast [expr {$::env(HOLD_SLACK_MARGIN) - [hold_slack $inputs fast]}]
-  set need_slow [expr {$::env(HOLD_SLACK_MARGIN) - [hold_slack $inputs slow]}]
+  set need_fast [expr {$cts_sram_hold_margin - [hold_slack $inputs fast]}]
+  set need_slow [expr {$cts_sram_hold_margin - [hold_slack $inputs slow]}]
   lassign [pin_arrivals $gate_clock] gate_fast gate_slow
   puts [format "%s: gate %s at %.3f ns fast, %.3f ns slow; inputs miss %.3f ns fast, %.3f ns slow" \
     [$macro getName] [$gate getName] $gate_fast $gate_slow $need_fast $need_slow]
@@ -207,6 +210,16 @@ foreach {name pin_name} [clock_tree_pins] {
   lassign [pin_arrivals [net_driver $chosen]] arrival_fast arrival_slow
   puts [format "%s: gate hung on %s (%s), %.3f ns fast and %.3f ns slow earlier" [$macro getName] \
     [$chosen getName] [$driver getName] [expr {$gate_fast - $arrival_fast}] [expr {$gate_slow - $arrival_slow}]]
+
+  # Buffer the gate's enable beside its driver
+  # The enable net also drives the macro's A_MEN. Its wire to the moved gate
+  # left A_MEN with a slew of up to 2.2 ns at the slow corner once routed,
+  # against a limit of 0.6 ns, though the placed estimate met it.
+  set enable [net_driver [[$gate findITerm GATE] getNet]]
+  set box [[$enable getInst] getBBox]
+  set buffer [insert_buffer -buffer_cell $cts_sram_enable_buffer -load_pins [list "[$gate getName]/GATE"] \
+    -buffer_name sram_enable -net_name sram_enable -location [list [um [$box xMin]] [um [$box yMin]]]]
+  puts "[$macro getName]: gate enable behind [get_name $buffer]"
 }
 detailed_placement
 estimate_parasitics -placement
