@@ -80,9 +80,6 @@ report_stage_figures 4_1_setup
 # the unit's gate, to the lowest point whose arrival covers the hold that its
 # inputs miss, and is placed beside that point's driver. Its buffer then
 # drives the long wire to the macro.
-# The point is chosen for a margin above the repair's, because the routed
-# wire to the macro comes later than the placed estimate: `u_line0` read
-# +0.08 ns here and +0.044 ns after routing.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -154,8 +151,8 @@ foreach {name pin_name} [clock_tree_pins] {
     }
   }
   lappend sram_clocks $gate $inputs
-  set need_fast [expr {$cts_sram_hold_margin - [hold_slack $inputs fast]}]
-  set need_slow [expr {$cts_sram_hold_margin - [hold_slack $inputs slow]}]
+  set need_fast [expr {$::env(HOLD_SLACK_MARGIN) - [hold_slack $inputs fast]}]
+  set need_slow [expr {$::env(HOLD_SLACK_MARGIN) - [hold_slack $inputs slow]}]
   lassign [pin_arrivals $gate_clock] gate_fast gate_slow
   puts [format "%s: gate %s at %.3f ns fast, %.3f ns slow; inputs miss %.3f ns fast, %.3f ns slow" \
     [$macro getName] [$gate getName] $gate_fast $gate_slow $need_fast $need_slow]

@@ -56,7 +56,6 @@ set cts_small_tree_buffer sg13g2_buf_4
 set cts_sram_clock_buffer sg13g2_buf_8
 set cts_launch_delay_buffer sg13g2_buf_2
 set cts_launch_delay_limit 3
-set cts_sram_hold_margin 0.20
 set cts_sram_enable_buffer sg13g2_buf_4
 
 # Routing stage
