@@ -161,10 +161,15 @@ proc report_stage_figures {stage} {
 # Extract the routed wires for every corner
 # Sign-off extracts with the same rules and then scales all capacitance by
 # 1.12 at the slow corner and 0.88 at the fast one, so each corner reads a
-# copy of the SPEF with its own capacitance unit.
+# copy of the SPEF with its own capacitance unit. Wire resistance is taken
+# from the technology LEF, because the rules alone gave the clock nets about
+# 0.6 of the resistance that sign-off reads. The constraints are read again
+# on the extracted wires, so that the port budgets count from the mean clock
+# arrival that sign-off sees. Without it the west bus inputs read about
+# 0.04 ns better in the flow than at sign-off.
 proc read_corner_parasitics {stage keep} {
   set nominal $::env(RESULTS_DIR)/$stage.spef
-  extract_parasitics
+  extract_parasitics -lef_res
   write_spef $nominal
   set handle [open $nominal]
   set text [read $handle]
@@ -186,6 +191,7 @@ proc read_corner_parasitics {stage keep} {
   if {!$keep} {
     file delete $nominal
   }
+  read_sdc $::env(SDC_FILE)
 }
 
 # Count the electrical violations outside the macros
