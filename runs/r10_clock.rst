@@ -179,3 +179,166 @@ and were not rebuilt. The step was run on release 1.0's RTL only, not with
 the candidate unit's new clock gates. The SRAM step picks its points on the placed
 estimate, so a placement that moves the banks or the unit gates can leave a
 few SRAM inputs with hold buffers again.
+
+Release 1.1: hold on the combined design
+----------------------------------------
+
+The layout of main at bec73cc (candidate line gates, the r10 tree and the
+r11 tie sharing together) read hold at +0.0137 ns at sign-off, against
++0.1157 ns in the flow on the same path
+(`u_candidates.centroid_x_q[9]` to `u_matcher.entry_q[6]/SCD`, fast
+corner). It also had 120 hold buffers on SRAM inputs and 44,687 cells. The
+runs below were built with `make final NUM_CORES=4` from that placement,
+which does not change, and timed with
+`signoff run signoff/pembina_tde.toml --only placement,power,slack,electrical,clocks,goals`.
+
+Clock wires at sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder gave its upper nets the non-default rule `CTS_NDR_0`.
+The router's extraction read `clknet_leaf_2_clk` at 1,115 ohm, and the
+extraction from the DEF that sign-off runs read it at 2,290 ohm, so the
+capture side of the path above arrived 0.1 ns later at sign-off than in the
+flow. The rule keeps the default width and only widens the spacing, so
+nothing is lost without it: the tree is now built with `-apply_ndr none`.
+On the first layout without the rule, the same path reads +0.126 ns on the
+flow's extraction and +0.085 ns on sign-off's, and the capture clock arrives
+0.057 ns later at sign-off (0.774 and 0.831 ns).
+
+A gap remains on every net. Summed over its resistors,
+`clknet_0_clk` has 651 ohm in the router's extraction and 1,051 ohm in
+sign-off's, and `clknet_leaf_6_clk` 971 and 1,750 ohm. The router's
+`extract_parasitics -lef_res` gives 958 and 1,429 ohm. Timed on the same
+netlist, 1 endpoint is under +0.05 ns and 11 under +0.065 ns with the
+router's extraction, and 19 and 76 with sign-off's. Most of them are scan
+hops between units (`u_candidates` into `u_accumulator` and `u_sweep`) and
+the west bus inputs (`mmw_in` into `u_bus_west`), whose capture trees hang
+off the long upper nets. The repair stage after routing acts only on negative
+slack, so it left these paths alone in every run.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The setup repair of the tree stage ran after the SRAM gates had been moved
+and the step gates delayed. Though no path failed, it sized down 2,147 cells
+across the design, which shortened the bank paths again, and the delay
+rounds looked at the fast corner only. Setup is now repaired before the SRAM
+steps, and the rounds collect short paths at both corners. Banks 1 and 2
+then need no hold buffer, and only `u_line0` keeps three, on address paths
+from flops under the sweep's unit gate, which the stage never delays.
+
+Moving an SRAM gate next to its unit gate also leaves the gate far from the
+logic that drives its enable, and that net also drives the macro's `A_MEN`.
+Once routed, `A_MEN` of the four banks had a slew of 1.2 to 2.2 ns at the
+slow corner against a limit of 0.595 ns, though the placed estimate met it:
+
+::
+
+   fail slew/func/slow_1p08V_125C: 4 pins over; worst
+     u_accumulator.u_bank1.u_macro/A_MEN 2.182 ns (at most 0.5952)
+
+A `sg13g2_buf_4` (`sram_enable`) beside the enable's driver now takes the
+wire to the gate. A trial that hung the gates for 0.20 ns of hold, to move
+`u_line0` up to its unit gate, also lifted `u_catalog` two levels. It made
+the gating check from `u_accumulator.init_busy` to the catalog gate the
+worst setup path (+0.741 ns) and gained no hold, so the gates are hung for
+the repair's margin as before.
+
+Setup repair of the tree stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the repair the worst setup slack is +0.103 ns on the placed estimate
+(`u_candidates.first_f[17]`). The router finds no violation and still
+resizes and rebuffers the whole design. Figures after the tree stage, on the
+same placement:
+
+====================================== ======= ============ ==============
+Setup repair                           Cells   Area (um2)   Setup (ns)
+====================================== ======= ============ ==============
+`repair_timing -setup`                 45,559  971,571      +0.858
+none                                   45,248  976,924      +0.103
+`-setup_margin 1.1 -few_cells`         45,248  976,924      +0.103
+`-skip_buffering`                      45,601  971,856      +0.857
+====================================== ======= ============ ==============
+
+`-few_cells` changed no cell and ended with "Unable to repair all setup
+violations", and `-skip_buffering` still inserted 1,660 buffers. The plain
+repair costs about 300 cells, but it takes 5,350 um2 of area out and is
+what holds setup above +0.7 ns, so it stays.
+
+Extraction after routing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed stages now extract with `-lef_res`, which takes wire resistance
+from the technology LEF, and read the constraints again on the extracted
+wires. The second change matters for the port paths, whose budgets count
+from the mean clock arrival: read before extraction, the west bus inputs
+(`mmw_in[115]` into `u_bus_west.g_byte[14].held[3]`) read +0.076 ns in the
+flow and +0.036 ns at sign-off. With both changes the flow reads +0.046 ns
+on that path. Timed on one layout, 11 endpoints were under +0.065 ns with
+the old extraction and 76 with sign-off's. On the trial layout below they
+are 5 with the new extraction and 15 with sign-off's.
+
+The repair stage after routing still acts only on negative slack, so these
+changes alone leave the layout as it was. In a trial on the same routed
+database, that stage repaired hold wherever the flow read under 0.075 ns,
+with the router's option that pads only the ends that miss. It found 72
+endpoints and put in 37 hold buffers. The same trial without reading the
+constraints again put in 83 and still left `mmw_in[115]` at +0.036 ns at
+sign-off.
+
+Hold margin
+~~~~~~~~~~~
+
+A tree-stage margin of 0.10 ns put in 417 hold buffers instead of 326 and
+still read +0.044 ns after routing. A margin of 0.05 ns with the repair
+after routing at 0.09 ns needed 211 and 364 buffers, against 294 and 166
+with 0.08 ns. `HOLD_SLACK_MARGIN` therefore stays at 0.08 ns, and the
+misses that only the routed wires show are left to the stage after routing.
+
+Results
+~~~~~~~
+
+The first column is the layout of main at bec73cc and the second is built
+by the scripts at 201fd79. The scripts at 91ecfc0 change only what the
+routed stages read, and on this layout their repair stage finds no negative
+slack (hold +0.021 ns), so it is left as it is. The third column is the
+trial above on the routed database of 201fd79, with the extraction of
+91ecfc0 and a repair stage change that is not in the repository.
+
+=============================== ============ ============ ============
+Figure                          bec73cc      201fd79      Trial
+=============================== ============ ============ ============
+Placed cells                    44,687       44,112       44,149
+Standard cell area (um2)        966,153      961,126      961,465
+Power (mW)                      16.340       16.325       16.329
+Setup, `func` (ns)              +0.827       +0.900       +0.900
+Setup, `shift` (ns)             +1.551       +1.560       +1.560
+Hold, fast (ns)                 +0.0137      +0.0140      +0.0618
+Hold buffers                    955          326          363
+Hold buffers on SRAM inputs     120          3            8
+=============================== ============ ============ ============
+
+Cells and hold buffers are counted by instance name in `7_final.v`, and the
+SRAM figure comes from `make sram-hold`. The rest is sign-off's. The clock
+buffers did not change (1,597 leaves, 425 inner buffers), and the seven
+enable buffers are new. On 201fd79, `make sram-clock` gives the banks a hold
+slack of +0.086 to +0.127 ns at the fast corner, setup into their inputs of
++1.502 to +4.251 ns and a read slack of +1.491 to +1.563 ns at the slow
+corner. In the trial the worst hold is
+`u_candidates.g_open[5].f[12]` into `u_accumulator.u_bank_slice2` (+0.0618
+ns), and the next are west bus inputs at +0.066 ns. Sign-off passed
+placement, electrical, slack, power and clocks on both layouts, with a clock
+slew of 117.7 ps at the typical corner. Of its goals, only the placed cell
+count fails on both, and hold on 201fd79.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+Only the sign-off groups named above were run, so routing, DRC, LVS, IR
+drop, equivalence, the gate-level testbench, scan shift and the power ratios
+are unchecked on these layouts. The clock slew at the typical corner read
+150.39 ps (one pin over) on one earlier layout of this round and 117.7 ps on
+the later ones, with the same tree, so the leaves have little room for
+routing detours. The latencies and port budgets in the integration notes and
+the timing views were not rebuilt.

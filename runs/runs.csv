@@ -17,3 +17,6 @@ r10-clock-cts,1862b2e,cts,1,45479,10016,1.263,0.000,0.080,,,,SRAM gates at the t
 r10-clock-signoff,1862b2e,signoff (timing power),1,45481,10016,0.921,0.000,0.060,,,970089,release 1.1 clock tree: 19.284 mW (clock buffers 4.881 mW); shift setup +1.612 ns; 1909 clock buffers; only timing and power run
 r11-cells-place,c721aec,place,1,41500,10016,0.315,0.000,,31 edges (41 tracks),,933694,tie cells shared within 60 um of their loads: 2485 to 1343
 r11-cells-signoff,e5cbc16,signoff (timing layout),1,44697,10016,0.821,0.000,0.091,0,,971615,ties shared again before routing and 453 repair buffers pruned behind the tree; area and placed-cell goals still missed
+r10-hold-cts,201fd79,cts,1,45566,10016,0.858,0.000,0.080,,,,"tree without the non-default rule; setup repaired before the SRAM clock steps; SRAM gate enables buffered; 326 hold buffers"
+r10-hold-signoff,201fd79,signoff (timing layout),1,44112,10016,0.900,0.000,0.014,,,961126,"3 SRAM input hold buffers; hold still missed on west bus inputs and scan hops that the routed extraction read 0.02 to 0.04 ns better than sign-off"
+r10-hold-trial,91ecfc0,signoff (timing layout),1,44149,10016,0.900,0.000,0.062,,,961465,"trial: repair stage after routing repairs hold under 0.075 ns on LEF-resistance extraction (change not in the repository); 363 hold buffers; placed cells still over 44000"
