@@ -23,9 +23,9 @@ detailed_placement
 
 # Build the trees through the clock gates
 # Every cell of the kit has a fanout limit of 8, the tree's leaves included.
-# The upper nets get no non-default rule. Sign-off extracts its nets from the
-# DEF at twice the resistance that the database gives them, so hold behind
-# those nets was read about 0.1 ns better in the flow than at sign-off.
+# The upper nets get no non-default rule. Sign-off read the ruled nets from
+# the DEF at twice the resistance that the router's extraction gave them, so
+# hold behind them was about 0.1 ns worse at sign-off than in the flow.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
   -max_slew $cts_max_slew -buf_list $cts_buffers -apply_ndr none
