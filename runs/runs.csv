@@ -19,3 +19,6 @@ r11-cells-place,c721aec,place,1,41500,10016,0.315,0.000,,31 edges (41 tracks),,9
 r11-cells-signoff,e5cbc16,signoff (timing layout),1,44697,10016,0.821,0.000,0.091,0,,971615,ties shared again before routing and 453 repair buffers pruned behind the tree; area and placed-cell goals still missed
 r11-scan-gates-signoff,36b8338,signoff (placement power slack electrical goals),1,44392,10016,0.894,0.000,0.073,,,961287,scan chains kept together by clock gate: hops between gates 4745 to 394 and hold cells on scan paths 435 to 27; 16.284 mW; placed-cell goal missed
 r11-eco-hold-signoff,21937bc,signoff (placement power slack electrical goals),1,43997,10016,0.892,0.000,0.031,,,958375,routed repair takes hold only to its 0.08 ns margin: 54 hold buffers in place of 449; 4 SRAM hold buffers; 16.281 mW; hold goal missed on scan hops into the bank slices
+r10-hold-cts,201fd79,cts,1,45566,10016,0.858,0.000,0.080,,,,"tree without the non-default rule; setup repaired before the SRAM clock steps; SRAM gate enables buffered; 326 hold buffers"
+r10-hold-signoff,201fd79,signoff (timing layout),1,44112,10016,0.900,0.000,0.014,,,961126,"3 SRAM input hold buffers; hold still missed on west bus inputs and scan hops that the routed extraction read 0.02 to 0.04 ns better than sign-off"
+r10-hold-trial,91ecfc0,signoff (timing layout),1,44149,10016,0.900,0.000,0.062,,,961465,"trial: repair stage after routing repairs hold under 0.075 ns on LEF-resistance extraction (change not in the repository); 363 hold buffers; placed cells still over 44000"
