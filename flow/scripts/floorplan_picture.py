@@ -23,9 +23,9 @@ UNITS = [
     ("registers", "Registers and ring node", "#17becf", ("u_registers", "u_ring_node", "u_ring_rst_sync")),
     ("bus", "Bus stages", "#e8c100", ("u_bus_west", "u_bus_east")),
 ]
-BUFFERS = ("buffers", "Clock tree and repair buffers", "#555555",
+BUFFERS = ("buffers", "Clock tree, buffers, ties", "#555555",
            ("clkbuf", "clkload", "u_clock_control", "u_rst_sync", "hold", "rebuffer", "load_slew", "fanout",
-            "max_cap", "input", "output"))
+            "max_cap", "input", "output", "sram_enable", "tie_shared"))
 FILL = ("fill", "Fill", "#e2e2e2", ())
 OTHER = ("other", "Gates of no unit", "#ffffff", ())
 MACRO_STYLE = ("macro", "SRAM macro, dark pin edge", "#ffffff", ())
