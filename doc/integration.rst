@@ -11,10 +11,13 @@ on the north edge. What the block does at its ports is defined in the
 interface specification (Pembina-TDE interface), and how it is built in the
 specification (Pembina-TDE specification).
 
-The views below are those of release 1.0, commit a2c8e52, which passed the
-whole sign-off and its release bars in run r09. Its layout is the one of run
-r05 (commit 13dadfd), unchanged byte for byte, and every figure below
-repeated in runs r05, r08 and r09.
+The views below are those of release 1.1, commit 5bb9c73, which passed the
+whole sign-off in run r13 and its release bars in run r14. Its layout is the
+one of run r12 (commit e1bb0d8), and runs r12, r13 and r14 built it alike.
+Release 1.1 has the ports, pin order, outline and function of release 1.0
+(commit a2c8e52) and spends less power, so a chip that used the views of
+1.0 can take those of 1.1 in their place. The timing models change with the
+new clock tree, as given below.
 
 Views
 -----
@@ -98,8 +101,9 @@ tightest margin at any port. It may be at most 25 ps pessimistic, under 1%
 of the tightest budget, because a larger difference points to a wrong arc
 even though it is safe. Its bad cases are a model with the setup arc of
 `mmw_in[5]` removed, one with the `alert_valid` output arcs 10% faster, and
-a missing model. On the release views the models agree with the block within
-2.3 ps on all 391 interface ports at both corners (run r09):
+a missing model. On the release views every interface port lies within that
+tolerance at both corners, and the worst port of each group agrees with the
+block within 2 ps (run r14):
 
 .. list-table::
    :header-rows: 1
@@ -110,43 +114,43 @@ a missing model. On the release views the models agree with the block within
      - Hold slow
      - Setup fast
      - Hold fast
-     - Largest difference
+     - Difference at the worst port
    * - Events
-     - 2.044
-     - 0.546
-     - 3.793
-     - 0.149
-     - 1 ps
+     - 1.949
+     - 0.564
+     - 3.736
+     - 0.160
+     - under 1 ps
    * - Alerts
-     - 1.878
-     - 0.605
-     - 3.371
-     - 0.193
-     - 1 ps
+     - 1.816
+     - 0.444
+     - 3.361
+     - 0.146
+     - under 1 ps
    * - Bus in
-     - 2.107
-     - 0.334
-     - 3.186
-     - 0.118
+     - 2.241
+     - 0.318
+     - 3.258
+     - 0.087
      - 1 ps
    * - Bus out
-     - 2.726
-     - 0.572
-     - 3.474
-     - 0.196
-     - 1 ps
+     - 2.616
+     - 0.456
+     - 3.431
+     - 0.155
+     - 2 ps
    * - Ring in
-     - 16.478
-     - 0.335
-     - 18.256
-     - 0.109
-     - 2 ps
+     - 16.334
+     - 0.308
+     - 18.176
+     - 0.095
+     - 1 ps
    * - Ring out
-     - 18.692
-     - 0.415
-     - 19.081
-     - 0.139
-     - 2 ps
+     - 18.669
+     - 0.424
+     - 19.072
+     - 0.142
+     - 1 ps
 
 The slack values are the block's own, from the flow's extraction, with the
 budgets counted from the mean clock arrival as described below.
@@ -346,15 +350,18 @@ example at the slow corner (`pembina_tde_fast` at the fast one)::
    set_timing_derate -late 1.05 -cell_delay [get_lib_cells pembina_tde_slow/pembina_tde]
 
 A cell-delay derate leaves the setup and hold arcs unchanged. Without it an
-output reads up to 0.15 ns too much slack at the slow corner (`evt_ready`,
-and 0.14 ns on the bus outputs) and about 0.055 ns at the fast corner.
+output of the release 1.0 models read up to 0.15 ns too much slack at the
+slow corner (`evt_ready`, and 0.14 ns on the bus outputs) and about 0.055 ns
+at the fast corner (run r09). The release 1.1 models were checked with the
+derate only.
 
 The port budgets count from the block's mean clock arrival at its registers:
-`clk` 1.663 ns at slow and 0.696 ns at fast, `ring_clk` 0.514 ns and
-0.223 ns. Clock the neighbouring registers at that latency and derate it as
-you derate your own tree. Timed that way, with propagated clocks, a
+`clk` 1.884 ns at slow and 0.782 ns at fast, `ring_clk` 0.522 ns and
+0.227 ns (release 1.0: 1.663 and 0.696 ns, 0.514 and 0.223 ns). Clock the
+neighbouring registers at that latency and derate it as you derate your own
+tree. Timed that way, with propagated clocks, a
 `sg13g2_buf_4` on each data input and 10 fF on each output, the models agree
-with the routed block within 2.3 ps on every interface port.
+with the routed block within the check's tolerance on every interface port.
 
 The models leave out the exceptions between `clk` and `ring_clk`, which name
 registers inside the block and no port, so no crossing is timed through a
@@ -382,9 +389,9 @@ over the block must meet that rule as well.
 
 The specification allows a static IR drop of 3% on each supply, from the
 chip's supply to the cells, and the drops of the levels add. Measured at the
-sign-off workload (19.98 mW) with ideal supplies at every TopMetal1 pin
-shape, the block's own drop is 0.04% on `VDD` and on `VSS` (run r09). The
-block therefore uses about 1.3% of the limit and leaves 2.96% of the supply
+sign-off workload (16.29 mW) with ideal supplies at every TopMetal1 pin
+shape, the block's own drop is 0.04% (0.50 mV) on `VDD` and on `VSS` (run
+r13). The block therefore uses about 1.4% of the limit and leaves 2.96% of the supply
 voltage (32 mV of 1.08 V) to the chip's grid and pads down to the
 block's pins.
 
@@ -454,7 +461,7 @@ Scan
 The block has eight chains of full scan, stitched by clock gate and location
 after global placement. Chains 0 to 6 hold the `clk` flip-flops (1,404 or 1,405 each) and
 chain 7 holds the 186 `ring_clk` flip-flops, 10,016 in all. Every chain is
-shifted end to end in the scan shift check of run r09. In the shift
+shifted end to end in the scan shift check of run r14. In the shift
 mode the tester drives both clocks at 25 MHz (40 ns) and has 8 ns on every
 port.
 
@@ -499,20 +506,24 @@ Measured figures
      - Value
      - Run
    * - Idle power against full load (limit 15%)
-     - 4.2% (1.24 of 29.49 mW of standard-cell power, bus quiet)
-     - r09
+     - 4.8% (1.16 of 24.17 mW of standard-cell power, bus quiet)
+     - r14
    * - Partial-load power against full load (limit 35%)
-     - 6.5% (1.93 of 29.49 mW)
-     - r09
+     - 7.6% (1.84 of 24.17 mW)
+     - r14
+   * - Idle and partial-load power against release 1.0 (at most 1.24 and
+       1.93 mW)
+     - 1.16 and 1.84 mW
+     - r14
    * - Static IR drop of the block (limit 3% on each supply)
      - 0.04% on `VDD` and `VSS`, ideal supplies at the TopMetal1 pins
-     - r09
+     - r13
    * - Worst setup and hold slack over both modes and corners
-     - +0.819 ns and +0.061 ns
-     - r09
+     - +0.796 ns and +0.067 ns
+     - r13
    * - Flops behind clock gates (limit 85%)
      - 99.34% (9,950 of 10,016)
-     - r09
+     - r14
 
 The power ratios use three testbench workloads with the bus quiet: full load
 is one event every two cycles with a sweep running (`test=workload`), partial
@@ -522,3 +533,8 @@ without cell delays, and its switching activity is read into the timer with
 the extracted parasitics at the typical corner. The ratio is the
 standard-cell power of each against full load, SRAMs left out, so glitch
 power is not counted.
+
+Release 1.1 lowered the full load of this measure from 29.49 to 24.17 mW and
+the idle and partial loads from 1.24 and 1.93 mW to 1.16 and 1.84 mW, so both
+ratios rose a little (from 4.2% and 6.5%) while the power fell. The sign-off
+workload of the whole block, SRAMs included, fell from 19.98 to 16.29 mW.

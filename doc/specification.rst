@@ -106,8 +106,11 @@ hierarchical path of their unit in the instance name (for example
 `u_sweep.lane[0].u_lane.flux[0]`), and each logic cell is counted with the
 unit whose registers and macros its outputs reach, or with the unit that feeds
 it where it reaches several. Every unit's count includes its own clock gates.
-The layout adds the buffers of the last row and the tie cells, 9,829 cells in
-all, so the routed block holds 46,414 standard cells and the seven macros.
+The layout adds the buffers of the last row and the tie cells. In release
+1.0 these were 9,829 cells and the routed block held 46,414 standard cells.
+Release 1.1 shares the tie cells, clocks the SRAMs early and orders the scan
+chains by clock gate, so its layout adds 7,060 cells and holds 43,716
+standard cells and the seven macros (run r12).
 The candidate unit's figure is that of release 1.1, whose 33 added gates on
 the open line and the insert registers leave the unit 23 cells smaller in
 synthesis. The whole block then synthesizes to 36,656 cells, because the
@@ -368,10 +371,11 @@ delayed. The clock tree stage hangs each wrapper's clock gate at the top of
 its unit's tree, right behind the unit gate, so that the macro is clocked 0.1
 to 0.3 ns before the flops that launch into it at the fast corner and 0.3 to
 0.7 ns before them at the slow corner. The bank data inputs come straight
-from the count registers of the slice, so each slice's step gate also gets
-three clock buffers ahead of it. No SRAM input then needs a hold buffer, and
-every read gains the same time: the bank reads keep about 1.3 ns of slack in
-place of the 0.9 ns above (run r10).
+from the count registers of the slice, so a slice's step gate can also get
+up to three clock buffers ahead of it (seven in all in run r12). Only 38 hold
+buffers then remain in the cones of the SRAM inputs, against 701 before, and
+every read gains the same time: the bank reads keep about 1.4 ns of slack in
+place of the 0.9 ns above (run r12).
 
 Clocks, modes and resets
 ------------------------

@@ -22,3 +22,7 @@ r11-eco-hold-signoff,21937bc,signoff (placement power slack electrical goals),1,
 r10-hold-cts,201fd79,cts,1,45566,10016,0.858,0.000,0.080,,,,"tree without the non-default rule; setup repaired before the SRAM clock steps; SRAM gate enables buffered; 326 hold buffers"
 r10-hold-signoff,201fd79,signoff (timing layout),1,44112,10016,0.900,0.000,0.014,,,961126,"3 SRAM input hold buffers; hold still missed on west bus inputs and scan hops that the routed extraction read 0.02 to 0.04 ns better than sign-off"
 r10-hold-trial,91ecfc0,signoff (timing layout),1,44149,10016,0.900,0.000,0.062,,,961465,"trial: repair stage after routing repairs hold under 0.075 ns on LEF-resistance extraction (change not in the repository); 363 hold buffers; placed cells still over 44000"
+r12-recovery,e1bb0d8,signoff (placement power slack electrical clocks goals),1,43716,10016,0.796,0.000,0.067,,,955922,release 1.1 layout of the three changes together: 16.29 mW; shift setup +1.702 ns; 38 hold buffers on SRAM inputs; every release 1.1 goal met
+r13-closure,5bb9c73,signoff --record,1,43716,10016,0.796,0.000,0.067,0,0,955922,release 1.1: whole sign-off with the record from a clean checkout: SIGNOFF PASS (31 passed); 16.29 mW; recorded figures equal those committed
+r14-release-bars,5bb9c73,signoff --release,1,43716,10016,0.796,0.000,0.067,0,0,955922,release 1.1: signoff run --release from a clean checkout: SIGNOFF PASS (32 passed) with nothing open
+r14-release-make,5bb9c73,signoff,1,43716,10016,0.796,0.000,0.067,0,0,955922,release 1.1: make signoff from a clean checkout: SIGNOFF PASS (32 passed) and own checks passed
