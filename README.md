@@ -121,8 +121,9 @@ What is not checked, or checked only in part:
 - The DRC deck leaves metal density unchecked, and the three SRAM types are
   black boxes in DRC and LVS. Fill and density belong to the chip level.
 - The IR drop is taken with ideal supplies at the block's TopMetal1 pins.
-- The rtl check proves most compare points and leaves the rest to random
-  cycles, as the sign-off notes.
+- The rtl check proves all but 321 of 32,242 compare points. Those rest on
+  20,000 random cycles, as the sign-off notes (run r13). The equivalence
+  proof of the placed netlist in CI is complete.
 - The mutant check counts two survivors (29 of 30 and 19 of 20 caught, above
   both bars). Mutants 10 and 90 change only internal signals that RTL
   assertions check, and the mutant check simulates the design without its
