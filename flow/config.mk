@@ -3,6 +3,24 @@
 DESIGN_NAME := pembina_tde
 NUM_CORES ?= 4
 
+# Speed grade
+# Both grades build the same RTL with the same scripts. A grade names its
+# sign-off configuration, design file and build folder, and the core clock
+# period comes from its design file.
+GRADE ?= 120
+ifeq ($(GRADE),120)
+CONFIG_NAME := pembina_tde
+DESIGN_FILE := design.json
+VIEWS_COMMITTED := views
+else ifeq ($(GRADE),150)
+CONFIG_NAME := pembina_tde_150
+DESIGN_FILE := design_150.json
+VIEWS_COMMITTED := views/150
+else
+$(error GRADE must be 120 or 150, not $(GRADE))
+endif
+CLOCK_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
+
 # Kit
 # Views come from the flow platform of the kit, which is what sign-off reads: its technology LEF
 # has other via rules than the copy in the kit's own folder, and its Liberty is another revision.

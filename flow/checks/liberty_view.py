@@ -16,7 +16,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
 SCRIPT = Path(__file__).resolve().with_suffix(".tcl")
-LIMITS = ROOT / "signoff" / "pembina_tde.limits.toml"
+LIMITS = ROOT / "signoff" / f"{os.environ.get('CONFIG_NAME', 'pembina_tde')}.limits.toml"
 BLOCK_SDC = "flow/constraints/func.sdc"
 DESIGN = os.environ.get("DESIGN_NAME", "pembina_tde")
 CLOCKS = ("clk", "ring_clk")

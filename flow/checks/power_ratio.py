@@ -18,8 +18,10 @@ GATE_MODEL = ROOT / "tb" / "sg13g2_slgcp_1.v"
 POWER_SCRIPT = Path(__file__).resolve().parent / "power_ratio.tcl"
 RUNS = ("workload", "partial", "idle")
 LIMITS_PCT = {"idle": 15.0, "partial": 35.0}
-# Release 1.0 measured these on its routed layout (run r09), and a later release may not spend more.
+# Release 1.0 measured these on its routed layout (run r09) at 8.333 ns, and a later release may not
+# spend more energy per cycle, so a faster grade's bound grows with its clock.
 LIMITS_MW = {"idle": 1.2417, "partial": 1.9271}
+RELEASE_PERIOD_NS = 8.333
 STANDARD_GROUPS = ("Sequential", "Combinational", "Clock")
 
 
@@ -55,7 +57,7 @@ def build_simulation(netlist, build):
         subprocess.run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {libraries[0]}; "
                         f"write_verilog -noattr {cell_models}"], check=True, stdout=subprocess.DEVNULL)
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / os.environ.get("DESIGN_FILE", "design.json")).read_text())
     sram = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
     models = [sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"] + [sram / f"{name}.v" for name in design["macros"]]
     files = [cell_models, GATE_MODEL] + models + [netlist.resolve()] \
@@ -139,7 +141,7 @@ def standard_cell_power(report):
     return sum(groups[group] for group in STANDARD_GROUPS), groups
 
 
-def judge(powers):
+def judge(powers, period=RELEASE_PERIOD_NS):
     results = []
     full = powers["workload"]
     print(f"full load: {1e3 * full:.4f} mW of standard-cell power")
@@ -152,6 +154,7 @@ def judge(powers):
         print(f"check {test} ratio: {1e3 * powers[test]:.4f} mW, {ratio:.1f}% of full load "
               f"(limit {limit:.0f}%): {'pass' if ok else 'FAIL'}", flush=True)
     for test, limit in LIMITS_MW.items():
+        limit *= RELEASE_PERIOD_NS / period
         ok = 1e3 * powers[test] <= limit
         results.append(ok)
         print(f"check {test} power: {1e3 * powers[test]:.4f} mW (limit {limit:.4f} mW): "
@@ -180,7 +183,7 @@ def check(build):
     results = [same]
     print(f"check windows: {', '.join(f'{test} {length} ns' for test, length in lengths.items())}: "
           f"{'pass' if same else 'FAIL'}", flush=True)
-    results += judge(powers)
+    results += judge(powers, period)
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")
     return failed == 0

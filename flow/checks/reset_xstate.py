@@ -24,13 +24,13 @@ class CheckFailed(Exception):
 
 
 def sram_models():
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / os.environ.get("DESIGN_FILE", "design.json")).read_text())
     folder = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
     return [folder / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"] + [folder / f"{name}.v" for name in design["macros"]]
 
 
 def rtl_files():
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / os.environ.get("DESIGN_FILE", "design.json")).read_text())
     return ["-DFUNCTIONAL"], sram_models() + [GATE_MODEL] + [ROOT / path for path in design["files"]]
 
 

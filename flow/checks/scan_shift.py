@@ -126,7 +126,7 @@ def build_simulation(netlist_path, build):
                         f"write_verilog -noattr {cell_models}"], check=True, stdout=subprocess.DEVNULL)
 
     sram = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / os.environ.get("DESIGN_FILE", "design.json")).read_text())
     models = [sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"] + [sram / f"{name}.v" for name in design["macros"]]
     files = [cell_models, GATE_MODEL] + models + [Path(netlist_path).resolve(), HARNESS]
     missing = [str(path) for path in files if not Path(path).exists()]

@@ -1,7 +1,9 @@
 # Pembina-TDE functional mode
 
 # Clocks
-create_clock -name clk -period 8.333 [get_ports clk]
+# The speed grade's design file gives the core period.
+set clock_period $::env(CLOCK_PERIOD)
+create_clock -name clk -period $clock_period [get_ports clk]
 create_clock -name ring_clk -period 33.333 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
@@ -64,9 +66,10 @@ set_output_delay {*}$ring -max 13.0 [get_ports {ring_out_valid ring_out_data[*]}
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Scan chains, a fifth of the period so that the last flop of each chain stays timed
-set_input_delay {*}$core -max 1.667 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_budget [expr {round($clock_period * 200.0) / 1000.0}]
+set_input_delay {*}$core -max $scan_budget [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay {*}$core -max 1.667 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$ring -max 6.667 [get_ports {scan_in[7]}]
 set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[7]}]
@@ -76,7 +79,7 @@ set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[7]}]
 # Reset pins
 # Both resets assert asynchronously and release through two-flop synchronizers, so the pins are
 # bounded to one core period instead of being timed against either clock.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $clock_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # The synchronizers decide the release edge, so the reset pins carry no hold requirement.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
