@@ -11,9 +11,9 @@ mkdir -p "$build"
 
 # list the sources and runs from design.json
 python3 - "$build" "$sram" <<'EOF'
-import json, sys
+import json, os, sys
 build, sram = sys.argv[1], sys.argv[2]
-design = json.load(open("design.json"))
+design = json.load(open(os.environ.get("DESIGN_FILE", "design.json")))
 models = [f"{sram}/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 models += [f"{sram}/{name}.v" for name in design["macros"]]
 models += ["tb/sg13g2_slgcp_1.v"]
