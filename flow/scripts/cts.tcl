@@ -280,6 +280,114 @@ for {set round 1} {$round <= $cts_launch_delay_limit} {incr round} {
 }
 report_stage_figures 4_2_sram
 
+# Clock the read captures later
+# An SRAM read takes up to 6.9 ns from the macro's clock at the slow corner,
+# so at a short period the flops that capture its outputs must be clocked
+# well after the macro. Where a macro's reads miss the margin, the repair
+# buffers on its output nets come out, since each costs 0.1 ns there, and
+# the gates of its capture flops get a clock buffer ahead of their clock
+# pins in each round. The output nets are then kept from repair, which
+# buffers them again while the read misses.
+proc read_captures {macro} {
+  set buffers {}
+  set pins {}
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set front [list [$iterm getNet]]
+    while {[llength $front] > 0} {
+      set net [lindex $front end]
+      set front [lrange $front 0 end-1]
+      lappend nets $net
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_buf_} $master]} {
+          lappend buffers $inst
+          lappend front [[$inst findITerm X] getNet]
+        } elseif {[regexp {^sg13g2_s?df} $master]} {
+          lappend pins [get_pins "[$inst getName]/[[$load getMTerm] getName]"]
+        }
+      }
+    }
+  }
+  return [list $buffers $pins $nets]
+}
+
+proc setup_slack {pins} {
+  set paths [find_timing_paths -to $pins -path_delay max -scenes slow -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set read_repaired 0
+foreach inst $macros {
+  lassign [read_captures $inst] buffers pins nets
+  if {[llength $pins] == 0 || [setup_slack $pins] >= $cts_read_margin} {
+    continue
+  }
+  puts [format "%s: reads miss by %.3f ns against a margin of %.3f ns" [$inst getName] \
+    [expr {$cts_read_margin - [setup_slack $pins]}] $cts_read_margin]
+  set read_repaired 1
+
+  # Take the repair buffers off the output nets
+  if {[llength $buffers] > 0} {
+    set names {}
+    foreach buffer $buffers {
+      lappend names [$buffer getName]
+    }
+    remove_buffers {*}$names
+    estimate_parasitics -placement
+    lassign [read_captures $inst] buffers pins nets
+    puts [format "%s: %d output buffers taken out, reads at %.3f ns" [$inst getName] [llength $names] \
+      [setup_slack $pins]]
+  }
+  foreach net $nets {
+    set_dont_touch [get_nets [$net getName]]
+  }
+
+  # Delay the capture gates a buffer at a time
+  set gates [dict create]
+  foreach pin $pins {
+    set flop [$block findInst [get_full_name [get_property $pin instance]]]
+    set gate [clock_gate_of [[$flop findITerm CLK] getNet]]
+    if {$gate eq ""} {
+      error "[$flop getName] captures [$inst getName] without a clock gate"
+    }
+    dict set gates [$gate getName] $gate
+  }
+  for {set round 1} {$round <= $cts_read_delay_limit && [setup_slack $pins] < $cts_read_margin} {incr round} {
+    dict for {name gate} $gates {
+      set box [$gate getBBox]
+      set buffer [insert_buffer -buffer_cell $cts_read_delay_buffer -load_pins [list $name/CLK] \
+        -buffer_name clkbuf_read -net_name clknet_read -location [list [um [$box xMin]] [um [$box yMin]]]]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "%s: round %d delays %d capture gates, reads at %.3f ns" [$inst getName] $round \
+      [dict size $gates] [setup_slack $pins]]
+  }
+}
+
+# Repair setup behind the delayed captures
+if {$read_repaired} {
+  repair_timing -setup
+  report_stage_figures 4_3_read
+}
+
 # Repair hold
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 

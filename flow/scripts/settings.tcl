@@ -57,6 +57,9 @@ set cts_sram_clock_buffer sg13g2_buf_8
 set cts_launch_delay_buffer sg13g2_buf_2
 set cts_launch_delay_limit 3
 set cts_sram_enable_buffer sg13g2_buf_4
+set cts_read_margin 0.15
+set cts_read_delay_buffer sg13g2_buf_2
+set cts_read_delay_limit 4
 
 # Routing stage
 set buffer_prune_share 0.5
