@@ -242,6 +242,66 @@ proc clock_gate_of {net} {
   return ""
 }
 
+# Find the registers on port paths under each gate
+# Sign-off holds their clock within 0.5 ns of the mean arrival at the slow
+# corner, so a delay that takes one of them past the limit, less a margin,
+# is taken back and its gate is delayed no further. The chains' scan_out
+# flops are such registers, and one of them sits behind a bank's step gate.
+proc port_registers_by_gate {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set points {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -scenes slow \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend points [get_full_name [get_property $path endpoint]]
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -scenes slow \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend points [get_full_name [get_property $path startpoint]]
+  }
+  foreach point $points {
+    set flop [$block findInst [regsub {/[^/]+$} $point {}]]
+    if {$flop eq "NULL" || [$flop findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set gate [clock_gate_of [[$flop findITerm CLK] getNet]]
+    if {$gate ne ""} {
+      dict set found [$gate getName] [$flop getName] [$flop findITerm CLK]
+    }
+  }
+  return $found
+}
+
+proc port_skew_exceeded {gate_name port_registers} {
+  if {![dict exists $port_registers $gate_name]} {
+    return 0
+  }
+  set mean [mean_clock_arrival clk slow]
+  dict for {flop clock_pin} [dict get $port_registers $gate_name] {
+    set arrival [lindex [pin_arrivals $clock_pin] 1]
+    if {$arrival - $mean > $::cts_port_skew_limit - $::cts_port_skew_margin} {
+      puts [format "%s: port register %s at %.3f ns, %.3f ns after the mean" $gate_name $flop $arrival \
+        [expr {$arrival - $mean}]]
+      return 1
+    }
+  }
+  return 0
+}
+
+# Take a clock buffer out from ahead of a gate
+proc take_back_delay {gate buffer} {
+  set clock_pin [$gate findITerm CLK]
+  set delayed [$clock_pin getNet]
+  set source [[$buffer findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $source
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $delayed
+}
+
+set port_registers [port_registers_by_gate]
+set held_gates {}
+
 for {set round 1} {$round <= $cts_launch_delay_limit} {incr round} {
   set late [dict create]
   foreach {gate inputs} $sram_clocks {
@@ -260,7 +320,7 @@ for {set round 1} {$round <= $cts_launch_delay_limit} {incr round} {
         continue
       }
       set launch [clock_gate_of [[$flop findITerm CLK] getNet]]
-      if {$launch ne "" && [$launch getName] ni $above} {
+      if {$launch ne "" && [$launch getName] ni $above && [$launch getName] ni $held_gates} {
         dict incr late [$launch getName]
       }
     }
@@ -268,15 +328,32 @@ for {set round 1} {$round <= $cts_launch_delay_limit} {incr round} {
   if {[dict size $late] == 0} {
     break
   }
+  set inserted [dict create]
   dict for {name paths} $late {
     set gate [$block findInst $name]
     set box [$gate getBBox]
     set buffer [insert_buffer -buffer_cell $cts_launch_delay_buffer -load_pins [list $name/CLK] \
       -buffer_name clkbuf_delay -net_name clknet_delay -location [list [um [$box xMin]] [um [$box yMin]]]]
     puts "round $round: $name launches $paths short hold paths into an SRAM, delayed by [get_name $buffer]"
+    dict set inserted $name [get_name $buffer]
   }
   detailed_placement
   estimate_parasitics -placement
+
+  # Take back delays that break the port skew
+  set taken_back 0
+  dict for {name buffer} $inserted {
+    if {[port_skew_exceeded $name $port_registers]} {
+      take_back_delay [$block findInst $name] [$block findInst $buffer]
+      lappend held_gates $name
+      puts "round $round: delay of $name taken back, its hold is left to repair"
+      set taken_back 1
+    }
+  }
+  if {$taken_back} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
 }
 report_stage_figures 4_2_sram
 
@@ -369,14 +446,26 @@ foreach inst $macros {
     }
     dict set gates [$gate getName] $gate
   }
-  for {set round 1} {$round <= $cts_read_delay_limit && [setup_slack $pins] < $cts_read_margin} {incr round} {
+  for {set round 1} {$round <= $cts_read_delay_limit && [dict size $gates] > 0 \
+      && [setup_slack $pins] < $cts_read_margin} {incr round} {
+    set inserted [dict create]
     dict for {name gate} $gates {
       set box [$gate getBBox]
       set buffer [insert_buffer -buffer_cell $cts_read_delay_buffer -load_pins [list $name/CLK] \
         -buffer_name clkbuf_read -net_name clknet_read -location [list [um [$box xMin]] [um [$box yMin]]]]
+      dict set inserted $name [get_name $buffer]
     }
     detailed_placement
     estimate_parasitics -placement
+    dict for {name buffer} $inserted {
+      if {[port_skew_exceeded $name $port_registers]} {
+        take_back_delay [$block findInst $name] [$block findInst $buffer]
+        dict unset gates $name
+        puts "[$inst getName]: delay of $name taken back"
+        detailed_placement
+        estimate_parasitics -placement
+      }
+    }
     puts [format "%s: round %d delays %d capture gates, reads at %.3f ns" [$inst getName] $round \
       [dict size $gates] [setup_slack $pins]]
   }

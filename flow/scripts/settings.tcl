@@ -56,6 +56,8 @@ set cts_small_tree_buffer sg13g2_buf_4
 set cts_sram_clock_buffer sg13g2_buf_8
 set cts_launch_delay_buffer sg13g2_buf_2
 set cts_launch_delay_limit 3
+set cts_port_skew_limit 0.5
+set cts_port_skew_margin 0.03
 set cts_sram_enable_buffer sg13g2_buf_4
 set cts_read_margin 0.15
 set cts_read_delay_buffer sg13g2_buf_2
