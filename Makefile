@@ -231,7 +231,7 @@ no-topmetal2:
 
 lef-view:
 	python3 flow/checks/lef_view.py --self-test
-	python3 flow/checks/lef_view.py
+	python3 flow/checks/lef_view.py $(if $(LEF_REFERENCE),--reference $(LEF_REFERENCE))
 
 liberty-view:
 	python3 flow/checks/liberty_view.py --self-test

@@ -16,6 +16,7 @@ else ifeq ($(GRADE),150)
 CONFIG_NAME := pembina_tde_150
 DESIGN_FILE := design_150.json
 VIEWS_COMMITTED := views/150
+LEF_REFERENCE := views/pembina_tde.lef
 else
 $(error GRADE must be 120 or 150, not $(GRADE))
 endif

@@ -136,7 +136,33 @@ def centre_y(pin):
     return (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2.0
 
 
-def check(lef, table_path, report):
+# Compare outline, pins and layers with another grade's abstract
+def compare_reference(lef, reference):
+    size, pins, obstructions = read_lef(lef)
+    reference_size, reference_pins, reference_obstructions = read_lef(reference)
+    problems = []
+    if size != reference_size:
+        problems.append(f"outline {size[0]} x {size[1]} um, the reference has {reference_size[0]} x {reference_size[1]} um")
+    for name in sorted(set(reference_pins) - set(pins)):
+        problems.append(f"{name} is missing")
+    for name in sorted(set(pins) - set(reference_pins)):
+        problems.append(f"{name} is not in the reference")
+    for name in sorted(set(pins) & set(reference_pins)):
+        pin, other = pins[name], reference_pins[name]
+        if (pin["use"], pin["direction"]) != (other["use"], other["direction"]):
+            problems.append(f"{name} is {pin['use']} {pin['direction']}, the reference has {other['use']} "
+                            f"{other['direction']}")
+        if sorted(pin["shapes"]) != sorted(other["shapes"]):
+            problems.append(f"{name} has other shapes than the reference")
+    layers = sorted({layer for layer, _ in obstructions})
+    reference_layers = sorted({layer for layer, _ in reference_obstructions})
+    if layers != reference_layers:
+        problems.append(f"obstructions on {' '.join(layers)}, the reference has {' '.join(reference_layers)}")
+    figure = f"{len(pins)} pins against {Path(reference).name}"
+    return problems, figure
+
+
+def check(lef, table_path, report, reference=None):
     print(f"reading {lef}", flush=True)
     size, pins, obstructions = read_lef(lef)
     print(f"macro {DESIGN}: {size[0]} x {size[1]} um, {len(pins)} pins, {len(obstructions)} obstruction shapes",
@@ -225,6 +251,12 @@ def check(lef, table_path, report):
     blocked = sorted({layer for layer, _ in obstructions})
     results.append(("TopMetal2", problems, f"obstructions on {' '.join(blocked)}"))
 
+    # Match the other grade's abstract
+    if reference is not None:
+        print(f"reading {reference}", flush=True)
+        problems, figure = compare_reference(lef, reference)
+        results.append(("same as the reference", problems, figure))
+
     # Report
     report.parent.mkdir(parents=True, exist_ok=True)
     failed = 0
@@ -248,12 +280,29 @@ def check(lef, table_path, report):
     return failed == 0
 
 
-def check_safely(lef, table, report):
+def check_safely(lef, table, report, reference=None):
     try:
-        return check(lef, table, report)
+        return check(lef, table, report, reference)
     except (CheckFailed, OSError, ValueError, KeyError, IndexError) as error:
         print(f"abstract could not be checked: {error}: FAIL", flush=True)
         return False
+
+
+# Shift one pin's shapes up by the given distance
+def move_pin(text, name, distance):
+    lines = text.splitlines()
+    inside = False
+    for index, line in enumerate(lines):
+        words = line.split()
+        if words[:2] == ["PIN", name]:
+            inside = True
+        elif words[:2] == ["END", name]:
+            inside = False
+        elif inside and words[:1] == ["RECT"]:
+            x1, y1, x2, y2 = (float(value) for value in words[1:5])
+            indent = line[:len(line) - len(line.lstrip())]
+            lines[index] = f"{indent}RECT {x1} {y1 + distance:.3f} {x2} {y2 + distance:.3f} ;"
+    return "\n".join(lines) + "\n"
 
 
 def self_test(table, build):
@@ -270,6 +319,20 @@ def self_test(table, build):
             matched = passed == expected
             failures += not matched
             print(f"self-test: {path.name}: {'as expected' if matched else 'NOT as expected'}", flush=True)
+
+        # Compare a good abstract with itself and with a copy whose evt_mark pin moved by one track
+        good = ROOT / "views" / f"{DESIGN}.lef"
+        moved = Path(folder) / "pin_moved.lef"
+        moved.write_text(move_pin(good.read_text(), "evt_mark", 0.42))
+        for path, expected in ((good, True), (moved, False)):
+            print(f"self-test: {path.name} against {good.name}, expecting {'pass' if expected else 'fail'}",
+                  flush=True)
+            passed = check_safely(path, table, build / "self_test.txt", good)
+            matched = passed == expected
+            failures += not matched
+            cases.append((path, expected))
+            print(f"self-test: {path.name} against {good.name}: {'as expected' if matched else 'NOT as expected'}",
+                  flush=True)
     print(f"{len(cases) - failures} passed, {failures} failed", flush=True)
     return failures == 0
 
@@ -278,6 +341,8 @@ def main():
     parser = argparse.ArgumentParser(description="Check the abstract's pin edges, bus order and layers.")
     parser.add_argument("lef", nargs="?", help="abstract (default: RESULTS_DIR/handoff/DESIGN_NAME.lef)")
     parser.add_argument("--table", help="bus pin order (default: the committed views/DESIGN_NAME_bus_pins.csv)")
+    parser.add_argument("--reference", help="abstract of another grade that this one must equal in outline, pins "
+                                            "and layers")
     parser.add_argument("--self-test", action="store_true", help="run on the bad abstracts of tests/cases")
     arguments = parser.parse_args()
 
@@ -292,7 +357,8 @@ def main():
         print("0 passed, 1 failed")
         return 1
     lef = Path(arguments.lef) if arguments.lef else results / "handoff" / f"{DESIGN}.lef"
-    return 0 if check_safely(lef, table, build / "report.txt") else 1
+    reference = Path(arguments.reference) if arguments.reference else None
+    return 0 if check_safely(lef, table, build / "report.txt", reference) else 1
 
 
 if __name__ == "__main__":
