@@ -5,41 +5,47 @@ import subprocess
 import sys
 import time
 
-# Each step is a make target; a step after a failed one it needs is not run and counts as failed.
-STEPS = [
-    ("reference model checks", "model-check", None),
+# Each step is a make target of a speed grade; a step after a failed one it needs is not run and
+# counts as failed.
+GRADE_STEPS = [
     ("sign-off lock, design, bench, mutants and coverage", "ci-signoff", None),
-    ("proof of the sweep slot mutant", "proof-sweep-slot", None),
     ("synthesis to placement", "place", None),
     ("placement checks", "place-checks", "place"),
     ("equivalence with the RTL", "equiv", "place"),
     ("early sign-off on the placed DEF", "early", "place"),
     ("floorplan and scan targets", "floorplan-check", "place"),
 ]
+STEPS = [
+    ("reference model checks", "model-check", None, None),
+    ("proof of the sweep slot mutant", "proof-sweep-slot", None, None),
+]
+STEPS += [(f"{title}, {grade} MHz", target, needs, grade) for grade in ("120", "150")
+          for title, target, needs in GRADE_STEPS]
 
 
 def main():
     results = {}
     rows = []
     started = time.time()
-    for title, target, needs in STEPS:
-        print(f"\n=== {title} (make {target})", flush=True)
-        if needs and results.get(needs) != "pass":
-            results[target] = "not run"
+    for title, target, needs, grade in STEPS:
+        command = ["make", "--no-print-directory", target] + ([f"GRADE={grade}"] if grade else [])
+        print(f"\n=== {title} ({' '.join(command)})", flush=True)
+        if needs and results.get((needs, grade)) != "pass":
+            results[(target, grade)] = "not run"
             rows.append((title, "not run", 0.0))
             print(f"=== {title}: not run, because make {needs} failed", flush=True)
             continue
         begin = time.time()
-        code = subprocess.call(["make", "--no-print-directory", target], stdin=subprocess.DEVNULL)
+        code = subprocess.call(command, stdin=subprocess.DEVNULL)
         minutes = (time.time() - begin) / 60
-        results[target] = "pass" if code == 0 else "fail"
-        rows.append((title, results[target], minutes))
-        print(f"=== {title}: {results[target]} in {minutes:.1f} min", flush=True)
+        results[(target, grade)] = "pass" if code == 0 else "fail"
+        rows.append((title, results[(target, grade)], minutes))
+        print(f"=== {title}: {results[(target, grade)]} in {minutes:.1f} min", flush=True)
 
     # Summary
-    print(f"\n{'step':<42} {'result':<9} minutes")
+    print(f"\n{'step':<58} {'result':<9} minutes")
     for title, result, minutes in rows:
-        print(f"{title:<42} {result:<9} {minutes:7.1f}")
+        print(f"{title:<58} {result:<9} {minutes:7.1f}")
     print(f"total {(time.time() - started) / 60:.1f} min")
     passed = sum(result == "pass" for _, result, _ in rows)
     failed = len(rows) - passed
