@@ -18,6 +18,20 @@ defined in the interface specification, which is normative. This page says how
 the block implements it and derives the sizes, margins and budgets that the
 implementation has to meet.
 
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL, scripts and
+floorplan, the 120 MHz block and a 150 MHz grade. Both have the same top
+module, pins, pin order, outline and SRAMs, so that the chip can take either
+without a change. `make GRADE=150` builds the faster grade into
+`build/pembina_tde_150`, with the sign-off configuration
+`signoff/pembina_tde_150.toml` and the design file `design_150.json`. Only the
+core period differs between the grades. The constraints read it from the
+grade's design file, and synthesis and every repair step work to it. The
+layouts then differ only where timing makes them differ, chiefly in the clock
+tree stage's capture delays that the read path below describes.
+
 Units and pipeline
 ------------------
 
@@ -377,6 +391,26 @@ buffers then remain in the cones of the SRAM inputs, against 701 before, and
 every read gains the same time: the bank reads keep about 1.4 ns of slack in
 place of the 0.9 ns above (run r12).
 
+The 150 MHz grade has 6.667 ns and so 6.417 ns after the setup uncertainty.
+The read alone (6.8 ns with the derate) takes more than that, so the capture
+flops of a bank must be clocked later than its macro by the read, their setup
+time and a short wire, less the period: about 0.65 ns in all. The early macro
+clock gives 0.4 to 0.5 ns of it. The clock tree stage finds every macro whose
+reads miss 0.15 ns of slack and then clocks its capture gate later, one
+clock buffer of about 0.1 ns at a time (three or four for each bank in run
+r15). It also takes the repair buffers off the macro's output nets first,
+because each costs about 0.1 ns there and setup repair had strung up to
+three on each, and keeps those nets from later repair. The capture flops'
+own paths, into the window sum and the candidate unit, then lose the same
+time, and setup repair closes them. The 120 MHz reads keep more than 0.8 ns
+before this step, so it leaves that grade's tree as it was.
+
+A delay ahead of a gate moves every flop under it. Sign-off holds the
+registers on port paths within 0.5 ns of the mean clock arrival, and the
+scan-out flop of chain 0 sits behind bank 0's step gate. A delay that takes
+such a register past 0.47 ns is taken back, and the hold of that gate's SRAM
+inputs is left to hold repair.
+
 Clocks, modes and resets
 ------------------------
 
@@ -390,7 +424,7 @@ Clocks, modes and resets
      - Uncertainty
      - Drives
    * - `clk`
-     - 8.333 ns (120 MHz)
+     - 8.333 ns (120 MHz) or 6.667 ns (150 MHz)
      - 40 ns
      - 0.25 ns setup, 0.05 ns hold
      - The core units and the bus stages, scan chains 0 to 6
@@ -400,7 +434,10 @@ Clocks, modes and resets
      - 1.0 ns setup, 0.05 ns hold
      - The ring node, scan chain 7
 
-The two clocks are asynchronous. The uncertainties are the same in both modes.
+The two clocks are asynchronous. The uncertainties are the same in both modes
+and both grades, and so are the ring clock and the port budgets in
+nanoseconds, because the neighbors' wires and logic do not get faster with
+the core clock. The crossings are bounded to one core period of the grade.
 The modes are `func` and `shift`. In `shift` the tester drives both clock
 ports, `scan_en` and `scan_mode` are 1, and only shift paths are timed. The
 port budgets in `func` are given with the pins under the floorplan.
@@ -793,9 +830,11 @@ drawn in the block.
 Sign-off targets
 ----------------
 
-The sign-off limits are locked in `signoff/pembina_tde.limits.toml`. Timing
-is checked at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V),
-both with 5% OCV.
+The sign-off limits of the 120 MHz block are locked in
+`signoff/pembina_tde.limits.toml`, and those of the 150 MHz grade in
+`signoff/pembina_tde_150.limits.toml`, which differs only in the core period
+and the crossing bound. Timing is checked at the slow corner (1.08 V, 125 C)
+and the fast corner (1.32 V), both with 5% OCV.
 
 .. list-table::
    :header-rows: 1
