@@ -299,6 +299,60 @@ proc take_back_delay {gate buffer} {
   odb::dbNet_destroy $delayed
 }
 
+# Delay the leaf buffers of a gate's tree that clock none of the given flops
+proc delay_leaves {gate spared buffer_cell} {
+  set by_net [dict create]
+  set front [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $front] > 0} {
+    set net [lindex $front end]
+    set front [lrange $front 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      set sinks {}
+      set inner 0
+      foreach load [$output getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        if {[regexp {^sg13g2_buf_} [[[$load getInst] getMaster] getName]]} {
+          set inner 1
+        } else {
+          lappend sinks [[$load getInst] getName]
+        }
+      }
+      if {$inner} {
+        lappend front $output
+        continue
+      }
+      set keeps_port 0
+      foreach sink $sinks {
+        if {$sink in $spared} {
+          set keeps_port 1
+        }
+      }
+      if {!$keeps_port} {
+        dict lappend by_net [$net getName] "[$inst getName]/A"
+      }
+    }
+  }
+  set count 0
+  dict for {net pins} $by_net {
+    set first [[ord::get_db_block] findInst [regsub {/A$} [lindex $pins 0] {}]]
+    set box [$first getBBox]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins -buffer_name clkbuf_delay \
+      -net_name clknet_delay -location [list [um [$box xMin]] [um [$box yMin]]]
+    incr count [llength $pins]
+  }
+  return $count
+}
+
 set port_registers [port_registers_by_gate]
 set held_gates {}
 
@@ -340,13 +394,19 @@ for {set round 1} {$round <= $cts_launch_delay_limit} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 
-  # Take back delays that break the port skew
+  # Move delays that break the port skew to the leaves
+  # Such a delay is taken back from the gate and put ahead of each leaf
+  # buffer of the gate's tree that clocks no port register, so only the
+  # port registers' own leaves are left to hold repair.
   set taken_back 0
   dict for {name buffer} $inserted {
     if {[port_skew_exceeded $name $port_registers]} {
-      take_back_delay [$block findInst $name] [$block findInst $buffer]
+      set gate [$block findInst $name]
+      take_back_delay $gate [$block findInst $buffer]
       lappend held_gates $name
-      puts "round $round: delay of $name taken back, its hold is left to repair"
+      set spared [dict keys [dict get $port_registers $name]]
+      set leaves [delay_leaves $gate $spared $cts_launch_delay_buffer]
+      puts "round $round: delay of $name moved to $leaves of its leaves, sparing [llength $spared] port registers"
       set taken_back 1
     }
   }
