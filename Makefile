@@ -274,7 +274,7 @@ GROWTH_DIR := $(REPORTS_DIR)/growth
 GROWTH_STAGES := 2_floorplan 3_place 4_cts 5_route 6_eco 7_final
 SRAM_REPORT_DIR := $(REPORTS_DIR)/sram
 
-.PHONY: path-report synth-units cell-growth sram-clock
+.PHONY: path-report synth-units cell-growth sram-clock clock-coupling
 
 path-report: $(RESULTS_DIR)/7_final.v
 	PATHS_DIR=$(PATHS_DIR) PATHS_SPEF_DIR=$(PATHS_SPEF_DIR) sta -no_splash -exit flow/reports/path_report.tcl
@@ -282,6 +282,14 @@ path-report: $(RESULTS_DIR)/7_final.v
 # Clock arrival, hold and read slack at each SRAM, and the hold buffers on its inputs
 sram-clock: $(RESULTS_DIR)/7_final.v
 	SRAM_REPORT_DIR=$(SRAM_REPORT_DIR) sta -no_splash -exit flow/reports/sram_clock.tcl
+
+# Coupling of every clock net by level of the tree
+# CLOCK_SPEF=PATH reads another extraction of the final layout, such as sign-off's parasitics/slow_*.spef.
+CLOCK_SPEF ?= $(RESULTS_DIR)/7_final.spef
+CLOCK_COUPLING_DIR ?= $(REPORTS_DIR)/clock_coupling
+
+clock-coupling: $(RESULTS_DIR)/7_final.v
+	python3 flow/reports/clock_coupling.py --spef $(CLOCK_SPEF) --netlist $< --sdc $(SDC_FILE) --out $(CLOCK_COUPLING_DIR)
 
 synth-units: $(RESULTS_DIR)/1_synth.v
 	python3 flow/reports/synth_units.py $< --out $(REPORTS_DIR)/synth_units.txt
