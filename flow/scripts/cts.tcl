@@ -560,6 +560,45 @@ foreach {level side} {u_bus_west west u_bus_east east} {
   }
 }
 
+# Rule the trunk with double spacing
+# The rule keeps the default width, so the trunk keeps the resistance that
+# sign-off reads from the DEF. Nets that drive registers stay unruled.
+if {$cts_trunk_spacing_rule} {
+  create_ndr -name clock_trunk -spacing *2
+  set front {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend front [[$block findBTerm [get_full_name $source]] getNet]
+    }
+  }
+  set ruled 0
+  while {[llength $front] > 0} {
+    set net [lindex $front end]
+    set front [lrange $front 0 end-1]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend front [$output getNet]
+          }
+        }
+      } elseif {![is_clock_cell [$inst getMaster]]} {
+        incr sinks
+      }
+    }
+    if {$sinks == 0} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      incr ruled
+    }
+  }
+  puts "clock trunk: $ruled nets under the rule clock_trunk"
+}
+
 save_stage 4_cts
 
 # Report timing and the tree

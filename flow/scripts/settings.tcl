@@ -62,6 +62,10 @@ set cts_sram_enable_buffer sg13g2_buf_4
 set cts_read_margin 0.15
 set cts_read_delay_buffer sg13g2_buf_2
 set cts_read_delay_limit 4
+# The trunk gets no spacing rule. At 150 MHz sign-off reads only 3% of its
+# wire capacitance as coupling, and a trial with the rule gained 7 ps of hold
+# but widened the skew and left the bank reads short of setup.
+set cts_trunk_spacing_rule 0
 
 # Routing stage
 set buffer_prune_share 0.5
