@@ -16,7 +16,7 @@ clock. Every output except `scan_out` comes straight from a flip-flop.
 ============================ ===== ========= ======================================================
 Port                         Dir   Clock     Function
 ============================ ===== ========= ======================================================
-`clk`                        in    --        Core clock, 120 MHz (25 MHz in scan shift)
+`clk`                        in    --        Core clock, 120 or 150 MHz by grade (25 MHz in scan shift)
 `rst_n`                      in    async     Core reset, active low
 `ring_clk`                   in    --        Register ring clock, 30 MHz, asynchronous to `clk`
 `ring_rst_n`                 in    async     Ring reset, active low
@@ -48,7 +48,8 @@ Resets
 
 Both resets are asserted asynchronously and released through a two-stage
 synchronizer in their own domain. Hold each reset low for at least 4 `ring_clk`
-cycles (133.3 ns, 16 `clk` cycles) with both clocks running. That is long
+cycles (133.3 ns, which is 16 `clk` cycles at 120 MHz and 20 at 150 MHz) with
+both clocks running. That is long
 enough for each domain's view of the other domain's reset to assert and clear
 both halves of the ring crossing.
 

@@ -652,10 +652,11 @@ taken from the clock root and not behind a unit gate, with same-cycle enables:
 Each unit wakes from the registered valid of its port-facing stage.
 
 The enable budget is the period less the setup uncertainty and the input
-delay of the late signal. For the events that is 8.333 - 0.25 - 3.3 = 4.78 ns,
-so about 4.8 ns remain for the pin buffer, the wire along the corridor and the
-AND gate, and the gate's setup and the derates are taken from that. For the
-alerts the budget is 4.28 ns and for the ring 19.3 ns.
+delay of the late signal. For the events that is 8.333 - 0.25 - 3.3 = 4.78 ns
+at 120 MHz and 6.667 - 0.25 - 3.3 = 3.12 ns at 150 MHz. That time holds the
+pin buffer, the wire along the corridor and the AND gate, and the gate's setup
+and the derates are taken from it. For the alerts the budget is 4.28 ns, or
+2.62 ns at 150 MHz, and for the ring 19.3 ns in both grades.
 
 Bus stages
 ~~~~~~~~~~
@@ -664,7 +665,8 @@ Each bus stage has 17 byte gates. The gate of byte k opens when byte k of the
 stage's input differs from the byte that the stage holds, so a quiet bus
 stops the clock of all 272 flops and the bus keeps its two stages. The enable
 of the west stage follows `mmw_in`, which arrives 4.2 ns into the cycle, so
-the byte compare and the gate's setup must fit in the remaining 3.88 ns.
+the byte compare and the gate's setup must fit in the remaining 3.88 ns, or
+2.22 ns at 150 MHz.
 
 Test enable and coverage
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -906,6 +908,49 @@ and the fast corner (1.32 V), both with 5% OCV.
 
 Full load is one event per two cycles with a sweep running, partial load one
 event per 32 cycles without a sweep, and idle neither.
+
+Each grade's sign-off configuration adds goals on the sign-off's own figures,
+so that a layout cannot pass with more cells, area or power than its release
+allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Goal
+     - 120 MHz
+     - 150 MHz
+   * - Power at the sign-off workload
+     - At most 17.0 mW
+     - At most 21.25 mW
+   * - Standard-cell area
+     - At most 965,000 um2
+     - At most 985,415 um2
+   * - Standard cells in the final layout
+     - At most 44,000
+     - At most 46,414
+   * - Worst setup slack, both modes
+     - At least +0.7 ns
+     - At least 0 (the limits)
+   * - Worst hold slack, both corners
+     - At least +0.05 ns
+     - At least +0.05 ns
+   * - Hold buffers on SRAM inputs (own script)
+     - At most 100
+     - At most 100
+   * - Idle and partial-load power (own script)
+     - Not above release 1.0's
+     - Not above release 1.0's energy per cycle
+
+The 150 MHz power goal allows the same energy per cycle as the 120 MHz one.
+The power figure is the sign-off's. It covers the whole block, standard cells
+and SRAMs, at the typical corner with the activity of the testbench's
+workload window. The SRAMs count as that analysis weighs the kit's Liberty
+energies, which are given per clock edge under conditions on the enables. It
+reads about 0.7 mW for all seven macros, while the same energies at the
+workload's access rate would give several milliwatts, so the figure is an
+estimate for the SRAMs. The idle and partial-load ratios count the standard
+cells alone.
 
 Settled by the specification
 ----------------------------
