@@ -158,18 +158,53 @@ proc report_stage_figures {stage} {
   close $handle
 }
 
+# Read the cut layers' resistance from the technology LEF
+proc lef_cut_resistances {} {
+  set resistances {}
+  set layer ""
+  set cut 0
+  set handle [open $::env(TECH_LEF)]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      dict set resistances $layer $ohms
+    }
+  }
+  close $handle
+  if {[dict size $resistances] == 0} {
+    error "no cut layer resistance in $::env(TECH_LEF)"
+  }
+  return $resistances
+}
+
 # Extract the routed wires for every corner
-# Sign-off extracts with the same rules and then scales all capacitance by
-# 1.12 at the slow corner and 0.88 at the fast one, so each corner reads a
-# copy of the SPEF with its own capacitance unit. Wire resistance is taken
-# from the technology LEF, because the rules alone gave the clock nets about
-# 0.6 of the resistance that sign-off reads. The constraints are read again
-# on the extracted wires, so that the port budgets count from the mean clock
-# arrival that sign-off sees. Without it the west bus inputs read about
-# 0.04 ns better in the flow than at sign-off.
+# Sign-off extracts with the same rules, the kit's cut resistances and one
+# process corner, and then scales all capacitance by 1.12 at the slow corner
+# and 0.88 at the fast one, so each corner reads a copy of the SPEF with its
+# own capacitance unit. The platform's RC settings, which the placement
+# estimates use, put every via at a tenth of the technology LEF's
+# resistance, so the cuts get the LEF's figures back before extraction. A
+# leaf clock net with 40 vias read 0.15 ns of slew at the slow corner on the
+# platform's figures, where sign-off read 0.21 ns at the typical one. The
+# constraints are read again on the extracted wires, so that the port
+# budgets count from the mean clock arrival that sign-off sees. Without it
+# the west bus inputs read about 0.04 ns better in the flow than at sign-off.
 proc read_corner_parasitics {stage keep} {
   set nominal $::env(RESULTS_DIR)/$stage.spef
-  extract_parasitics -lef_res
+  dict for {layer ohms} [lef_cut_resistances] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  if {![info exists ::extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner X
+  }
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $nominal
   set handle [open $nominal]
   set text [read $handle]

@@ -23,30 +23,24 @@ proc net_shapes {} {
   return $shapes
 }
 
-# Find the drivers of register clock pins whose slew is over the limit
+# Find the register clock pins whose slew is over the limit, by net
 # Sign-off holds every register's clock pin to 150 ps at the typical corner.
 # The tree meets that when it is built, but a leaf net that the router takes
-# round a crowded region can lose it, so such a leaf's buffer is given the
-# next size up. The SRAM clock pins are outside that limit.
-proc slow_clock_drivers {limit} {
+# round a crowded region can lose it. The SRAM clock pins are outside that
+# limit.
+proc slow_clock_sinks {limit} {
   set block [ord::get_db_block]
-  set drivers [dict create]
+  set sinks [dict create]
   foreach {net_name pin_name} [clock_tree_pins] {
     set inst [$block findInst [regsub {/[^/]+$} $pin_name {}]]
     if {[is_clock_cell [$inst getMaster]] || [[$inst getMaster] isBlock]} {
       continue
     }
-    set slew [get_property [get_pins $pin_name] slew_max]
-    if {$slew <= $limit} {
-      continue
-    }
-    foreach iterm [[$block findNet $net_name] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set drivers [[$iterm getInst] getName] $slew
-      }
+    if {[get_property [get_pins $pin_name] slew_max] > $limit} {
+      dict lappend sinks $net_name $pin_name
     }
   }
-  return $drivers
+  return $sinks
 }
 
 # Repair in rounds until nothing violates
@@ -62,8 +56,8 @@ while {1} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   set electrical [electrical_violations]
-  set slow_clocks [slow_clock_drivers $eco_clock_slew_limit]
-  set state [format "setup %.3f ns, hold %.3f ns, %d electrical violations, %d clock drivers over %.3f ns" \
+  set slow_clocks [slow_clock_sinks $eco_clock_slew_limit]
+  set state [format "setup %.3f ns, hold %.3f ns, %d electrical violations, %d clock nets over %.3f ns" \
     $setup $hold $electrical [dict size $slow_clocks] $eco_clock_slew_limit]
   if {$setup >= 0.0 && $hold >= $eco_hold_margin && $electrical == 0 && [dict size $slow_clocks] == 0} {
     puts "round $round: $state, nothing to repair"
@@ -80,16 +74,22 @@ while {1} {
   # Repair on the extracted wires
   remove_fillers
   global_route -start_incremental
-  dict for {name slew} $slow_clocks {
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    set larger [lindex $cts_buffers [expr {[lsearch $cts_buffers $master] + 1}]]
-    if {[lsearch $cts_buffers $master] < 0 || $larger eq ""} {
-      puts "WARNING: clock driver $name ($master) gives a slew of [format %.3f $slew] ns and has no larger size"
-      continue
+
+  # Give the far end of each slow clock net a buffer of its own
+  # The wire of such a net, not its driver, sets the slew, so the pins over
+  # the limit are moved behind a clock buffer placed among them. They are
+  # then clocked one buffer later, and the repair below sees that.
+  dict for {net_name pins} $slow_clocks {
+    set x 0.0
+    set y 0.0
+    foreach pin_name $pins {
+      set box [[$block findInst [regsub {/[^/]+$} $pin_name {}]] getBBox]
+      set x [expr {$x + [um [$box xMin]] / [llength $pins]}]
+      set y [expr {$y + [um [$box yMin]] / [llength $pins]}]
     }
-    $inst swapMaster [[ord::get_db] findMaster $larger]
-    puts [format "clock driver %s: %s to %s for a slew of %.3f ns" $name $master $larger $slew]
+    set buffer [insert_buffer -buffer_cell $eco_clock_split_buffer -load_pins $pins -buffer_name clkbuf_split \
+      -net_name clknet_split -location [list $x $y]]
+    puts [format "clock net %s: %d pins behind %s at (%.1f, %.1f)" $net_name [llength $pins] [get_name $buffer] $x $y]
   }
   if {$electrical > 0} {
     repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin

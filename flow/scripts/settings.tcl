@@ -88,6 +88,7 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.08
 set eco_electrical_margin 5
 set eco_rounds 2
-# Sign-off's limit of 150 ps at the typical corner reads about 0.19 ns at
+# Sign-off's limit of 150 ps at the typical corner reads about 0.18 ns at
 # the slow corner on the tree's leaves.
-set eco_clock_slew_limit 0.18
+set eco_clock_slew_limit 0.17
+set eco_clock_split_buffer sg13g2_buf_8
