@@ -21,6 +21,23 @@ foreach region [$block getRegions] {
 buffer_ports
 detailed_placement
 
+# Hold the port buffers at their pins
+# Setup repair at 150 MHz moved the alert_ready buffer 300 um into the core,
+# which hung 430 um of wire on the neighbour's driver and left the timing
+# model 9 ps optimistic at that port.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+
 # Build the trees through the clock gates
 # Every cell of the kit has a fanout limit of 8, the tree's leaves included.
 # The upper nets get no non-default rule. Sign-off read the ruled nets from
