@@ -26,3 +26,14 @@ r12-recovery,e1bb0d8,signoff (placement power slack electrical clocks goals),1,4
 r13-closure,5bb9c73,signoff --record,1,43716,10016,0.796,0.000,0.067,0,0,955922,release 1.1: whole sign-off with the record from a clean checkout: SIGNOFF PASS (31 passed); 16.29 mW; recorded figures equal those committed
 r14-release-bars,5bb9c73,signoff --release,1,43716,10016,0.796,0.000,0.067,0,0,955922,release 1.1: signoff run --release from a clean checkout: SIGNOFF PASS (32 passed) with nothing open
 r14-release-make,5bb9c73,signoff,1,43716,10016,0.796,0.000,0.067,0,0,955922,release 1.1: make signoff from a clean checkout: SIGNOFF PASS (32 passed) and own checks passed
+r15a-grade150,feb1d92,signoff (slack electrical clocks),1,,10016,-0.437,-71.18,0.075,,,,"150 MHz grade on the release 1.1 flow: 256 bank reads miss, port skew 0.544 ns"
+r15b-grade150,31b0d1a,signoff (slack electrical clocks power placement),1,44803,10016,0.175,0.000,0.070,,,965194,"capture gates delayed and SRAM output buffers taken out; port skew 0.541 ns still over"
+r15c-grade150,de1ec3f,signoff,1,44328,10016,0.064,0.000,0.079,,0,960786,"whole sign-off: every check but the record passes; 107 hold buffers on SRAM inputs"
+r15d-grade150,1dbe755,signoff (slack electrical clocks power placement),1,44793,10016,0.139,0.000,0.060,,,965205,"port-skew delay moved to the leaves: 74 SRAM hold buffers; clock slew 160.5 ps at typical"
+r15e-grade150,ce949f4,signoff (slack electrical clocks power placement),1,44796,10016,0.138,0.000,0.060,,,965232,"leaf buffer sized up: clock slew 210.3 ps, since the net's wire sets it"
+r15f-grade150,3bc39a7,signoff (slack electrical clocks power placement),1,44806,10016,0.140,0.000,0.081,,,965479,"extraction as sign-off's and slow clock leaves split: every check run passes"
+r15f-grade120,3bc39a7,signoff (slack electrical clocks power placement),1,43749,10016,0.796,0.000,0.078,,,956158,"120 MHz block on the new extraction"
+r15g-grade150,e8d6353,signoff (slack electrical clocks power placement),1,44304,10016,0.082,0.000,0.075,,,960219,"port buffers held at their pins: release 1.2 layout; 19.76 mW"
+r15g-grade120,e8d6353,signoff (slack electrical clocks power placement),1,43637,10016,0.829,0.000,0.080,,,955481,"release 1.2 layout of the 120 MHz block; 16.29 mW"
+r16-trunk-base,31b0d1a,signoff (slack electrical clocks),1,44810,10016,0.175,0.000,0.070,174 tracks on 92 edges,0,,"trunk without a spacing rule: 3.2% coupling on the trunk"
+r16-trunk-rule,04c5f27,signoff (slack electrical clocks),1,44267,10016,-0.152,,0.077,178 tracks on 97 edges,0,,"trial: double spacing on the 52 trunk nets; setup missed on the bank slice to sweep paths"
