@@ -820,6 +820,11 @@ tracks of its 0.42 um pitch, 0.84 um, so the bus spans 136 x 0.84 = 114.24 um.
 The event pins are on the west edge beside the bus pins, which makes 171 pins
 in 143.6 um of the corridor.
 
+Every port that switches has a buffer of its own beside its pin. The clock
+tree stage places them and then holds them there, because setup repair at
+150 MHz had moved two of them up to 300 um into the core, which loads the
+neighbour's driver with the wire and spoils the timing model at that port.
+
 Power grid and layers
 ~~~~~~~~~~~~~~~~~~~~~
 
