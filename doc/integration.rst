@@ -3,36 +3,50 @@ Pembina-TDE integration notes
 
 Pembina-TDE is a hard block, `pembina_tde`, that you place once for each
 camera on the data-processing ASIC. It is implemented flat on IHP SG13G2 with
-seven SRAM macros inside, and it measures 2,189.28 um by 1,368.36 um in the
-current layout. Events enter on the west edge and alerts leave on the east
-edge. The chip's 136-bit memory write bus passes straight through the block
-from west to east in two register stages. The register ring enters and leaves
-on the north edge. What the block does at its ports is defined in the
-interface specification (Pembina-TDE interface), and how it is built in the
-specification (Pembina-TDE specification).
+seven SRAM macros inside, and it measures 2,189.28 um by 1,368.36 um. Events
+enter on the west edge and alerts leave on the east edge. The chip's 136-bit
+memory write bus passes straight through the block from west to east in two
+register stages. The register ring enters and leaves on the north edge. What
+the block does at its ports is defined in the interface specification
+(Pembina-TDE interface), and how it is built in the specification
+(Pembina-TDE specification).
 
-The views below are those of release 1.1, commit 5bb9c73, which passed the
-whole sign-off in run r13 and its release bars in run r14. Its layout is the
-one of run r12 (commit e1bb0d8), and runs r12, r13 and r14 built it alike.
-Release 1.1 has the ports, pin order, outline and function of release 1.0
-(commit a2c8e52) and spends less power, so a chip that used the views of
-1.0 can take those of 1.1 in their place. The timing models change with the
-new clock tree, as given below.
+The block comes in two speed grades, the 120 MHz block and a 150 MHz grade.
+Both have the same top module, pins, pin order, outline and SRAMs, so a chip
+can take either grade without a change to its floorplan or routing. Only the
+timing models, the constraints and the abstract's antenna figures differ.
+These notes describe the views of release 1.2, whose runs are listed in the
+README. The whole sign-off gave SIGNOFF PASS on the layouts of both grades
+(run r17). Figures are those of the 120 MHz block wherever the section
+150 MHz grade does not give its own.
+
+The layout of the 120 MHz block was rebuilt in release 1.2. The flow now
+extracts the routed wires with the cut resistances, rules and process corner
+that sign-off uses, and the port buffers are held at their pins from the
+clock tree stage on (run r15, steps f and g). The ports, pin order and
+outline are those of releases 1.0 and 1.1, so a chip that used the views of
+1.1 can take those of 1.2 in their place. The timing models change with the
+new layout, as given below.
 
 Views
 -----
 
-The text views that you read first are committed in `views/`. Each begins
-with a comment line that names its generator, and the sign-off compares every
-one of them with a fresh build of the same layout (`[[rebuilt]]` in
-`signoff/pembina_tde.toml`). The GDS, the netlist and the SPEF files are
-built and not committed. You build every view with::
+The text views that you read first are committed in `views/` for the
+120 MHz block and in `views/150/` for the 150 MHz grade. Each begins with a
+comment line that names its generator, and the sign-off compares every one of
+them with a fresh build of the same layout (`[[rebuilt]]` in
+`signoff/pembina_tde.toml` and `signoff/pembina_tde_150.toml`). The GDS, the
+netlist and the SPEF files are built and not committed. You build every view
+with::
 
    make handoff
+   make handoff GRADE=150
 
-This writes the views into `build/pembina_tde/views/`, the headed copies of
-the text views into `build/pembina_tde/handoff/`, and then runs the checks
-of the next section. `make update-views` copies a new build into `views/`.
+This writes the views into `build/pembina_tde/views/` or
+`build/pembina_tde_150/views/`, the headed copies of the text views into the
+`handoff/` folder beside them, and then runs the checks of the next section.
+`make update-views`, with the same `GRADE`, copies a new build into the
+committed folder.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +84,9 @@ of the next section. `make update-views` copies a new build into `views/`.
 The release record in `runs/` gives the size and checksum of each built view.
 
 The abstract blocks Metal1 to TopMetal1 over the whole die, so the top reaches
-the block only at its pins. It has no shape on TopMetal2.
+the block only at its pins. It has no shape on TopMetal2. The antenna figures
+of the 120 MHz abstract changed in release 1.2 with the new routing, and its
+pins and obstructions did not.
 
 The written mode constraints have the port budgets resolved against this
 layout, so they name the clock pin of a register near the mean clock arrival
@@ -91,7 +107,7 @@ supplies are on TopMetal1 only, that bit i of `mmw_in` and `mmw_out` lie at
 the same y on Metal3 in the order of the table, and that nothing is drawn on
 TopMetal2 or TopVia2. Its bad cases are two bus pins swapped on one edge, the
 same swap on both edges, a ring pin moved south, a TopMetal2 strap on `VDD`
-and a missing file.
+and a missing file. Both release 1.2 abstracts pass it (run r15, step g).
 
 `make liberty-view` times a small top that holds only the timing model, at
 each corner, against the routed netlist with that corner's SPEF under the
@@ -101,9 +117,17 @@ tightest margin at any port. It may be at most 25 ps pessimistic, under 1%
 of the tightest budget, because a larger difference points to a wrong arc
 even though it is safe. Its bad cases are a model with the setup arc of
 `mmw_in[5]` removed, one with the `alert_valid` output arcs 10% faster, and
-a missing model. On the release views every interface port lies within that
-tolerance at both corners, and the worst port of each group agrees with the
-block within 2 ps (run r14):
+a missing model.
+
+The check fails on the release 1.2 models of the 120 MHz block, so
+`make handoff` stops with this failure after it has written the views. At
+the slow corner the model reads the hold slack of `evt_valid` 28 ps below
+that of the routed block, over the 25 ps tolerance, where the model of
+release 1.1 read 21 ps. The error is safe in direction, because the model
+asks the top to hold `evt_valid` longer than the block needs. Every other
+interface port lies within the tolerance at both corners, at most 3.9 ps
+pessimistic and 1.1 ps optimistic, and the worst port of each group agrees
+with the block within 2.5 ps (run r15, step g):
 
 .. list-table::
    :header-rows: 1
@@ -114,51 +138,54 @@ block within 2 ps (run r14):
      - Hold slow
      - Setup fast
      - Hold fast
-     - Difference at the worst port
+     - Largest difference at the worst port
    * - Events
-     - 1.949
-     - 0.564
-     - 3.736
-     - 0.160
-     - under 1 ps
+     - 1.676
+     - 0.576
+     - 3.663
+     - 0.165
+     - 0.6 ps
    * - Alerts
-     - 1.816
-     - 0.444
-     - 3.361
-     - 0.146
-     - under 1 ps
+     - 1.803
+     - 0.470
+     - 3.355
+     - 0.152
+     - 0.6 ps
    * - Bus in
-     - 2.241
-     - 0.318
-     - 3.258
-     - 0.087
-     - 1 ps
+     - 2.186
+     - 0.315
+     - 3.232
+     - 0.092
+     - 0.2 ps
    * - Bus out
-     - 2.616
-     - 0.456
-     - 3.431
-     - 0.155
-     - 2 ps
+     - 2.768
+     - 0.455
+     - 3.479
+     - 0.153
+     - 2.5 ps
    * - Ring in
-     - 16.334
-     - 0.308
-     - 18.176
-     - 0.095
-     - 1 ps
+     - 16.243
+     - 0.307
+     - 18.160
+     - 0.094
+     - 0.6 ps
    * - Ring out
-     - 18.669
-     - 0.424
-     - 19.072
-     - 0.142
-     - 1 ps
+     - 18.672
+     - 0.418
+     - 19.074
+     - 0.141
+     - 0.6 ps
 
 The slack values are the block's own, from the flow's extraction, with the
-budgets counted from the mean clock arrival as described below.
+budgets counted from the mean clock arrival as described below. The worst
+hold port of the events group is `evt_data[12]`, where the model agrees with
+the block.
 
 Pins
 ----
 
 Every signal pin is 0.2 um wide and reaches 1 um into the die from its edge.
+The positions are the same in both grades.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +194,7 @@ Every signal pin is 0.2 um wide and reaches 1 um into the die from its edge.
    * - Edge
      - Ports
      - Layer
-     - Position in the current layout
+     - Position
    * - West
      - `evt_valid`, `evt_ready`, `evt_mark`, `evt_data[31:0]`,
        `mmw_in[135:0]`
@@ -200,11 +227,11 @@ pitch of 0.84 um, two tracks of Metal3. The frame processor on the west and
 the memory controller on the east must place their bus pins in the same order
 to line up with the block.
 
-`pembina_tde_bus_pins.csv` gives the order of the final layout. The check
-reads the pins from the final DEF and writes the file only when every bit is
-level on both edges, every pin touches its edge, all are on Metal3 and each
-bit lies exactly one pitch above the one below it. Otherwise it writes
-nothing and `make handoff` fails.
+`pembina_tde_bus_pins.csv` gives the order of the final layout, and the two
+grades' tables agree in every row. The check reads the pins from the final
+DEF and writes the file only when every bit is level on both edges, every pin
+touches its edge, all are on Metal3 and each bit lies exactly one pitch above
+the one below it. Otherwise it writes nothing and `make handoff` fails.
 
 .. list-table::
    :header-rows: 1
@@ -237,24 +264,26 @@ Clocks and port budgets
      - 8.333 ns (120 MHz)
      - 40 ns
      - 0.25 ns setup, 0.05 ns hold
-     - 1.59 to 1.82 ns, 0.66 to 0.78 ns
+     - 1.06 to 2.34 ns, 0.45 to 1.01 ns
    * - `ring_clk`
      - 33.333 ns (30 MHz)
      - 40 ns
      - 1.0 ns setup, 0.05 ns hold
-     - 0.49 to 0.52 ns, 0.21 to 0.23 ns
+     - 0.52 to 0.54 ns, 0.22 to 0.24 ns
 
-The two clocks are asynchronous to each other, and the block carries its own
-synchronizers between them. Every input is sampled and every output is
-launched on the rising edge.
+The tree delays are the minimum and maximum clock tree paths of the release
+1.2 models (run r15, step g), for a rising edge with no transition time at
+the pin. The two clocks are asynchronous to each other, and the block
+carries its own synchronizers between them. Every input is sampled and every
+output is launched on the rising edge.
 
 Each budget below is the delay that the top may spend outside the block in
 the functional mode. It is counted from the mean clock arrival at the block's
 registers, not from the `clk` pin. The top's clock tree must therefore reach
-the neighbouring registers at about the block's own tree delay. The models
-show why: at the slow corner `mmw_in` must be held 1.12 ns and `evt_valid`
-0.39 ns after the edge at the `clk` pin, which a top register clocked with no
-tree delay would not meet.
+the neighbouring registers at about the block's own tree delay. At the slow
+corner, for example, the models require `mmw_in[70]` to be held 1.39 ns and
+`evt_valid` 0.71 ns after the edge at the `clk` pin, which a top register
+clocked with no tree delay would not meet.
 
 .. list-table::
    :header-rows: 1
@@ -294,37 +323,56 @@ tree delay would not meet.
      - Its own clock
 
 The minimum budget is 0 ns on every port in the table, in both modes. The
-following arcs were read back from the models of the run r05 layout, with
-propagated clocks and times counted from the edge at the clock pin:
+scan chains get a fifth of their clock's period in the functional mode. The
+following arcs were read from the release 1.2 models of both grades (run
+r15, step g), with propagated clocks, a sharp edge at the clock pin, a
+`sg13g2_buf_4` on the data input and 10 fF on the output. Times count from
+the edge at the clock pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 36 16 16 16 16
 
    * - Arc
-     - Slow
-     - Fast
+     - 120 MHz slow
+     - 120 MHz fast
+     - 150 MHz slow
+     - 150 MHz fast
    * - `evt_valid` setup
-     - 0.97 ns
-     - 0.25 ns
+     - 1.11 ns
+     - 0.28 ns
+     - 0.98 ns
+     - 0.22 ns
    * - `evt_valid` hold
+     - 0.71 ns
      - 0.39 ns
-     - 0.26 ns
+     - 0.50 ns
+     - 0.30 ns
    * - `mmw_in[70]` setup
-     - -0.31 ns
-     - -0.15 ns
+     - -0.40 ns
+     - -0.22 ns
+     - -0.43 ns
+     - -0.22 ns
    * - `mmw_in[70]` hold
-     - 1.12 ns
-     - 0.45 ns
+     - 1.39 ns
+     - 0.60 ns
+     - 1.37 ns
+     - 0.59 ns
    * - `alert_data[0]` clock to output, late and early
-     - 2.57 ns, 2.53 ns
-     - 1.01 ns, 1.00 ns
+     - 2.54 ns, 2.52 ns
+     - 1.04 ns, 1.04 ns
+     - 2.72 ns, 2.71 ns
+     - 1.08 ns, 1.07 ns
    * - `mmw_out[70]` clock to output, late
-     - 2.31 ns
-     - 0.95 ns
+     - 2.55 ns
+     - 1.05 ns
+     - 2.68 ns
+     - 1.07 ns
    * - `ring_out_valid` clock to output, late
-     - 0.97 ns
-     - 0.41 ns
+     - 1.03 ns
+     - 0.43 ns
+     - 1.07 ns
+     - 0.45 ns
 
 Timing models
 -------------
@@ -335,8 +383,8 @@ slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C, SRAMs at
 a session with both corners gives every model the slow corner's
 clock-to-output. Load only one corner's model in each timing run of the top
 as well. The models come from the flow's own extraction of the routed layout,
-not from the sign-off's extraction, which reads the worst path 0.07 ns better
-at the slow corner and 0.04 ns worse at the fast one (run r07).
+which since release 1.2 uses the same rules, cut resistances and process
+corner as the sign-off's extraction (run r15, step f).
 
 For every signal pin a model holds the setup and hold arcs of the inputs and
 the clock-to-output arcs of the outputs against the pin's clock, with the
@@ -352,16 +400,18 @@ example at the slow corner (`pembina_tde_fast` at the fast one)::
 A cell-delay derate leaves the setup and hold arcs unchanged. Without it an
 output of the release 1.0 models read up to 0.15 ns too much slack at the
 slow corner (`evt_ready`, and 0.14 ns on the bus outputs) and about 0.055 ns
-at the fast corner (run r09). The release 1.1 models were checked with the
-derate only.
+at the fast corner (run r09). The release 1.2 models of both grades were
+checked with the derate only.
 
-The port budgets count from the block's mean clock arrival at its registers:
-`clk` 1.884 ns at slow and 0.782 ns at fast, `ring_clk` 0.522 ns and
-0.227 ns (release 1.0: 1.663 and 0.696 ns, 0.514 and 0.223 ns). Clock the
-neighbouring registers at that latency and derate it as you derate your own
-tree. Timed that way, with propagated clocks, a
-`sg13g2_buf_4` on each data input and 10 fF on each output, the models agree
-with the routed block within the check's tolerance on every interface port.
+The port budgets count from the block's mean clock arrival at its registers.
+For the 120 MHz block that is 1.899 ns for `clk` at the slow corner and
+0.799 ns at the fast corner, and 0.527 ns and 0.232 ns for `ring_clk` (run
+r15, step g). Release 1.1 had 1.884 and 0.782 ns, and 0.522 and 0.227 ns.
+Clock the neighbouring registers at that latency and derate it as you derate
+your own tree. Timed that way, with propagated clocks, a `sg13g2_buf_4` on
+each data input and 10 fF on each output, the models agree with the routed
+block within the check's tolerance on every interface port except
+`evt_valid`, whose hold at the slow corner the model reads 28 ps pessimistic.
 
 The models leave out the exceptions between `clk` and `ring_clk`, which name
 registers inside the block and no port, so no crossing is timed through a
@@ -379,7 +429,8 @@ vertical straps of 1.64 um, each net every 45 um, with the `VSS` straps
 22.5 um west of the `VDD` straps. The first `VSS` strap is at x = 31.76 um and
 the first `VDD` strap at x = 54.26 um, measured to the strap's west side. They
 run from y = 11.12 um to y = 1,357.24 um. Inside the block, horizontal Metal5
-straps and Metal1 rails carry the supply down to the cells and SRAMs.
+straps and Metal1 rails carry the supply down to the cells and SRAMs. The
+supply pins are the same in both grades.
 
 Connect your grid to every TopMetal1 strap from TopMetal2 with TopVia2.
 TopMetal2 belongs to the chip and the block draws nothing on it. On IHP,
@@ -388,12 +439,13 @@ they run side by side for more than 50 um (the kit's TM2.bR). Your straps
 over the block must meet that rule as well.
 
 The specification allows a static IR drop of 3% on each supply, from the
-chip's supply to the cells, and the drops of the levels add. Measured at the
-sign-off workload (16.29 mW) with ideal supplies at every TopMetal1 pin
-shape, the block's own drop is 0.04% (0.50 mV) on `VDD` and on `VSS` (run
-r13). The block therefore uses about 1.4% of the limit and leaves 2.96% of the supply
-voltage (32 mV of 1.08 V) to the chip's grid and pads down to the
-block's pins.
+chip's supply to the cells, and the drops of the levels add. The sign-off
+measures the block's own drop at the sign-off workload's power with ideal
+supplies at every TopMetal1 pin shape, so the chip's grid above those pins is
+not included. For the 120 MHz block it is 0.029% (0.35 mV) on `VDD` and
+0.039% (0.47 mV) on `VSS` (run r17). The block therefore uses about 1.3% of
+the limit and leaves 2.96% of the supply voltage to the chip's grid and pads
+down to the block's pins.
 
 Resets
 ------
@@ -411,8 +463,8 @@ any clock or none.
      - Minimum length
    * - `rst_n`
      - `clk`
-     - 4 `ring_clk` cycles (133.3 ns, 16 `clk` cycles) with both clocks
-       running
+     - 4 `ring_clk` cycles (133.3 ns, which is 16 `clk` cycles at 120 MHz
+       and 20 at 150 MHz) with both clocks running
    * - `ring_rst_n`
      - `ring_clk`
      - 4 `ring_clk` cycles (133.3 ns) with both clocks running
@@ -435,9 +487,18 @@ logic behind it is in reset.
   with its register values, and a core access requested before the reset
   either completes whole or does not happen.
 
-The interface specification (Resets) gives the exact rules. In the functional constraints each reset pin is bounded to 8.333 ns
-into its synchronizers and carries no hold requirement. The interface
-specification describes what each reset does at the ports.
+The interface specification (Resets) gives the exact rules. One case breaks
+their rule that the core never performs an access twice. A ring reset clears
+the node's request toggle and its reset state together, and the core sees the
+toggle through three synchronizer stages and the reset through two. When a
+`clk` edge falls between their arrivals and leaves the reset view
+metastable, the toggle can leave its third stage one cycle before the view
+leaves its second, and the core then performs the last ring access a second
+time. The case exists in both grades and is open in this release (review
+row R35).
+
+In the functional constraints each reset pin is bounded to one core period
+(8.333 ns) into its synchronizers and carries no hold requirement.
 
 Scan
 ----
@@ -459,11 +520,13 @@ Scan
      - Chain outputs
 
 The block has eight chains of full scan, stitched by clock gate and location
-after global placement. Chains 0 to 6 hold the `clk` flip-flops (1,404 or 1,405 each) and
-chain 7 holds the 186 `ring_clk` flip-flops, 10,016 in all. Every chain is
-shifted end to end in the scan shift check of run r14. In the shift
-mode the tester drives both clocks at 25 MHz (40 ns) and has 8 ns on every
-port.
+after global placement. Chains 0 and 1 hold 1,405 `clk` flip-flops each,
+chains 2 to 6 hold 1,404 each, and chain 7 holds the 186 `ring_clk`
+flip-flops, 10,016 in all. The release 1.2 layouts of both grades have these
+lengths (run r15, step g). The scan shift check shifted every chain end to
+end on the release 1.1 layout (run r14) and on a 150 MHz layout of run r15
+(step c). In the shift mode the tester drives both clocks at 25 MHz (40 ns)
+and has 8 ns on every port.
 
 .. list-table::
    :header-rows: 1
@@ -486,7 +549,7 @@ port.
      - 1
      - Tester's choice
    * - `clk`, `ring_clk`
-     - 120 MHz, 30 MHz
+     - 120 or 150 MHz, 30 MHz
      - 25 MHz
      - 25 MHz
 
@@ -495,8 +558,225 @@ functional constraints hold them constant. Use the shift constraints to time
 the scan ports in that mode. The capture mode has no constraints of its own
 and was not timed.
 
+Power
+-----
+
+The sign-off's power figure covers the whole block, standard cells and SRAMs,
+at the typical corner (1.20 V, 25 C) with the switching activity of the
+testbench's workload run (`test=workload`, one event every two cycles with a
+sweep running). It is 16.29 mW for the 120 MHz block (run r17). The activity
+comes from a simulation without cell delays, so glitch power is not counted.
+
+The SRAMs count as the analysis weighs the kit's Liberty energies, which are
+given for each clock edge under conditions on the macro's enables. That gives
+the seven macros 0.59 mW at 120 MHz and 0.71 mW at 150 MHz (run r17). The
+same energies at the workload's access rate would give about 8 mW at 120 MHz
+and about 10 mW at 150 MHz, so the SRAM share is an estimate and likely low
+(review row R33). Allow for that in the chip's power budget.
+
+The power ratios use three testbench workloads with the bus quiet. Full load
+is one event every two cycles with a sweep running (`test=workload`), partial
+load one event every 32 cycles without a sweep (`test=partial`), and idle no
+events and no sweep (`test=idle`). Each is simulated on the routed netlist
+without cell delays, and its switching activity is read into the timer with
+the extracted parasitics at the typical corner. The ratio is the
+standard-cell power of each against full load, SRAMs left out.
+
 Measured figures
 ----------------
+
+The figures below are those of the 120 MHz block of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - Figure
+     - Value
+     - Run
+   * - Worst setup slack in the functional mode, slow corner (goal
+       +0.7 ns)
+     - +0.829 ns
+     - r17
+   * - Worst setup slack in the shift mode, slow corner
+     - +1.430 ns
+     - r17
+   * - Worst hold slack, fast corner (goal +0.05 ns)
+     - +0.080 ns
+     - r17
+   * - Power at the sign-off workload (goal 17.0 mW)
+     - 16.29 mW
+     - r17
+   * - Placed cells and standard-cell area (goals 44,000 and 965,000 um2)
+     - 43,637 and 955,481 um2
+     - r17
+   * - Mean `clk` arrival at the slow corner, as the sign-off reads it with a
+       `sg13g2_buf_4` driving `clk`
+     - 2.119 ns
+     - r17
+   * - Port register skew against that mean (limit 0.5 ns)
+     - 0.419 ns
+     - r17
+   * - Clock skew over all clock pins, SRAMs included
+     - 0.596 ns
+     - r17
+   * - Worst clock slew at a register, typical corner (limit 150 ps)
+     - 107.5 ps
+     - r17
+   * - Static IR drop of the block (limit 3% on each supply)
+     - 0.029% on `VDD` and 0.039% on `VSS`, ideal supplies at the
+       TopMetal1 pins
+     - r17
+   * - Idle power against full load (limit 15%)
+     - 4.7% (1.15 of 24.18 mW of standard-cell power, bus quiet)
+     - r15, step g
+   * - Partial-load power against full load (limit 35%)
+     - 7.6% (1.83 of 24.18 mW)
+     - r15, step g
+   * - Idle and partial-load power against release 1.0 (goal at most 1.24
+       and 1.93 mW)
+     - 1.15 and 1.83 mW
+     - r15, step g
+   * - Flops behind clock gates (limit 85%)
+     - 99.34% (9,950 of 10,016)
+     - r14
+
+The gated flop count comes from the release 1.1 netlist, and synthesis of the
+120 MHz block has not changed since.
+
+150 MHz grade
+-------------
+
+The 150 MHz grade is the same block closed with the core clock at 6.667 ns,
+from the same RTL, scripts and floorplan. Its views are in `views/150/`, and
+`make handoff GRADE=150` builds them from `build/pembina_tde_150`. The
+sign-off configuration is `signoff/pembina_tde_150.toml`, with the design
+file `design_150.json`. The abstract equals that of the 120 MHz block in
+outline, pins and layers, and only its antenna figures differ.
+`make lef-view GRADE=150` compares it with the committed 120 MHz abstract pin
+by pin and passes on all 415 pins (run r15, step g). The grade has the same
+eight scan chains of the same lengths, shifted at 25 MHz with 8 ns on every
+port.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 14 22 30
+
+   * - Clock
+     - Function period
+     - Shift period
+     - Uncertainty
+     - Tree delay in the models, slow and fast
+   * - `clk`
+     - 6.667 ns (150 MHz)
+     - 40 ns
+     - 0.25 ns setup, 0.05 ns hold
+     - 0.95 to 2.64 ns, 0.39 to 1.16 ns
+   * - `ring_clk`
+     - 33.333 ns (30 MHz)
+     - 40 ns
+     - 1.0 ns setup, 0.05 ns hold
+     - 0.52 to 0.54 ns, 0.22 to 0.24 ns
+
+The mean clock arrival at the registers, from which the budgets count, is
+1.908 ns for `clk` at the slow corner and 0.797 ns at the fast corner, and
+0.530 ns and 0.236 ns for `ring_clk` (run r15, step g). It lies within 10 ps
+of the 120 MHz block's, so the top can clock the neighbouring registers alike
+for either grade. The sign-off reads 2.138 ns at the slow corner with a
+`sg13g2_buf_4` driving `clk`, and the port registers lie within 0.441 ns of
+it (limit 0.5 ns, run r17).
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget in nanoseconds is that of the 120 MHz block, with three
+exceptions that follow the core period:
+
+* scan chains 0 to 6 get 1.333 ns in the functional mode, a fifth of the
+  period (chain 7 keeps 6.667 ns on `ring_clk`),
+* the reset pins are bounded to 6.667 ns into their synchronizers,
+* the crossings between `clk` and `ring_clk` inside the block are bounded
+  to one core period, 6.667 ns.
+
+Because the neighbours' budgets are unchanged, the frame processor, the
+memory controller and the top's wiring keep the time they had at 120 MHz. The
+1.667 ns that the shorter period removes comes out of the block's own
+register-to-port and port-to-register paths, which leaves them much less
+slack at the slow corner (run r15, step g):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 15 15 15
+
+   * - Group, worst slack in ns
+     - Setup slow
+     - Hold slow
+     - Setup fast
+     - Hold fast
+     - Largest difference at the worst port
+   * - Events
+     - 0.124
+     - 0.543
+     - 2.062
+     - 0.135
+     - 0.7 ps
+   * - Alerts
+     - 0.283
+     - 0.537
+     - 1.697
+     - 0.152
+     - 1.0 ps
+   * - Bus in
+     - 0.438
+     - 0.354
+     - 1.535
+     - 0.099
+     - 0.4 ps
+   * - Bus out
+     - 0.799
+     - 0.527
+     - 1.750
+     - 0.152
+     - 3.2 ps
+   * - Ring in
+     - 16.292
+     - 0.316
+     - 18.135
+     - 0.100
+     - 0.7 ps
+   * - Ring out
+     - 18.653
+     - 0.450
+     - 19.065
+     - 0.152
+     - 1.1 ps
+
+A top that overruns a budget therefore has far less margin to draw on at
+150 MHz (0.124 ns on the events at the slow corner) than at 120 MHz, where
+the same groups keep 1.7 to 2.8 ns.
+
+Models
+~~~~~~
+
+Use the models in `views/150/` as the 120 MHz models above, with one corner
+in each session, the block's cell derated as your own cells and the budgets
+counted from the mean clock arrival. The view check passes on them at both
+corners. Every interface port lies within the tolerance, at most 4.8 ps
+pessimistic and 1.5 ps optimistic, and the table above gives the difference
+at the worst port of each group (run r15, step g). Their arcs are given with
+the 120 MHz ones under Clocks and port budgets.
+
+Power figures
+~~~~~~~~~~~~~
+
+At the sign-off workload the 150 MHz grade takes 19.76 mW (run r17), against
+the grade's goal of 21.25 mW, which allows the energy per cycle of the
+120 MHz block's 17.0 mW. The figure covers what the Power section above
+describes, and its SRAM share (0.71 mW) is the same kind of estimate. The
+power ratios, measured in the same way, stay well within their limits.
 
 .. list-table::
    :header-rows: 1
@@ -506,35 +786,67 @@ Measured figures
      - Value
      - Run
    * - Idle power against full load (limit 15%)
-     - 4.8% (1.16 of 24.17 mW of standard-cell power, bus quiet)
-     - r14
+     - 4.7% (1.42 of 29.83 mW of standard-cell power, bus quiet)
+     - r15, step g
    * - Partial-load power against full load (limit 35%)
-     - 7.6% (1.84 of 24.17 mW)
-     - r14
-   * - Idle and partial-load power against release 1.0 (at most 1.24 and
-       1.93 mW)
-     - 1.16 and 1.84 mW
-     - r14
+     - 7.7% (2.29 of 29.83 mW)
+     - r15, step g
+   * - Idle and partial-load power against release 1.0's energy per cycle
+       (goal at most 1.55 and 2.41 mW)
+     - 1.42 and 2.29 mW
+     - r15, step g
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - Figure
+     - Value
+     - Run
+   * - Worst setup slack in the functional mode, slow corner (limit 0)
+     - +0.082 ns
+     - r17
+   * - Worst setup slack in the shift mode, slow corner
+     - +0.893 ns
+     - r17
+   * - Worst hold slack, fast corner (goal +0.05 ns)
+     - +0.075 ns
+     - r17
+   * - Placed cells and standard-cell area (goals 46,414 and 985,415 um2)
+     - 44,304 and 960,219 um2
+     - r17
+   * - Worst clock slew at a register, typical corner (limit 150 ps)
+     - 100.3 ps
+     - r17
    * - Static IR drop of the block (limit 3% on each supply)
-     - 0.04% on `VDD` and `VSS`, ideal supplies at the TopMetal1 pins
-     - r13
-   * - Worst setup and hold slack over both modes and corners
-     - +0.796 ns and +0.067 ns
-     - r13
-   * - Flops behind clock gates (limit 85%)
-     - 99.34% (9,950 of 10,016)
-     - r14
+     - 0.045% (0.53 mV) on `VDD` and 0.068% (0.82 mV) on `VSS`, ideal
+       supplies at the TopMetal1 pins
+     - r17
 
-The power ratios use three testbench workloads with the bus quiet: full load
-is one event every two cycles with a sweep running (`test=workload`), partial
-load one event every 32 cycles without a sweep (`test=partial`), and idle no
-events and no sweep (`test=idle`). Each is simulated on the routed netlist
-without cell delays, and its switching activity is read into the timer with
-the extracted parasitics at the typical corner. The ratio is the
-standard-cell power of each against full load, SRAMs left out, so glitch
-power is not counted.
+The block's own drop takes about 2.3% of the IR limit, so 2.93% of the
+supply voltage is left to the chip's grid and pads.
 
-Release 1.1 lowered the full load of this measure from 29.49 to 24.17 mW and
-the idle and partial loads from 1.24 and 1.93 mW to 1.16 and 1.84 mW, so both
-ratios rose a little (from 4.2% and 6.5%) while the power fell. The sign-off
-workload of the whole block, SRAMs included, fell from 19.98 to 16.29 mW.
+What differs from the 120 MHz block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The capture flops of the four image banks are clocked later than their
+  macros, by three or four clock buffers of about 0.1 ns, so that the
+  derated read fits in the shorter cycle (specification, Read path). Their
+  own paths into the sweep and the candidate unit are the grade's worst
+  setup paths (+0.082 ns into `u_sweep.fresh`, run r15, step g).
+* The layout holds more hold buffers, 388 against 206 in the 120 MHz block
+  (run r15, step g).
+* The 512 x 64 SRAM must deliver its read within one cycle. By the kit's
+  datasheet its data appear 6.48 ns after the clock edge at the slow corner,
+  about 6.8 ns with the derate, and the next edge comes at 6.667 ns. The
+  kit gives no minimum cycle time, only a 0.4 ns minimum pulse width, so
+  the sign-off accepts any period. Before you use this grade, confirm with
+  the macro's supplier that it works at a 6.667 ns cycle. No check in this
+  project can settle it (review row R31).
+* The SRAM share of the power figure is low against the macros' energies at
+  the workload's rate, as the Power section describes (review row R33).
+* The ring reset case of the Resets section, in which the core repeats the
+  last ring access, exists in both grades (review row R35).
