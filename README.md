@@ -54,13 +54,13 @@ its own checkout as it did then.
 | Standard cells in the layout | 44,304 (at most 46,414) | 43,637 (at most 44,000) | sign-off placement, goals |
 | Worst setup, func and shift | +0.082 ns, +0.893 ns | +0.829 ns, +1.430 ns (at least +0.7) | sign-off slack, goals |
 | Worst hold | +0.075 ns (at least +0.05) | +0.080 ns (at least +0.05) | sign-off slack, goals |
-| Hold buffers on SRAM inputs | see run r17 | see run r17 (at most 100) | SRAM hold check |
-| Idle power and ratio | see run r17 | see run r17 | power ratio check |
-| Partial-load power and ratio | see run r17 | see run r17 | power ratio check |
+| Hold buffers on SRAM inputs | 24 | 2 (at most 100) | SRAM hold check |
+| Idle power and ratio | 1.42 mW, 4.7% of full load | 1.15 mW, 4.7% (at most 1.24 mW) | power ratio check |
+| Partial-load power and ratio | 2.29 mW, 7.7% of full load | 1.83 mW, 7.6% (at most 1.93 mW) | power ratio check |
 | Abstract equal to the 120 MHz one | outline, all 415 pins and layers equal | | LEF check |
 | Timing models against the block | every port within tolerance | `evt_valid` hold 28 ps pessimistic at slow, over 25 ps | Liberty check |
 
-The figures are those of run r15 step g at commit e8d6353.
+The sign-off figures are those of the whole sign-off with `--record` (run r17, commit 537390a), which built the layouts of run r15 step g again byte for byte. The SRAM hold buffers and the power ratios come from the project's own checks on the same layouts. The 150 MHz idle and partial power stay below release 1.0's energy per cycle (1.55 and 2.41 mW at 150 MHz).
 
 ## Targets and results
 
@@ -70,7 +70,7 @@ The figures are those of run r15 step g at commit e8d6353.
 | Hold | fast corner too, 0.05 ns uncertainty | +0.075 ns | +0.080 ns | sign-off slack |
 | Ring clock | 30 MHz, asynchronous, 1 ns uncertainty | met, crossings bounded at 6.667 ns | met, crossings bounded at 8.333 ns | sign-off slack, crossings |
 | Port budgets | events 3.3, alerts 3.8, bus 4.2, ring 13 ns | met from the mean clock arrival | met from the mean clock arrival | sign-off sdc, slack |
-| Synthesized cells | at most 62,000 | see run r17 | see run r17 | sign-off size |
+| Synthesized cells | at most 62,000 | 36,726 | 36,656 | sign-off size |
 | Placed cells | about 31,000 (estimate) | 44,304 with scan, clock tree and repair | 43,637 | sign-off placement |
 | Die area | 2,935,000 to 3,055,000 um2 | 2,995,720 um2 (2189.28 x 1368.36 um) | the same | sign-off goals |
 | Die aspect | 1.58 to 1.62, wider east-west | 1.5999 | 1.5999 | sign-off goals |
@@ -79,10 +79,10 @@ The figures are those of run r15 step g at commit e8d6353.
 | Sweep length | at most 4096 / lanes + 100 | 4,164 cycles at one lane | 4,164 | testbench |
 | Bus pin order | bit i at the same y on both edges | all 136 bits, 0.84 um pitch on Metal3 | the same | bus pin order and LEF checks |
 | Flops behind clock gates | at least 85% | 99.34% | 99.34% | gated flops check |
-| Static IR drop | at most 3% per rail | see run r17 | see run r17 | sign-off ir |
+| Static IR drop | at most 3% per rail | 0.068% (0.82 mV) | 0.039% (0.47 mV) | sign-off ir |
 | Scan | full scan | 8 chains, all shift | 8 chains, all shift | scan shift check |
 | Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | held | held | sign-off routing, TopMetal2 and LEF checks |
-| DRC and LVS | clean, no waiver | see run r17 | see run r17 | sign-off drc, lvs |
+| DRC and LVS | clean, no waiver | clean (metal density not checked by the deck) | clean | sign-off drc, lvs |
 | Testbench mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | sign-off mutants, faults |
 
 ## What is closed and what is open
