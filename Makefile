@@ -319,14 +319,20 @@ proof-sweep-slot-fail:
 
 # Candidate line proof
 # proof-candidates-line puts the candidate unit and that of release 1.0 into one miter on the same inputs
-# and checks by bounded model check that every output is equal in every cycle for the first 38 cycles
-# from reset (77 half-cycle steps, about two minutes). Free inputs can make a pair step in every cycle,
-# so the bound covers one full line of 33 pair steps and the first maximum that leaves it, but not the
-# 70 cycles that a line takes at the workload's rate: the step after the bound ran for nine minutes
-# without an answer. Registers without reset start at zero in both units. The unit's one concurrent
-# assertion is deleted from both copies, because the proof's reader can't parse it.
-# proof-candidates-line-fail runs a copy whose stage 33 is never clocked, and passes only when the
-# checker finds the outputs apart (at step 75, in about a minute).
+# and proves by induction that every output is equal in every cycle, with no bound on the length of the
+# run. The miter states how the registers of the two copies relate, and the proof checks these relations
+# as well. Registers that both releases clock alike are equal. Each open stage, the look-ahead compares
+# and the insert registers are equal only while the unit can read them. Registers without reset start
+# from one arbitrary state shared by both copies, except that the open stages, look-ahead compares and
+# insert registers start arbitrary in each. The gate cells are read as clock enables on the core clock,
+# and the unit is checked in the one-lane configuration of the block, in functional mode. The unit's one
+# concurrent assertion is deleted from both copies, because the proof's reader can't parse it. The
+# induction step runs in two parts of about a minute each, against seven minutes for one run over all
+# relations. The look-ahead relations are proved from the register relations of the same cycle, and the
+# register relations from every relation of the cycle before.
+# proof-candidates-line-fail runs a copy whose stage 33 is never clocked, and passes only when a bounded
+# run from reset finds stage 33 apart in cycle 35 (in under two minutes, with the unit kept running)
+# and the register part of the induction step fails on the same relation (in about three minutes).
 CANDIDATES_PROOF_SOURCES := $(FORMAL_DIR)/candidates_sources
 RELEASE_1_0 := a2c8e52
 
@@ -343,10 +349,16 @@ candidates-proof-sources:
 	! cmp -s $(CANDIDATES_PROOF_SOURCES)/tde_candidates.sv $(CANDIDATES_PROOF_SOURCES)/tde_candidates_misgated.sv
 
 proof-candidates-line: candidates-proof-sources
-	cd formal/candidates_line && sby -f -d $(FORMAL_DIR)/candidates_line_equal candidates_line.sby equal
-	grep -q '^PASS' $(FORMAL_DIR)/candidates_line_equal/status
+	cd formal/candidates_line && sby -f -d $(FORMAL_DIR)/candidates_line_registers candidates_line.sby registers
+	cd formal/candidates_line && sby -f -d $(FORMAL_DIR)/candidates_line_look_ahead candidates_line.sby look_ahead
+	grep -q '^PASS' $(FORMAL_DIR)/candidates_line_registers/status
+	grep -q '^PASS' $(FORMAL_DIR)/candidates_line_look_ahead/status
+	grep 'successful proof' $(FORMAL_DIR)/candidates_line_registers/logfile.txt $(FORMAL_DIR)/candidates_line_look_ahead/logfile.txt
 
 proof-candidates-line-fail: candidates-proof-sources
 	cd formal/candidates_line && sby -f -d $(FORMAL_DIR)/candidates_line_seen_to_fail candidates_line.sby seen_to_fail
+	cd formal/candidates_line && sby -f -d $(FORMAL_DIR)/candidates_line_seen_to_fail_registers candidates_line.sby seen_to_fail_registers
 	grep -q '^FAIL' $(FORMAL_DIR)/candidates_line_seen_to_fail/status
-	grep 'asserted in frame' $(FORMAL_DIR)/candidates_line_seen_to_fail/logfile.txt
+	grep -q '^UNKNOWN' $(FORMAL_DIR)/candidates_line_seen_to_fail_registers/status
+	grep 'failed assertion.*g_stage_same\[33\]' $(FORMAL_DIR)/candidates_line_seen_to_fail/logfile.txt
+	grep 'failed assertion.*g_stage_same\[33\]' $(FORMAL_DIR)/candidates_line_seen_to_fail_registers/logfile.txt

@@ -1,7 +1,9 @@
 // Candidate unit against release 1.0
 
+`define SAME(name) (dut.name == reference.name)
+
 module candidates_miter (
-  input logic        formal_clk,
+  input logic        clk,
   input logic        rst_n,
   input logic        unit_enable,
   input logic        cell_valid,
@@ -16,14 +18,6 @@ module candidates_miter (
   input logic [4:0]  list_rd_index
 );
 
-  // Toggle the core clock at every step of the solver. The proof script moves this one register onto the
-  // solver's step, so formal_clk itself is never used.
-  logic clk = 1'b0;
-
-  always_ff @(posedge formal_clk) begin
-    clk <= !clk;
-  end
-
   // Hold reset through the first cycle
   logic initialized = 1'b0;
 
@@ -36,6 +30,17 @@ module candidates_miter (
       assume (!rst_n);
     end
   end
+
+  // Keep the unit running and out of reset in the bounded run. This only narrows the search for the
+  // known failure, which it then finds in under two minutes instead of about eight.
+`ifdef UNIT_RUNNING
+  always_comb begin
+    if (initialized) begin
+      assume (rst_n);
+      assume (unit_enable);
+    end
+  end
+`endif
 
   // Both units on the same inputs, in functional mode
   typedef struct packed {
@@ -115,9 +120,198 @@ module candidates_miter (
     .maxima_over   (previous.maxima_over)
   );
 
-  // Compare every output at every step
+  // Compare every output in every cycle
   always_comb begin
-    assert (current == previous);
+    outputs_equal: assert (current == previous);
+  end
+
+  // Start the registers without reset that both releases clock alike from the same arbitrary state. The
+  // line of open maxima, the look-ahead compares and the insert registers start apart instead, because
+  // release 1.1 lets them hold stale data. The first cycle is found from the reset flag, because the
+  // reader turns assumptions in initial blocks into constants.
+  always_comb begin
+    if (!initialized) begin
+      assume (`SAME(in_row));
+      assume (`SAME(in_col));
+      assume (`SAME(in_w));
+      assume (`SAME(in_s));
+      assume (`SAME(in_flag));
+      assume (`SAME(in_flux));
+      assume (`SAME(g_one_lane.even_w));
+      assume (`SAME(g_one_lane.even_s));
+      assume (`SAME(g_one_lane.even_f));
+      assume (`SAME(g_one_lane.even_flag));
+      assume (`SAME(w_line));
+      assume (`SAME(w_tail));
+      assume (`SAME(target_row));
+      assume (`SAME(target_col));
+      assume (`SAME(tag_q));
+      assume (`SAME(word_q));
+      assume (`SAME(byte_left_q));
+      assume (`SAME(byte_right_q));
+      assume (`SAME(pick_left));
+      assume (`SAME(pick_centre));
+      assume (`SAME(pick_right));
+      assume (`SAME(pick_weight));
+      assume (`SAME(sum_n));
+      assume (`SAME(sum_x));
+      assume (`SAME(sum_y));
+      assume (`SAME(partial_q));
+      assume (`SAME(dividend_low_q));
+      assume (`SAME(quotient_q));
+      assume (`SAME(divider_n));
+      assume (`SAME(divider_y));
+      assume (`SAME(divider_row));
+      assume (`SAME(divider_col));
+      assume (`SAME(centroid_x_q));
+      assume (`SAME(list_cx));
+      assume (`SAME(list_cy));
+      assume (`SAME(list_flux));
+    end
+  end
+
+  for (genvar i = 0; i < 32; i++) begin : g_list_start
+    always_comb begin
+      if (!initialized) begin
+        assume (`SAME(entry_key[i]));
+        assume (`SAME(entry_place[i]));
+        assume (`SAME(entry_flux[i]));
+        assume (`SAME(rank_entry[i]));
+      end
+    end
+  end
+
+  // Keep every register that both releases clock alike equal
+  always_comb begin
+    assert (`SAME(phase_q));
+    assert (`SAME(in_valid));
+    assert (`SAME(in_row));
+    assert (`SAME(in_col));
+    assert (`SAME(in_w));
+    assert (`SAME(in_s));
+    assert (`SAME(in_flag));
+    assert (`SAME(in_flux));
+    assert (`SAME(g_one_lane.even_enable_q));
+    assert (`SAME(g_one_lane.even_w));
+    assert (`SAME(g_one_lane.even_s));
+    assert (`SAME(g_one_lane.even_f));
+    assert (`SAME(g_one_lane.even_flag));
+    assert (`SAME(flush_active_q));
+    assert (`SAME(flush_count_q));
+    assert (`SAME(store_enable_q));
+    assert (`SAME(w_line));
+    assert (`SAME(w_tail));
+    assert (`SAME(open_pending));
+    assert (`SAME(final_q));
+    assert (`SAME(insert_valid_q));
+    assert (`SAME(insert_entry_q));
+    assert (`SAME(entry_enable_q));
+    assert (`SAME(flux_enable_q));
+    assert (`SAME(result_write_q));
+    assert (`SAME(count_q));
+    assert (`SAME(filled_q));
+    assert (`SAME(over_q));
+    assert (`SAME(reader_busy_q));
+    assert (`SAME(plan_q));
+    assert (`SAME(read_pending_q));
+    assert (`SAME(tag_valid_q));
+    assert (`SAME(cand_rd_en));
+    assert (`SAME(cand_rd_addr));
+    assert (`SAME(target_row));
+    assert (`SAME(target_col));
+    assert (`SAME(tag_q));
+    assert (`SAME(word_q));
+    assert (`SAME(byte_left_q));
+    assert (`SAME(byte_right_q));
+    assert (`SAME(pick_left));
+    assert (`SAME(pick_centre));
+    assert (`SAME(pick_right));
+    assert (`SAME(pick_weight));
+    assert (`SAME(sum_n));
+    assert (`SAME(sum_x));
+    assert (`SAME(sum_y));
+    assert (`SAME(divider_busy_q));
+    assert (`SAME(divider_step_q));
+    assert (`SAME(partial_q));
+    assert (`SAME(dividend_low_q));
+    assert (`SAME(quotient_q));
+    assert (`SAME(divider_n));
+    assert (`SAME(divider_y));
+    assert (`SAME(divider_row));
+    assert (`SAME(divider_col));
+    assert (`SAME(centroid_x_q));
+    assert (`SAME(started_q));
+    assert (`SAME(started_all_q));
+    assert (`SAME(finished_q));
+    assert (`SAME(finished_all_q));
+    assert (`SAME(clear_start));
+    assert (`SAME(list_valid));
+    assert (`SAME(cand_busy));
+    assert (`SAME(centroid_enable_q));
+    assert (`SAME(serve_enable_q));
+    assert (`SAME(list_cx));
+    assert (`SAME(list_cy));
+    assert (`SAME(list_flux));
+  end
+
+  for (genvar i = 0; i < 32; i++) begin : g_list_same
+    always_comb begin
+      assert (`SAME(entry_key[i]));
+      assert (`SAME(entry_place[i]));
+      assert (`SAME(entry_flux[i]));
+      assert (`SAME(rank_entry[i]));
+    end
+  end
+
+  // Keep each open stage equal while its pending flag holds a maximum
+  for (genvar i = 1; i <= 33; i++) begin : g_stage_same
+    always_comb begin
+      if (dut.open_pending[i]) begin
+        stage_lane: assert (`SAME(open_lane[i]));
+        stage_s: assert (`SAME(open_s[i]));
+        stage_f: assert (`SAME(open_f[i]));
+      end
+    end
+  end
+
+  // Raise the insert flag with every list write of a new maximum
+  always_comb begin
+    if (dut.flux_enable_q != '0 || (dut.entry_enable_q != '0 && !dut.result_write_q)) begin
+      assert (dut.insert_valid_q);
+    end
+  end
+
+  // Keep the look-ahead compares and the insert registers equal where they are read. The compares are
+  // read only while a maximum waits at the end of the line, and the insert registers and the rank that
+  // goes with them only in the cycle after a maximum leaves it.
+  always_comb begin
+    if (dut.open_pending[33]) begin
+      assert (`SAME(early_not_below_q));
+    end
+    if (dut.open_pending[33] && dut.insert_valid_q) begin
+      assert (`SAME(early_final_not_below_q));
+    end
+    if (dut.insert_valid_q) begin
+      assert (`SAME(insert_last_q));
+      assert (`SAME(insert_rank_q));
+      assert (`SAME(insert_key_q));
+      assert (`SAME(insert_flux_q));
+      assert (`SAME(insert_place_q));
+    end
+  end
+
+  // Compare the look-ahead results in the cycle that registers them. The proof script checks these
+  // apart from the others and gives them the register relations of the same cycle, because without
+  // those the solver needs minutes to see the two copies of each comparator agree.
+  always_comb begin
+    if (dut.store_enable_q ? dut.open_pending[32] : dut.open_pending[33]) begin
+      look_ahead_compare: assert (`SAME(early_not_below));
+    end
+    if (dut.final_valid) begin
+      look_ahead_keep: assert (`SAME(keep_after));
+      look_ahead_last: assert (`SAME(last_rank));
+      look_ahead_rank: assert (`SAME(rank_after));
+    end
   end
 
 endmodule

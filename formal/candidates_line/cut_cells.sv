@@ -1,7 +1,7 @@
 // Cut cells for the candidate line proof
 
-// Model the gate cell as a latch and an AND, so that a gated register holds
-// between the edges that its enable lets through
+// Model the gate cell as a latch and an AND, the pattern that the proof script
+// turns into a clock enable
 module tde_clock_gate (
   input  logic clk,
   input  logic enable,
