@@ -332,7 +332,9 @@ proof-sweep-slot-fail:
 # register relations from every relation of the cycle before.
 # proof-candidates-line-fail runs a copy whose stage 33 is never clocked, and passes only when a bounded
 # run from reset finds stage 33 apart in cycle 35 (in under two minutes, with the unit kept running)
-# and the register part of the induction step fails on the same relation (in about three minutes).
+# and the register part of the induction step fails on the same relation (in about three minutes). It
+# then runs a copy whose look-ahead compare reads stage 31 in place of stage 32, and passes only when
+# the look-ahead part fails on that compare (in under a minute).
 CANDIDATES_PROOF_SOURCES := $(FORMAL_DIR)/candidates_sources
 RELEASE_1_0 := a2c8e52
 
@@ -347,6 +349,9 @@ candidates-proof-sources:
 	sed '/^  assert property/d; s/(open_pending\[i-1\])/(open_pending[i-1] \&\& i != 33)/' rtl/tde_candidates.sv \
 	  > $(CANDIDATES_PROOF_SOURCES)/tde_candidates_misgated.sv
 	! cmp -s $(CANDIDATES_PROOF_SOURCES)/tde_candidates.sv $(CANDIDATES_PROOF_SOURCES)/tde_candidates_misgated.sv
+	sed '/^  assert property/d; s/? open_s\[32\] : open_s\[33\]/? open_s[31] : open_s[33]/' rtl/tde_candidates.sv \
+	  > $(CANDIDATES_PROOF_SOURCES)/tde_candidates_misread.sv
+	! cmp -s $(CANDIDATES_PROOF_SOURCES)/tde_candidates.sv $(CANDIDATES_PROOF_SOURCES)/tde_candidates_misread.sv
 
 proof-candidates-line: candidates-proof-sources
 	cd formal/candidates_line && sby -f -d $(FORMAL_DIR)/candidates_line_registers candidates_line.sby registers
@@ -362,3 +367,6 @@ proof-candidates-line-fail: candidates-proof-sources
 	grep -q '^UNKNOWN' $(FORMAL_DIR)/candidates_line_seen_to_fail_registers/status
 	grep 'failed assertion.*g_stage_same\[33\]' $(FORMAL_DIR)/candidates_line_seen_to_fail/logfile.txt
 	grep 'failed assertion.*g_stage_same\[33\]' $(FORMAL_DIR)/candidates_line_seen_to_fail_registers/logfile.txt
+	cd formal/candidates_line && sby -f -d $(FORMAL_DIR)/candidates_line_seen_to_fail_look_ahead candidates_line.sby seen_to_fail_look_ahead
+	grep -q '^UNKNOWN' $(FORMAL_DIR)/candidates_line_seen_to_fail_look_ahead/status
+	grep 'failed assertion.*look_ahead_compare' $(FORMAL_DIR)/candidates_line_seen_to_fail_look_ahead/logfile.txt
