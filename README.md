@@ -110,8 +110,16 @@ What is not checked, or checked only in part:
   that check fails for the 120 MHz block. The error is safe in direction and
   was 21 ps in release 1.1. A model with a stronger port buffer read 22 ps,
   so it does not come from the layout alone.
-- The proof of the candidate unit against release 1.0 is bounded (see
-  `make proof-candidates-line`).
+- `make proof-candidates-line` proves by induction that the candidate
+  unit's outputs equal release 1.0's in every cycle, for runs of any length,
+  any input rate and any reset. Registers without reset start arbitrary,
+  shared between the copies except in the line of open maxima, the
+  look-ahead compares and the insert registers, which start independent. The
+  proof reads the clock gates as ideal enables, ties scan off and covers only
+  the one-lane configuration, so the gate latches' timing is left to timing
+  analysis and the netlist to the equivalence check. `make
+  proof-candidates-line-fail` shows it failing on a copy whose stage 33 is
+  never clocked and on one whose look-ahead compare reads the wrong stage.
 - The `w_line` delay stages of the candidate unit are still clocked in every
   pair step. The 150 MHz power goal does not need them gated (review row
   R27).
