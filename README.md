@@ -38,7 +38,9 @@ the period and what each fix gained, and `runs/r16_trunk_rule.rst` the trial
 of a spacing rule on the clock trunk. The 120 MHz block was rebuilt in 1.2,
 because the routed stages now extract as sign-off does and hold the port
 buffers at their pins. Its function, ports, pin order and outline are those
-of releases 1.0 and 1.1.
+of releases 1.0 and 1.1. Release 1.2 changes no file of the RTL or the
+testbench, so every proof and test of release 1.1's RTL holds for both
+grades.
 
 Release 1.1 is commit 5bb9c73 (runs r12 to r14), and release 1.0 is commit
 a2c8e52 (run r09). Nothing in either commit has changed, so each builds from
@@ -55,8 +57,8 @@ its own checkout as it did then.
 | Worst setup, func and shift | +0.082 ns, +0.893 ns | +0.829 ns, +1.430 ns (at least +0.7) | sign-off slack, goals |
 | Worst hold | +0.075 ns (at least +0.05) | +0.080 ns (at least +0.05) | sign-off slack, goals |
 | Hold buffers on SRAM inputs | 24 | 2 (at most 100) | SRAM hold check |
-| Idle power and ratio | 1.42 mW, 4.7% of full load | 1.15 mW, 4.7% (at most 1.24 mW) | power ratio check |
-| Partial-load power and ratio | 2.29 mW, 7.7% of full load | 1.83 mW, 7.6% (at most 1.93 mW) | power ratio check |
+| Idle power and ratio | 1.42 mW, 4.7% of full load (release 1.1: 1.16 mW at 120 MHz) | 1.15 mW, 4.7% (at most 1.24 mW) | power ratio check |
+| Partial-load power and ratio | 2.29 mW, 7.7% of full load (release 1.1: 1.84 mW at 120 MHz) | 1.83 mW, 7.6% (at most 1.93 mW) | power ratio check |
 | Abstract equal to the 120 MHz one | outline, all 415 pins and layers equal | | LEF check |
 | Timing models against the block | every port within tolerance | `evt_valid` hold 28 ps pessimistic at slow, over 25 ps | Liberty check |
 
