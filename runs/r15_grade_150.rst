@@ -121,6 +121,20 @@ The timing model of the 120 MHz block of step g reads `evt_valid`'s hold at
 the slow corner 28 ps pessimistic against the routed block, over the view
 check's 25 ps. Release 1.1's model read that port 21 ps pessimistic. The
 150 MHz models agree with their block within the tolerance at every port.
+Three attempts on that miss:
+
+- Holding the port buffers at their pins (step g) took the `alert_ready`
+  error of the 150 MHz model from 9 ps optimistic to within 2 ps, but left
+  the 120 MHz `evt_valid` at 28 ps.
+- Writing the step g model again with that port's buffer swapped from
+  `sg13g2_buf_1` to `sg13g2_buf_4` left it 22 ps pessimistic, so the
+  layout's buffer is not the only cause.
+- A trial layout whose port buffers are placed as `sg13g2_buf_4` and kept
+  from repair (a change not in the repository) brought every port of both
+  120 MHz models within 4 ps. Its routed repair ended at +0.139 ns of setup
+  in the flow, on the reset tree into the sweep, against the 120 MHz goal of
+  +0.7 ns, and it was not judged by sign-off. It was not taken, because it
+  came too late for the release runs.
 
 Steps a, b and d to g ran only the timing, power and placement checks. The
 release runs r17 ran the whole sign-off on the layouts of step g. A trial of
