@@ -37,3 +37,9 @@ r15g-grade150,e8d6353,signoff (slack electrical clocks power placement),1,44304,
 r15g-grade120,e8d6353,signoff (slack electrical clocks power placement),1,43637,10016,0.829,0.000,0.080,,,955481,"release 1.2 layout of the 120 MHz block; 16.29 mW"
 r16-trunk-base,31b0d1a,signoff (slack electrical clocks),1,44810,10016,0.175,0.000,0.070,174 tracks on 92 edges,0,,"trunk without a spacing rule: 3.2% coupling on the trunk"
 r16-trunk-rule,04c5f27,signoff (slack electrical clocks),1,44267,10016,-0.152,,0.077,178 tracks on 97 edges,0,,"trial: double spacing on the 52 trunk nets; setup missed on the bank slice to sweep paths"
+r17-record-grade120,537390a,signoff --record,1,43637,10016,0.829,0.000,0.080,0,0,955481,"release 1.2: whole sign-off with the record from a clean clone: SIGNOFF PASS (30 passed); same layout as r15g"
+r17-record-grade150,537390a,signoff --record,1,44304,10016,0.082,0.000,0.075,0,0,960219,"release 1.2, 150 MHz grade: whole sign-off with the record from a clean clone: SIGNOFF PASS (30 passed)"
+r17-release-bars-grade120,3abef0f,signoff --release,1,43637,10016,0.829,0.000,0.080,0,0,955481,"release 1.2: signoff run --release from a clean clone: SIGNOFF PASS (31 passed) with nothing open"
+r17-release-bars-grade150,3abef0f,signoff --release,1,44304,10016,0.082,0.000,0.075,0,0,960219,"release 1.2, 150 MHz grade: signoff run --release from a clean clone: SIGNOFF PASS (31 passed) with nothing open"
+r17-release-make-grade120,3abef0f,signoff,1,43637,10016,0.829,0.000,0.080,0,0,955481,"release 1.2: make signoff from a clean clone: SIGNOFF PASS (31 passed); own checks fail on the timing model's evt_valid hold (28 ps pessimistic)"
+r17-release-make-grade150,3abef0f,signoff,1,44304,10016,0.082,0.000,0.075,0,0,960219,"release 1.2, 150 MHz grade: make signoff from a clean clone: SIGNOFF PASS (31 passed) and own checks passed"
