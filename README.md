@@ -31,9 +31,16 @@ counts as signed off.
 
 ## Releases
 
-Release 1.2 adds the 150 MHz grade (configuration `pembina_tde_150`) beside
-the 120 MHz block (configuration `pembina_tde`). Its layouts are those of
-commit e8d6353 (run r15 step g). `runs/r15_grade_150.rst` gives what limited
+Release 1.2 is commit 3abef0f. It adds the 150 MHz grade (configuration
+`pembina_tde_150`) beside the 120 MHz block (configuration `pembina_tde`).
+From clean checkouts of 3abef0f, `signoff run signoff/CONFIG.toml --release`
+gave SIGNOFF PASS with nothing open for both configurations, and `make
+signoff` gave SIGNOFF PASS for both, with every own check passing at
+150 MHz and all but the timing model check at 120 MHz (run r17,
+`runs/r17_release.rst`, with the checksums of the views). The whole sign-off
+with `--record` on commit 537390a gave SIGNOFF PASS for both and the figures
+of `runs/signoff.csv`. The layouts are those of commit e8d6353 (run r15 step
+g), which every later build gave again byte for byte. `runs/r15_grade_150.rst` gives what limited
 the period and what each fix gained, and `runs/r16_trunk_rule.rst` the trial
 of a spacing rule on the clock trunk. The 120 MHz block was rebuilt in 1.2,
 because the routed stages now extract as sign-off does and hold the port
@@ -50,7 +57,7 @@ its own checkout as it did then.
 
 | Target | 150 MHz grade | 120 MHz block | Check |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS with nothing pending | SIGNOFF PASS with nothing pending | sign-off |
+| Sign-off | SIGNOFF PASS with nothing open at the release bars (r17) | SIGNOFF PASS with nothing open at the release bars (r17) | sign-off |
 | Power at the sign-off workload | 19.76 mW (at most 21.25) | 16.29 mW (at most 17.0) | sign-off power, goals |
 | Standard-cell area | 960,219 um2 (at most 985,415) | 955,481 um2 (at most 965,000) | sign-off placement, goals |
 | Standard cells in the layout | 44,304 (at most 46,414) | 43,637 (at most 44,000) | sign-off placement, goals |
@@ -60,7 +67,7 @@ its own checkout as it did then.
 | Idle power and ratio | 1.42 mW, 4.7% of full load (release 1.1: 1.16 mW at 120 MHz) | 1.15 mW, 4.7% (at most 1.24 mW) | power ratio check |
 | Partial-load power and ratio | 2.29 mW, 7.7% of full load (release 1.1: 1.84 mW at 120 MHz) | 1.83 mW, 7.6% (at most 1.93 mW) | power ratio check |
 | Abstract equal to the 120 MHz one | outline, all 415 pins and layers equal | | LEF check |
-| Timing models against the block | every port within tolerance | `evt_valid` hold 28 ps pessimistic at slow, over 25 ps | Liberty check |
+| Timing models against the block | every port within tolerance | missed: `evt_valid` hold 28 ps pessimistic at slow, over 25 ps | Liberty check |
 
 The sign-off figures are those of the whole sign-off with `--record` (run r17, commit 537390a), which built the layouts of run r15 step g again byte for byte. The SRAM hold buffers and the power ratios come from the project's own checks on the same layouts. The 150 MHz idle and partial power stay below release 1.0's energy per cycle (1.55 and 2.41 mW at 150 MHz).
 
@@ -89,7 +96,10 @@ The sign-off figures are those of the whole sign-off with `--record` (run r17, c
 
 ## What is closed and what is open
 
-`signoff/pending` is empty.
+`signoff/pending` is empty, and both configurations pass the release bars.
+One target of release 1.2 is missed: the 120 MHz block's timing model fails
+the project's own Liberty check at one port (below), after three attempts
+that run r15 records.
 
 What is not checked, or checked only in part:
 
