@@ -41,9 +41,11 @@ signoff` gave SIGNOFF PASS for both, with every own check passing at
 with `--record` on commit 537390a gave SIGNOFF PASS for both and the figures
 of `runs/signoff.csv`. The layouts are those of commit e8d6353 (run r15 step
 g), which every later build gave again byte for byte. The commits after
-3abef0f change documents, run records and the candidate unit's proof only,
-and no input of any build or sign-off run. `runs/r15_grade_150.rst` gives what limited
-the period and what each fix gained, and `runs/r16_trunk_rule.rst` the trial
+3abef0f change documents, run records, and the candidate unit's proof with
+its make targets, and no script, constraint or setting that a build or a
+sign-off run reads.
+
+`runs/r15_grade_150.rst` gives what limited the period and what each fix gained, and `runs/r16_trunk_rule.rst` the trial
 of a spacing rule on the clock trunk. The 120 MHz block was rebuilt in 1.2,
 because the routed stages now extract as sign-off does and hold the port
 buffers at their pins. Its function, ports, pin order and outline are those
