@@ -370,3 +370,37 @@ proof-candidates-line-fail: candidates-proof-sources
 	cd formal/candidates_line && sby -f -d $(FORMAL_DIR)/candidates_line_seen_to_fail_look_ahead candidates_line.sby seen_to_fail_look_ahead
 	grep -q '^UNKNOWN' $(FORMAL_DIR)/candidates_line_seen_to_fail_look_ahead/status
 	grep 'failed assertion.*look_ahead_compare' $(FORMAL_DIR)/candidates_line_seen_to_fail_look_ahead/logfile.txt
+
+# Functional ECO of release 1.3
+# The patch in eco/ changes copies of the RTL and constraints, which make eco-sources writes into eco/rtl
+# and eco/constraints and CI compares with the patch. The base layout is release 1.2's, which the stages
+# above build from rtl/ and flow/constraints/ as they are. The ECO synthesizes the patched RTL and
+# carries the change into the final database of the base as a stage of its own.
+ECO_PATCH := eco/ring_handshake.patch
+ECO_DESIGN_FILE := eco/$(notdir $(DESIGN_FILE))
+ECO_VERILOG_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_FILE)"))["files"]))' 2>/dev/null)
+ECO_SDC_FILE := eco/constraints/func.sdc
+ECO_SDC_SHIFT_FILE := eco/constraints/shift.sdc
+ECO_CONSTRAINTS := $(ECO_SDC_FILE) eco/constraints/crossings.sdc
+ECO_RESULTS_DIR := $(RESULTS_DIR)/eco
+export ECO_SDC_FILE ECO_SDC_SHIFT_FILE ECO_RESULTS_DIR
+
+.PHONY: eco-sources eco-sources-check eco-synth eco-lint
+
+eco-sources:
+	python3 eco/apply_patch.py $(ECO_PATCH)
+
+eco-sources-check:
+	python3 eco/apply_patch.py --check $(ECO_PATCH)
+
+eco-lint:
+	$(MAKE) --no-print-directory lint RTL_FILES="$(ECO_VERILOG_FILES)"
+
+# Synthesis of the patched RTL
+eco-synth: $(ECO_RESULTS_DIR)/1_synth.v
+
+$(ECO_RESULTS_DIR)/1_synth.v: FORCE
+	@RESULTS_DIR=$(ECO_RESULTS_DIR) REPORTS_DIR=$(ECO_RESULTS_DIR)/reports VERILOG_FILES="$(ECO_VERILOG_FILES)" \
+	  SDC_FILE=$(ECO_SDC_FILE) $(STAMP) $(STAMP_DIR)/eco_synth.json --name eco-synth --log $(LOG_DIR)/eco_synth.log \
+	  --inputs $(ECO_VERILOG_FILES) tools/synth.tcl $(ECO_CONSTRAINTS) --env $(SYNTH_ENV) \
+	  --outputs $@ $(ECO_RESULTS_DIR)/1_synth_stages -- $(SYNTH_COMMAND)
