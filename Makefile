@@ -10,6 +10,12 @@ STAMP_DIR := $(RESULTS_DIR)/stamps
 SCRIPTS_DIR := flow/scripts
 SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
 
+# Final layout
+# Release 1.3 hands off the layout of the change stage, which starts from the base's 7_final.
+FINAL_STAGE := 9_final
+FINAL := $(RESULTS_DIR)/$(FINAL_STAGE)
+export FINAL_STAGE
+
 # RTL as the design description lists it
 VERILOG_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null)
 RTL_FILES := $(VERILOG_FILES)
@@ -107,27 +113,27 @@ $(RESULTS_DIR)/7_final.def $(RESULTS_DIR)/7_final.v $(RESULTS_DIR)/7_final.gds: 
 VIEWS_DIR := $(RESULTS_DIR)/views
 VIEWS := $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc \
   $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
-VIEWS_SESSION_COMMAND = VIEWS_SESSION=$(1) $(STAMP) $(STAMP_DIR)/views_$(1).json --name views_$(1) \
-  --log $(LOG_DIR)/views_$(1).log --inputs $(RESULTS_DIR)/7_final.odb $(wildcard $(STAGE_COMMON) $(VIEWS_SCRIPTS)) \
-  $(STAGE_CONSTRAINTS) $(2) --env $(STAGE_ENV) VIEWS_SESSION --outputs $(3) -- $(call LAYOUT_COMMAND,flow/scripts/views.tcl)
+VIEWS_SESSION_COMMAND = VIEWS_SESSION=$(1) SDC_FILE=$(ECO_SDC_FILE) SDC_SHIFT_FILE=$(ECO_SDC_SHIFT_FILE) $(STAMP) $(STAMP_DIR)/views_$(1).json --name views_$(1) \
+  --log $(LOG_DIR)/views_$(1).log --inputs $(FINAL).odb $(wildcard $(STAGE_COMMON) $(VIEWS_SCRIPTS)) \
+  $(ECO_CONSTRAINTS) $(2) --env $(STAGE_ENV) FINAL_STAGE VIEWS_SESSION --outputs $(3) -- $(call LAYOUT_COMMAND,flow/scripts/views.tcl)
 
 views: $(VIEWS)
 
-$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/7_final.odb FORCE
-	@$(call VIEWS_SESSION_COMMAND,layout,$(RESULTS_DIR)/7_final.v $(RESULTS_DIR)/7_final.gds,\
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(FINAL).odb FORCE
+	@$(call VIEWS_SESSION_COMMAND,layout,$(FINAL).v $(FINAL).gds,\
 	  $@ $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).gds)
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(RESULTS_DIR)/7_final.odb FORCE
-	@$(call VIEWS_SESSION_COMMAND,$*,$(SDC_SHIFT_FILE) $(RESULTS_DIR)/7_final_slow.spef,$@)
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(FINAL).odb FORCE
+	@$(call VIEWS_SESSION_COMMAND,$*,$(ECO_SDC_SHIFT_FILE) $(FINAL)_slow.spef,$@)
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/7_final.odb FORCE
-	@$(call VIEWS_SESSION_COMMAND,$*,flow/constraints/func.sdc $(RESULTS_DIR)/7_final_$*.spef,\
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL).odb FORCE
+	@$(call VIEWS_SESSION_COMMAND,$*,$(ECO_SDC_FILE) $(FINAL)_$*.spef,\
 	  $@ $(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef)
 
 # Bus pin order table
 BUS_PIN_TABLE := $(VIEWS_DIR)/$(DESIGN_NAME)_bus_pins.csv
 
-$(BUS_PIN_TABLE): $(RESULTS_DIR)/7_final.def FORCE
+$(BUS_PIN_TABLE): $(FINAL).def FORCE
 	python3 flow/checks/bus_pin_order.py --self-test
 	python3 flow/checks/bus_pin_order.py
 
@@ -182,7 +188,8 @@ place-checks: $(RESULTS_DIR)/3_place.odb
 equiv: $(RESULTS_DIR)/3_place.v
 	$(call EQUIV_COMMAND,$<)
 
-early: $(RESULTS_DIR)/3_place.def
+# The sign-off configuration describes the changed block, so the early run takes the changed layout.
+early: $(FINAL).def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
 floorplan-check: $(RESULTS_DIR)/3_place.def
@@ -199,7 +206,7 @@ picture: $(RESULTS_DIR)/3_place.def
 # Each check first runs on its bad case in tests/cases and must see it fail. The netlist checks take the
 # final netlist, or the placed one until routing has run.
 OWN_CHECKS_DIR ?= build/own_checks/$(CONFIG_NAME)
-OWN_NETLIST = $(firstword $(wildcard $(RESULTS_DIR)/7_final.v) $(RESULTS_DIR)/3_place.v)
+OWN_NETLIST = $(firstword $(wildcard $(FINAL).v) $(RESULTS_DIR)/3_place.v)
 OWN_CHECKS := scan-shift reset-xstate gated-flops sram-hold power-ratio no-topmetal2 lef-view liberty-view
 export OWN_CHECKS_DIR
 
@@ -219,7 +226,7 @@ gated-flops:
 
 sram-hold:
 	python3 flow/checks/sram_hold.py --self-test
-	python3 flow/checks/sram_hold.py $(RESULTS_DIR)/7_final.v
+	python3 flow/checks/sram_hold.py $(FINAL).v
 
 power-ratio:
 	python3 flow/checks/power_ratio.py --self-test
@@ -243,7 +250,7 @@ own-checks:
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 # Sign-off
-signoff: $(RESULTS_DIR)/7_final.def $(HANDOFF_FILES)
+signoff: $(FINAL).def $(HANDOFF_FILES)
 	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 clean:
@@ -252,14 +259,14 @@ clean:
 FORCE:
 
 # Floorplan picture
-# The picture is drawn from the final DEF and is copied into the documents by its own target, so that a
-# rebuild leaves the committed picture alone.
-FLOORPLAN_PICTURE := $(REPORTS_DIR)/7_final_floorplan.png
+# The picture is drawn from the final DEF, with the changed cells ringed and the spare clusters boxed, and
+# is copied into the documents by its own target, so that a rebuild leaves the committed picture alone.
+FLOORPLAN_PICTURE := $(REPORTS_DIR)/$(FINAL_STAGE)_floorplan.png
 
 .PHONY: floorplan-picture floorplan-picture-doc
 
-floorplan-picture: $(RESULTS_DIR)/7_final.def
-	$${PYTHON_EXE:-python3} flow/scripts/floorplan_picture.py --def $< \
+floorplan-picture: $(FINAL).def
+	$${PYTHON_EXE:-python3} flow/scripts/floorplan_picture.py --def $< --changes $(REPORTS_DIR)/8_change.txt \
 	  $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) --out $(FLOORPLAN_PICTURE)
 
 floorplan-picture-doc: floorplan-picture
@@ -404,3 +411,40 @@ $(ECO_RESULTS_DIR)/1_synth.v: FORCE
 	  SDC_FILE=$(ECO_SDC_FILE) $(STAMP) $(STAMP_DIR)/eco_synth.json --name eco-synth --log $(LOG_DIR)/eco_synth.log \
 	  --inputs $(ECO_VERILOG_FILES) tools/synth.tcl $(ECO_CONSTRAINTS) --env $(SYNTH_ENV) \
 	  --outputs $@ $(ECO_RESULTS_DIR)/1_synth_stages -- $(SYNTH_COMMAND)
+
+# Functional change on the routed base
+# The change stage reads the base's final database and writes the changed, routed and filled one. Its
+# constraints are the patched copies, which name the new registers.
+CHANGE_SCRIPTS := flow/scripts/change.tcl flow/scripts/change_settings.tcl flow/scripts/change_edit.tcl \
+  flow/scripts/change_place.tcl flow/scripts/corners.tcl
+CHANGE_ENV := $(STAGE_ENV)
+
+.PHONY: change
+
+change: $(RESULTS_DIR)/8_change.odb
+
+$(RESULTS_DIR)/8_change.odb: $(RESULTS_DIR)/7_final.odb $(ECO_RESULTS_DIR)/1_synth.v FORCE
+	@SDC_FILE=$(ECO_SDC_FILE) SDC_SHIFT_FILE=$(ECO_SDC_SHIFT_FILE) $(STAMP) $(STAMP_DIR)/change.json --name change \
+	  --log $(LOG_DIR)/change.log --inputs $< $(wildcard $(STAGE_COMMON) $(CHANGE_SCRIPTS)) $(ECO_CONSTRAINTS) \
+	  --env $(CHANGE_ENV) --outputs $@ -- $(call LAYOUT_COMMAND,flow/scripts/change.tcl)
+
+# Final database and streams of the change
+CHANGE_FINAL_SCRIPTS := flow/scripts/change_final.tcl flow/scripts/corners.tcl flow/scripts/gds_merge.py
+
+.PHONY: change-final
+
+change-final: $(FINAL).odb
+
+$(FINAL).odb: $(RESULTS_DIR)/8_change.odb FORCE
+	@SDC_FILE=$(ECO_SDC_FILE) SDC_SHIFT_FILE=$(ECO_SDC_SHIFT_FILE) $(STAMP) $(STAMP_DIR)/change_final.json \
+	  --name change-final --log $(LOG_DIR)/change_final.log --inputs $< $(wildcard $(STAGE_COMMON) $(CHANGE_FINAL_SCRIPTS)) \
+	  $(ECO_CONSTRAINTS) --env $(CHANGE_ENV) --outputs $@ $(FINAL).def $(FINAL).v $(FINAL).gds $(FINAL).spef \
+	  $(FINAL)_slow.spef $(FINAL)_fast.spef -- $(call LAYOUT_COMMAND,flow/scripts/change_final.tcl)
+
+$(FINAL).def $(FINAL).v $(FINAL).gds: $(FINAL).odb ;
+
+# Equivalence of the changed layout with the patched RTL
+.PHONY: eco-equiv
+
+eco-equiv: $(FINAL).v
+	RESULTS_DIR=$(ECO_RESULTS_DIR) VERILOG_FILES="$(ECO_VERILOG_FILES)" $(call EQUIV_COMMAND,$<)

@@ -13,25 +13,25 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # Ring requests and acknowledges
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.xreq_toggle"]
+from = ["u_ring_node.xfer_wait"]
 stages = 3
-reason = "request toggle of a ring access, sampled in the core by three flops"
+reason = "request level of a ring access (the ring node's wait flag), sampled in the core by three flops"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.xack_toggle"]
+from = ["u_registers.xack"]
 stages = 3
-reason = "acknowledge toggle of a ring access, sampled in the ring node by three flops"
+reason = "acknowledge level of a ring access, sampled in the ring node by three flops"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.xreq_write", "u_ring_node.xreq_addr", "u_ring_node.xreq_wdata"]
-reason = "bundled request, held from the request toggle until the acknowledge returns"
+reason = "bundled request, held from the rising request until the acknowledge rises"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.xack_rdata", "u_registers.xack_refused"]
-reason = "bundled answer, held from the acknowledge toggle until the next request"
+reason = "bundled answer, held from the rising acknowledge until the next request"
 
 # Reset state between the domains
 [[crossing]]

@@ -10,6 +10,9 @@ import sys
 import tempfile
 from pathlib import Path
 
+# Final layout stage, 9_final once the change stage has run
+FINAL_STAGE = os.environ.get("FINAL_STAGE", "7_final")
+
 ROOT = Path(__file__).resolve().parents[2]
 SETTINGS = ROOT / "flow" / "scripts" / "settings.tcl"
 CASES = ROOT / "tests" / "cases"
@@ -180,7 +183,7 @@ def self_test(settings):
 
 def main():
     parser = argparse.ArgumentParser(description="Check the bus pin order of a layout and write it as a table.")
-    parser.add_argument("def_file", nargs="?", help="final DEF (default: RESULTS_DIR/7_final.def)")
+    parser.add_argument("def_file", nargs="?", help="final DEF (default: RESULTS_DIR/FINAL_STAGE.def)")
     parser.add_argument("--table", help="table to write (default: RESULTS_DIR/views/DESIGN_NAME_bus_pins.csv)")
     parser.add_argument("--self-test", action="store_true", help="run the check on the cases in tests/cases")
     arguments = parser.parse_args()
@@ -195,7 +198,7 @@ def main():
 
     results = Path(os.environ.get("RESULTS_DIR", "build/pembina_tde"))
     design = os.environ.get("DESIGN_NAME", "pembina_tde")
-    def_file = Path(arguments.def_file) if arguments.def_file else results / "7_final.def"
+    def_file = Path(arguments.def_file) if arguments.def_file else results / f"{FINAL_STAGE}.def"
     table = Path(arguments.table) if arguments.table else results / "views" / f"{design}_bus_pins.csv"
     return 0 if run_safely(def_file, table, settings) else 1
 

@@ -10,6 +10,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import Connectivity, Netlist, NetlistError, library_files, module_of, read_liberty  # noqa: E402
 
+# Final layout stage, 9_final once the change stage has run
+FINAL_STAGE = os.environ.get("FINAL_STAGE", "7_final")
+
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
 LIMIT_PCT = 85.0
@@ -73,7 +76,7 @@ def measure(netlist_path):
 
 def default_netlist():
     results = Path(os.environ.get("RESULTS_DIR", "build/pembina_tde"))
-    final = results / "7_final.v"
+    final = results / f"{FINAL_STAGE}.v"
     return final if final.exists() else results / "3_place.v"
 
 
@@ -99,7 +102,7 @@ def self_test():
 
 def main():
     parser = argparse.ArgumentParser(description="Measure the share of flops behind clock gates.")
-    parser.add_argument("netlist", nargs="?", help="gate netlist (default: 7_final.v, else 3_place.v)")
+    parser.add_argument("netlist", nargs="?", help="gate netlist (default: FINAL_STAGE.v, else 3_place.v)")
     parser.add_argument("--self-test", action="store_true", help="run on the bad case in tests/cases")
     arguments = parser.parse_args()
     try:

@@ -10,6 +10,9 @@ from pathlib import Path
 
 import klayout.db as db
 
+# Final layout stage, 9_final once the change stage has run
+FINAL_STAGE = os.environ.get("FINAL_STAGE", "7_final")
+
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
 FORBIDDEN = ("TopMetal2", "TopVia2")
@@ -155,8 +158,8 @@ def self_test(numbers, vias, build):
 
 def main():
     parser = argparse.ArgumentParser(description="Fail on any shape on TopMetal2 in the final GDS and DEF.")
-    parser.add_argument("--gds", help="final GDS (default: RESULTS_DIR/7_final.gds)")
-    parser.add_argument("--def", dest="def_file", help="final DEF (default: RESULTS_DIR/7_final.def)")
+    parser.add_argument("--gds", help="final GDS (default: RESULTS_DIR/FINAL_STAGE.gds)")
+    parser.add_argument("--def", dest="def_file", help="final DEF (default: RESULTS_DIR/FINAL_STAGE.def)")
     parser.add_argument("--self-test", action="store_true", help="run on the bad cases in tests/cases")
     arguments = parser.parse_args()
 
@@ -171,8 +174,8 @@ def main():
         vias = lef_vias([tech_lef])
         if arguments.self_test:
             return 0 if self_test(numbers, vias, build) else 1
-        gds = arguments.gds or results / "7_final.gds"
-        def_file = arguments.def_file or results / "7_final.def"
+        gds = arguments.gds or results / f"{FINAL_STAGE}.gds"
+        def_file = arguments.def_file or results / f"{FINAL_STAGE}.def"
         return 0 if check(gds, def_file, numbers, vias) else 1
     except (CheckFailed, OSError, RuntimeError, subprocess.CalledProcessError) as error:
         print(f"check could not run: {error}")

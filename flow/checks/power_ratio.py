@@ -11,6 +11,9 @@ import sys
 import time
 from pathlib import Path
 
+# Final layout stage, 9_final once the change stage has run
+FINAL_STAGE = os.environ.get("FINAL_STAGE", "7_final")
+
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
 HARNESS = ROOT / "tb" / "power_trace_tb.sv"
@@ -36,7 +39,7 @@ def run_logged(command, log, **options):
 
 # Pick the routed layout with its parasitics, else the placed one
 def pick_layout(results):
-    final = {"netlist": results / "7_final.v", "def": results / "7_final.def", "spef": results / "7_final.spef",
+    final = {"netlist": results / f"{FINAL_STAGE}.v", "def": results / f"{FINAL_STAGE}.def", "spef": results / f"{FINAL_STAGE}.spef",
              "tree": "1", "name": "routed"}
     placed = {"netlist": results / "3_place.v", "def": results / "3_place.def", "spef": None,
               "tree": "0", "name": "placed"}

@@ -10,6 +10,9 @@ import sys
 import time
 from pathlib import Path
 
+# Final layout stage, 9_final once the change stage has run
+FINAL_STAGE = os.environ.get("FINAL_STAGE", "7_final")
+
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
 HARNESS = ROOT / "tb" / "reset_xstate_tb.sv"
@@ -91,7 +94,7 @@ def check(designs, build):
 
 def default_netlist():
     results = Path(os.environ.get("RESULTS_DIR", "build/pembina_tde"))
-    final = results / "7_final.v"
+    final = results / f"{FINAL_STAGE}.v"
     return final if final.exists() else results / "3_place.v"
 
 
@@ -112,7 +115,7 @@ def self_test(build):
 
 def main():
     parser = argparse.ArgumentParser(description="Look for unknown control outputs after both resets.")
-    parser.add_argument("netlist", nargs="?", help="gate netlist (default: 7_final.v, else 3_place.v)")
+    parser.add_argument("netlist", nargs="?", help="gate netlist (default: FINAL_STAGE.v, else 3_place.v)")
     parser.add_argument("--build", help="build folder (default: OWN_CHECKS_DIR/reset_xstate)")
     parser.add_argument("--self-test", action="store_true", help="run on the bad case in tests/cases")
     arguments = parser.parse_args()

@@ -15,6 +15,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import Connectivity, Netlist, NetlistError, library_files, read_liberty  # noqa: E402
 
+# Final layout stage, 9_final once the change stage has run
+FINAL_STAGE = os.environ.get("FINAL_STAGE", "7_final")
+
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
 HARNESS = ROOT / "tb" / "scan_shift_tb.sv"
@@ -254,7 +257,7 @@ def check(netlist_path, record_path, build, seed):
 
 def default_netlist():
     results = Path(os.environ.get("RESULTS_DIR", "build/pembina_tde"))
-    final = results / "7_final.v"
+    final = results / f"{FINAL_STAGE}.v"
     return final if final.exists() else results / "3_place.v"
 
 
@@ -273,7 +276,7 @@ def self_test(build, seed):
 
 def main():
     parser = argparse.ArgumentParser(description="Shift patterns through every scan chain of a gate netlist.")
-    parser.add_argument("netlist", nargs="?", help="gate netlist (default: 7_final.v, else 3_place.v)")
+    parser.add_argument("netlist", nargs="?", help="gate netlist (default: FINAL_STAGE.v, else 3_place.v)")
     parser.add_argument("--chains", help="chain record to compare with (default: 3_scan_chains.txt)")
     parser.add_argument("--build", help="build folder (default: OWN_CHECKS_DIR/scan_shift)")
     parser.add_argument("--seed", type=int, default=1)

@@ -9,6 +9,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import Connectivity, Netlist, NetlistError, library_files, read_liberty  # noqa: E402
 
+# Final layout stage, 9_final once the change stage has run
+FINAL_STAGE = os.environ.get("FINAL_STAGE", "7_final")
+
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
 LIMIT = 100
@@ -69,7 +72,7 @@ def measure(netlist_path):
 
 def default_netlist():
     results = Path(os.environ.get("RESULTS_DIR", "build/pembina_tde"))
-    return results / "7_final.v"
+    return results / f"{FINAL_STAGE}.v"
 
 
 def check(path):
@@ -94,7 +97,7 @@ def self_test():
 
 def main():
     parser = argparse.ArgumentParser(description="Count the hold buffers on the SRAM inputs of a netlist.")
-    parser.add_argument("netlist", nargs="?", help="gate netlist (default: 7_final.v)")
+    parser.add_argument("netlist", nargs="?", help="gate netlist (default: FINAL_STAGE.v)")
     parser.add_argument("--self-test", action="store_true", help="run on the bad case in tests/cases")
     arguments = parser.parse_args()
     try:

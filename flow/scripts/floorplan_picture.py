@@ -26,11 +26,14 @@ UNITS = [
 BUFFERS = ("buffers", "Clock tree, buffers, ties", "#555555",
            ("clkbuf", "clkload", "u_clock_control", "u_rst_sync", "hold", "rebuffer", "load_slew", "fanout",
             "max_cap", "input", "output", "sram_enable", "tie_shared"))
+CHANGE = ("change", "Changed cells, ringed", "#d62728", ("eco_",))
+SPARE = ("spare", "Spare cells, boxed", "#1f3bff", ("spare_",))
 FILL = ("fill", "Fill", "#e2e2e2", ())
 OTHER = ("other", "Gates of no unit", "#ffffff", ())
 MACRO_STYLE = ("macro", "SRAM macro, dark pin edge", "#ffffff", ())
 BLOCKAGE_STYLE = ("blockage", "Placement blockage", "#9a9a9a", ())
 CATEGORIES = UNITS + [BUFFERS, FILL]
+MARKED = [CHANGE, SPARE]
 FILL_MASTERS = re.compile(r"sg13g2_(fill|decap)_\w+|sg13g2_antennanp")
 
 # Gates that synthesis and repair name by number carry no unit in their name
@@ -176,8 +179,11 @@ def classify(components, nets):
         if FILL_MASTERS.fullmatch(master):
             category[name] = "fill"
             continue
+        marked = next((key for key, _, _, prefixes in MARKED if name.startswith(prefixes)), None)
         named_unit = unit_by_name(name)
-        if named_unit:
+        if marked:
+            category[name] = marked
+        elif named_unit:
             category[name] = unit[name] = named_unit
         elif any(prefix_of(name).startswith(prefix) for prefix in BUFFERS[3]):
             category[name] = "buffers"
@@ -254,6 +260,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--changes", help="change record whose added cells are ringed, with the spare cells boxed")
     arguments = parser.parse_args()
     start = time.time()
 
@@ -270,7 +277,7 @@ def main():
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("floorplan")
-    styles = CATEGORIES + [MACRO_STYLE, BLOCKAGE_STYLE]
+    styles = CATEGORIES + (MARKED if arguments.changes else []) + [MACRO_STYLE, BLOCKAGE_STYLE]
     if "other" in category.values():
         styles.append(OTHER)
     layers = {key: layout.layer(index + 1, 0) for index, (key, _, _, _) in enumerate(styles)}
@@ -305,6 +312,32 @@ def main():
         shape = re.search(r"_(\d+)x(\d+)_", master)
         label = f"{name.split('.')[-2]}   {shape.group(1)} x {shape.group(2)}" if shape else name
         add_text(top, ink, label, text_height, box.center().x, box.center().y, "center")
+
+    # Ring the changed cells and box the spare clusters
+    # The cells are a few microns wide, so each gets a mark large enough to see at the picture's scale.
+    if arguments.changes:
+        added = []
+        for line in Path(arguments.changes).read_text().splitlines():
+            fields = line.split()
+            if fields[:1] == ["added"] or fields[:1] == ["renamed"]:
+                added.append(fields[-2] if fields[0] == "added" else fields[2])
+        missing = [name for name in added if name not in components]
+        if missing:
+            fail(f"changed cells not in the DEF: {missing[:5]}")
+        ring = 24.0
+        for name in added:
+            centre = components[name][1].center()
+            top.shapes(layers["change"]).insert(db.DBox(centre.x - ring, centre.y - ring, centre.x + ring, centre.y + ring))
+        clusters = defaultdict(list)
+        for name, (master, box, _) in components.items():
+            if name.startswith(SPARE[3]):
+                clusters[re.match(r"spare_u_[a-z_]*[a-z]_\d+_", name).group(0)].append(box)
+        for cluster, boxes in sorted(clusters.items()):
+            span = boxes[0]
+            for box in boxes[1:]:
+                span = span + box
+            top.shapes(layers["spare"]).insert(span.enlarged(12.0, 12.0))
+        print(f"floorplan picture: {len(added)} changed cells ringed, {len(clusters)} spare clusters boxed")
 
     # Mark the signal pins outside the die and name each group
     margin = 270.0
@@ -378,6 +411,8 @@ def main():
     drawing = [(layers[key], color, color, 0) for key, _, color, _ in reversed(CATEGORIES)]
     if "other" in layers:
         drawing.append((layers["other"], OTHER[2], "#000000", 1))
+    for key, _, color, _ in (MARKED if arguments.changes else []):
+        drawing.append((layers[key], None, color, 3))
     drawing += [(layers["blockage"], BLOCKAGE_STYLE[2], BLOCKAGE_STYLE[2], 1),
                 (layers["macro"], MACRO_STYLE[2], "#000000", 1), (pin_edge, "#333333", "#333333", 0),
                 (outline, None, "#000000", 1)]

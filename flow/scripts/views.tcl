@@ -23,6 +23,7 @@ switch $session {
 puts "views session $session"
 
 # Read the final layout
+set final $::env(FINAL_STAGE)
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -33,10 +34,10 @@ if {$corner ne ""} {
     read_liberty $lib
   }
 }
-read_db $results/7_final.odb
+read_db $results/$final.odb
 set block [ord::get_db_block]
 if {$corner ne ""} {
-  read_spef $results/7_final_$corner.spef
+  read_spef $results/${final}_$corner.spef
   set ::clock_tree_built 1
 }
 
@@ -70,8 +71,8 @@ switch $session {
     puts "abstract $lef: $pins pins, supplies on TopMetal1, nothing on $forbidden_layers"
 
     # Copy the netlist and the stream
-    file copy -force $results/7_final.v $views/$design.v
-    file copy -force $results/7_final.gds $views/$design.gds
+    file copy -force $results/$final.v $views/$design.v
+    file copy -force $results/$final.gds $views/$design.gds
     puts "netlist and GDS copied to $views"
   }
 
@@ -88,7 +89,7 @@ switch $session {
   default {
     # Time the corner
     set ::timing_model 1
-    read_sdc flow/constraints/func.sdc
+    read_sdc $::env(SDC_FILE)
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
 
@@ -115,6 +116,6 @@ switch $session {
     puts "timing model $model: $pins pins"
 
     # Copy the corner's parasitics
-    file copy -force $results/7_final_$corner.spef $views/${design}_$corner.spef
+    file copy -force $results/${final}_$corner.spef $views/${design}_$corner.spef
   }
 }
