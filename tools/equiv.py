@@ -30,7 +30,7 @@ def main():
     sources = [os.path.abspath(path) for path in os.environ["VERILOG_FILES"].split()]
 
     # Work in the real folder, with every input one folder below
-    folder = os.path.join(os.path.realpath(results), "equiv")
+    folder = os.path.realpath(os.environ.get("EQUIV_DIR") or os.path.join(results, "equiv"))
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(os.path.join(folder, "in"))
 
@@ -68,7 +68,7 @@ def main():
     # Only a proof passes
     code = run([os.environ.get("EQUIVALENCE", "eqcheck"), "--config", "job.yaml"], folder)
     verdict = {0: "equivalent", 1: "not equivalent", 2: "no answer"}.get(code, "not checked")
-    print(f"equiv: {verdict} (exit {code}), log in {os.path.join(results, 'equiv', 'equiv.log')}")
+    print(f"equiv: {verdict} (exit {code}), log in {os.path.join(folder, 'equiv.log')}")
     return 0 if code == 0 else 1
 
 

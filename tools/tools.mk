@@ -28,6 +28,10 @@ LAYOUT_CHECK_COMMAND = $(ROUTER) --run-record $(2) --no-guess -exit -no_init -no
 # Equivalence of a layout netlist with the RTL
 EQUIV_COMMAND = python3 tools/equiv.py $(1)
 
+# Register by register comparison of two netlists
+# The folder holds the pair in in/golden.v and in/candidate.v, and gets the differing points in points.json.
+RELEASE_COMPARE_COMMAND = python3 tools/compare_release.py $(1)
+
 # Testbench runs
 BENCH_COMMAND := tools/run_bench.sh
 
