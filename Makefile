@@ -448,3 +448,47 @@ $(FINAL).def $(FINAL).v $(FINAL).gds: $(FINAL).odb ;
 
 eco-equiv: $(FINAL).v
 	RESULTS_DIR=$(ECO_RESULTS_DIR) VERILOG_FILES="$(ECO_VERILOG_FILES)" $(call EQUIV_COMMAND,$<)
+
+# Comparison of release 1.3 with release 1.2
+# Each synthesized netlist is first proved equal to its own RTL. The two netlists are then compared
+# register by register, with registers paired by name and assumed equal, so that each register's next
+# state, each clock gate, each macro input and each output is compared as a function of the registers and
+# inputs. Every point that differs must match a line of the changed register list, and every register
+# that a line matches must differ. A register that one release lacks counts as changed, and its output is
+# a free input on both sides. Before the real comparison the check must fail on two planted faults, each
+# alone: a copy of the 1.3 RTL whose catalog answer waits for the end of the initialization, and a list
+# that adds that equal register.
+COMPARE_DIR := $(RESULTS_DIR)/compare_release_1_2
+CHANGED_REGISTERS := eco/changed_registers.txt
+MISEDITED_DIR := $(COMPARE_DIR)/misedited
+MISEDITED_REGISTER := u_registers.catalog_answer
+MISEDITED_VERILOG_FILES := $(patsubst eco/rtl/tde_registers.sv,$(MISEDITED_DIR)/tde_registers.sv,$(ECO_VERILOG_FILES))
+RELEASE_CHECK := python3 flow/checks/release_compare.py
+
+.PHONY: compare-release-1-2
+
+compare-release-1-2: $(RESULTS_DIR)/1_synth.v $(ECO_RESULTS_DIR)/1_synth.v
+	@echo "compare: release 1.2 netlist against its RTL"
+	EQUIV_DIR=$(COMPARE_DIR)/release_1_2_rtl $(call EQUIV_COMMAND,$(RESULTS_DIR)/1_synth.v)
+	@echo "compare: release 1.3 netlist against its RTL"
+	EQUIV_DIR=$(COMPARE_DIR)/release_1_3_rtl RESULTS_DIR=$(ECO_RESULTS_DIR) VERILOG_FILES="$(ECO_VERILOG_FILES)" \
+	  $(call EQUIV_COMMAND,$(ECO_RESULTS_DIR)/1_synth.v)
+	@echo "compare: planted fault, $(MISEDITED_REGISTER) changed in a copy of the 1.3 RTL"
+	mkdir -p $(MISEDITED_DIR)
+	sed 's/catalog_answer  <= catalog_step;/catalog_answer  <= catalog_step \&\& !init;/' eco/rtl/tde_registers.sv \
+	  > $(MISEDITED_DIR)/tde_registers.sv
+	! cmp -s eco/rtl/tde_registers.sv $(MISEDITED_DIR)/tde_registers.sv
+	RESULTS_DIR=$(MISEDITED_DIR) REPORTS_DIR=$(MISEDITED_DIR)/reports VERILOG_FILES="$(MISEDITED_VERILOG_FILES)" \
+	  SDC_FILE=$(ECO_SDC_FILE) $(SYNTH_COMMAND) > $(MISEDITED_DIR)/synth.log
+	$(RELEASE_CHECK) prepare --list $(CHANGED_REGISTERS) --new $(MISEDITED_DIR)/1_synth.v --old $(RESULTS_DIR)/1_synth.v \
+	  --out $(MISEDITED_DIR)/compare
+	$(call RELEASE_COMPARE_COMMAND,$(MISEDITED_DIR)/compare)
+	$(RELEASE_CHECK) check --list $(CHANGED_REGISTERS) --folder $(MISEDITED_DIR)/compare --expect-unlisted $(MISEDITED_REGISTER)
+	@echo "compare: release 1.3 against release 1.2"
+	$(RELEASE_CHECK) prepare --list $(CHANGED_REGISTERS) --new $(ECO_RESULTS_DIR)/1_synth.v --old $(RESULTS_DIR)/1_synth.v \
+	  --out $(COMPARE_DIR)/release_1_3
+	$(call RELEASE_COMPARE_COMMAND,$(COMPARE_DIR)/release_1_3)
+	@echo "compare: planted fault, $(MISEDITED_REGISTER) added to the list"
+	$(RELEASE_CHECK) check --list $(CHANGED_REGISTERS) --folder $(COMPARE_DIR)/release_1_3 --expect-unchanged $(MISEDITED_REGISTER)
+	@echo "compare: changed registers of release 1.3"
+	$(RELEASE_CHECK) check --list $(CHANGED_REGISTERS) --folder $(COMPARE_DIR)/release_1_3
