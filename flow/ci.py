@@ -18,6 +18,7 @@ GRADE_STEPS = [
 STEPS = [
     ("reference model checks", "model-check", None, None),
     ("proof of the sweep slot mutant", "proof-sweep-slot", None, None),
+    ("comparison of release 1.3 with release 1.2", "compare-release-1-2", None, None),
 ]
 STEPS += [(f"{title}, {grade} MHz", target, needs, grade) for grade in ("120", "150")
           for title, target, needs in GRADE_STEPS]

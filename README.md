@@ -175,11 +175,18 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model checks, the proof of the sweep slot mutant, and
-for each grade `signoff run --only lock,design,bench,mutants,coverage`,
+It runs the reference model checks, the proof of the sweep slot mutant, the
+comparison of release 1.3 with release 1.2, and for each grade `signoff run --only lock,design,bench,mutants,coverage`,
 synthesis and the flow through placement with its constraint checks, the
 equivalence proof of the placed netlist against the RTL, `signoff run
 --early` on the placed layout, and the floorplan and scan check.
+
+`make compare-release-1-2` compares the synthesized netlists of release 1.3
+and release 1.2 register by register, with registers paired by name, after
+proving each equal to its own RTL. It fails unless the registers, clock gates
+and macro inputs that differ are exactly those of `eco/changed_registers.txt`,
+and every output is equal. The RTL is the same for both grades, so it runs on
+the 120 MHz build.
 
 Every target takes `GRADE=120` (the default) or `GRADE=150`. `make signoff`
 builds the grade to GDS and runs the whole sign-off and the project's own
