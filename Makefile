@@ -207,6 +207,8 @@ picture: $(RESULTS_DIR)/3_place.def
 # final netlist, or the placed one until routing has run.
 OWN_CHECKS_DIR ?= build/own_checks/$(CONFIG_NAME)
 OWN_NETLIST = $(firstword $(wildcard $(FINAL).v) $(RESULTS_DIR)/3_place.v)
+# The abstract must equal release 1.2's of the same grade, and at 150 MHz the 120 MHz one as well.
+LEF_REFERENCES := $(LEF_REFERENCE) $(patsubst views%,eco/reference%,$(VIEWS_COMMITTED))/$(DESIGN_NAME).lef
 OWN_CHECKS := scan-shift reset-xstate gated-flops sram-hold power-ratio no-topmetal2 lef-view liberty-view
 export OWN_CHECKS_DIR
 
@@ -238,7 +240,7 @@ no-topmetal2:
 
 lef-view:
 	python3 flow/checks/lef_view.py --self-test
-	python3 flow/checks/lef_view.py $(if $(LEF_REFERENCE),--reference $(LEF_REFERENCE))
+	python3 flow/checks/lef_view.py $(foreach reference,$(LEF_REFERENCES),--reference $(reference))
 
 liberty-view:
 	python3 flow/checks/liberty_view.py --self-test

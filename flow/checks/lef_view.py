@@ -162,7 +162,7 @@ def compare_reference(lef, reference):
     return problems, figure
 
 
-def check(lef, table_path, report, reference=None):
+def check(lef, table_path, report, references=()):
     print(f"reading {lef}", flush=True)
     size, pins, obstructions = read_lef(lef)
     print(f"macro {DESIGN}: {size[0]} x {size[1]} um, {len(pins)} pins, {len(obstructions)} obstruction shapes",
@@ -251,11 +251,11 @@ def check(lef, table_path, report, reference=None):
     blocked = sorted({layer for layer, _ in obstructions})
     results.append(("TopMetal2", problems, f"obstructions on {' '.join(blocked)}"))
 
-    # Match the other grade's abstract
-    if reference is not None:
+    # Match the other grade's abstract and the last release's
+    for reference in references:
         print(f"reading {reference}", flush=True)
         problems, figure = compare_reference(lef, reference)
-        results.append(("same as the reference", problems, figure))
+        results.append((f"same as {reference}", problems, figure))
 
     # Report
     report.parent.mkdir(parents=True, exist_ok=True)
@@ -280,9 +280,9 @@ def check(lef, table_path, report, reference=None):
     return failed == 0
 
 
-def check_safely(lef, table, report, reference=None):
+def check_safely(lef, table, report, references=()):
     try:
-        return check(lef, table, report, reference)
+        return check(lef, table, report, references)
     except (CheckFailed, OSError, ValueError, KeyError, IndexError) as error:
         print(f"abstract could not be checked: {error}: FAIL", flush=True)
         return False
@@ -327,7 +327,7 @@ def self_test(table, build):
         for path, expected in ((good, True), (moved, False)):
             print(f"self-test: {path.name} against {good.name}, expecting {'pass' if expected else 'fail'}",
                   flush=True)
-            passed = check_safely(path, table, build / "self_test.txt", good)
+            passed = check_safely(path, table, build / "self_test.txt", [good])
             matched = passed == expected
             failures += not matched
             cases.append((path, expected))
@@ -341,8 +341,8 @@ def main():
     parser = argparse.ArgumentParser(description="Check the abstract's pin edges, bus order and layers.")
     parser.add_argument("lef", nargs="?", help="abstract (default: RESULTS_DIR/handoff/DESIGN_NAME.lef)")
     parser.add_argument("--table", help="bus pin order (default: the committed views/DESIGN_NAME_bus_pins.csv)")
-    parser.add_argument("--reference", help="abstract of another grade that this one must equal in outline, pins "
-                                            "and layers")
+    parser.add_argument("--reference", action="append", default=[],
+                        help="abstract that this one must equal in outline, pins and layers (repeatable)")
     parser.add_argument("--self-test", action="store_true", help="run on the bad abstracts of tests/cases")
     arguments = parser.parse_args()
 
@@ -357,8 +357,8 @@ def main():
         print("0 passed, 1 failed")
         return 1
     lef = Path(arguments.lef) if arguments.lef else results / "handoff" / f"{DESIGN}.lef"
-    reference = Path(arguments.reference) if arguments.reference else None
-    return 0 if check_safely(lef, table, build / "report.txt", reference) else 1
+    references = [Path(reference) for reference in arguments.reference]
+    return 0 if check_safely(lef, table, build / "report.txt", references) else 1
 
 
 if __name__ == "__main__":
