@@ -35,6 +35,9 @@ RELEASE_COMPARE_COMMAND = python3 tools/compare_release.py $(1)
 # Testbench runs
 BENCH_COMMAND := tools/run_bench.sh
 
+# Reset race bench runs, one for each design file given
+RING_RESET_COMMAND := tools/run_ring_reset.sh
+
 # First line of every view that the router writes
 # It names the router's build, so the hand-off copies drop it and put their own generator line first.
 VIEW_STAMP_PATTERN := ^\(\# \|\/\* \)generated-by: $(ROUTER)
