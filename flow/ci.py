@@ -19,6 +19,8 @@ STEPS = [
     ("reference model checks", "model-check", None, None),
     ("proof of the sweep slot mutant", "proof-sweep-slot", None, None),
     ("comparison of release 1.3 with release 1.2", "compare-release-1-2", None, None),
+    ("reset race bench on release 1.3", "bench-ring-reset", None, None),
+    ("reset race bench seen to fail on release 1.2", "bench-ring-reset-fail", None, None),
 ]
 STEPS += [(f"{title}, {grade} MHz", target, needs, grade) for grade in ("120", "150")
           for title, target, needs in GRADE_STEPS]
