@@ -121,6 +121,14 @@ What is not checked, or checked only in part:
   last ring access in both grades: the reset view into the core takes
   1.13 ns and the request toggle 0.46 ns in the 150 MHz layout, and each is
   bounded only to one core period (R35). No fix is in this release.
+  `make bench-ring-reset-fail` makes the case happen in simulation by holding
+  the first stage of the reset view two `clk` edges late. The core then
+  performs the last COMMIT a second time, or writes the address of a packet
+  that the reset cut with the data of the write before it. The same hold on
+  the core reset view in the ring domain lets the ring report a read as done,
+  with the previous answer's data, although the core never performed it.
+  Release 1.3's level handshake passes the same bench at both periods
+  (`make bench-ring-reset`).
 - The 120 MHz timing model reads `evt_valid`'s hold at the slow corner 28 ps
   pessimistic against the routed block, over the Liberty check's 25 ps, so
   that check fails for the 120 MHz block. The error is safe in direction and
