@@ -144,6 +144,13 @@ module ring_reset_race_tb;
   logic ring_view_old;
   logic core_view_old;
 
+  // A sign-off that rebuilds the design without its hierarchy defines RING_RESET_PORTS_ONLY, and
+  // the bench then runs the cases without late capture and judges them at the ports alone.
+`ifdef RING_RESET_PORTS_ONLY
+  localparam bit INSIDE = 1'b0;
+`else
+  localparam bit INSIDE = 1'b1;
+
   always @(negedge ring_rst_n) begin
     if (ring_view_late > 0) begin
       ring_view_old = dut.u_registers.u_ring_up_sync.meta;
@@ -167,6 +174,7 @@ module ring_reset_race_tb;
         $display("  %0.1f ns: core reset view released after %0d extra ring_clk edges", $realtime, core_view_late);
     end
   end
+`endif
 
   // Resets at the minimum length
 
@@ -233,6 +241,7 @@ module ring_reset_race_tb;
   longint accepted_base = 0;
   longint requested_base = 0;
 
+`ifndef RING_RESET_PORTS_ONLY
   always @(negedge clk) begin
     if (dut.u_registers.request_new === 1'b1) begin
       accepted++;
@@ -252,6 +261,7 @@ module ring_reset_race_tb;
       end
     end
   end
+`endif
 
   // Ring output monitor
 
@@ -362,7 +372,7 @@ module ring_reset_race_tb;
 
       // A completion must answer exactly one access of the core.
       taken = int'(accepted - accepted_at_issue);
-      if (status === DONE)
+      if (status === DONE && INSIDE)
         check(issued && taken == 1, "completion without access",
               $sformatf("%s %h completed with %0d core accesses behind it", access_kind(write), address, taken));
     end
@@ -664,21 +674,24 @@ module ring_reset_race_tb;
     #1.0;
     $display("ring reset race bench: clk %0.3f ns, ring_clk %0.3f ns, resets %0.1f ns", clk_period, RING_PERIOD,
              RESET_LENGTH);
+    if (!INSIDE)
+      $display("ports only: no late capture and no access monitor");
     for (int point = BEFORE_ISSUE; point <= AFTER_COMPLETION; point++)
-      for (int late = 0; late <= 2; late++) begin
+      for (int late = 0; late <= (INSIDE ? 2 : 0); late++) begin
         if (selected < 0 || selected == case_index)
           ring_reset_case(point, late);
         case_index++;
       end
     for (int point = BEFORE_ISSUE; point <= AFTER_COMPLETION; point++)
-      for (int late = 0; late <= 2; late++) begin
+      for (int late = 0; late <= (INSIDE ? 2 : 0); late++) begin
         if (selected < 0 || selected == case_index)
           core_reset_case(point, late);
         case_index++;
       end
 
-    $display("%0d cases, %0d failed, %0d core accesses for %0d requests, %0d cycles", case_index,
-             failed_cases.size(), accepted, requested, cycle);
+    $display("%0d cases, %0d failed, %0d cycles", case_index, failed_cases.size(), cycle);
+    if (INSIDE)
+      $display("%0d core accesses for %0d requests", accepted, requested);
     foreach (failed_cases[k])
       $display("  failed: %s", failed_cases[k]);
     if (failures == 0) begin
