@@ -11,13 +11,16 @@ GRADE_STEPS = [
     ("sign-off lock, design, bench, mutants and coverage", "ci-signoff", None),
     ("synthesis to placement", "place", None),
     ("placement checks", "place-checks", "place"),
-    ("equivalence with the RTL", "equiv", "place"),
-    ("early sign-off on the placed DEF", "early", "place"),
+    ("equivalence of the placed netlist with the RTL", "equiv", "place"),
     ("floorplan and scan targets", "floorplan-check", "place"),
+    ("routing and the change of release 1.3", "change-final", "place"),
+    ("equivalence of the changed netlist with the patched RTL", "eco-equiv", "change-final"),
+    ("early sign-off on the changed DEF", "early", "change-final"),
 ]
 STEPS = [
     ("reference model checks", "model-check", None, None),
     ("proof of the sweep slot mutant", "proof-sweep-slot", None, None),
+    ("patched copies of the RTL and constraints", "eco-sources-check", None, None),
     ("comparison of release 1.3 with release 1.2", "compare-release-1-2", None, None),
     ("reset race bench on release 1.3", "bench-ring-reset", None, None),
     ("reset race bench seen to fail on release 1.2", "bench-ring-reset-fail", None, None),

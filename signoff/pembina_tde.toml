@@ -20,7 +20,8 @@ vars = { CLOCK_PERIOD = "8.333" }
 # Release 1.3 change against the release 1.2 layout
 # The start is release 1.2's final layout, which the stages up to the fill rebuild from rtl/ and the
 # flow as they are. The exceptions are the cells that the ring handshake change removes or renames,
-# the flop that it adds to the ring clock tree, and the spare cells, whose flops count as clock sinks.
+# the flop that it adds to the ring clock tree, the evt_valid port buffer, and the spare cells, whose
+# flops count as clock sinks.
 [frozen]
 start = "build/pembina_tde/7_final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
@@ -30,9 +31,10 @@ except = [
   "u_registers.xack_toggle$_DFFE_PP0P_",
   "u_registers.xack$_DFFE_PP0P_",
   "_28376_", "_27128_", "_53098_", "_44543_", "_53131_", "_52944_",
+  "input15269",
   "spare_*",
 ]
-reason = "the request toggle becomes a level (the wait flag), and the new last acknowledge flop takes its place, clock leaf and scan position; the acknowledge flop is renamed to the new RTL's name; the two compare gates and the update gates of both toggles are removed for the new gates; the spare clusters (spare_*) are added for later metal-only fixes, and their flops join no clock tree"
+reason = "the request toggle becomes a level (the wait flag), and the new last acknowledge flop takes its place, clock leaf and scan position; the acknowledge flop is renamed to the new RTL's name; the two compare gates and the update gates of both toggles are removed for the new gates; the evt_valid port buffer (input15269) is replaced by a sg13g2_buf_4 in the nearest gap, 9.6 um from its old place between two other port buffers, so that the slow timing model agrees with the block at that port; the spare clusters (spare_*) are added for later metal-only fixes, and their flops join no clock tree"
 
 # Clock, reset and scan pins in functional mode
 # The interfaces have their budgets in the limits, and every other pin gets the scan chains' fifth of

@@ -36,6 +36,9 @@ set before [net_pins]
 
 # Change the ring handshake
 change_ring_handshake
+foreach {port master} $change_port_buffers {
+  strengthen_port_buffer $port $master
+}
 foreach line $change_removed {
   puts "removed $line"
 }

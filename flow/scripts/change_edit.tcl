@@ -264,3 +264,21 @@ proc change_ring_handshake {} {
   new_cell sg13g2_inv_1 eco_ack_next [list A $hold_net Y $next_net] $near
   [$ack findITerm D] connect $next_net
 }
+
+# Give a port a stronger input buffer
+# The buffer at the port is replaced by one of the given master in the
+# nearest gap, since its neighbours at the core edge leave no room to grow.
+proc strengthen_port_buffer {port master_name} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set loads [net_loads $net]
+  if {[llength $loads] != 1 || [lindex $loads 0 1] ne "A"} {
+    error "$port does not drive one buffer"
+  }
+  set old [$block findInst [lindex $loads 0 0]]
+  set output [output_net $old]
+  set near [cell_place $old]
+  set name [$old getName]
+  remove_cell $old
+  new_cell $master_name $name [list A $net X $output] $near
+}

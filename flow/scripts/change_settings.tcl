@@ -9,6 +9,11 @@ set spare_flops_per_cluster 1500
 set spare_tie_fanout 6
 set spare_unit_flops_min 20
 
+# Port buffers
+# At 120 MHz the timing model reads evt_valid's hold 28 ps pessimistic
+# against the block with the placed buffer_1, over the view check's 25 ps.
+set change_port_buffers [expr {$::env(GRADE) eq "120" ? {evt_valid sg13g2_buf_4} : {}}]
+
 # Placement of the change
 set change_net_reach 10
 
