@@ -309,10 +309,10 @@ Register ring node and registers
 The ring node runs on `ring_clk`. It decodes each packet as it passes,
 forwards every byte after a fixed eight cycles and takes the packets that are
 addressed to it. Accesses to core registers and catalog entries cross to the
-core as a request and acknowledge toggle pair with bundled address and data,
-described under the clock crossing below. A read is requested as soon as both
-address bytes are in, so that its data can replace the data bytes before the
-first of them leaves the node. A write is requested when its last data byte is
+core as a request level and an acknowledge level with bundled address and
+data, described under the ring crossing below. A read is requested as soon as
+both address bytes are in, so that its data can replace the data bytes before
+the first of them leaves the node. A write is requested when its last data byte is
 in, and its outcome goes into the status byte. The core registers
 (`tde_registers`) implement the register map, the shadow and active sets with
 their commit, the counters and the catalog access through the matcher's port.
@@ -460,13 +460,12 @@ synchronizers carry the view of each reset into the other domain.
      - Alone
    * - `rst_n`
      - `clk`, through `u_rst_sync`
-     - In `ring_clk`, the node refuses packets and holds the request toggle
-       and its acknowledge synchronizer clear.
+     - In `ring_clk`, the node refuses packets and holds its request low.
      - The core restarts and runs the init clear. The ring keeps running.
    * - `ring_rst_n`
      - `ring_clk`, through `u_ring_rst_sync`
-     - In `clk`, the core takes no request and holds the acknowledge toggle
-       and its request synchronizer clear.
+     - In `clk`, the core takes no request. Its acknowledge falls once it
+       sees the request low.
      - The node restarts. The core keeps running and keeps its registers.
 
 What each reset does at the ports is given in the interface specification,
@@ -474,9 +473,12 @@ and so is the minimum length of 4 `ring_clk` cycles, with both clocks
 running. The length is set by the slower clock. Even a view asserted through
 its synchronizer rather than at once would take at most two edges of its
 clock and one cycle of phase, which is three `ring_clk` cycles in the ring
-domain. Four cycles therefore clear every synchronizer and both halves of the
-crossing with a cycle to spare. The testbench applies each reset at this
-minimum length.
+domain. Four cycles therefore clear every synchronizer with a cycle to spare.
+They also leave both levels of the ring crossing low before either domain
+leaves reset. A ring reset lowers the request at once, and the core lowers its
+acknowledge within five `clk` cycles. A core reset lowers the acknowledge at
+once, and the node lowers its request within three `ring_clk` cycles. The
+testbench applies each reset at this minimum length.
 
 In `scan_mode` all four reset synchronizers are bypassed, so both resets act
 directly from their pins and are controllable during test.
@@ -484,40 +486,103 @@ directly from their pins and are controllable during test.
 Ring crossing
 ~~~~~~~~~~~~~
 
-A ring access crosses as a toggle pair. The node changes its request toggle
-after setting the bundled write flag, address and data, and the core changes
-its acknowledge toggle after setting the bundled read data and refused flag.
-The bundles hold still until the next change of their toggle and have no
-reset. Each toggle passes three stages of the receiving clock, and each
-domain sees the other domain's reset through a plain two-stage synchronizer.
-Every crossing path has a maximum delay of one `clk` period and no hold
-check. A receiver uses a bundle only after its toggle has passed the
-synchronizer, at least one full period of the receiving clock later, so a
-skew of one `clk` period between a bundle and its toggle is safe.
+A ring access crosses as a pair of levels, a request from the node and an
+acknowledge from the core, each with a bundle beside it. The request is the
+node's wait flag (`xfer_wait`). The node raises it after setting the bundled
+write flag, address and data, and lowers it when the access completes, when
+it refuses the access, or when it sees the core in reset. The core accepts a
+request when its synchronized request is high and its acknowledge (`xack`) is
+low. It raises the acknowledge together with the bundled read data and
+refused flag, and lowers it once the synchronized request is low. The node
+completes a transfer only on a rising acknowledge, which it detects against
+the synchronized acknowledge of the previous `ring_clk` cycle (`ack_last`).
+Both levels therefore return to low between two accesses.
 
-The round trip takes at most four `clk` cycles to pass the request
-synchronizer, three for the core to answer and four `ring_clk` cycles for the
-node to see the acknowledge. That is at most 58.3 ns plus 133.3 ns, less than
-six `ring_clk` cycles. Two packets start at least 16 `ring_clk` cycles apart,
-and the closest two requests are a write followed by a read, eight cycles
-apart. A read's data must be back before its first data byte leaves the
-node, about seven cycles after the request. Both bounds hold, so the ring
-does not have to wait.
+The request passes three `clk` stages and the acknowledge three `ring_clk`
+stages, and each domain sees the other domain's reset through a plain
+two-stage synchronizer. The bundles hold still from the rising level until
+the next access and have no reset. Every crossing path has a maximum delay of
+one `clk` period and no hold check. A receiver uses a bundle only after the
+level has passed its synchronizer, at least one full period of the receiving
+clock later, so a skew of one `clk` period between a bundle and its level is
+safe.
 
-Either reset clears its own half of the pair at once. The view of the other
-domain's reset is taken through a synchronizer rather than asserted
-asynchronously, because an asynchronous view would reach the acceptance logic
-at an arbitrary point around a live clock edge. While the view of `ring_rst_n`
-is asserted in `clk`, the core accepts no request and holds its acknowledge
-toggle and request synchronizer clear. The request toggle passes three
-stages, one more than the reset view, so the view always acts before a change
-of the toggle that the ring reset itself caused. A request made after the ring
-reset ends finds acceptance open again. The other direction works in the same
-way with the acknowledge toggle, which also passes three stages. A change of
-the acknowledge that `rst_n` causes meets a node that already sees the core
-reset and refuses. Gates that clock registers with a reset are held open while
-that reset is asserted, so that the registers reset even when the simulation
-or the chip starts in reset. The core never performs an access twice or one that the ring did not request.
+Round trip
+~~~~~~~~~~
+
+Counted from the `ring_clk` edge that raises the request, the request leaves
+the core's third stage within one path delay and three `clk` periods. The
+core raises the acknowledge two periods later for a register and three for a
+catalog entry. With both path delays at their bound the acknowledge reaches
+the node within eight `clk` periods, 66.7 ns at 120 MHz and 53.3 ns at
+150 MHz, which is at most two `ring_clk` cycles. The node's synchronizer adds
+at most three edges, so the node sees the acknowledge at the fifth `ring_clk`
+edge after the request at the latest and completes the transfer at the sixth.
+This is the round trip of release 1.2, because the request rises at the edge
+where the toggle used to change and the rising acknowledge is seen where the
+toggles used to match.
+
+The closest two requests are a write followed by a read in the next packet at
+the minimum gap of four idle cycles. Counting edges from the one that samples
+byte 0 of the write packet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - 11
+     - Byte 11 of the write is sampled and the write request rises.
+   * - 16
+     - Byte 0 of the read packet is sampled, at the earliest.
+   * - 17
+     - Byte 1 is sampled. The node loads the read address only if no transfer
+       waits in the next cycle, so the write must complete at this edge at
+       the latest. It completes at the sixth edge after its request, edge
+       17, in time with no cycle to spare at 120 MHz and one at 150 MHz.
+   * - 19
+     - Byte 2 is sampled and the read request rises.
+   * - 25
+     - The node must see the read's acknowledge here at the latest, so that
+       the data replaces byte 3 as it passes the last stage. It sees it by
+       edge 24, the fifth after the request.
+   * - 26
+     - Byte 3 leaves the node with the read data.
+
+Between the two requests the request is low for at least two `ring_clk`
+cycles, which is eight `clk` cycles at 120 MHz and ten at 150 MHz. The core
+sees it low and lowers its acknowledge within five `clk` periods, before the
+read's request reaches its third stage. The acknowledge then stays low for
+more than one `ring_clk` period, so the node samples it low before it rises
+for the read. The ring therefore never has to wait.
+
+Resets on the crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+A reset on either side can only lower a level. A ring reset clears the wait
+flag, and a core reset clears the acknowledge. A falling level starts
+nothing. The core accepts only a high request while its own acknowledge is
+low, and after an answer its acknowledge stays high until it has seen the
+request low, so a request is never accepted twice, however late the core sees
+a ring reset. The node completes a transfer only on a rising acknowledge, so
+an acknowledge that falls with a core reset completes nothing, and the node
+refuses a waiting transfer once it sees the core in reset. The order and the
+cycle in which the two domains see a reset therefore do not matter. The core
+never performs an access twice or one that the ring did not request.
+
+Release 1.2 crossed the access as a request toggle and an acknowledge toggle.
+A ring reset cleared the toggle and the ring's reset state together, and
+because each crossing path is bounded only to one core period, the core could
+see the toggle change before the reset view and perform the last access a
+second time (review row R35).
+
+The view of the other domain's reset is taken through a synchronizer rather
+than asserted asynchronously, because an asynchronous view would reach the
+acceptance logic at an arbitrary point around a live clock edge. Gates that
+clock registers with a reset are held open while that reset is asserted, so
+that the registers reset even when the simulation or the chip starts in
+reset.
 
 Clock gating
 ------------
@@ -972,9 +1037,9 @@ specification now settles them:
   not above its reference flux gives no alert, and when several entries match
   the lowest index decides.
 * A reset of the ring domain alone is synchronized into `clk`, where it blocks
-  acceptance and clears the core half of the crossing, and the request
-  synchronizer is one stage longer than that reset path. `rst_n` acts on the
-  ring half in the same way.
+  acceptance, and `rst_n` acts on the ring node in the same way. Since release
+  1.3 the crossing is a pair of levels, so the order in which the two domains
+  see a reset does not matter.
 * The clock gates take their test enable from `scan_en`, not from
   `scan_mode`, so capture cycles use the functional enables.
 
@@ -987,3 +1052,95 @@ RTL freeze
 The RTL was frozen at commit aebbfe7, after the first full pass to GDS and
 sign-off had run on it. A later change to any file in `rtl/` needs a reason
 from a report, a review or a failing test, and its commit states that reason.
+
+Release 1.3 change
+------------------
+
+Release 1.3 brings the level handshake of the ring crossing into the routed
+layouts of release 1.2 (commit 3abef0f) of both grades as an ECO. `rtl/` and
+`flow/constraints/` stay as in release 1.2, so the flow still rebuilds the
+routed database of release 1.2 byte for byte. The patch in `eco/` makes the
+patched copies in `eco/rtl/` and `eco/constraints/`, which the synthesis,
+equivalence and timing of release 1.3 read.
+
+Change stage
+~~~~~~~~~~~~
+
+The change stage (`make change`, then `make change-final`) edits the final
+database of release 1.2 and writes the stages `8_change` and `9_final`. It
+finds the crossing registers and their compare gates by connection and then:
+
+* removes the request toggle flop and its update gates,
+* replaces the node's compare of the synchronized acknowledge with the toggle
+  by a rising-edge detect, and the core's compare of the synchronized request
+  with the acknowledge by request and not acknowledge,
+* gives the acknowledge a new update (an `sg13g2_o21ai_1` and an
+  `sg13g2_inv_1`) in place of its old one and renames its flop to the new
+  RTL's name,
+* puts the new `ack_last` flop in the toggle's place, on its clock leaf and
+  in its position in scan chain 7.
+
+Every new cell is placed in the gap of a removed cell, and no other cell
+moves. Only the nets that the change touches are routed again. The stage then
+fills the rows again and extracts the wires as sign-off does. Each grade's
+sign-off configuration holds the ports, placement, pins, pin order, outline
+and clock tree to the layout of release 1.2 and names every cell that may
+differ. The change record of each grade gives these counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - 120 MHz
+     - 150 MHz
+   * - Cells removed (toggle flop, two compare gates, four update gates)
+     - 7
+     - 7
+   * - Cells added (`ack_last`, two compare gates, two update gates)
+     - 5
+     - 5
+   * - Flops renamed (`u_registers.xack_toggle` to `u_registers.xack`)
+     - 1
+     - 1
+   * - Spare cells added
+     - 182
+     - 182
+   * - Fill cells removed
+     - 324
+     - 326
+   * - Nets routed again
+     - 71
+     - 73
+
+Spare cells
+~~~~~~~~~~~
+
+The change stage also adds spare cells for later metal-only fixes. Each unit
+gets one cluster for every 1,500 of its flops and at least one, 13 clusters
+in all. A unit with several clusters has its flops split into equal shares
+along x, and each cluster is placed at the mean place of its share. The
+clock control and the reset synchronizers hold fewer than 20 flops each and
+get none.
+
+================== ========
+Unit               Clusters
+================== ========
+Accumulator        1
+Aspect corrector   1
+Bus stage, east    1
+Bus stage, west    1
+Candidates         3
+Matcher            1
+Registers          1
+Ring node          1
+Sweep              3
+================== ========
+
+A cluster holds two `sg13g2_dfrbpq_1` flops, two `sg13g2_nand2_1`, two
+`sg13g2_nor2_1`, two `sg13g2_inv_1`, one `sg13g2_mux2_1` and one
+`sg13g2_buf_1`. Three `sg13g2_tielo` tie every input low, at most six pins
+each, and one `sg13g2_tiehi` ties the flops' `RESET_B` high. The outputs are
+open. The spare cells are kept out of scan and out of every repair, and their
+flops are on no clock tree. The integration notes, section Spare cells, say
+how to find and use them.
