@@ -312,8 +312,8 @@ addressed to it. Accesses to core registers and catalog entries cross to the
 core as a request level and an acknowledge level with bundled address and
 data, described under the ring crossing below. A read is requested as soon as
 both address bytes are in, so that its data can replace the data bytes before
-the first of them leaves the node. A write is requested when its last data byte is
-in, and its outcome goes into the status byte. The core registers
+the first of them leaves the node. A write is requested when its last data
+byte is in, and its outcome goes into the status byte. The core registers
 (`tde_registers`) implement the register map, the shadow and active sets with
 their commit, the counters and the catalog access through the matcher's port.
 They answer a request within 3 `clk` cycles after their synchronizer has seen
