@@ -15,10 +15,11 @@ The block comes in two speed grades, the 120 MHz block and a 150 MHz grade.
 Both have the same top module, pins, pin order, outline and SRAMs, so a chip
 can take either grade without a change to its floorplan or routing. Only the
 timing models, the constraints and the abstract's antenna figures differ.
-These notes describe the views of release 1.2, whose runs are listed in the
-README. The whole sign-off gave SIGNOFF PASS on the layouts of both grades
-(run r17). Figures are those of the 120 MHz block wherever the section
-150 MHz grade does not give its own.
+These notes describe the views of release 1.3. The whole sign-off gave
+SIGNOFF PASS on the release 1.2 layouts of both grades (run r17, listed with
+the other runs in the README), and the measured figures in these notes are
+those of release 1.2. Figures are those of the 120 MHz block wherever the
+section 150 MHz grade does not give its own.
 
 The layout of the 120 MHz block was rebuilt in release 1.2. The flow now
 extracts the routed wires with the cut resistances, rules and process corner
@@ -27,6 +28,14 @@ clock tree stage on (run r15, steps f and g). The ports, pin order and
 outline are those of releases 1.0 and 1.1, so a chip that used the views of
 1.1 can take those of 1.2 in their place. The timing models change with the
 new layout, as given below.
+
+Release 1.3 changes the ring crossing in the routed layouts of release 1.2 of
+both grades. A ring access now crosses as a request level and an acknowledge
+level in place of two toggles, so a ring reset can no longer make the core
+repeat an access (section Resets). The change moves no cell of release 1.2
+and adds spare cells for later metal-only fixes (section Spare cells). The
+ports, pins, pin order and outline are unchanged, so a chip that used the
+views of 1.2 can take those of 1.3 in their place.
 
 Views
 -----
@@ -82,6 +91,29 @@ committed folder.
      - Extracted parasitics of the final layout at each corner
 
 The release record in `runs/` gives the size and checksum of each built view.
+
+In release 1.3 the views differ from those of release 1.2 as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - View
+     - Change in release 1.3
+   * - Abstract
+     - None. Each grade's abstract is byte for byte that of release 1.2.
+   * - Bus pin order
+     - None
+   * - Timing models
+     - Arcs change by a few ps at most
+   * - Mode constraints
+     - The crossing exceptions name `u_ring_node.xfer_wait` as the request
+       source and `u_registers.xack` as the acknowledge, in place of
+       `u_ring_node.xreq_toggle` and `u_registers.xack_toggle`
+   * - Netlist and GDS
+     - Carry the changed crossing and the 182 spare cells
+   * - Parasitics
+     - Extracted from the changed layout
 
 The abstract blocks Metal1 to TopMetal1 over the whole die, so the top reaches
 the block only at its pins. It has no shape on TopMetal2. The antenna figures
@@ -487,15 +519,14 @@ logic behind it is in reset.
   with its register values, and a core access requested before the reset
   either completes whole or does not happen.
 
-The interface specification (Resets) gives the exact rules. One case breaks
-their rule that the core never performs an access twice. A ring reset clears
-the node's request toggle and its reset state together, and the core sees the
-toggle through three synchronizer stages and the reset through two. When a
-`clk` edge falls between their arrivals and leaves the reset view
-metastable, the toggle can leave its third stage one cycle before the view
-leaves its second, and the core then performs the last ring access a second
-time. The case exists in both grades and is open in this release (review
-row R35).
+The interface specification (Resets) gives the exact rules, and since
+release 1.3 they hold in every case. A ring access crosses as a request level
+and an acknowledge level, and a reset on either side can only lower a level,
+which starts nothing. The core never performs an access twice or one that the
+ring did not request, whichever domain sees a reset first (specification,
+Ring crossing). In release 1.2 a ring reset could make the core perform the
+last ring access a second time (review row R35). That case is closed in both
+grades.
 
 In the functional constraints each reset pin is bounded to one core period
 (8.333 ns) into its synchronizers and carries no hold requirement.
@@ -523,10 +554,12 @@ The block has eight chains of full scan, stitched by clock gate and location
 after global placement. Chains 0 and 1 hold 1,405 `clk` flip-flops each,
 chains 2 to 6 hold 1,404 each, and chain 7 holds the 186 `ring_clk`
 flip-flops, 10,016 in all. The release 1.2 layouts of both grades have these
-lengths (run r15, step g). The scan shift check shifted every chain end to
-end on the release 1.1 layout (run r14) and on a 150 MHz layout of run r15
-(step c). In the shift mode the tester drives both clocks at 25 MHz (40 ns)
-and has 8 ns on every port.
+lengths (run r15, step g). In release 1.3 the new flop `u_ring_node.ack_last`
+takes the removed request toggle's place in chain 7, so the lengths are the
+same. The scan shift check shifted every chain end to end on the release 1.1
+layout (run r14) and on a 150 MHz layout of run r15 (step c). In the shift
+mode the tester drives both clocks at 25 MHz (40 ns) and has 8 ns on every
+port.
 
 .. list-table::
    :header-rows: 1
@@ -557,6 +590,100 @@ and has 8 ns on every port.
 functional constraints hold them constant. Use the shift constraints to time
 the scan ports in that mode. The capture mode has no constraints of its own
 and was not timed.
+
+Spare cells
+-----------
+
+The layouts of release 1.3 hold 182 spare cells in 13 clusters for later
+metal-only fixes, the same in both grades. Each unit has one cluster for
+every 1,500 of its flops and at least one, placed among its flops. A cluster
+is named `spare_<unit>_<n>`, where `<unit>` is the unit's instance name and
+`<n>` counts from 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Unit
+     - Clusters
+     - Names
+   * - Accumulator
+     - 1
+     - `spare_u_accumulator_0`
+   * - Aspect corrector
+     - 1
+     - `spare_u_aspect_0`
+   * - Bus stages
+     - 2
+     - `spare_u_bus_east_0`, `spare_u_bus_west_0`
+   * - Candidates
+     - 3
+     - `spare_u_candidates_0` to `spare_u_candidates_2`
+   * - Matcher
+     - 1
+     - `spare_u_matcher_0`
+   * - Registers
+     - 1
+     - `spare_u_registers_0`
+   * - Ring node
+     - 1
+     - `spare_u_ring_node_0`
+   * - Sweep
+     - 3
+     - `spare_u_sweep_0` to `spare_u_sweep_2`
+
+Every cluster holds the same 14 cells. A cell's name is the cluster's name
+followed by the cell type without its `sg13g2_` prefix and an index, for
+example `spare_u_sweep_1_nand2_1_0`, and the tie cells are named
+`<cluster>_tie_<i>`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Cell
+     - Count
+     - Instances in cluster `<cluster>`
+   * - `sg13g2_dfrbpq_1`
+     - 2
+     - `<cluster>_dfrbpq_1_0`, `<cluster>_dfrbpq_1_1`
+   * - `sg13g2_nand2_1`
+     - 2
+     - `<cluster>_nand2_1_0`, `<cluster>_nand2_1_1`
+   * - `sg13g2_nor2_1`
+     - 2
+     - `<cluster>_nor2_1_0`, `<cluster>_nor2_1_1`
+   * - `sg13g2_inv_1`
+     - 2
+     - `<cluster>_inv_1_0`, `<cluster>_inv_1_1`
+   * - `sg13g2_mux2_1`
+     - 1
+     - `<cluster>_mux2_1_0`
+   * - `sg13g2_buf_1`
+     - 1
+     - `<cluster>_buf_1_0`
+   * - `sg13g2_tielo`
+     - 3
+     - `<cluster>_tie_0` to `<cluster>_tie_2`
+   * - `sg13g2_tiehi`
+     - 1
+     - `<cluster>_tie_3`
+
+The 18 logic inputs of a cluster, the flops' `D` and `CLK` among them, are
+tied low by the three `sg13g2_tielo`, six pins on each. The flops' `RESET_B`
+are tied high by the `sg13g2_tiehi`. Each tie cell drives the net
+`<cluster>_tie_<i>_out`. The outputs are left open. The spare flops are out of
+the scan chains, and with `CLK` tied low they are on no clock tree. Every
+spare cell is marked do-not-touch, so no repair step has sized, buffered or
+moved it, and each grade's sign-off configuration names them (`spare_*`) among
+the cells that differ from release 1.2.
+
+A metal-only fix that uses a spare cell must re-tie what it uses. Take each
+input that the fix drives off its tie net, and tie any input of that cell
+that the fix leaves unused to the level its function needs, from the
+cluster's own tie cells. The inputs of the cells that stay spare keep their
+ties. A spare flop that a fix uses needs a clock net from the tree of its
+domain in place of the tie, and it stays outside scan.
 
 Power
 -----
@@ -848,5 +975,3 @@ What differs from the 120 MHz block
   project can settle it (review row R31).
 * The SRAM share of the power figure is low against the macros' energies at
   the workload's rate, as the Power section describes (review row R33).
-* The ring reset case of the Resets section, in which the core repeats the
-  last ring access, exists in both grades (review row R35).
