@@ -539,8 +539,9 @@ byte 0 of the write packet:
    * - 17
      - Byte 1 is sampled. The node loads the read address only if no transfer
        waits in the next cycle, so the write must complete at this edge at
-       the latest. It completes at the sixth edge after its request, edge
-       17, in time with no cycle to spare at 120 MHz and one at 150 MHz.
+       the latest. It completes by the sixth edge after its request, which
+       is this edge and leaves no cycle to spare at 120 MHz. At 150 MHz it
+       completes by edge 16.
    * - 19
      - Byte 2 is sampled and the read request rises.
    * - 25
