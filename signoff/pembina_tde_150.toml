@@ -17,6 +17,16 @@ name = "shift"
 sdc = ["eco/constraints/shift.sdc"]
 vars = { CLOCK_PERIOD = "6.667" }
 
+# Reset races between the ring and the core
+# Sign-off builds the design without its hierarchy, so this bench runs at the ports alone here. Its
+# late captures of the reset views and its access monitor run in make bench-ring-reset.
+[[extra_bench]]
+top = "ring_reset_race_tb"
+files = ["tb/ring_reset_race_tb.sv"]
+defines = ["RING_RESET_PORTS_ONLY"]
+plusargs = ["+period_ns=6.667 +ring_phase_ns=5.0", "+period_ns=6.667 +ring_phase_ns=21.0"]
+timescale = "1ns/1ps"
+
 # Release 1.3 change against the release 1.2 layout
 # The start is release 1.2's final layout, which the stages up to the fill rebuild from rtl/ and the
 # flow as they are. The exceptions are the cells that the ring handshake change removes or renames,
