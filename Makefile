@@ -507,3 +507,31 @@ compare-release-1-2: $(RESULTS_DIR)/1_synth.v $(ECO_RESULTS_DIR)/1_synth.v
 	$(RELEASE_CHECK) check --list $(CHANGED_REGISTERS) --folder $(COMPARE_DIR)/release_1_3 --expect-unchanged $(MISEDITED_REGISTER)
 	@echo "compare: changed registers of release 1.3"
 	$(RELEASE_CHECK) check --list $(CHANGED_REGISTERS) --folder $(COMPARE_DIR)/release_1_3
+
+# Ring crossing proof
+# proof-ring-crossing proves on the release 1.3 RTL, with no bound on the length of the run, that the core
+# never performs an access twice or one that the ring node did not request, and that every access that the
+# ring node sees completed and not refused was performed exactly once. The core performs an access when
+# the registers accept a request outside init, and the ring node requests one when it decides to issue it.
+# The harness holds both reset synchronizers, the ring node and the registers with two lanes, wired as in
+# the top in functional mode, and the gate cells are read as clock enables. Each step of the proof is a
+# moment at which either clock, both or neither rise. A ring clock period is at least four core periods,
+# with any phase, which covers both grades. Both resets start low, fall at any time and rise after at
+# least four ring clock edges. Init holds for at least 32 core cycles after the core reset releases and is
+# free after that, and the other inputs of the registers are free. Each of the four crossing wires reaches
+# its first synchronizer stage up to two cycles of the receiving clock late, in order, and the bundles are
+# connected directly. With this lag the ring input must keep the packet rules (runs of 12 bytes, gaps of
+# at least four), because with cut packets or shorter gaps the ring node can take an acknowledge two ring
+# cycles old as the answer to a later request. The crossing constraints bound the lag into the ring node
+# to one core period, so a second run counts it in core cycles and leaves the ring input free. The two
+# runs take about a minute and a half together.
+RING_CROSSING_DIR := $(abspath build/ring_crossing)
+RING_CROSSING_JOB := $(RING_CROSSING_DIR)/ring_crossing
+
+.PHONY: proof-ring-crossing
+
+proof-ring-crossing: eco-sources-check
+	cd formal/ring_crossing && sby -f -j 2 --prefix $(RING_CROSSING_JOB) ring_crossing.sby prove prove_any_input
+	grep -q '^PASS' $(RING_CROSSING_JOB)_prove/status
+	grep -q '^PASS' $(RING_CROSSING_JOB)_prove_any_input/status
+	grep 'Property proved' $(RING_CROSSING_JOB)_prove/logfile.txt $(RING_CROSSING_JOB)_prove_any_input/logfile.txt

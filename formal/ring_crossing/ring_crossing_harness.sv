@@ -1,0 +1,336 @@
+// Ring crossing harness
+
+module ring_crossing_harness (
+  input logic       global_clk,
+  input logic       clk_tick,
+  input logic       ring_tick,
+  input logic       rst_n_next,
+  input logic       ring_rst_n_next,
+  input logic [1:0] request_lag,
+  input logic [1:0] ack_lag,
+  input logic [1:0] core_reset_lag,
+  input logic [1:0] ring_reset_lag,
+  input logic       init_busy,
+  input logic       cat_init_busy,
+  input logic       ring_in_valid,
+  input logic [7:0] ring_in_data
+);
+
+  // Derive both clocks from the step clock
+  // Every step of the proof is a moment at which either clock, both or neither may rise. The gates
+  // become clock enables in the proof script.
+  logic clk;
+  logic ring_clk;
+
+  tde_clock_gate u_clk_gate (
+    .clk       (global_clk),
+    .enable    (clk_tick),
+    .scan_en   (1'b0),
+    .gated_clk (clk)
+  );
+
+  tde_clock_gate u_ring_clk_gate (
+    .clk       (global_clk),
+    .enable    (ring_tick),
+    .scan_en   (1'b0),
+    .gated_clk (ring_clk)
+  );
+
+  // Space the ring clock edges
+  // A ring clock period is at least four core periods, so at least four core edges must fall after one
+  // ring edge, up to and including the next.
+  logic [2:0] core_edges = 3'd4;
+  logic [2:0] core_edges_now;
+
+  assign core_edges_now = core_edges + 3'(clk_tick);
+
+  always_comb begin
+    if (ring_tick) begin
+      assume (core_edges_now >= 3'd4);
+    end
+  end
+
+  always_ff @(posedge global_clk) begin
+    if (ring_tick) begin
+      core_edges <= 3'd0;
+    end else if (core_edges_now <= 3'd4) begin
+      core_edges <= core_edges_now;
+    end
+  end
+
+  // Drive the reset pins
+  // Both start low. Each may rise once its low phase has held over four ring clock edges, and may fall
+  // at any step.
+  logic       rst_n = 1'b0;
+  logic       ring_rst_n = 1'b0;
+  logic [2:0] core_low_edges = 3'd0;
+  logic [2:0] ring_low_edges = 3'd0;
+  logic [2:0] core_low_edges_now;
+  logic [2:0] ring_low_edges_now;
+
+  assign core_low_edges_now = core_low_edges + 3'(ring_tick && !rst_n);
+  assign ring_low_edges_now = ring_low_edges + 3'(ring_tick && !ring_rst_n);
+
+  always_comb begin
+    if (!rst_n && core_low_edges_now < 3'd4) begin
+      assume (!rst_n_next);
+    end
+    if (!ring_rst_n && ring_low_edges_now < 3'd4) begin
+      assume (!ring_rst_n_next);
+    end
+  end
+
+  always_ff @(posedge global_clk) begin
+    rst_n      <= rst_n_next;
+    ring_rst_n <= ring_rst_n_next;
+    if (rst_n) begin
+      core_low_edges <= 3'd0;
+    end else if (core_low_edges_now <= 3'd4) begin
+      core_low_edges <= core_low_edges_now;
+    end
+    if (ring_rst_n) begin
+      ring_low_edges <= 3'd0;
+    end else if (ring_low_edges_now <= 3'd4) begin
+      ring_low_edges <= ring_low_edges_now;
+    end
+  end
+
+  // Keep the ring input to whole packets
+  // With PACKET_RULES every run of valid bytes is 12 long and every gap at least 4, whatever the
+  // resets do, and the first run may already be under way at power-up.
+`ifdef PACKET_RULES
+  logic       started = 1'b0;
+  logic [3:0] run_bytes;
+  logic [2:0] gap_bytes;
+
+  always_comb begin
+    if (!started) begin
+      assume (run_bytes <= 4'd12);
+      assume (gap_bytes <= 3'd4);
+      assume (run_bytes == 4'd0 || gap_bytes == 3'd0);
+    end
+    if (ring_tick && ring_in_valid && run_bytes == 4'd0) begin
+      assume (gap_bytes == 3'd4);
+    end
+    if (ring_tick && run_bytes == 4'd12) begin
+      assume (!ring_in_valid);
+    end
+    if (ring_tick && !ring_in_valid) begin
+      assume (run_bytes == 4'd0 || run_bytes == 4'd12);
+    end
+  end
+
+  always_ff @(posedge global_clk) begin
+    started <= 1'b1;
+    if (ring_tick && ring_in_valid) begin
+      run_bytes <= run_bytes + 4'd1;
+      gap_bytes <= 3'd0;
+    end else if (ring_tick) begin
+      run_bytes <= 4'd0;
+      gap_bytes <= gap_bytes == 3'd4 ? 3'd4 : gap_bytes + 3'd1;
+    end
+  end
+`endif
+
+  // Synchronize the resets
+  logic core_rst_n;
+  logic ring_core_rst_n;
+
+  tde_reset_sync u_rst_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (1'b0),
+    .rst_n_out (core_rst_n)
+  );
+
+  tde_reset_sync u_ring_rst_sync (
+    .clk       (ring_clk),
+    .rst_n_in  (ring_rst_n),
+    .scan_mode (1'b0),
+    .rst_n_out (ring_core_rst_n)
+  );
+
+  // Hold init after the core reset
+  // The block clears its images and catalog for 512 cycles after the core reset. Any init of at least
+  // 32 cycles is allowed here, and init may rise and fall freely after that.
+  logic [5:0] init_cycles = 6'd0;
+
+  always_comb begin
+    if (core_rst_n && init_cycles < 6'd32) begin
+      assume (init_busy || cat_init_busy);
+    end
+  end
+
+  always_ff @(posedge global_clk) begin
+    if (!core_rst_n) begin
+      init_cycles <= 6'd0;
+    end else if (clk_tick && init_cycles < 6'd32) begin
+      init_cycles <= init_cycles + 6'd1;
+    end
+  end
+
+  // Delay the four crossing wires
+  // The wires into the core lag by core cycles. The wires into the ring node lag by ring cycles, or
+  // with LAG_IN_CORE_CYCLES by core cycles, in which case the ring node samples each wire as it stood
+  // at the ring edge or at one of the two core edges before it.
+  logic ring_lag_tick;
+
+`ifdef LAG_IN_CORE_CYCLES
+  assign ring_lag_tick = clk_tick;
+`else
+  assign ring_lag_tick = ring_tick;
+`endif
+
+  logic        request;
+  logic        request_late;
+  logic        ack;
+  logic        ack_late;
+  logic        core_rst_n_late;
+  logic        ring_core_rst_n_late;
+  logic        xreq_write;
+  logic [15:0] xreq_addr;
+  logic [63:0] xreq_wdata;
+  logic [63:0] xack_rdata;
+  logic        xack_refused;
+
+  crossing_lag u_request_lag (
+    .global_clk (global_clk),
+    .tick       (clk_tick),
+    .lag        (request_lag),
+    .d          (request),
+    .q          (request_late)
+  );
+
+  crossing_lag u_ack_lag (
+    .global_clk (global_clk),
+    .tick       (ring_lag_tick),
+    .lag        (ack_lag),
+    .d          (ack),
+    .q          (ack_late)
+  );
+
+  crossing_lag u_core_reset_lag (
+    .global_clk (global_clk),
+    .tick       (ring_lag_tick),
+    .lag        (core_reset_lag),
+    .d          (core_rst_n),
+    .q          (core_rst_n_late)
+  );
+
+  crossing_lag u_ring_reset_lag (
+    .global_clk (global_clk),
+    .tick       (clk_tick),
+    .lag        (ring_reset_lag),
+    .d          (ring_core_rst_n),
+    .q          (ring_core_rst_n_late)
+  );
+
+  // Connect the ring node and the registers
+  // Release 1.2 names the two handshake wires as toggles. The bundles are connected directly.
+  tde_ring_node u_ring_node (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_core_rst_n),
+    .core_rst_n     (core_rst_n_late),
+    .scan_en        (1'b0),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (),
+    .ring_out_data  (),
+`ifdef RELEASE_1_2
+    .xreq_toggle    (request),
+    .xack_toggle    (ack_late),
+`else
+    .xreq           (request),
+    .xack           (ack_late),
+`endif
+    .xreq_write     (xreq_write),
+    .xreq_addr      (xreq_addr),
+    .xreq_wdata     (xreq_wdata),
+    .xack_rdata     (xack_rdata),
+    .xack_refused   (xack_refused)
+  );
+
+  tde_registers #(
+    .LANES (2)
+  ) u_registers (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .ring_rst_n    (ring_core_rst_n_late),
+    .scan_en       (1'b0),
+`ifdef RELEASE_1_2
+    .xreq_toggle   (request_late),
+    .xack_toggle   (ack),
+`else
+    .xreq          (request_late),
+    .xack          (ack),
+`endif
+    .xreq_write    (xreq_write),
+    .xreq_addr     (xreq_addr),
+    .xreq_wdata    (xreq_wdata),
+    .xack_rdata    (xack_rdata),
+    .xack_refused  (xack_refused),
+    .cat_req       (),
+    .cat_we        (),
+    .cat_addr      (),
+    .cat_wdata     (),
+    .cat_rdata     (),
+    .marker_take   (),
+    .evt_in_pulse  (),
+    .kept_pulse    (),
+    .sweep_start   (),
+    .sweep_done    (),
+    .list_valid    (),
+    .maxima_kept   (),
+    .maxima_over   (),
+    .alerts_pulse  (),
+    .init_busy     (init_busy),
+    .cat_init_busy (cat_init_busy),
+    .backend_busy  (),
+    .a_xx          (),
+    .a_xy          (),
+    .a_yx          (),
+    .a_yy          (),
+    .off_x         (),
+    .off_y         (),
+    .e_min         (),
+    .e_max         (),
+    .k2            (),
+    .interval      ()
+  );
+
+  // Mark the events at each step
+  logic ring_request;
+  logic ring_completed;
+  logic core_performed;
+
+  assign ring_request   = ring_tick && ring_core_rst_n && u_ring_node.decide && u_ring_node.issue;
+  assign ring_completed = ring_tick && ring_core_rst_n && u_ring_node.ack_seen && !xack_refused;
+  assign core_performed = clk_tick && core_rst_n && u_registers.request_new && !u_registers.init;
+
+  // Follow the ring's last request
+  // An access closes the request, so a second access of it fails access_requested as an access that
+  // was never requested does.
+  logic       request_open = 1'b0;
+  logic [1:0] performed_count = 2'd0;
+
+  always_ff @(posedge global_clk) begin
+    if (ring_request) begin
+      request_open    <= 1'b1;
+      performed_count <= 2'd0;
+    end else if (core_performed) begin
+      request_open    <= 1'b0;
+      performed_count <= performed_count == 2'd2 ? 2'd2 : performed_count + 2'd1;
+    end
+  end
+
+  // Check every access against the requests
+  always_comb begin
+    if (core_performed) begin
+      access_requested: assert (request_open);
+    end
+    if (ring_completed) begin
+      completed_once: assert (performed_count == 2'd1);
+    end
+  end
+
+endmodule
