@@ -525,13 +525,43 @@ compare-release-1-2: $(RESULTS_DIR)/1_synth.v $(ECO_RESULTS_DIR)/1_synth.v
 # cycles old as the answer to a later request. The crossing constraints bound the lag into the ring node
 # to one core period, so a second run counts it in core cycles and leaves the ring input free. The two
 # runs take about a minute and a half together.
+# proof-ring-crossing-fail runs the same harness on the release 1.2 RTL with a bounded search, in which
+# the ring reset falls only while the ring node holds a completed transfer, and passes only when the core
+# performs that access a second time, the case of row R35 of the design review (in about a minute). It
+# prints the events of the trace and keeps it as release_1_2_repeated_access.vcd. It then runs the first
+# proof on a copy whose accept ignores the acknowledge and the second on a copy that completes on the
+# acknowledge level, and each must fail on its own property.
 RING_CROSSING_DIR := $(abspath build/ring_crossing)
+RING_CROSSING_SOURCES := $(RING_CROSSING_DIR)/sources
 RING_CROSSING_JOB := $(RING_CROSSING_DIR)/ring_crossing
 
-.PHONY: proof-ring-crossing
+.PHONY: proof-ring-crossing proof-ring-crossing-fail ring-crossing-sources
+
+ring-crossing-sources: eco-sources-check
+	mkdir -p $(RING_CROSSING_SOURCES)
+	sed 's/request_sync && !xack;/request_sync;/' eco/rtl/tde_registers.sv \
+	  > $(RING_CROSSING_SOURCES)/tde_registers_accept_ignores_ack.sv
+	! cmp -s eco/rtl/tde_registers.sv $(RING_CROSSING_SOURCES)/tde_registers_accept_ignores_ack.sv
+	sed 's/xfer_wait && ack_sync && !ack_last;/xfer_wait \&\& ack_sync;/' eco/rtl/tde_ring_node.sv \
+	  > $(RING_CROSSING_SOURCES)/tde_ring_node_complete_on_ack_level.sv
+	! cmp -s eco/rtl/tde_ring_node.sv $(RING_CROSSING_SOURCES)/tde_ring_node_complete_on_ack_level.sv
 
 proof-ring-crossing: eco-sources-check
 	cd formal/ring_crossing && sby -f -j 2 --prefix $(RING_CROSSING_JOB) ring_crossing.sby prove prove_any_input
 	grep -q '^PASS' $(RING_CROSSING_JOB)_prove/status
 	grep -q '^PASS' $(RING_CROSSING_JOB)_prove_any_input/status
 	grep 'Property proved' $(RING_CROSSING_JOB)_prove/logfile.txt $(RING_CROSSING_JOB)_prove_any_input/logfile.txt
+
+proof-ring-crossing-fail: ring-crossing-sources
+	cd formal/ring_crossing && sby -f -j 3 --prefix $(RING_CROSSING_JOB) ring_crossing.sby \
+	  release_1_2 accept_ignores_ack complete_on_ack_level
+	grep -q '^FAIL' $(RING_CROSSING_JOB)_release_1_2/status
+	grep 'failed assertion.*access_requested' $(RING_CROSSING_JOB)_release_1_2/logfile.txt
+	python3 formal/ring_crossing/trace_events.py --repeat-after-ring-reset $(RING_CROSSING_JOB)_release_1_2
+	cp $(RING_CROSSING_JOB)_release_1_2/engine_0/trace.vcd $(RING_CROSSING_DIR)/release_1_2_repeated_access.vcd
+	grep -q '^FAIL' $(RING_CROSSING_JOB)_accept_ignores_ack/status
+	grep 'failed assertion.*access_requested' $(RING_CROSSING_JOB)_accept_ignores_ack/logfile.txt
+	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_accept_ignores_ack
+	grep -q '^FAIL' $(RING_CROSSING_JOB)_complete_on_ack_level/status
+	grep 'failed assertion.*completed_once' $(RING_CROSSING_JOB)_complete_on_ack_level/logfile.txt
+	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_complete_on_ack_level

@@ -298,6 +298,18 @@ module ring_crossing_harness (
     .interval      ()
   );
 
+  // Narrow the search to a ring reset after a completed access
+  // With RESET_AFTER_COMPLETION the ring reset may fall only while the ring node holds a completed
+  // transfer. The failing run of release 1.2 uses this to find the case of a repeated access in about
+  // a minute.
+`ifdef RESET_AFTER_COMPLETION
+  always_comb begin
+    if (ring_rst_n && !ring_rst_n_next) begin
+      assume (u_ring_node.xfer_done);
+    end
+  end
+`endif
+
   // Mark the events at each step
   logic ring_request;
   logic ring_completed;
