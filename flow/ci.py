@@ -24,6 +24,8 @@ STEPS = [
     ("comparison of release 1.3 with release 1.2", "compare-release-1-2", None, None),
     ("reset race bench on release 1.3", "bench-ring-reset", None, None),
     ("reset race bench seen to fail on release 1.2", "bench-ring-reset-fail", None, None),
+    ("proof of the ring crossing", "proof-ring-crossing", None, None),
+    ("ring crossing proof seen to fail", "proof-ring-crossing-fail", None, None),
 ]
 STEPS += [(f"{title}, {grade} MHz", target, needs, grade) for grade in ("120", "150")
           for title, target, needs in GRADE_STEPS]
