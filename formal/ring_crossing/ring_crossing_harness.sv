@@ -226,7 +226,8 @@ module ring_crossing_harness (
   );
 
   // Connect the ring node and the registers
-  // Release 1.2 names the two handshake wires as toggles. The bundles are connected directly.
+  // Release 1.2 names the two handshake wires as toggles. The bundles are connected directly, and the
+  // inputs of the registers left open here are free in every step.
   tde_ring_node u_ring_node (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_core_rst_n),
