@@ -214,7 +214,7 @@
      end
    end
  
-@@ -212,27 +213,28 @@
+@@ -212,27 +213,31 @@
    end
  
    // issue, complete or drop the request
@@ -222,6 +222,9 @@
 +  // a rising acknowledge completes it. A reset on either side can only
 +  // lower the request or the acknowledge, and a falling edge starts nothing,
 +  // so the order in which the two domains see a reset does not matter.
++  // The address and data loads need the wait flag low, so the request stays
++  // low for at least two cycles between transfers. The core then sees it
++  // fall and lowers the acknowledge before the next request can rise.
    // The request is held clear while the core is in reset, and a transfer
    // still waiting then is refused.
    logic ack_seen;
@@ -248,7 +251,7 @@
        xfer_wait    <= issue;
        xfer_done    <= 1'b0;
        xfer_refused <= !issue;
-@@ -242,6 +244,8 @@
+@@ -242,6 +247,8 @@
      end
    end
  
