@@ -33,9 +33,11 @@ Release 1.3 changes the ring crossing in the routed layouts of release 1.2 of
 both grades. A ring access now crosses as a request level and an acknowledge
 level in place of two toggles, so a ring reset can no longer make the core
 repeat an access (section Resets). The change moves no cell of release 1.2
-and adds spare cells for later metal-only fixes (section Spare cells). The
-ports, pins, pin order and outline are unchanged, so a chip that used the
-views of 1.2 can take those of 1.3 in their place.
+but the `evt_valid` port buffer of the 120 MHz block, which a stronger one
+replaces (section Timing models), and it adds spare cells for later
+metal-only fixes (section Spare cells). The ports, pins, pin order and
+outline are unchanged, so a chip that used the views of 1.2 can take those
+of 1.3 in their place.
 
 Views
 -----
@@ -151,15 +153,13 @@ even though it is safe. Its bad cases are a model with the setup arc of
 `mmw_in[5]` removed, one with the `alert_valid` output arcs 10% faster, and
 a missing model.
 
-The check fails on the release 1.2 models of the 120 MHz block, so
-`make handoff` stops with this failure after it has written the views. At
-the slow corner the model reads the hold slack of `evt_valid` 28 ps below
-that of the routed block, over the 25 ps tolerance, where the model of
-release 1.1 read 21 ps. The error is safe in direction, because the model
-asks the top to hold `evt_valid` longer than the block needs. Every other
-interface port lies within the tolerance at both corners, at most 3.9 ps
-pessimistic and 1.1 ps optimistic, and the worst port of each group agrees
-with the block within 2.5 ps (run r15, step g):
+The release 1.2 models of the 120 MHz block failed this check at one port.
+At the slow corner the model read the hold slack of `evt_valid` 28 ps below
+that of the routed block, over the 25 ps tolerance. Release 1.3 replaces that
+port's input buffer (`sg13g2_buf_1`, at the core edge between two other port
+buffers) by a `sg13g2_buf_4` in the nearest gap, 9.6 um away, and both models
+of both grades now pass. The worst port of each group agrees with the block
+within 3 ps at 120 MHz (`make handoff`, release 1.3 layout):
 
 .. list-table::
    :header-rows: 1
@@ -172,42 +172,45 @@ with the block within 2.5 ps (run r15, step g):
      - Hold fast
      - Largest difference at the worst port
    * - Events
-     - 1.676
+     - 2.100
      - 0.576
-     - 3.663
+     - 3.786
      - 0.165
-     - 0.6 ps
+     - 1 ps
    * - Alerts
      - 1.803
      - 0.470
      - 3.355
      - 0.152
-     - 0.6 ps
+     - 1 ps
    * - Bus in
      - 2.186
      - 0.315
      - 3.232
      - 0.092
-     - 0.2 ps
+     - 0 ps
    * - Bus out
      - 2.768
      - 0.455
      - 3.479
-     - 0.153
-     - 2.5 ps
+     - 0.152
+     - 3 ps
    * - Ring in
      - 16.243
      - 0.307
      - 18.160
      - 0.094
-     - 0.6 ps
+     - 1 ps
    * - Ring out
      - 18.672
      - 0.418
      - 19.074
      - 0.141
-     - 0.6 ps
+     - 1 ps
 
+The stronger buffer takes 0.42 ns off the `evt_valid` input path at the slow
+corner (setup slack 1.676 ns in release 1.2) and changes that pin's antenna
+figures in the abstract (gate area 0.3146 um2 on Metal3, was 0.1807 um2).
 The slack values are the block's own, from the flow's extraction, with the
 budgets counted from the mean clock arrival as described below. The worst
 hold port of the events group is `evt_data[12]`, where the model agrees with
@@ -359,7 +362,11 @@ scan chains get a fifth of their clock's period in the functional mode. The
 following arcs were read from the release 1.2 models of both grades (run
 r15, step g), with propagated clocks, a sharp edge at the clock pin, a
 `sg13g2_buf_4` on the data input and 10 fF on the output. Times count from
-the edge at the clock pin.
+the edge at the clock pin. In release 1.3 the `evt_valid` arcs of the
+120 MHz block change with its stronger port buffer, whose path is 0.42 ns
+shorter at the slow corner, so read that port from the release 1.3 models.
+The other arcs were not read again; the view check finds every port of the
+release 1.3 models within 3 ps of the block at its worst port.
 
 .. list-table::
    :header-rows: 1
@@ -442,8 +449,9 @@ r15, step g). Release 1.1 had 1.884 and 0.782 ns, and 0.522 and 0.227 ns.
 Clock the neighbouring registers at that latency and derate it as you derate
 your own tree. Timed that way, with propagated clocks, a `sg13g2_buf_4` on
 each data input and 10 fF on each output, the models agree with the routed
-block within the check's tolerance on every interface port except
-`evt_valid`, whose hold at the slow corner the model reads 28 ps pessimistic.
+block within the check's tolerance on every interface port. In release 1.2
+the 120 MHz model read the hold of `evt_valid` 28 ps pessimistic at the slow
+corner, which the stronger port buffer of release 1.3 removes.
 
 The models leave out the exceptions between `clk` and `ring_clk`, which name
 registers inside the block and no port, so no crossing is timed through a

@@ -480,8 +480,10 @@ acknowledge within five `clk` cycles. A core reset lowers the acknowledge at
 once, and the node lowers its request within three `ring_clk` cycles. The
 testbench applies each reset at this minimum length.
 
-In `scan_mode` all four reset synchronizers are bypassed, so both resets act
-directly from their pins and are controllable during test.
+In `scan_mode` both reset synchronizers (`u_rst_sync` and `u_ring_rst_sync`)
+are bypassed, so both resets act directly from their pins and are
+controllable during test. The two views of the other domain's reset are plain
+two-stage synchronizers and have no bypass.
 
 Ring crossing
 ~~~~~~~~~~~~~
