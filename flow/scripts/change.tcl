@@ -111,3 +111,16 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clo
   -digits 3 > $reports/8_change_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
   -digits 3 > $reports/8_change_hold.rpt
+
+# Stop where the change needs repair
+# The change touches a few short paths, so the stage times it and repairs
+# nothing. A negative slack or an electrical violation stops the stage, to be
+# mended at its cause.
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set electrical [electrical_violations]
+set state [format "setup %.3f ns, hold %.3f ns, %d electrical violations" $setup $hold $electrical]
+if {$setup < 0.0 || $hold < 0.0 || $electrical > 0} {
+  error "the change needs repair: $state"
+}
+puts "the change needs no repair: $state"
