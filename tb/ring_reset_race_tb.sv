@@ -143,6 +143,12 @@ module ring_reset_race_tb;
   int core_view_late = 0;
   logic ring_view_old;
   logic core_view_old;
+  int request_late = 0;
+  int ack_late = 0;
+  int request_hold;
+  int ack_hold;
+  logic request_old;
+  logic ack_old;
 
   // A sign-off that rebuilds the design without its hierarchy defines RING_RESET_PORTS_ONLY, and
   // the bench then runs the cases without late capture and judges them at the ports alone.
@@ -172,6 +178,36 @@ module ring_reset_race_tb;
       release dut.u_ring_node.u_core_up_sync.meta;
       if (trace)
         $display("  %0.1f ns: core reset view released after %0d extra ring_clk edges", $realtime, core_view_late);
+    end
+  end
+
+  // Late capture of the crossing
+  // A case arms the next change of the request and the next change of the acknowledge. Each is
+  // held off its first stage in the same way, and the arm clears so that later changes are taken
+  // on time.
+  always @(dut.u_registers.u_request_sync.d) begin
+    if (request_late > 0) begin
+      request_hold = request_late;
+      request_late = 0;
+      request_old = dut.u_registers.u_request_sync.meta;
+      force dut.u_registers.u_request_sync.meta = request_old;
+      repeat (request_hold) @(posedge clk);
+      #0.5;
+      release dut.u_registers.u_request_sync.meta;
+      $display("  %0.1f ns: request taken %0d clk edges late", $realtime, request_hold);
+    end
+  end
+
+  always @(dut.u_ring_node.u_ack_sync.d) begin
+    if (ack_late > 0) begin
+      ack_hold = ack_late;
+      ack_late = 0;
+      ack_old = dut.u_ring_node.u_ack_sync.meta;
+      force dut.u_ring_node.u_ack_sync.meta = ack_old;
+      repeat (ack_hold) @(posedge ring_clk);
+      #0.5;
+      release dut.u_ring_node.u_ack_sync.meta;
+      $display("  %0.1f ns: acknowledge taken %0d ring_clk edges late", $realtime, ack_hold);
     end
   end
 `endif
@@ -240,11 +276,13 @@ module ring_reset_race_tb;
   longint surplus = 0;
   longint accepted_base = 0;
   longint requested_base = 0;
+  logic [16:0] access_log[$];
 
 `ifndef RING_RESET_PORTS_ONLY
   always @(negedge clk) begin
     if (dut.u_registers.request_new === 1'b1) begin
       accepted++;
+      access_log.push_back({dut.u_registers.xreq_write, dut.u_registers.xreq_addr});
       if (trace || ring_rst_n !== 1'b1)
         $display("  %0.1f ns: core takes access %0d (%s %h)%s", $realtime, accepted,
                  access_kind(dut.u_registers.xreq_write), dut.u_registers.xreq_addr,
@@ -270,6 +308,8 @@ module ring_reset_race_tb;
   int out_count = 0;
   longint out_packets = 0;
   bit awaiting = 1'b0;
+  int short_length = 0;
+  longint short_packets = 0;
 
   always @(negedge ring_clk) begin
     if (ring_rst_n !== 1'b1) begin
@@ -284,7 +324,12 @@ module ring_reset_race_tb;
         out_packets++;
       end
     end else if (out_count > 0) begin
-      check(out_count == 12, "ring port", $sformatf("a packet of %0d bytes left the node", out_count));
+      if (out_count != 12 && out_count == short_length) begin
+        short_packets++;
+        short_length = 0;
+      end else begin
+        check(out_count == 12, "ring port", $sformatf("a packet of %0d bytes left the node", out_count));
+      end
       out_count = 0;
     end
   end
@@ -490,8 +535,11 @@ module ring_reset_race_tb;
   int case_index = 0;
   int selected = -1;
 
+  string case_outcome = "";
+
   task automatic start_case(input string name, input int ring_late, input int core_late);
     case_name = name;
+    case_outcome = "";
     case_failures = 0;
     accepted_base = accepted - surplus;
     requested_base = requested;
@@ -506,12 +554,16 @@ module ring_reset_race_tb;
   endtask
 
   task automatic end_case();
+    string note;
     ring_view_late = 0;
     core_view_late = 0;
+    request_late = 0;
+    ack_late = 0;
+    note = case_outcome == "" ? "" : {" (", case_outcome, ")"};
     if (case_failures == 0) begin
-      $display("case %0d passed: %s", case_index, case_name);
+      $display("case %0d passed: %s%s", case_index, case_name, note);
     end else begin
-      $display("case %0d failed: %s, %0d checks", case_index, case_name, case_failures);
+      $display("case %0d failed: %s%s, %0d checks", case_index, case_name, note, case_failures);
       failed_cases.push_back(case_name);
     end
   endtask
@@ -664,6 +716,138 @@ module ring_reset_race_tb;
     end_case();
   endtask
 
+  // Cut read, then a read at the minimum gap
+  // A catalog read cut after its address is followed, four idle cycles later, by a whole read of
+  // ID. With the first request and its acknowledge both taken late, the acknowledge can come too
+  // late for the second address load, and the node then refuses the second read while the core
+  // runs. That refusal is accepted. A second read that is done with other data than ID's, leaves
+  // with its data changed, or makes the core perform anything but the two reads fails.
+  // Note that an extra ring_clk edge at the acknowledge stands for up to a whole ring_clk cycle of
+  // delay. At 150 MHz that is more than the crossing bound of one clk period allows, so a refusal
+  // there shows the safe answer but not a case that the layout can reach.
+  localparam logic [15:0] CUT_ADDRESS = 16'h0105;
+  localparam logic [63:0] SECOND_DATA = 64'hA55A_0FF0_3CC3_9669;
+  localparam int CUT_LENGTH = 3;
+  localparam int CUT_IDLE = 4;
+
+  string pair_outcomes[$];
+
+  task automatic cut_read_case(input int late);
+    logic [7:0] stream [CUT_LENGTH + CUT_IDLE + 12];
+    bit stream_valid [CUT_LENGTH + CUT_IDLE + 12];
+    int second_start;
+    int log_start;
+    longint out_at_start;
+    longint short_at_start;
+    longint timeout;
+    logic [7:0] status;
+    logic [63:0] data;
+    logic [16:0] access;
+    string outcome;
+    int reads;
+    int writes;
+    start_case($sformatf("cut read then read, late capture %0d", late), 0, 0);
+
+    // build the byte stream of both packets
+    second_start = CUT_LENGTH + CUT_IDLE;
+    foreach (stream[k]) begin
+      stream[k] = 8'h00;
+      stream_valid[k] = k < CUT_LENGTH || k >= second_start;
+    end
+    stream[1] = CUT_ADDRESS[15:8];
+    stream[2] = CUT_ADDRESS[7:0];
+    stream[second_start + 1] = ID[15:8];
+    stream[second_start + 2] = ID[7:0];
+    for (int k = 0; k < 8; k++)
+      stream[second_start + 3 + k] = SECOND_DATA[63 - 8*k -: 8];
+
+    // wait for the gap after the setup read
+    @(posedge ring_clk);
+    while (ring_edges + 1 <= last_in_edge + RING_GAP)
+      @(posedge ring_clk);
+    #1.0;
+    first_edge = ring_edges + 1;
+    out_at_start = out_packets;
+    short_at_start = short_packets;
+    log_start = access_log.size();
+    short_length = CUT_LENGTH;
+    awaiting = 1'b1;
+    request_late = late;
+    ack_late = late;
+
+    // Drive both packets. Each read is requested at the edge after its byte 2.
+    foreach (stream[k]) begin
+      ring_in_valid = stream_valid[k];
+      ring_in_data = stream[k];
+      @(posedge ring_clk);
+      if (ring_edges == first_edge + 3 || ring_edges == first_edge + second_start + 3)
+        requested++;
+      #1.0;
+    end
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'h00;
+    last_in_edge = ring_edges;
+
+    // wait for the second packet and for any late core access
+    timeout = ring_edges + 40;
+    while (out_packets == out_at_start && ring_edges < timeout)
+      @(posedge ring_clk);
+    repeat (8) @(posedge ring_clk);
+    awaiting = 1'b0;
+    check(short_packets == short_at_start + 1, "ring port",
+          $sformatf("the cut read did not leave as %0d bytes", CUT_LENGTH));
+    check(out_packets == out_at_start + 1, "ring port", "the second read never left the node");
+
+    // judge the second read at the ports
+    status = out_packet[11];
+    for (int k = 0; k < 8; k++)
+      data[63 - 8*k -: 8] = out_packet[3 + k];
+    check(out_packet[0] === 8'h40, "ring port", $sformatf("header left as %h", out_packet[0]));
+    check(out_packet[1] === ID[15:8] && out_packet[2] === ID[7:0], "ring port", "address changed");
+    if (status === DONE && data === ID_VALUE) begin
+      outcome = "served";
+    end else if (status === REFUSED && data === SECOND_DATA) begin
+      outcome = "refused";
+    end else begin
+      outcome = "unsafe";
+      check(1'b0, "unsafe outcome", $sformatf("second read left with status %h and data %h", status, data));
+    end
+
+    // judge the core accesses
+    if (INSIDE) begin
+      reads = 0;
+      writes = 0;
+      for (int k = log_start; k < access_log.size(); k++) begin
+        access = access_log[k];
+        if (access[16]) begin
+          writes++;
+        end else begin
+          reads++;
+          if (reads == 1)
+            check(access[15:0] == CUT_ADDRESS, "cut read", $sformatf("the first core read is of %h", access[15:0]));
+          else
+            check(access[15:0] == ID, "repeated access", $sformatf("core read %0d of the pair is of %h", reads,
+                                                                   access[15:0]));
+        end
+      end
+      check(writes == 0, "unsafe outcome", $sformatf("the core performed %0d writes for two reads", writes));
+      check(reads >= 1, "cut read", "not performed");
+      check(reads <= 2, "repeated access", $sformatf("the core performed %0d reads for two", reads));
+      if (outcome == "served")
+        check(reads == 2, "unsafe outcome", "the second read was done with no core read behind it");
+      else if (outcome == "refused")
+        check(reads == 1, "unsafe outcome", "the second read was refused but performed");
+    end
+    $display("  second read %s at %0.3f ns, late capture %0d: status %h data %h", outcome, clk_period, late,
+             status, data);
+    case_outcome = {"second read ", outcome};
+    pair_outcomes.push_back($sformatf("late capture %0d: %s", late, outcome));
+
+    // show that the node and the core take the next read
+    expect_read(ID, 64'hFFFF_FFFF_FFFF_FFFF, ID_VALUE, "read after the pair");
+    end_case();
+  endtask
+
   // Main sequence
 
   initial begin
@@ -688,10 +872,17 @@ module ring_reset_race_tb;
           core_reset_case(point, late);
         case_index++;
       end
+    for (int late = 0; late <= (INSIDE ? 2 : 0); late++) begin
+      if (selected < 0 || selected == case_index)
+        cut_read_case(late);
+      case_index++;
+    end
 
     $display("%0d cases, %0d failed, %0d cycles", case_index, failed_cases.size(), cycle);
     if (INSIDE)
       $display("%0d core accesses for %0d requests", accepted, requested);
+    foreach (pair_outcomes[k])
+      $display("  cut read then read at %0.3f ns, %s", clk_period, pair_outcomes[k]);
     foreach (failed_cases[k])
       $display("  failed: %s", failed_cases[k]);
     if (failures == 0) begin
