@@ -46,7 +46,8 @@ bench:
 
 # Reset races between the ring and the core (review row R35)
 # Release 1.3 must pass at both grades' core periods. Release 1.2 must fail where the late ring reset
-# view lets the core perform the last COMMIT a second time.
+# view lets the core perform the last COMMIT a second time. A read that follows a cut read at the
+# minimum gap may be served or refused, and each case line shows which.
 RING_RESET_BENCH := --top ring_reset_race_tb --bench tb/ring_reset_race_tb.sv
 RING_RESET_R35 := [ring reset after completion, late capture 2]
 
