@@ -286,7 +286,7 @@ floorplan-picture: $(FINAL).def
 	  $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) --out $(FLOORPLAN_PICTURE)
 
 floorplan-picture-doc: floorplan-picture
-	cp $(FLOORPLAN_PICTURE) doc/images/floorplan.png
+	cp $(FLOORPLAN_PICTURE) doc/images/floorplan$(if $(filter-out 120,$(GRADE)),_$(GRADE)).png
 
 # Reports behind the path and size record
 # The layout tool alone reads its databases, so the stage listings come from it, and the path report
