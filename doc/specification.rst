@@ -1081,10 +1081,13 @@ finds the crossing registers and their compare gates by connection and then:
   `sg13g2_inv_1`) in place of its old one and renames its flop to the new
   RTL's name,
 * puts the new `ack_last` flop in the toggle's place, on its clock leaf and
-  in its position in scan chain 7.
+  in its position in scan chain 7,
+* at 120 MHz only, replaces the `evt_valid` port buffer (`sg13g2_buf_1`) by
+  an `sg13g2_buf_4` in the nearest gap, so that the slow timing model agrees
+  with the block at that port.
 
-Every new cell is placed in the gap of a removed cell, and no other cell
-moves. Only the nets that the change touches are routed again. The stage then
+Every new cell is placed in the gap of a removed cell or, for the port
+buffer, in the nearest gap, 9.6 um away, and no other cell moves. Only the nets that the change touches are routed again. The stage then
 fills the rows again and extracts the wires as sign-off does. Each grade's
 sign-off configuration holds the ports, placement, pins, pin order, outline
 and clock tree to the layout of release 1.2 and names every cell that may
@@ -1097,11 +1100,13 @@ differ. The change record of each grade gives these counts:
    * - Item
      - 120 MHz
      - 150 MHz
-   * - Cells removed (toggle flop, two compare gates, four update gates)
+   * - Cells removed (toggle flop, two compare gates, four update gates,
+       and at 120 MHz the `evt_valid` port buffer)
+     - 8
      - 7
-     - 7
-   * - Cells added (`ack_last`, two compare gates, two update gates)
-     - 5
+   * - Cells added (`ack_last`, two compare gates, two update gates, and at
+       120 MHz the `evt_valid` port buffer)
+     - 6
      - 5
    * - Flops renamed (`u_registers.xack_toggle` to `u_registers.xack`)
      - 1
@@ -1110,7 +1115,7 @@ differ. The change record of each grade gives these counts:
      - 182
      - 182
    * - Fill cells removed
-     - 324
+     - 325
      - 326
    * - Nets routed again
      - 71
