@@ -43,3 +43,5 @@ r17-release-bars-grade120,3abef0f,signoff --release,1,43637,10016,0.829,0.000,0.
 r17-release-bars-grade150,3abef0f,signoff --release,1,44304,10016,0.082,0.000,0.075,0,0,960219,"release 1.2, 150 MHz grade: signoff run --release from a clean clone: SIGNOFF PASS (31 passed) with nothing open"
 r17-release-make-grade120,3abef0f,signoff,1,43637,10016,0.829,0.000,0.080,0,0,955481,"release 1.2: make signoff from a clean clone: SIGNOFF PASS (31 passed); own checks fail on the timing model's evt_valid hold (28 ps pessimistic)"
 r17-release-make-grade150,3abef0f,signoff,1,44304,10016,0.082,0.000,0.075,0,0,960219,"release 1.2, 150 MHz grade: make signoff from a clean clone: SIGNOFF PASS (31 passed) and own checks passed"
+r18-change-grade120,105401b,signoff --record,1,43817,10042,0.829,0.000,0.080,0,0,957956,"release 1.3 change on the release 1.2 layout: SIGNOFF PASS (32 passed, frozen included); cells added 188, removed 8, resized 1, moved 1"
+r18-change-grade150,105401b,signoff --record,1,44484,10042,0.082,0.000,0.075,0,0,962686,"release 1.3 change on the release 1.2 layout, 150 MHz grade: SIGNOFF PASS (32 passed, frozen included); cells added 188, removed 8"

@@ -4,38 +4,38 @@ pembina_tde,bench_lanes,1
 pembina_tde,bench_sweep_cycles,4164
 pembina_tde,bench_window_end_ns,201166
 pembina_tde,bench_window_start_ns,151162
-pembina_tde,cell_area_um2,955481
+pembina_tde,cell_area_um2,957956
 pembina_tde,core_area_um2,2.91894e+06
 pembina_tde,die_area_um2,2.99572e+06
 pembina_tde,die_aspect,1.59993
 pembina_tde,excepted_endpoints,1176
 pembina_tde,exceptions,20
-pembina_tde,hold_slack_ns,0.079769
+pembina_tde,hold_slack_ns,0.079791
 pembina_tde,max_delays_ns,8.333
 pembina_tde,period_ns,8.333
-pembina_tde,power_mw,16.2932
-pembina_tde,setup_slack_ns,0.828914
+pembina_tde,power_mw,16.2978
+pembina_tde,setup_slack_ns,0.828915
 pembina_tde,sweep_overhead_cycles,68
-pembina_tde,synth_cells,36656
+pembina_tde,synth_cells,36622
 pembina_tde,timed_endpoints,43404
-pembina_tde,wire_length_um,3.23292e+06
+pembina_tde,wire_length_um,3.23506e+06
 pembina_tde_150,bench_cycles_per_event,1.998
 pembina_tde_150,bench_lanes,1
 pembina_tde_150,bench_sweep_cycles,4164
 pembina_tde_150,bench_window_end_ns,162332
 pembina_tde_150,bench_window_start_ns,122324
-pembina_tde_150,cell_area_um2,960219
+pembina_tde_150,cell_area_um2,962686
 pembina_tde_150,core_area_um2,2.91894e+06
 pembina_tde_150,die_area_um2,2.99572e+06
 pembina_tde_150,die_aspect,1.59993
 pembina_tde_150,excepted_endpoints,1176
 pembina_tde_150,exceptions,20
-pembina_tde_150,hold_slack_ns,0.074853
+pembina_tde_150,hold_slack_ns,0.074794
 pembina_tde_150,max_delays_ns,6.667
 pembina_tde_150,period_ns,6.667
-pembina_tde_150,power_mw,19.7589
-pembina_tde_150,setup_slack_ns,0.081723
+pembina_tde_150,power_mw,19.765
+pembina_tde_150,setup_slack_ns,0.0817
 pembina_tde_150,sweep_overhead_cycles,68
-pembina_tde_150,synth_cells,36726
+pembina_tde_150,synth_cells,36760
 pembina_tde_150,timed_endpoints,43404
-pembina_tde_150,wire_length_um,3.25467e+06
+pembina_tde_150,wire_length_um,3.25677e+06
