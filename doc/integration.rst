@@ -16,10 +16,12 @@ Both have the same top module, pins, pin order, outline and SRAMs, so a chip
 can take either grade without a change to its floorplan or routing. Only the
 timing models, the constraints and the abstract's antenna figures differ.
 These notes describe the views of release 1.3. The whole sign-off gave
-SIGNOFF PASS on the release 1.2 layouts of both grades (run r17, listed with
-the other runs in the README), and the measured figures in these notes are
-those of release 1.2. Figures are those of the 120 MHz block wherever the
-section 150 MHz grade does not give its own.
+SIGNOFF PASS on the changed layouts of both grades (run r18, listed with the
+other runs in the README). Figures marked r18 are those of release 1.3, and
+figures marked r15 or r17 are those of release 1.2, which the change leaves
+within a few picoseconds or microwatts (run r18 compares both). Figures are
+those of the 120 MHz block wherever the section 150 MHz grade does not give
+its own.
 
 The layout of the 120 MHz block was rebuilt in release 1.2. The flow now
 extracts the routed wires with the cut resistances, rules and process corner
@@ -699,12 +701,12 @@ Power
 The sign-off's power figure covers the whole block, standard cells and SRAMs,
 at the typical corner (1.20 V, 25 C) with the switching activity of the
 testbench's workload run (`test=workload`, one event every two cycles with a
-sweep running). It is 16.29 mW for the 120 MHz block (run r17). The activity
+sweep running). It is 16.30 mW for the 120 MHz block (run r18). The activity
 comes from a simulation without cell delays, so glitch power is not counted.
 
 The SRAMs count as the analysis weighs the kit's Liberty energies, which are
 given for each clock edge under conditions on the macro's enables. That gives
-the seven macros 0.59 mW at 120 MHz and 0.71 mW at 150 MHz (run r17). The
+the seven macros 0.59 mW at 120 MHz and 0.71 mW at 150 MHz (run r18). The
 same energies at the workload's access rate would give about 8 mW at 120 MHz
 and about 10 mW at 150 MHz, so the SRAM share is an estimate and likely low
 (review row R33). Allow for that in the chip's power budget.
@@ -720,7 +722,8 @@ standard-cell power of each against full load, SRAMs left out.
 Measured figures
 ----------------
 
-The figures below are those of the 120 MHz block of release 1.2.
+The figures below are those of the 120 MHz block of release 1.3, from the
+whole sign-off (run r18) and the project's own checks on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -732,52 +735,50 @@ The figures below are those of the 120 MHz block of release 1.2.
    * - Worst setup slack in the functional mode, slow corner (goal
        +0.7 ns)
      - +0.829 ns
-     - r17
+     - r18
    * - Worst setup slack in the shift mode, slow corner
      - +1.430 ns
-     - r17
+     - r18
    * - Worst hold slack, fast corner (goal +0.05 ns)
      - +0.080 ns
-     - r17
+     - r18
    * - Power at the sign-off workload (goal 17.0 mW)
-     - 16.29 mW
-     - r17
-   * - Placed cells and standard-cell area (goals 44,000 and 965,000 um2)
-     - 43,637 and 955,481 um2
-     - r17
+     - 16.30 mW
+     - r18
+   * - Placed cells and standard-cell area, spares included (goals 44,000
+       and 965,000 um2)
+     - 43,817 and 957,956 um2
+     - r18
    * - Mean `clk` arrival at the slow corner, as the sign-off reads it with a
        `sg13g2_buf_4` driving `clk`
-     - 2.119 ns
-     - r17
+     - 2.121 ns
+     - r18
    * - Port register skew against that mean (limit 0.5 ns)
-     - 0.419 ns
-     - r17
+     - 0.422 ns
+     - r18
    * - Clock skew over all clock pins, SRAMs included
-     - 0.596 ns
-     - r17
+     - 0.600 ns
+     - r18
    * - Worst clock slew at a register, typical corner (limit 150 ps)
      - 107.5 ps
-     - r17
+     - r18
    * - Static IR drop of the block (limit 3% on each supply)
      - 0.029% on `VDD` and 0.039% on `VSS`, ideal supplies at the
        TopMetal1 pins
-     - r17
+     - r18
    * - Idle power against full load (limit 15%)
      - 4.7% (1.15 of 24.18 mW of standard-cell power, bus quiet)
-     - r15, step g
+     - r18
    * - Partial-load power against full load (limit 35%)
      - 7.6% (1.83 of 24.18 mW)
-     - r15, step g
+     - r18
    * - Idle and partial-load power against release 1.0 (goal at most 1.24
        and 1.93 mW)
      - 1.15 and 1.83 mW
-     - r15, step g
+     - r18
    * - Flops behind clock gates (limit 85%)
-     - 99.34% (9,950 of 10,016)
-     - r14
-
-The gated flop count comes from the release 1.1 netlist, and synthesis of the
-120 MHz block has not changed since.
+     - 99.08% (9,950 of 10,042, the 26 spare flops ungated)
+     - r18
 
 150 MHz grade
 -------------
@@ -907,7 +908,7 @@ the 120 MHz ones under Clocks and port budgets.
 Power figures
 ~~~~~~~~~~~~~
 
-At the sign-off workload the 150 MHz grade takes 19.76 mW (run r17), against
+At the sign-off workload the 150 MHz grade takes 19.77 mW (run r18), against
 the grade's goal of 21.25 mW, which allows the energy per cycle of the
 120 MHz block's 17.0 mW. The figure covers what the Power section above
 describes, and its SRAM share (0.71 mW) is the same kind of estimate. The
@@ -922,14 +923,14 @@ power ratios, measured in the same way, stay well within their limits.
      - Run
    * - Idle power against full load (limit 15%)
      - 4.7% (1.42 of 29.83 mW of standard-cell power, bus quiet)
-     - r15, step g
+     - r18
    * - Partial-load power against full load (limit 35%)
      - 7.7% (2.29 of 29.83 mW)
-     - r15, step g
+     - r18
    * - Idle and partial-load power against release 1.0's energy per cycle
        (goal at most 1.55 and 2.41 mW)
      - 1.42 and 2.29 mW
-     - r15, step g
+     - r18
 
 Sign-off figures
 ~~~~~~~~~~~~~~~~
@@ -943,23 +944,24 @@ Sign-off figures
      - Run
    * - Worst setup slack in the functional mode, slow corner (limit 0)
      - +0.082 ns
-     - r17
+     - r18
    * - Worst setup slack in the shift mode, slow corner
      - +0.893 ns
-     - r17
+     - r18
    * - Worst hold slack, fast corner (goal +0.05 ns)
      - +0.075 ns
-     - r17
-   * - Placed cells and standard-cell area (goals 46,414 and 985,415 um2)
-     - 44,304 and 960,219 um2
-     - r17
+     - r18
+   * - Placed cells and standard-cell area, spares included (goals 46,414
+       and 985,415 um2)
+     - 44,484 and 962,686 um2
+     - r18
    * - Worst clock slew at a register, typical corner (limit 150 ps)
      - 100.3 ps
-     - r17
+     - r18
    * - Static IR drop of the block (limit 3% on each supply)
      - 0.045% (0.53 mV) on `VDD` and 0.068% (0.82 mV) on `VSS`, ideal
        supplies at the TopMetal1 pins
-     - r17
+     - r18
 
 The block's own drop takes about 2.3% of the IR limit, so 2.93% of the
 supply voltage is left to the chip's grid and pads.
