@@ -45,3 +45,7 @@ r17-release-make-grade120,3abef0f,signoff,1,43637,10016,0.829,0.000,0.080,0,0,95
 r17-release-make-grade150,3abef0f,signoff,1,44304,10016,0.082,0.000,0.075,0,0,960219,"release 1.2, 150 MHz grade: make signoff from a clean clone: SIGNOFF PASS (31 passed) and own checks passed"
 r18-change-grade120,105401b,signoff --record,1,43817,10042,0.829,0.000,0.080,0,0,957956,"release 1.3 change on the release 1.2 layout: SIGNOFF PASS (32 passed, frozen included); cells added 188, removed 8, resized 1, moved 1"
 r18-change-grade150,105401b,signoff --record,1,44484,10042,0.082,0.000,0.075,0,0,962686,"release 1.3 change on the release 1.2 layout, 150 MHz grade: SIGNOFF PASS (32 passed, frozen included); cells added 188, removed 8"
+r19-release-bars-grade120,538af82,signoff --release,1,43817,10042,0.829,0.000,0.080,0,0,957956,"release 1.3: signoff run --release from a clean clone: SIGNOFF PASS (32 passed, frozen included) with nothing open"
+r19-release-bars-grade150,538af82,signoff --release,1,44484,10042,0.082,0.000,0.075,0,0,962686,"release 1.3, 150 MHz grade: signoff run --release from a clean clone: SIGNOFF PASS (32 passed, frozen included) with nothing open"
+r19-release-make-grade120,538af82,signoff,1,43817,10042,0.829,0.000,0.080,0,0,957956,"release 1.3: make signoff from a clean clone: SIGNOFF PASS (32 passed) and own checks passed"
+r19-release-make-grade150,538af82,signoff,1,44484,10042,0.082,0.000,0.075,0,0,962686,"release 1.3, 150 MHz grade: make signoff from a clean clone: SIGNOFF PASS (32 passed) and own checks passed; the first run was killed for memory and run again alone"

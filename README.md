@@ -33,7 +33,7 @@ counts as signed off.
 
 ## Releases
 
-Release 1.3 changes the ring crossing of both grades
+Release 1.3 is commit 538af82. It changes the ring crossing of both grades
 so that a ring reset in mid-traffic can no longer make the core repeat the
 last ring access (review row R35), as a functional ECO on the routed layouts
 of release 1.2. The request and acknowledge between the ring node and the
@@ -46,7 +46,13 @@ which edits that layout. No cell of release 1.2 moves but the 120 MHz
 are added in each grade for later metal-only fixes. The whole sign-off with
 `--record` on commit 105401b gave SIGNOFF PASS for both configurations
 (run r18, `runs/r18_change.rst`), with the `[frozen]` check against release
-1.2's layouts among the passes.
+1.2's layouts among the passes. From clean checkouts of 538af82, `signoff
+run signoff/CONFIG.toml --release` gave SIGNOFF PASS with nothing open for
+both configurations, and `make signoff` gave SIGNOFF PASS for both, with the
+DRC deck's extra rules and every own check passing (run r19,
+`runs/r19_release.rst`, with the checksums of the views). Every build of a
+grade gave the same bytes. The commits after 538af82 change documents and
+run records only.
 
 Release 1.2 is commit 3abef0f (runs r15 to r17), release 1.1 is commit
 5bb9c73 (runs r12 to r14), and release 1.0 is commit a2c8e52 (run r09).
