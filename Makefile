@@ -408,13 +408,29 @@ ECO_CONSTRAINTS := $(ECO_SDC_FILE) eco/constraints/crossings.sdc
 ECO_RESULTS_DIR := $(RESULTS_DIR)/eco
 export ECO_SDC_FILE ECO_SDC_SHIFT_FILE ECO_RESULTS_DIR
 
+# Metal-only ECO of release 1.4
+# A second patch applies after the first to copies of the files as release 1.3 has them, and make
+# eco-sources writes the files that it changes into eco/metal_fix. The other files of the release 1.4
+# RTL are release 1.3's.
+METAL_FIX_DIR := eco/metal_fix
+METAL_FIX_PATCH := $(METAL_FIX_DIR)/ring_service.patch
+METAL_FIX_DESIGN_FILE := $(METAL_FIX_DIR)/$(notdir $(DESIGN_FILE))
+METAL_FIX_VERILOG_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL_FIX_DESIGN_FILE)"))["files"]))' 2>/dev/null)
+METAL_FIX_SDC_FILE := $(METAL_FIX_DIR)/constraints/func.sdc
+METAL_FIX_SDC_SHIFT_FILE := $(METAL_FIX_DIR)/constraints/shift.sdc
+METAL_FIX_CONSTRAINTS := $(METAL_FIX_SDC_FILE) $(METAL_FIX_DIR)/constraints/crossings.sdc
+METAL_FIX_RESULTS_DIR := $(RESULTS_DIR)/metal_fix
+export METAL_FIX_SDC_FILE METAL_FIX_SDC_SHIFT_FILE METAL_FIX_RESULTS_DIR
+
 .PHONY: eco-sources eco-sources-check eco-synth eco-lint
 
 eco-sources:
 	python3 eco/apply_patch.py $(ECO_PATCH)
+	python3 eco/apply_patch.py --out $(METAL_FIX_DIR) $(ECO_PATCH) $(METAL_FIX_PATCH)
 
 eco-sources-check:
 	python3 eco/apply_patch.py --check $(ECO_PATCH)
+	python3 eco/apply_patch.py --check --out $(METAL_FIX_DIR) $(ECO_PATCH) $(METAL_FIX_PATCH)
 
 eco-lint:
 	$(MAKE) --no-print-directory lint RTL_FILES="$(ECO_VERILOG_FILES)"
@@ -427,6 +443,18 @@ $(ECO_RESULTS_DIR)/1_synth.v: FORCE
 	  SDC_FILE=$(ECO_SDC_FILE) $(STAMP) $(STAMP_DIR)/eco_synth.json --name eco-synth --log $(LOG_DIR)/eco_synth.log \
 	  --inputs $(ECO_VERILOG_FILES) tools/synth.tcl $(ECO_CONSTRAINTS) --env $(SYNTH_ENV) \
 	  --outputs $@ $(ECO_RESULTS_DIR)/1_synth_stages -- $(SYNTH_COMMAND)
+
+# Synthesis of the release 1.4 RTL
+# The metal-only ECO is made by hand on the layout, and this netlist is what sign-off compares it with.
+.PHONY: metal-fix-synth
+
+metal-fix-synth: $(METAL_FIX_RESULTS_DIR)/1_synth.v
+
+$(METAL_FIX_RESULTS_DIR)/1_synth.v: FORCE
+	@RESULTS_DIR=$(METAL_FIX_RESULTS_DIR) REPORTS_DIR=$(METAL_FIX_RESULTS_DIR)/reports \
+	  VERILOG_FILES="$(METAL_FIX_VERILOG_FILES)" SDC_FILE=$(METAL_FIX_SDC_FILE) $(STAMP) $(STAMP_DIR)/metal_fix_synth.json \
+	  --name metal-fix-synth --log $(LOG_DIR)/metal_fix_synth.log --inputs $(METAL_FIX_VERILOG_FILES) tools/synth.tcl \
+	  $(METAL_FIX_CONSTRAINTS) --env $(SYNTH_ENV) --outputs $@ $(METAL_FIX_RESULTS_DIR)/1_synth_stages -- $(SYNTH_COMMAND)
 
 # Functional change on the routed base
 # The change stage reads the base's final database and writes the changed, routed and filled one. Its
