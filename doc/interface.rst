@@ -341,8 +341,8 @@ or unmapped addresses are done and change nothing, and reads of unmapped
 addresses return 0. A packet cut short by `ring_in_valid` falling early
 performs no write. Its bytes are forwarded, and those that had left the node
 before the cut keep the changes made to them (hop count, spent bit, read
-data). A read whose address was complete is performed, which has no side
-effect. The tail of a packet that was inside the node when `ring_rst_n` was
+data). A read is performed once byte 3 arrives, so a read cut after byte 3
+is performed and one cut before it is not. Neither has a side effect. The tail of a packet that was inside the node when `ring_rst_n` was
 released is handled as a cut packet.
 
 Registers
