@@ -537,32 +537,80 @@ compare-release-1-2: $(RESULTS_DIR)/1_synth.v $(ECO_RESULTS_DIR)/1_synth.v
 	@echo "compare: changed registers of release 1.3"
 	$(RELEASE_CHECK) check --list $(CHANGED_REGISTERS) --folder $(COMPARE_DIR)/release_1_3
 
+# Comparison of release 1.4 with release 1.3
+# The same check as above, on the synthesized netlists of release 1.3 and release 1.4, with the list of
+# eco/metal_fix. Its planted faults are a copy of the 1.4 RTL whose catalog answer waits for the end of
+# the initialization, and a list that adds that equal register.
+COMPARE_1_3_DIR := $(RESULTS_DIR)/compare_release_1_3
+METAL_FIX_CHANGED_REGISTERS := $(METAL_FIX_DIR)/changed_registers.txt
+METAL_FIX_MISEDITED_DIR := $(COMPARE_1_3_DIR)/misedited
+METAL_FIX_MISEDITED_VERILOG_FILES := $(patsubst eco/rtl/tde_registers.sv,$(METAL_FIX_MISEDITED_DIR)/tde_registers.sv,$(METAL_FIX_VERILOG_FILES))
+
+.PHONY: compare-release-1-3
+
+compare-release-1-3: $(ECO_RESULTS_DIR)/1_synth.v $(METAL_FIX_RESULTS_DIR)/1_synth.v
+	@echo "compare: release 1.3 netlist against its RTL"
+	EQUIV_DIR=$(COMPARE_1_3_DIR)/release_1_3_rtl RESULTS_DIR=$(ECO_RESULTS_DIR) VERILOG_FILES="$(ECO_VERILOG_FILES)" \
+	  $(call EQUIV_COMMAND,$(ECO_RESULTS_DIR)/1_synth.v)
+	@echo "compare: release 1.4 netlist against its RTL"
+	EQUIV_DIR=$(COMPARE_1_3_DIR)/release_1_4_rtl RESULTS_DIR=$(METAL_FIX_RESULTS_DIR) \
+	  VERILOG_FILES="$(METAL_FIX_VERILOG_FILES)" $(call EQUIV_COMMAND,$(METAL_FIX_RESULTS_DIR)/1_synth.v)
+	@echo "compare: planted fault, $(MISEDITED_REGISTER) changed in a copy of the 1.4 RTL"
+	mkdir -p $(METAL_FIX_MISEDITED_DIR)
+	sed 's/catalog_answer  <= catalog_step;/catalog_answer  <= catalog_step \&\& !init;/' eco/rtl/tde_registers.sv \
+	  > $(METAL_FIX_MISEDITED_DIR)/tde_registers.sv
+	! cmp -s eco/rtl/tde_registers.sv $(METAL_FIX_MISEDITED_DIR)/tde_registers.sv
+	RESULTS_DIR=$(METAL_FIX_MISEDITED_DIR) REPORTS_DIR=$(METAL_FIX_MISEDITED_DIR)/reports \
+	  VERILOG_FILES="$(METAL_FIX_MISEDITED_VERILOG_FILES)" SDC_FILE=$(METAL_FIX_SDC_FILE) $(SYNTH_COMMAND) \
+	  > $(METAL_FIX_MISEDITED_DIR)/synth.log
+	$(RELEASE_CHECK) prepare --list $(METAL_FIX_CHANGED_REGISTERS) --new $(METAL_FIX_MISEDITED_DIR)/1_synth.v \
+	  --old $(ECO_RESULTS_DIR)/1_synth.v --out $(METAL_FIX_MISEDITED_DIR)/compare
+	$(call RELEASE_COMPARE_COMMAND,$(METAL_FIX_MISEDITED_DIR)/compare)
+	$(RELEASE_CHECK) check --list $(METAL_FIX_CHANGED_REGISTERS) --folder $(METAL_FIX_MISEDITED_DIR)/compare \
+	  --expect-unlisted $(MISEDITED_REGISTER)
+	@echo "compare: release 1.4 against release 1.3"
+	$(RELEASE_CHECK) prepare --list $(METAL_FIX_CHANGED_REGISTERS) --new $(METAL_FIX_RESULTS_DIR)/1_synth.v \
+	  --old $(ECO_RESULTS_DIR)/1_synth.v --out $(COMPARE_1_3_DIR)/release_1_4
+	$(call RELEASE_COMPARE_COMMAND,$(COMPARE_1_3_DIR)/release_1_4)
+	@echo "compare: planted fault, $(MISEDITED_REGISTER) added to the list"
+	$(RELEASE_CHECK) check --list $(METAL_FIX_CHANGED_REGISTERS) --folder $(COMPARE_1_3_DIR)/release_1_4 \
+	  --expect-unchanged $(MISEDITED_REGISTER)
+	@echo "compare: changed registers of release 1.4"
+	$(RELEASE_CHECK) check --list $(METAL_FIX_CHANGED_REGISTERS) --folder $(COMPARE_1_3_DIR)/release_1_4
+
 # Ring crossing proof
-# proof-ring-crossing proves on the release 1.3 RTL, with no bound on the length of the run, that the core
-# never performs an access twice or one that the ring node did not request, and that every access that the
-# ring node sees completed and not refused was performed exactly once. The core performs an access when
-# the registers accept a request outside init, and the ring node requests one when it decides to issue it.
-# The harness holds both reset synchronizers, the ring node and the registers with two lanes, wired as in
-# the top in functional mode, and the gate cells are read as clock enables. Each step of the proof is a
-# moment at which either clock, both or neither rise. A ring clock period is at least four core periods,
-# with any phase, which covers both grades. Both resets start low, fall at any time and rise after at
-# least four ring clock edges. Init holds for at least 32 core cycles after the core reset releases and is
-# free after that, and the other inputs of the registers are free. Each of the four crossing wires reaches
-# its first synchronizer stage up to two cycles of the receiving clock late, in order, and the bundles are
-# connected directly. With this lag the ring input must keep the packet rules (runs of 12 bytes, gaps of
-# at least four), because with cut packets or shorter gaps the ring node can take an acknowledge two ring
-# cycles old as the answer to a later request. The crossing constraints bound the lag into the ring node
-# to one core period, so a second run counts it in core cycles and leaves the ring input free. The two
-# runs take about a minute and a half together.
-# proof-ring-crossing-fail runs the same harness on the release 1.2 RTL with a bounded search, in which
-# the ring reset falls only while the ring node holds a completed transfer, and passes only when the core
-# performs that access a second time, the case of row R35 of the design review (in about a minute). It
-# prints the events of the trace and keeps it as release_1_2_repeated_access.vcd. It then runs the first
-# proof on a copy whose accept ignores the acknowledge and the second on a copy that completes on the
-# acknowledge level, and each must fail on its own property.
+# proof-ring-crossing proves on the release 1.4 RTL, with no bound on the length of the run, that the core
+# never performs an access twice or one that the ring node did not request, that every access that the
+# ring node sees completed and not refused was performed exactly once, that every whole packet for the
+# node that follows an earlier packet, whole or cut, by at least the minimum gap is served while the core
+# is out of reset and init, and that every request is acknowledged and both levels are low again within
+# 8 ring_clk cycles. The core performs an access when the registers accept a request outside init, and the
+# ring node requests one when it decides to issue it. The harness holds both reset synchronizers, the
+# ring node and the registers with two lanes, wired as in the top in functional mode, and the gate cells
+# are read as clock enables. Each step of the proof is a moment at which either clock, both or neither
+# rise. A ring clock period is at least four core periods, with any phase, which covers both grades. Both
+# resets start low, fall at any time and rise after at least four ring clock edges. Init holds for at
+# least 32 core cycles after the core reset releases and is free after that, and the other inputs of the
+# registers are free. Each crossing wire reaches its first stage within the crossing bound of one core
+# period, and the first stage takes it at the edge after it arrives or one edge later. The bundles are
+# connected directly. The first two runs leave the ring input free; the service runs keep it to packets
+# of 12 bytes and packets cut short, with gaps of at least four cycles. The second run lags the wires
+# into the ring node by up to two core cycles instead, as release 1.3's second run did. The four runs
+# take about ten minutes together, most of it in the served run.
+# proof-ring-crossing-fail runs the harness on older RTL and on planted faults, and passes only when each
+# fails on its own property: release 1.2 performing a completed access again after a ring reset (row R35,
+# a bounded search in which the ring reset falls only while the ring node holds a completed transfer),
+# release 1.3 leaving a read after a cut read unserved (row R44, in a search narrowed to reads whole or
+# cut after their address at exactly the minimum gap), missing the handshake bound, and leaving a
+# request that the core performed unanswered for 20 ring edges (row R46), and release 1.4
+# with an accept that ignores the acknowledge, a completion that ignores the request's age, and a read
+# issued at its address. It prints the events of each trace and keeps the first two as VCD files.
 RING_CROSSING_DIR := $(abspath build/ring_crossing)
 RING_CROSSING_SOURCES := $(RING_CROSSING_DIR)/sources
 RING_CROSSING_JOB := $(RING_CROSSING_DIR)/ring_crossing
+RING_CROSSING_PROOFS := prove prove_any_input served handshake
+RING_CROSSING_FAULTS := release_1_2 served_release_1_3 handshake_release_1_3 hang_release_1_3 accept_ignores_ack \
+  complete_unaged read_at_address
 
 .PHONY: proof-ring-crossing proof-ring-crossing-fail ring-crossing-sources
 
@@ -571,26 +619,35 @@ ring-crossing-sources: eco-sources-check
 	sed 's/request_sync && !xack;/request_sync;/' eco/rtl/tde_registers.sv \
 	  > $(RING_CROSSING_SOURCES)/tde_registers_accept_ignores_ack.sv
 	! cmp -s eco/rtl/tde_registers.sv $(RING_CROSSING_SOURCES)/tde_registers_accept_ignores_ack.sv
-	sed 's/xfer_wait && ack_sync && !ack_last;/xfer_wait \&\& ack_sync;/' eco/rtl/tde_ring_node.sv \
-	  > $(RING_CROSSING_SOURCES)/tde_ring_node_complete_on_ack_level.sv
-	! cmp -s eco/rtl/tde_ring_node.sv $(RING_CROSSING_SOURCES)/tde_ring_node_complete_on_ack_level.sv
+	sed 's/assign ack_seen = request_active && ack_view && request_held;/assign ack_seen = request_active \&\& ack_view;/' \
+	  $(METAL_FIX_DIR)/rtl/tde_ring_node.sv > $(RING_CROSSING_SOURCES)/tde_ring_node_complete_unaged.sv
+	! cmp -s $(METAL_FIX_DIR)/rtl/tde_ring_node.sv $(RING_CROSSING_SOURCES)/tde_ring_node_complete_unaged.sv
+	sed 's/ && !in_write && ring_in_valid;/ \&\& !in_write;/' \
+	  $(METAL_FIX_DIR)/rtl/tde_ring_node.sv > $(RING_CROSSING_SOURCES)/tde_ring_node_read_at_address.sv
+	! cmp -s $(METAL_FIX_DIR)/rtl/tde_ring_node.sv $(RING_CROSSING_SOURCES)/tde_ring_node_read_at_address.sv
 
 proof-ring-crossing: eco-sources-check
-	cd formal/ring_crossing && sby -f -j 2 --prefix $(RING_CROSSING_JOB) ring_crossing.sby prove prove_any_input
-	grep -q '^PASS' $(RING_CROSSING_JOB)_prove/status
-	grep -q '^PASS' $(RING_CROSSING_JOB)_prove_any_input/status
-	grep 'Property proved' $(RING_CROSSING_JOB)_prove/logfile.txt $(RING_CROSSING_JOB)_prove_any_input/logfile.txt
+	cd formal/ring_crossing && sby -f -j 4 --prefix $(RING_CROSSING_JOB) ring_crossing.sby $(RING_CROSSING_PROOFS)
+	for task in $(RING_CROSSING_PROOFS); do grep -q '^PASS' $(RING_CROSSING_JOB)_$$task/status || exit 1; done
+	grep 'Property proved\|DONE (PASS' $(foreach task,$(RING_CROSSING_PROOFS),$(RING_CROSSING_JOB)_$(task)/logfile.txt)
 
 proof-ring-crossing-fail: ring-crossing-sources
-	cd formal/ring_crossing && sby -f -j 3 --prefix $(RING_CROSSING_JOB) ring_crossing.sby \
-	  release_1_2 accept_ignores_ack complete_on_ack_level
-	grep -q '^FAIL' $(RING_CROSSING_JOB)_release_1_2/status
+	cd formal/ring_crossing && sby -f -j 6 --prefix $(RING_CROSSING_JOB) ring_crossing.sby $(RING_CROSSING_FAULTS)
+	for task in $(RING_CROSSING_FAULTS); do grep -q '^FAIL' $(RING_CROSSING_JOB)_$$task/status || exit 1; done
 	grep 'failed assertion.*access_requested' $(RING_CROSSING_JOB)_release_1_2/logfile.txt
 	python3 formal/ring_crossing/trace_events.py --repeat-after-ring-reset $(RING_CROSSING_JOB)_release_1_2
 	cp $(RING_CROSSING_JOB)_release_1_2/engine_0/trace.vcd $(RING_CROSSING_DIR)/release_1_2_repeated_access.vcd
-	grep -q '^FAIL' $(RING_CROSSING_JOB)_accept_ignores_ack/status
+	grep 'failed assertion.*served_' $(RING_CROSSING_JOB)_served_release_1_3/logfile.txt
+	python3 formal/ring_crossing/trace_events.py --refused-after-cut $(RING_CROSSING_JOB)_served_release_1_3
+	cp $(RING_CROSSING_JOB)_served_release_1_3/engine_0/trace.vcd $(RING_CROSSING_DIR)/release_1_3_read_after_cut_read.vcd
+	grep 'failed assertion.*handshake_bounded\|failed assertion.*settled_before_next' \
+	  $(RING_CROSSING_JOB)_handshake_release_1_3/logfile.txt
+	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_handshake_release_1_3
+	grep 'failed assertion.*handshake_bounded' $(RING_CROSSING_JOB)_hang_release_1_3/logfile.txt
+	python3 formal/ring_crossing/trace_events.py --unanswered $(RING_CROSSING_JOB)_hang_release_1_3
 	grep 'failed assertion.*access_requested' $(RING_CROSSING_JOB)_accept_ignores_ack/logfile.txt
 	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_accept_ignores_ack
-	grep -q '^FAIL' $(RING_CROSSING_JOB)_complete_on_ack_level/status
-	grep 'failed assertion.*completed_once' $(RING_CROSSING_JOB)_complete_on_ack_level/logfile.txt
-	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_complete_on_ack_level
+	grep 'failed assertion.*completed_once' $(RING_CROSSING_JOB)_complete_unaged/logfile.txt
+	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_complete_unaged
+	grep 'failed assertion.*served_' $(RING_CROSSING_JOB)_read_at_address/logfile.txt
+	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_read_at_address

@@ -95,9 +95,10 @@ module ring_crossing_harness (
     end
   end
 
-  // Keep the ring input to whole packets
+  // Keep the ring input to the packet rules
   // With PACKET_RULES every run of valid bytes is 12 long and every gap at least 4, whatever the
-  // resets do, and the first run may already be under way at power-up.
+  // resets do, and the first run may already be under way at power-up. CUT_PACKETS also allows runs
+  // of 1 to 11 bytes, the packets cut short.
 `ifdef PACKET_RULES
   logic       started = 1'b0;
   logic [3:0] run_bytes;
@@ -115,9 +116,11 @@ module ring_crossing_harness (
     if (ring_tick && run_bytes == 4'd12) begin
       assume (!ring_in_valid);
     end
+`ifndef CUT_PACKETS
     if (ring_tick && !ring_in_valid) begin
       assume (run_bytes == 4'd0 || run_bytes == 4'd12);
     end
+`endif
   end
 
   always_ff @(posedge global_clk) begin
@@ -201,6 +204,45 @@ module ring_crossing_harness (
     .q          (request_late)
   );
 
+  // With LATE_FIRST_STAGE each wire into the ring node first lags by up to one core cycle, the
+  // crossing bound, and the node's first stage then takes it at the ring edge after it arrives or
+  // one edge later.
+`ifdef LATE_FIRST_STAGE
+  logic ack_arrived;
+  logic core_rst_n_arrived;
+
+  crossing_lag u_ack_path (
+    .global_clk (global_clk),
+    .tick       (clk_tick),
+    .lag        ({1'b0, ack_lag[0]}),
+    .d          (ack),
+    .q          (ack_arrived)
+  );
+
+  crossing_lag u_ack_lag (
+    .global_clk (global_clk),
+    .tick       (ring_tick),
+    .lag        ({1'b0, ack_lag[1]}),
+    .d          (ack_arrived),
+    .q          (ack_late)
+  );
+
+  crossing_lag u_core_reset_path (
+    .global_clk (global_clk),
+    .tick       (clk_tick),
+    .lag        ({1'b0, core_reset_lag[0]}),
+    .d          (core_rst_n),
+    .q          (core_rst_n_arrived)
+  );
+
+  crossing_lag u_core_reset_lag (
+    .global_clk (global_clk),
+    .tick       (ring_tick),
+    .lag        ({1'b0, core_reset_lag[1]}),
+    .d          (core_rst_n_arrived),
+    .q          (core_rst_n_late)
+  );
+`else
   crossing_lag u_ack_lag (
     .global_clk (global_clk),
     .tick       (ring_lag_tick),
@@ -216,6 +258,7 @@ module ring_crossing_harness (
     .d          (core_rst_n),
     .q          (core_rst_n_late)
   );
+`endif
 
   crossing_lag u_ring_reset_lag (
     .global_clk (global_clk),
@@ -345,5 +388,112 @@ module ring_crossing_harness (
       completed_once: assert (performed_count == 2'd1);
     end
   end
+
+`ifdef R44_CASE
+  // Narrow the search to reads after cut reads
+  // Every packet is a read for this node, whole or cut after its address, each gap is exactly four
+  // cycles, and neither reset falls once both have risen.
+  logic       both_up = 1'b0;
+  logic [2:0] gap_count = 3'd0;
+
+  always_ff @(posedge global_clk) begin
+    if (rst_n && ring_rst_n) begin
+      both_up <= 1'b1;
+    end
+    if (ring_tick && ring_in_valid) begin
+      gap_count <= 3'd0;
+    end else if (ring_tick && gap_count != 3'd7) begin
+      gap_count <= gap_count + 3'd1;
+    end
+  end
+
+  always_comb begin
+    if (both_up) begin
+      assume (rst_n_next && ring_rst_n_next);
+    end
+    if (ring_tick && ring_in_valid && run_bytes == 4'd0) begin
+      assume (ring_in_data == 8'h00);
+    end
+    if (ring_tick && !ring_in_valid && run_bytes != 4'd0) begin
+      assume (run_bytes == 4'd3 || run_bytes == 4'd12);
+    end
+    if (ring_tick && ring_in_valid && run_bytes == 4'd0 && started) begin
+      assume (gap_bytes == 3'd4 && gap_count == 3'd4);
+    end
+  end
+`endif
+
+`ifdef SERVICE_CHECKS
+  // Count the ring edges since the block last left reset or init
+  logic       normal;
+  logic [5:0] normal_edges = 6'd0;
+
+  assign normal = rst_n && ring_rst_n && core_rst_n && ring_core_rst_n && core_rst_n_late
+                  && ring_core_rst_n_late && !init_busy && !cat_init_busy;
+
+  always_ff @(posedge global_clk) begin
+    if (!normal) begin
+      normal_edges <= 6'd0;
+    end else if (ring_tick && normal_edges != 6'd63) begin
+      normal_edges <= normal_edges + 6'd1;
+    end
+  end
+
+  // Check the answer of every whole packet for this node
+  // A packet whose header arrived at least 16 ring edges after the block left reset and init reaches
+  // its data bytes and its status byte in the node's last stage at least 34 edges after it. A read's
+  // data bytes carry the answer only while the node holds the read as done.
+  logic answer_byte;
+
+  assign answer_byte = ring_tick && normal_edges >= 6'd34 && u_ring_node.valid[7] && u_ring_node.out_take
+                       && !u_ring_node.keep;
+
+`ifdef CHECK_SERVED
+  always_comb begin
+    if (answer_byte && u_ring_node.out_count == 4'd11) begin
+      served_status: assert (u_ring_node.read_ok && !u_ring_node.refused);
+    end
+    if (answer_byte && !u_ring_node.out_write && u_ring_node.out_count >= 4'd3 && u_ring_node.out_count <= 4'd10) begin
+      served_data: assert (u_ring_node.read_ok);
+    end
+  end
+`endif
+
+  // Bound the handshake
+  // Each request must fall and the acknowledge with it within HANDSHAKE_EDGES ring edges of its rise,
+  // and both levels must have been low together before the next request rises.
+  logic [4:0] request_edges = 5'd0;
+  logic       request_last = 1'b0;
+  logic       request_rise;
+  logic       settled = 1'b1;
+
+  assign request_rise = request && !request_last;
+
+  always_ff @(posedge global_clk) begin
+    request_last <= request;
+    if (request_rise) begin
+      request_edges <= 5'd0;
+      settled       <= 1'b0;
+    end else begin
+      if (ring_tick && request_edges != 5'd31) begin
+        request_edges <= request_edges + 5'd1;
+      end
+      if (!request && !ack) begin
+        settled <= 1'b1;
+      end
+    end
+  end
+
+`ifdef CHECK_HANDSHAKE
+  always_comb begin
+    if (request_rise && normal_edges >= 6'd24) begin
+      settled_before_next: assert (settled);
+    end
+    if (!request_rise && request_edges == 5'(`HANDSHAKE_EDGES) && normal_edges >= 6'(`HANDSHAKE_EDGES) + 6'd24) begin
+      handshake_bounded: assert (settled || (!request && !ack));
+    end
+  end
+`endif
+`endif
 
 endmodule

@@ -17,6 +17,18 @@ SIGNALS = {
     "ring_tick": "ring_tick",
 }
 
+# Packet and answer signals, present where the harness checks the service of packets
+PACKET_SIGNALS = {
+    "ring_in_valid": "ring_in_valid",
+    "run_bytes": "run_bytes",
+    "decide": "u_ring_node.decide",
+    "issue": "u_ring_node.issue",
+    "answer_byte": "answer_byte",
+    "out_count": "u_ring_node.out_count",
+    "read_ok": "u_ring_node.read_ok",
+    "refused": "u_ring_node.refused",
+}
+
 
 def read_steps(path):
     """Return the values of the watched signals at every step of the trace."""
@@ -54,14 +66,15 @@ def read_steps(path):
     return [steps[k] for k in sorted(steps)]
 
 
-def events(steps):
-    """List the resets and crossing events of the trace in order."""
+def events(steps, packets):
+    """List the resets, packets and crossing events of the trace in order."""
     found = []
     core_edges = 0
     ring_edges = 0
+    names = dict(SIGNALS, **PACKET_SIGNALS)
     for number, values in enumerate(steps):
         def value(key):
-            return values.get(SIGNALS[key])
+            return values.get(names[key])
         core_edges += value("clk_tick") or 0
         ring_edges += value("ring_tick") or 0
         where = f"core edge {core_edges:3d}, ring edge {ring_edges:3d}"
@@ -78,7 +91,36 @@ def events(steps):
             found.append((number, "performed", where, "core performs an access"))
         if value("ring_completed"):
             found.append((number, "completed", where, "ring node sees the access completed"))
+        if value("ring_tick") and {"ring_in_valid", "run_bytes"} <= packets:
+            if value("ring_in_valid") and value("run_bytes") == 0:
+                found.append((number, "packet", where, "a packet starts"))
+            if not value("ring_in_valid") and value("run_bytes"):
+                kind = "whole" if value("run_bytes") == 12 else "cut"
+                found.append((number, f"end_{kind}", where, f"the packet ends after {value('run_bytes')} bytes ({kind})"))
+        if value("ring_tick") and {"decide", "issue"} <= packets:
+            if value("decide") and not value("issue"):
+                found.append((number, "refused", where, "ring node decides on a packet and refuses it"))
+        if value("ring_tick") and {"answer_byte", "out_count", "read_ok", "refused"} <= packets:
+            if value("answer_byte") and value("out_count") == 11:
+                found.append((number, "status", where, f"status byte leaves: done {value('read_ok')}, "
+                                                       f"refused {value('refused')}"))
     return found
+
+
+def refused_after_cut(found):
+    """Find a cut packet, then a whole packet for the node at the minimum gap that is not served."""
+    last_end = None
+    for index, (number, kind, _, _) in enumerate(found):
+        if kind in ("end_cut", "end_whole"):
+            last_end = kind
+        elif kind == "packet" and last_end == "end_cut":
+            for later, later_kind, _, text in found[index + 1:]:
+                if later_kind in ("refused", "status") and ("refused 1" in text or "done 0" in text
+                                                            or later_kind == "refused"):
+                    return number, later
+                if later_kind == "packet":
+                    break
+    return None
 
 
 def repeat_after_ring_reset(found):
@@ -106,6 +148,10 @@ def main():
     parser.add_argument("job", type=pathlib.Path, help="folder of the failed proof job")
     parser.add_argument("--repeat-after-ring-reset", action="store_true",
                         help="fail unless the trace repeats a completed access after a ring reset")
+    parser.add_argument("--unanswered", action="store_true",
+                        help="fail unless the last request is performed and never seen completed")
+    parser.add_argument("--refused-after-cut", action="store_true",
+                        help="fail unless a packet after a cut packet is refused or not done")
     arguments = parser.parse_args()
 
     # Read the trace up to the failing step, since the step after it is unconstrained
@@ -116,11 +162,13 @@ def main():
     vcd = arguments.job / "engine_0" / "trace.vcd"
     steps = read_steps(vcd)[:int(failure.group(2)) + 1]
     print(f"trace: {failure.group(1)} fails at step {failure.group(2)} of {vcd}")
-    missing = [name for name in SIGNALS.values() if name not in steps[0]]
+    wanted = list(SIGNALS.values()) + (list(PACKET_SIGNALS.values()) if arguments.refused_after_cut else [])
+    missing = [name for name in wanted if name not in steps[0]]
     if missing:
         print(f"trace: signals missing: {' '.join(missing)}")
         return 1
-    found = events(steps)
+    packets = {key for key, name in PACKET_SIGNALS.items() if name in steps[0]}
+    found = events(steps, packets)
     for number, _, where, text in found:
         print(f"  step {number:4d} ({where})  {text}")
 
@@ -132,6 +180,22 @@ def main():
         request, completed, reset, second = case
         print(f"trace: request of step {request} completed at step {completed}, ring_rst_n fell at "
               f"step {reset}, and the core performed it again at step {second}")
+    if arguments.unanswered:
+        kinds = [(number, kind) for number, kind, _, _ in found if kind in ("request", "performed", "completed")]
+        last = max((index for index, (_, kind) in enumerate(kinds) if kind == "request"), default=None)
+        after = [kind for _, kind in kinds[last + 1:]] if last is not None else []
+        if last is None or "performed" not in after or "completed" in after:
+            print("trace: no request that the core performed and the ring node never saw completed")
+            return 1
+        print(f"trace: the request of step {kinds[last][0]} was performed and never seen completed, "
+              f"{len(steps) - 1 - kinds[last][0]} steps to the end of the trace")
+    if arguments.refused_after_cut:
+        case = refused_after_cut(found)
+        if case is None:
+            print("trace: no packet after a cut packet is refused or left without done")
+            return 1
+        print(f"trace: the packet that starts at step {case[0]}, after a cut packet and the minimum gap, "
+              f"is not served (step {case[1]})")
     return 0
 
 
