@@ -495,38 +495,57 @@ write flag, address and data, and lowers it when the access completes, when
 it refuses the access, or when it sees the core in reset. The core accepts a
 request when its synchronized request is high and its acknowledge (`xack`) is
 low. It raises the acknowledge together with the bundled read data and
-refused flag, and lowers it once the synchronized request is low. The node
-completes a transfer only on a rising acknowledge, which it detects against
-the synchronized acknowledge of the previous `ring_clk` cycle (`ack_last`).
-Both levels therefore return to low between two accesses.
+refused flag, and lowers it once the synchronized request is low. Both levels
+therefore return to low between two accesses.
 
-The request passes three `clk` stages and the acknowledge three `ring_clk`
+The node completes a transfer on the synchronized acknowledge level once its
+request has stood for two `ring_clk` edges (`request_held`). Between two
+transfers the request is low for only two `ring_clk` cycles, and the core's
+acknowledge is then low for about as long. A first stage that takes a change
+one edge late can miss a low phase that short, so the node cannot wait for a
+rising acknowledge, which release 1.3 did and which could leave a request
+waiting until the next packet refused it. After two edges the previous
+transfer's acknowledge has left the node's view, because the core lowers it
+within six `clk` periods of the request's fall and the node's two stages
+take it within two more `ring_clk` edges. A high view is then this
+transfer's acknowledge.
+
+The request passes three `clk` stages and the acknowledge two `ring_clk`
 stages, and each domain sees the other domain's reset through a plain
-two-stage synchronizer. The bundles hold still from the rising level until
-the next access and have no reset. Every crossing path has a maximum delay of
-one `clk` period and no hold check. A receiver uses a bundle only after the
-level has passed its synchronizer, at least one full period of the receiving
-clock later, so a skew of one `clk` period between a bundle and its level is
-safe.
+two-stage synchronizer. The acknowledge's first stage has a full `ring_clk`
+period, 33.3 ns less the first stage's clock-to-output delay and the second
+stage's setup time, to settle, as the request's first stage has one `clk`
+period. The kit's Liberty gives no metastability figures for its flops (no
+settling time constant or capture window), so the failure rate of either
+synchronizer is not known. The bundles hold still from
+the rising level until the next access and have no reset. Every crossing
+path has a maximum delay of one `clk` period and no hold check. A receiver
+uses a bundle only after the level has passed its synchronizer, at least one
+full period of the receiving clock later, so a skew of one `clk` period
+between a bundle and its level is safe.
+
+The node issues a read when byte 3 arrives and a write when byte 11 arrives.
+A packet cut before that byte is never sent to the core, so the next packet
+never waits for the answer to a packet whose data cannot be used.
 
 Round trip
 ~~~~~~~~~~
 
-Counted from the `ring_clk` edge that raises the request, the request leaves
-the core's third stage within one path delay and three `clk` periods. The
-core raises the acknowledge two periods later for a register and three for a
-catalog entry. With both path delays at their bound the acknowledge reaches
-the node within eight `clk` periods, 66.7 ns at 120 MHz and 53.3 ns at
-150 MHz, which is at most two `ring_clk` cycles. The node's synchronizer adds
-at most three edges, so the node sees the acknowledge at the fifth `ring_clk`
-edge after the request at the latest and completes the transfer at the sixth.
-This is the round trip of release 1.2, because the request rises at the edge
-where the toggle used to change and the rising acknowledge is seen where the
-toggles used to match.
+Counted from the `ring_clk` edge that raises the request, the request reaches
+the core's first stage within one path delay, which the first stage may take
+one edge late, and leaves the third stage within four `clk` periods of its
+arrival. The core raises the acknowledge two periods later for a register
+and three for a catalog entry. With both path delays at their bound the
+acknowledge reaches the node within nine `clk` periods, 75 ns at 120 MHz and
+60 ns at 150 MHz, which is less than three `ring_clk` cycles. The node's
+first stage takes it at the next edge or one edge later, and the second
+stage one edge after that, so the node completes the transfer at the sixth
+`ring_clk` edge after the request at the latest. Both levels are low again
+within eight `ring_clk` cycles of the request's rise.
 
-The closest two requests are a write followed by a read in the next packet at
-the minimum gap of four idle cycles. Counting edges from the one that samples
-byte 0 of the write packet:
+The closest two requests are a write, or a read cut after byte 3, followed by
+a read in the next packet at the minimum gap of four idle cycles. Counting
+edges from the one that samples byte 0 of the write packet:
 
 .. list-table::
    :header-rows: 1
@@ -541,37 +560,40 @@ byte 0 of the write packet:
    * - 17
      - Byte 1 is sampled. The node loads the read address only if no transfer
        waits in the next cycle, so the write must complete at this edge at
-       the latest. It completes by the sixth edge after its request, which
-       is this edge and leaves no cycle to spare at 120 MHz. At 150 MHz it
-       completes by edge 16.
+       the latest. It completes by the sixth edge after its request, which is
+       this edge, with both paths at their bound and both first stages late
+       at 120 MHz.
    * - 19
-     - Byte 2 is sampled and the read request rises.
+     - Byte 3 is sampled and the read request rises.
    * - 25
      - The node must see the read's acknowledge here at the latest, so that
-       the data replaces byte 3 as it passes the last stage. It sees it by
-       edge 24, the fifth after the request.
+       the data replaces byte 3 as it passes the last stage. It completes the
+       read by this edge, the sixth after the request.
    * - 26
      - Byte 3 leaves the node with the read data.
 
-Between the two requests the request is low for at least two `ring_clk`
-cycles, which is eight `clk` cycles at 120 MHz and ten at 150 MHz. The core
-sees it low and lowers its acknowledge within five `clk` periods, before the
-read's request reaches its third stage. The acknowledge then stays low for
-more than one `ring_clk` period, so the node samples it low before it rises
-for the read. The ring therefore never has to wait.
+A read cut after its address is no longer sent, which removes the case of
+review row R44, in which the next read's address arrived one edge before the
+cut read's acknowledge could be seen. `make proof-ring-crossing` proves,
+without a bound on the length of the run, that every whole packet for the
+node after any packet, whole or cut, at the minimum gap is served while the
+core is out of reset and init, and that the handshake bound of eight cycles
+holds.
 
 Resets on the crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A reset on either side can only lower a level. A ring reset clears the wait
-flag, and a core reset clears the acknowledge. A falling level starts
-nothing. The core accepts only a high request while its own acknowledge is
-low, and after an answer its acknowledge stays high until it has seen the
-request low, so a request is never accepted twice, however late the core sees
-a ring reset. The node completes a transfer only on a rising acknowledge, so
-an acknowledge that falls with a core reset completes nothing, and the node
-refuses a waiting transfer once it sees the core in reset. The order and the
-cycle in which the two domains see a reset therefore do not matter. The core
+flag, and a core reset clears the acknowledge. The core accepts only a high
+request while its own acknowledge is low, and after an answer its
+acknowledge stays high until it has seen the request low, so a request is
+never accepted twice, however late the core sees a ring reset. A core reset
+lowers the acknowledge, so it completes nothing, and the node refuses a
+waiting transfer once it sees the core in reset. An acknowledge that the
+core raised before a reset, or for a request that the node has dropped, has
+left the node's view before a later request has stood for two edges, so it
+completes nothing either. The order and the cycle in which the two domains
+see a reset therefore do not matter, within the crossing bound. The core
 never performs an access twice or one that the ring did not request.
 
 Release 1.2 crossed the access as a request toggle and an acknowledge toggle.
