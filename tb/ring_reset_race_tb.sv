@@ -37,6 +37,9 @@ module ring_reset_race_tb;
   logic ring_rst_n;
   longint cycle = 0;
   longint ring_edges = 0;
+  longint first_edge = 0;
+  real clk_rise = 0.0;
+  real ring_stretch = 0.0;
 
   // ports
   logic evt_valid = 1'b0;
@@ -118,6 +121,7 @@ module ring_reset_race_tb;
       #(clk_period / 2.0);
       cycle++;
       clk = 1'b1;
+      clk_rise = $realtime;
       #(clk_period / 2.0);
       clk = 1'b0;
     end
@@ -130,7 +134,8 @@ module ring_reset_race_tb;
       #(RING_PERIOD / 2.0);
       ring_edges++;
       ring_clk = 1'b1;
-      #(RING_PERIOD / 2.0);
+      #(RING_PERIOD / 2.0 + ring_stretch);
+      ring_stretch = 0.0;
       ring_clk = 1'b0;
     end
   end
@@ -143,12 +148,41 @@ module ring_reset_race_tb;
   int core_view_late = 0;
   logic ring_view_old;
   logic core_view_old;
+
+  // Crossing model
+  // The request, the acknowledge and their bundles each reach the other domain after a path delay,
+  // which the crossing constraints bound to one clk period. The request and acknowledge first stages
+  // are driven from here: each takes a changed input at the first edge of its clock after the change
+  // arrives, or a set number of edges later. One edge late is a first stage that resolves late, and
+  // two edges lie beyond the bound.
+  real request_delay = 0.0;
+  real ack_delay = 0.0;
+  real request_bundle_delay = 0.0;
+  real ack_bundle_delay = 0.0;
   int request_late = 0;
   int ack_late = 0;
-  int request_hold;
-  int ack_hold;
-  logic request_old;
-  logic ack_old;
+
+  // Trace of one run
+  bit tracing = 1'b0;
+  string trace_lines[$];
+  int wait_falls[$];
+  int view_falls[$];
+
+  function void note(input string text);
+    string line;
+    if (tracing || trace) begin
+      line = $sformatf("    %0.3f ns, ring edge %0d: %s", $realtime, ring_edges - first_edge, text);
+      if (tracing)
+        trace_lines.push_back(line);
+      if (trace)
+        $display("%s", line);
+    end
+  endfunction
+
+  always @(posedge ring_clk) begin
+    if (ring_in_valid === 1'b1)
+      note($sformatf("byte %h in", ring_in_data));
+  end
 
   // A sign-off that rebuilds the design without its hierarchy defines RING_RESET_PORTS_ONLY, and
   // the bench then runs the cases without late capture and judges them at the ports alone.
@@ -181,35 +215,145 @@ module ring_reset_race_tb;
     end
   end
 
-  // Late capture of the crossing
-  // A case arms the next change of the request and the next change of the acknowledge. Each is
-  // held off its first stage in the same way, and the arm clears so that later changes are taken
-  // on time.
+  // Delay the crossing wires
+  logic request_arrived;
+  logic ack_arrived;
+  logic [80:0] request_bundle_arrived;
+  logic [64:0] ack_bundle_arrived;
+  logic [80:0] request_bundle;
+  logic [64:0] ack_bundle;
+
+  assign request_bundle = {dut.u_ring_node.xreq_write, dut.u_ring_node.xreq_addr, dut.u_ring_node.xreq_wdata};
+  assign ack_bundle = {dut.u_registers.xack_refused, dut.u_registers.xack_rdata};
+
   always @(dut.u_registers.u_request_sync.d) begin
-    if (request_late > 0) begin
-      request_hold = request_late;
-      request_late = 0;
-      request_old = dut.u_registers.u_request_sync.meta;
-      force dut.u_registers.u_request_sync.meta = request_old;
-      repeat (request_hold) @(posedge clk);
-      #0.5;
-      release dut.u_registers.u_request_sync.meta;
-      $display("  %0.1f ns: request taken %0d clk edges late", $realtime, request_hold);
-    end
+    if (request_delay > 0.0)
+      request_arrived <= #(request_delay) dut.u_registers.u_request_sync.d;
+    else
+      request_arrived <= dut.u_registers.u_request_sync.d;
   end
 
   always @(dut.u_ring_node.u_ack_sync.d) begin
-    if (ack_late > 0) begin
-      ack_hold = ack_late;
-      ack_late = 0;
-      ack_old = dut.u_ring_node.u_ack_sync.meta;
-      force dut.u_ring_node.u_ack_sync.meta = ack_old;
-      repeat (ack_hold) @(posedge ring_clk);
-      #0.5;
-      release dut.u_ring_node.u_ack_sync.meta;
-      $display("  %0.1f ns: acknowledge taken %0d ring_clk edges late", $realtime, ack_hold);
+    if (ack_delay > 0.0)
+      ack_arrived <= #(ack_delay) dut.u_ring_node.u_ack_sync.d;
+    else
+      ack_arrived <= dut.u_ring_node.u_ack_sync.d;
+  end
+
+  always @(request_bundle) begin
+    if (request_bundle_delay > 0.0)
+      request_bundle_arrived <= #(request_bundle_delay) request_bundle;
+    else
+      request_bundle_arrived <= request_bundle;
+  end
+
+  always @(ack_bundle) begin
+    if (ack_bundle_delay > 0.0)
+      ack_bundle_arrived <= #(ack_bundle_delay) ack_bundle;
+    else
+      ack_bundle_arrived <= ack_bundle;
+  end
+
+  // Take the power-up values, which no change announces.
+  initial begin
+    #0.5;
+    request_arrived = dut.u_registers.u_request_sync.d;
+    ack_arrived = dut.u_ring_node.u_ack_sync.d;
+    request_bundle_arrived = request_bundle;
+    ack_bundle_arrived = ack_bundle;
+  end
+
+  // Model the two first stages
+  logic request_stage = 1'b0;
+  logic ack_stage = 1'b0;
+  int request_waited = 0;
+  int ack_waited = 0;
+
+  always @(posedge dut.u_registers.u_request_sync.clk or negedge dut.u_registers.u_request_sync.rst_n) begin
+    if (dut.u_registers.u_request_sync.rst_n !== 1'b1) begin
+      request_stage <= 1'b0;
+      request_waited = 0;
+    end else if (request_arrived === request_stage) begin
+      request_waited = 0;
+    end else if (request_waited < request_late) begin
+      request_waited++;
+      note($sformatf("request first stage keeps %b, %0d clk edges late", request_stage, request_waited));
+    end else begin
+      request_stage <= request_arrived;
+      request_waited = 0;
+      note($sformatf("request first stage takes %b", request_arrived));
     end
   end
+
+  always @(posedge dut.u_ring_node.u_ack_sync.clk or negedge dut.u_ring_node.u_ack_sync.rst_n) begin
+    if (dut.u_ring_node.u_ack_sync.rst_n !== 1'b1) begin
+      ack_stage <= 1'b0;
+      ack_waited = 0;
+    end else if (ack_arrived === ack_stage) begin
+      ack_waited = 0;
+    end else if (ack_waited < ack_late) begin
+      ack_waited++;
+      note($sformatf("acknowledge first stage keeps %b, %0d ring_clk edges late", ack_stage, ack_waited));
+    end else begin
+      ack_stage <= ack_arrived;
+      ack_waited = 0;
+      note($sformatf("acknowledge first stage takes %b", ack_arrived));
+    end
+  end
+
+  // Drive the first stages and the far ends of the bundles
+  initial begin
+    force dut.u_registers.u_request_sync.meta = request_stage;
+    force dut.u_ring_node.u_ack_sync.meta = ack_stage;
+    force dut.u_registers.xreq_write = request_bundle_arrived[80];
+    force dut.u_registers.xreq_addr = request_bundle_arrived[79:64];
+    force dut.u_registers.xreq_wdata = request_bundle_arrived[63:0];
+    force dut.u_ring_node.xack_refused = ack_bundle_arrived[64];
+    force dut.u_ring_node.xack_rdata = ack_bundle_arrived[63:0];
+  end
+
+  // Record the completions and the falls of the acknowledge view
+  always @(negedge dut.u_ring_node.xfer_wait) begin
+    if (tracing)
+      wait_falls.push_back(int'(ring_edges - first_edge));
+  end
+
+  always @(negedge dut.u_ring_node.u_ack_sync.q) begin
+    if (tracing)
+      view_falls.push_back(int'(ring_edges - first_edge));
+  end
+
+  // Trace the handshake
+  always @(dut.u_ring_node.xfer_wait)
+    note($sformatf("ring node wait flag %b", dut.u_ring_node.xfer_wait));
+
+  always @(dut.u_registers.u_request_sync.d)
+    note($sformatf("request %b leaves the ring node", dut.u_registers.u_request_sync.d));
+
+  always @(request_arrived) begin
+    if (request_delay > 0.0)
+      note($sformatf("request %b reaches the core", request_arrived));
+  end
+
+  always @(dut.u_registers.request_sync)
+    note($sformatf("core sees request %b", dut.u_registers.request_sync));
+
+  always @(dut.u_ring_node.u_ack_sync.d)
+    note($sformatf("acknowledge %b leaves the core", dut.u_ring_node.u_ack_sync.d));
+
+  always @(ack_arrived) begin
+    if (ack_delay > 0.0)
+      note($sformatf("acknowledge %b reaches the ring node", ack_arrived));
+  end
+
+  always @(dut.u_ring_node.u_ack_sync.q)
+    note($sformatf("ring node sees acknowledge %b", dut.u_ring_node.u_ack_sync.q));
+
+  always @(request_bundle_arrived[79:64])
+    note($sformatf("core sees address %h", request_bundle_arrived[79:64]));
+
+  always @(ack_bundle_arrived)
+    note($sformatf("ring node sees answer %h, refused %b", ack_bundle_arrived[63:0], ack_bundle_arrived[64]));
 `endif
 
   // Resets at the minimum length
@@ -299,12 +443,27 @@ module ring_reset_race_tb;
       end
     end
   end
+
+  // Every completion in a pair run must follow exactly one core access of its own request.
+  longint accepted_at_request = 0;
+
+  always @(posedge dut.u_ring_node.xfer_wait)
+    accepted_at_request = accepted;
+
+  always @(negedge dut.u_ring_node.xfer_wait) begin
+    if (tracing && dut.u_ring_node.core_up === 1'b1)
+      check(accepted == accepted_at_request + 1, "completion before access",
+            $sformatf("the ring node completed after %0d core accesses of its request", accepted - accepted_at_request));
+  end
 `endif
 
   // Ring output monitor
 
   logic [7:0] out_bytes [12];
   logic [7:0] out_packet [12];
+  logic [7:0] short_packet [12];
+  logic [95:0] out_whole;
+  logic [95:0] out_log[$];
   int out_count = 0;
   longint out_packets = 0;
   bit awaiting = 1'b0;
@@ -315,16 +474,21 @@ module ring_reset_race_tb;
     if (ring_rst_n !== 1'b1) begin
       out_count = 0;
     end else if (ring_out_valid === 1'b1) begin
+      note($sformatf("byte %h out", ring_out_data));
       if (out_count < 12)
         out_bytes[out_count] = ring_out_data;
       out_count++;
       if (out_count == 12) begin
         check(awaiting, "ring port", "a packet left the node where none was sent");
         out_packet = out_bytes;
+        for (int k = 0; k < 12; k++)
+          out_whole[95 - 8*k -: 8] = out_bytes[k];
+        out_log.push_back(out_whole);
         out_packets++;
       end
     end else if (out_count > 0) begin
       if (out_count != 12 && out_count == short_length) begin
+        short_packet = out_bytes;
         short_packets++;
         short_length = 0;
       end else begin
@@ -337,7 +501,6 @@ module ring_reset_race_tb;
   // Ring master
 
   event packet_start;
-  longint first_edge = 0;
   longint last_in_edge = -100;
 
   task automatic ring_access(input bit write, input logic [15:0] address, input logic [63:0] data,
@@ -716,135 +879,368 @@ module ring_reset_race_tb;
     end_case();
   endtask
 
-  // Cut read, then a read at the minimum gap
-  // A catalog read cut after its address is followed, four idle cycles later, by a whole read of
-  // ID. With the first request and its acknowledge both taken late, the acknowledge can come too
-  // late for the second address load, and the node then refuses the second read while the core
-  // runs. That refusal is accepted. A second read that is done with other data than ID's, leaves
-  // with its data changed, or makes the core perform anything but the two reads fails.
-  // Note that an extra ring_clk edge at the acknowledge stands for up to a whole ring_clk cycle of
-  // delay. At 150 MHz that is more than the crossing bound of one clk period allows, so a refusal
-  // there shows the safe answer but not a case that the layout can reach.
-  localparam logic [15:0] CUT_ADDRESS = 16'h0105;
-  localparam logic [63:0] SECOND_DATA = 64'hA55A_0FF0_3CC3_9669;
-  localparam int CUT_LENGTH = 3;
-  localparam int CUT_IDLE = 4;
+  // Two packets at the minimum gap
+  // A first packet is followed after exactly four idle cycles by a whole read. Within the crossing
+  // bound the read must be done with the value read, because the node refuses only while the core
+  // is in reset or init. Beyond it the read may also be refused, with its data unchanged. In both
+  // the core performs each requested access once, in order, and nothing else.
+  localparam int CUT_AFTER_ADDRESS = 0;
+  localparam int CUT_AFTER_DATA = 1;
+  localparam int CUT_WRITE = 2;
+  localparam int WHOLE_WRITE = 3;
+  localparam int WHOLE_READ = 4;
+  localparam int PAIR_GAP = 4;
+  localparam int PAIR_LENGTH = 12 + PAIR_GAP + 12;
+  localparam logic [15:0] CATALOG_ENTRY = 16'h0105;
+  localparam logic [63:0] CATALOG_VALUE = 64'h0123_4567_89AB_CDEF;
+  localparam logic [63:0] FILLER = 64'hA55A_0FF0_3CC3_9669;
+  localparam real PHASE_MARGIN = 1.0;
 
-  string pair_outcomes[$];
+  // Releases before 1.4 perform a read as soon as its address is complete.
+  bit read_on_address = 1'b0;
 
-  task automatic cut_read_case(input int late);
-    logic [7:0] stream [CUT_LENGTH + CUT_IDLE + 12];
-    bit stream_valid [CUT_LENGTH + CUT_IDLE + 12];
+  logic [63:0] k2_now;
+  int pair_runs = 0;
+  int pair_served = 0;
+  int pair_refused = 0;
+  int pair_traced = 0;
+  int latest_done;
+  int latest_view_fall;
+  string pair_results[$];
+
+  function string pair_name(input int kind);
+    string name;
+    case (kind)
+      CUT_AFTER_ADDRESS: name = "cut read after its address, then read";
+      CUT_AFTER_DATA: name = "cut read after byte 3, then read";
+      CUT_WRITE: name = "write cut after byte 10, then read";
+      WHOLE_WRITE: name = "write, then read";
+      default: name = "read, then read";
+    endcase
+    return name;
+  endfunction
+
+  // Shift the ring clock
+  // One high phase of ring_clk is stretched so that the rising edge after next falls the given time
+  // after a rising edge of clk. The ring is idle here.
+  task automatic align_ring(input real phase);
+    real offset;
+    real stretch;
+    @(negedge ring_clk);
+    offset = $realtime + 1.5 * RING_PERIOD - clk_rise;
+    offset = offset - clk_period * $floor(offset / clk_period);
+    stretch = phase - offset;
+    if (stretch < 0.0)
+      stretch = stretch + clk_period;
+    ring_stretch = stretch;
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+  endtask
+
+  // judge one whole packet of the pair at the ports
+  task automatic judge_packet(input string which, input logic [7:0] sent [12], input logic [95:0] left,
+                              input logic [63:0] value, input bit in_bound, input string setting,
+                              output bit done);
+    logic [7:0] status;
+    logic [63:0] data;
+    logic [63:0] data_sent;
+    bit write;
+    write = sent[0][7];
+    status = left[7:0];
+    data = left[71:8];
+    for (int k = 0; k < 8; k++)
+      data_sent[63 - 8*k -: 8] = sent[3 + k];
+    check(left[95:88] === (sent[0] | 8'h40), "ring port", $sformatf("%s header left as %h", which, left[95:88]));
+    check(left[87:72] === {sent[1], sent[2]}, "ring port", $sformatf("%s address left as %h", which, left[87:72]));
+    done = status === DONE;
+    if (in_bound)
+      check(done, "served", $sformatf("%s left with status %h, %s", which, status, setting));
+    if (done) begin
+      check(data === (write ? data_sent : value), "read data",
+            $sformatf("%s left with data %h, expected %h, %s", which, data, write ? data_sent : value, setting));
+    end else begin
+      check(status === REFUSED, "unsafe outcome", $sformatf("%s left with status %h, %s", which, status, setting));
+      check(data === data_sent, "unsafe outcome",
+            $sformatf("%s refused with data %h, sent %h, %s", which, data, data_sent, setting));
+    end
+  endtask
+
+  task automatic pair_run(input int kind, input int delays, input int request_edges, input int ack_edges,
+                          input real phase, input bit in_bound);
+    logic [7:0] first [12];
+    logic [7:0] second [12];
+    logic [7:0] stream [PAIR_LENGTH];
+    bit stream_valid [PAIR_LENGTH];
+    logic [16:0] wanted[$];
+    string labels[$];
+    logic [16:0] access;
+    logic [15:0] second_address;
+    logic [63:0] second_value;
+    logic [95:0] left;
+    int first_length;
     int second_start;
     int log_start;
+    int failures_before;
+    int access_failures;
+    int count;
     longint out_at_start;
     longint short_at_start;
     longint timeout;
-    logic [7:0] status;
-    logic [63:0] data;
-    logic [16:0] access;
+    bit first_done;
+    bit second_done;
+    bit cut;
+    bit write;
+    real measured;
+    string setting;
     string outcome;
-    int reads;
-    int writes;
-    start_case($sformatf("cut read then read, late capture %0d", late), 0, 0);
 
-    // build the byte stream of both packets
-    second_start = CUT_LENGTH + CUT_IDLE;
-    foreach (stream[k]) begin
-      stream[k] = 8'h00;
-      stream_valid[k] = k < CUT_LENGTH || k >= second_start;
-    end
-    stream[1] = CUT_ADDRESS[15:8];
-    stream[2] = CUT_ADDRESS[7:0];
-    stream[second_start + 1] = ID[15:8];
-    stream[second_start + 2] = ID[7:0];
+    // set the crossing
+    request_delay = delays[0] ? clk_period : 0.0;
+    ack_delay = delays[1] ? clk_period : 0.0;
+    request_bundle_delay = delays[2] ? clk_period : 0.0;
+    ack_bundle_delay = delays[3] ? clk_period : 0.0;
+    request_late = request_edges;
+    ack_late = ack_edges;
+    pair_runs++;
+    failures_before = case_failures;
+
+    // build both packets
+    cut = kind == CUT_AFTER_ADDRESS || kind == CUT_AFTER_DATA || kind == CUT_WRITE;
+    write = kind == CUT_WRITE || kind == WHOLE_WRITE;
+    first_length = kind == CUT_AFTER_ADDRESS ? 3 : kind == CUT_AFTER_DATA ? 4 : kind == CUT_WRITE ? 11 : 12;
+    second_start = first_length + PAIR_GAP;
+    first[0] = write ? 8'h80 : 8'h00;
+    first[1] = write ? K2[15:8] : CATALOG_ENTRY[15:8];
+    first[2] = write ? K2[7:0] : CATALOG_ENTRY[7:0];
     for (int k = 0; k < 8; k++)
-      stream[second_start + 3 + k] = SECOND_DATA[63 - 8*k -: 8];
+      first[3 + k] = write ? 8'h00 : FILLER[63 - 8*k -: 8];
+    if (write) begin
+      first[9] = 8'h30 + 8'(pair_runs % 32);
+      first[10] = 8'(pair_runs);
+    end
+    first[11] = 8'h00;
+    second_address = write ? K2 : ID;
+    second[0] = 8'h00;
+    second[1] = second_address[15:8];
+    second[2] = second_address[7:0];
+    for (int k = 0; k < 8; k++)
+      second[3 + k] = FILLER[63 - 8*k -: 8];
+    second[11] = 8'h00;
+    foreach (stream[k]) begin
+      stream_valid[k] = k < first_length || (k >= second_start && k < second_start + 12);
+      stream[k] = k < first_length ? first[k] : stream_valid[k] ? second[k - second_start] : 8'h00;
+    end
 
-    // wait for the gap after the setup read
+    // wait for the gap after the last packet and place the ring edges
     @(posedge ring_clk);
     while (ring_edges + 1 <= last_in_edge + RING_GAP)
       @(posedge ring_clk);
+    align_ring(phase);
+    measured = $realtime - clk_rise;
+    setting = $sformatf("request %0.3f ns %0d late, acknowledge %0.3f ns %0d late, bundles %0.3f and %0.3f ns, phase %0.2f ns",
+                        request_delay, request_late, ack_delay, ack_late, request_bundle_delay, ack_bundle_delay,
+                        measured);
     #1.0;
+    trace_lines.delete();
+    wait_falls.delete();
+    view_falls.delete();
+    tracing = 1'b1;
     first_edge = ring_edges + 1;
     out_at_start = out_packets;
     short_at_start = short_packets;
     log_start = access_log.size();
-    short_length = CUT_LENGTH;
+    short_length = cut ? first_length : 0;
     awaiting = 1'b1;
-    request_late = late;
-    ack_late = late;
+    requested += kind == CUT_WRITE || kind == CUT_AFTER_ADDRESS && !read_on_address ? 1 : 2;
 
-    // Drive both packets. Each read is requested at the edge after its byte 2.
+    // drive both packets
     foreach (stream[k]) begin
       ring_in_valid = stream_valid[k];
       ring_in_data = stream[k];
       @(posedge ring_clk);
-      if (ring_edges == first_edge + 3 || ring_edges == first_edge + second_start + 3)
-        requested++;
       #1.0;
     end
     ring_in_valid = 1'b0;
     ring_in_data = 8'h00;
     last_in_edge = ring_edges;
 
-    // wait for the second packet and for any late core access
+    // wait for the packets and for any late core access
     timeout = ring_edges + 40;
-    while (out_packets == out_at_start && ring_edges < timeout)
+    while (out_packets < out_at_start + (cut ? 1 : 2) && ring_edges < timeout)
       @(posedge ring_clk);
     repeat (8) @(posedge ring_clk);
     awaiting = 1'b0;
-    check(short_packets == short_at_start + 1, "ring port",
-          $sformatf("the cut read did not leave as %0d bytes", CUT_LENGTH));
-    check(out_packets == out_at_start + 1, "ring port", "the second read never left the node");
+    tracing = 1'b0;
+    short_length = 0;
 
-    // judge the second read at the ports
-    status = out_packet[11];
-    for (int k = 0; k < 8; k++)
-      data[63 - 8*k -: 8] = out_packet[3 + k];
-    check(out_packet[0] === 8'h40, "ring port", $sformatf("header left as %h", out_packet[0]));
-    check(out_packet[1] === ID[15:8] && out_packet[2] === ID[7:0], "ring port", "address changed");
-    if (status === DONE && data === ID_VALUE) begin
-      outcome = "served";
-    end else if (status === REFUSED && data === SECOND_DATA) begin
-      outcome = "refused";
+    // judge the packets at the ports
+    first_done = 1'b0;
+    second_done = 1'b0;
+    if (cut) begin
+      check(short_packets == short_at_start + 1, "ring port",
+            $sformatf("the cut packet did not leave as %0d bytes, %s", first_length, setting));
+      // A byte leaves seven edges after it arrives, so bytes 0 to 3 of the cut write have left
+      // before the cut and keep their changes. Of these only the header changes (spent bit).
+      for (int k = 0; k < first_length; k++)
+        check(short_packet[k] === (k == 0 && first_length > 7 ? first[0] | 8'h40 : first[k]), "ring port",
+              $sformatf("byte %0d of the cut packet left as %h, sent %h", k, short_packet[k], first[k]));
+    end
+    if (out_packets != out_at_start + (cut ? 1 : 2)) begin
+      check(1'b0, "ring port", $sformatf("%0d of %0d whole packets left the node, %s", out_packets - out_at_start,
+                                      cut ? 1 : 2, setting));
     end else begin
-      outcome = "unsafe";
-      check(1'b0, "unsafe outcome", $sformatf("second read left with status %h and data %h", status, data));
+      if (!cut) begin
+        left = out_log[out_log.size() - 2];
+        judge_packet(kind == WHOLE_WRITE ? "first write" : "first read", first, left, CATALOG_VALUE, in_bound,
+                     setting, first_done);
+      end
+      if (kind == WHOLE_WRITE && first_done) begin
+        k2_now = {48'd0, first[9], first[10]};
+      end
+      second_value = write ? k2_now : ID_VALUE;
+      left = out_log[out_log.size() - 1];
+      judge_packet("second read", second, left, second_value, in_bound, setting, second_done);
     end
 
     // judge the core accesses
     if (INSIDE) begin
-      reads = 0;
-      writes = 0;
+      access_failures = case_failures;
+      if (kind == CUT_AFTER_DATA || kind == CUT_AFTER_ADDRESS && read_on_address) begin
+        wanted.push_back({1'b0, CATALOG_ENTRY});
+        labels.push_back("the cut read");
+      end
+      if (kind == WHOLE_READ && first_done) begin
+        wanted.push_back({1'b0, CATALOG_ENTRY});
+        labels.push_back("the first read");
+      end
+      if (kind == WHOLE_WRITE && first_done) begin
+        wanted.push_back({1'b1, K2});
+        labels.push_back("the first write");
+      end
+      if (second_done) begin
+        wanted.push_back({1'b0, second_address});
+        labels.push_back("the second read");
+      end
+
+      // every access must be one that was requested and answered
       for (int k = log_start; k < access_log.size(); k++) begin
         access = access_log[k];
-        if (access[16]) begin
-          writes++;
-        end else begin
-          reads++;
-          if (reads == 1)
-            check(access[15:0] == CUT_ADDRESS, "cut read", $sformatf("the first core read is of %h", access[15:0]));
-          else
-            check(access[15:0] == ID, "repeated access", $sformatf("core read %0d of the pair is of %h", reads,
-                                                                   access[15:0]));
+        count = 0;
+        foreach (wanted[j])
+          if (wanted[j] == access)
+            count++;
+        if (count > 0)
+          continue;
+        if (cut && access[16])
+          check(1'b0, "write for a cut packet", $sformatf("the core wrote %h, %s", access[15:0], setting));
+        else if (kind == CUT_AFTER_ADDRESS && access == {1'b0, CATALOG_ENTRY})
+          check(1'b0, "cut read", $sformatf("the read cut after its address was performed, %s", setting));
+        else if (access == {1'b0, second_address})
+          check(1'b0, "refused but performed", $sformatf("the second read was refused and performed, %s", setting));
+        else if (!cut && access == {write, first[1], first[2]})
+          check(1'b0, "refused but performed", $sformatf("the first packet was refused and performed, %s", setting));
+        else
+          check(1'b0, "unrequested access", $sformatf("the core performed %s %h, %s", access_kind(access[16]),
+                                                      access[15:0], setting));
+      end
+
+      // every requested and answered access must be performed once, in order
+      foreach (wanted[j]) begin
+        count = 0;
+        for (int k = log_start; k < access_log.size(); k++)
+          if (access_log[k] == wanted[j])
+            count++;
+        if (count > 1)
+          check(1'b0, "repeated access", $sformatf("the core performed %s %0d times, %s", labels[j], count, setting));
+        else if (count == 0 && labels[j] == "the cut read")
+          check(1'b0, "cut read", $sformatf("the read cut after byte %0d was not performed, %s", first_length - 1,
+                                            setting));
+        else if (count == 0)
+          check(1'b0, "done without access", $sformatf("%s was done with no core access behind it, %s", labels[j],
+                                                       setting));
+      end
+      if (case_failures == access_failures)
+        foreach (wanted[j])
+          check(access_log[log_start + j] == wanted[j], "access order",
+                $sformatf("core access %0d of the pair is %h where %s was expected, %s", j, access_log[log_start + j],
+                          labels[j], setting));
+    end
+
+    // Keep the latest completion of the first transfer and the latest fall of its acknowledge in
+    // the node's view, counted in ring_clk edges from byte 0 of the second packet.
+    if (INSIDE && kind != CUT_WRITE && (kind != CUT_AFTER_ADDRESS || read_on_address) && wait_falls.size() > 0) begin
+      if (wait_falls[0] - second_start > latest_done)
+        latest_done = wait_falls[0] - second_start;
+      foreach (view_falls[k])
+        if (view_falls[k] >= wait_falls[0]) begin
+          if (view_falls[k] - second_start > latest_view_fall)
+            latest_view_fall = view_falls[k] - second_start;
+          break;
+        end
+    end
+
+    // report the run
+    outcome = second_done ? "served" : "refused";
+    if (second_done)
+      pair_served++;
+    else
+      pair_refused++;
+    $display("  run %0d: %s: second read %s", pair_runs, setting, outcome);
+    if (case_failures > failures_before && pair_traced < 2) begin
+      pair_traced++;
+      $display("  trace of run %0d from byte 0 of the first packet:", pair_runs);
+      foreach (trace_lines[k])
+        $display("%s", trace_lines[k]);
+    end
+  endtask
+
+  task automatic pair_case(input int kind, input bit beyond);
+    real phases [3];
+    int sides [3][2];
+    start_case({pair_name(kind), beyond ? ", capture beyond the bound" : ""}, 0, 0);
+    expect_write(CATALOG_ENTRY, CATALOG_VALUE, "setup");
+    k2_now = K2_RESET;
+    pair_runs = 0;
+    pair_served = 0;
+    pair_refused = 0;
+    pair_traced = 0;
+    latest_done = -100;
+    latest_view_fall = -100;
+    phases = '{PHASE_MARGIN, clk_period / 2.0, clk_period - PHASE_MARGIN};
+    sides = '{'{2, 2}, '{2, 0}, '{0, 2}};
+
+    // Sweep the crossing. Within the bound every wire is at zero delay or at the bound, and either
+    // first stage on time or one edge late. Beyond it one or both first stages are two edges late.
+    foreach (phases[p]) begin
+      if (!INSIDE) begin
+        pair_run(kind, 0, 0, 0, phases[p], 1'b1);
+      end else if (!beyond) begin
+        for (int delays = 0; delays < 16; delays++)
+          for (int late = 0; late < 4; late++)
+            pair_run(kind, delays, late % 2, late / 2, phases[p], 1'b1);
+      end else begin
+        foreach (sides[s]) begin
+          pair_run(kind, 0, sides[s][0], sides[s][1], phases[p], 1'b0);
+          pair_run(kind, 15, sides[s][0], sides[s][1], phases[p], 1'b0);
         end
       end
-      check(writes == 0, "unsafe outcome", $sformatf("the core performed %0d writes for two reads", writes));
-      check(reads >= 1, "cut read", "not performed");
-      check(reads <= 2, "repeated access", $sformatf("the core performed %0d reads for two", reads));
-      if (outcome == "served")
-        check(reads == 2, "unsafe outcome", "the second read was done with no core read behind it");
-      else if (outcome == "refused")
-        check(reads == 1, "unsafe outcome", "the second read was refused but performed");
     end
-    $display("  second read %s at %0.3f ns, late capture %0d: status %h data %h", outcome, clk_period, late,
-             status, data);
-    case_outcome = {"second read ", outcome};
-    pair_outcomes.push_back($sformatf("late capture %0d: %s", late, outcome));
 
-    // show that the node and the core take the next read
-    expect_read(ID, 64'hFFFF_FFFF_FFFF_FFFF, ID_VALUE, "read after the pair");
+    // take the next read at the nominal crossing
+    request_delay = 0.0;
+    ack_delay = 0.0;
+    request_bundle_delay = 0.0;
+    ack_bundle_delay = 0.0;
+    request_late = 0;
+    ack_late = 0;
+    expect_read(ID, 64'hFFFF_FFFF_FFFF_FFFF, ID_VALUE, "read after the pairs");
+    case_outcome = $sformatf("%0d runs, second read served in %0d, refused in %0d", pair_runs, pair_served,
+                             pair_refused);
+    if (latest_done > -100)
+      $display("  latest completion of the first transfer at ring edge %0d, latest fall of its acknowledge view at %0d",
+               latest_done, latest_view_fall);
+    pair_results.push_back($sformatf("%s%s at %0.3f ns: %s", pair_name(kind), beyond ? ", beyond the bound" : "",
+                                     clk_period, case_outcome));
     end_case();
   endtask
 
@@ -852,6 +1248,7 @@ module ring_reset_race_tb;
 
   initial begin
     trace = $test$plusargs("trace");
+    read_on_address = $test$plusargs("read_on_address");
     void'($value$plusargs("case=%d", selected));
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -872,17 +1269,18 @@ module ring_reset_race_tb;
           core_reset_case(point, late);
         case_index++;
       end
-    for (int late = 0; late <= (INSIDE ? 2 : 0); late++) begin
-      if (selected < 0 || selected == case_index)
-        cut_read_case(late);
-      case_index++;
-    end
+    for (int kind = CUT_AFTER_ADDRESS; kind <= WHOLE_READ; kind++)
+      for (int beyond = 0; beyond <= (INSIDE ? 1 : 0); beyond++) begin
+        if (selected < 0 || selected == case_index)
+          pair_case(kind, beyond);
+        case_index++;
+      end
 
     $display("%0d cases, %0d failed, %0d cycles", case_index, failed_cases.size(), cycle);
     if (INSIDE)
       $display("%0d core accesses for %0d requests", accepted, requested);
-    foreach (pair_outcomes[k])
-      $display("  cut read then read at %0.3f ns, %s", clk_period, pair_outcomes[k]);
+    foreach (pair_results[k])
+      $display("  %s", pair_results[k]);
     foreach (failed_cases[k])
       $display("  failed: %s", failed_cases[k]);
     if (failures == 0) begin
