@@ -5,19 +5,21 @@ set -u
 cd "$(dirname "$0")/.."
 
 usage() {
-  echo "usage: $0 --top TOP --bench FILE [--expect-check TEXT]... DESIGN_FILE..." >&2
+  echo "usage: $0 --top TOP --bench FILE [--plusarg +ARG]... [--expect-check TEXT]... DESIGN_FILE..." >&2
   exit 2
 }
 
 top=""
 bench=""
 expected=()
+plusargs=()
 designs=()
 while [ $# -gt 0 ]; do
   case $1 in
     --top) top=$2; shift 2 ;;
     --bench) bench=$2; shift 2 ;;
     --expect-check) expected+=("$2"); shift 2 ;;
+    --plusarg) plusargs+=("$2"); shift 2 ;;
     -*) usage ;;
     *) designs+=("$1"); shift ;;
   esac
@@ -60,10 +62,10 @@ EOF
   log=$build/poppy.log
 
   # run the bench and show its progress
-  echo "running $top on $design at $period ns"
+  echo "running $top on $design at $period ns ${plusargs[*]}"
   start=$(date +%s.%N)
   timeout "$seconds" poppy sim -f "$build/files.f" --top "$top" --threads 4 --cache "$build/cache" \
-    "+period_ns=$period" 2>&1 | tee "$log" | grep --line-buffered -E '^case |^CHECK FAIL|^BENCH|^FATAL|error'
+    "${plusargs[@]}" "+period_ns=$period" 2>&1 | tee "$log" | grep --line-buffered -E '^case |^CHECK FAIL|^BENCH|^FATAL|error'
   status=${PIPESTATUS[0]}
   elapsed=$(echo "$(date +%s.%N) - $start" | bc)
 
