@@ -32,7 +32,7 @@ STAGE_ENV := DESIGN_NAME GRADE CLOCK_PERIOD PLATFORM_DIR TECH_LEF SC_LEF ADDITIO
 
 STAMP := python3 flow/stamp.py
 
-.PHONY: all lint bench bench-ring-reset bench-ring-reset-fail model-check synth floorplan place cts route eco final views ci ci-signoff place-checks \
+.PHONY: all lint bench bench-ring-reset bench-ring-reset-fail bench-ring-reset-served-fail model-check synth floorplan place cts route eco final views ci ci-signoff place-checks \
   equiv early floorplan-check picture signoff clean FORCE
 
 all: final
@@ -44,19 +44,26 @@ lint:
 bench:
 	$(BENCH_COMMAND)
 
-# Reset races between the ring and the core (review row R35)
-# Release 1.3 must pass at both grades' core periods. Release 1.2 must fail where the late ring reset
-# view lets the core perform the last COMMIT a second time. A read that follows a cut read at the
-# minimum gap may be served or refused, and each case line shows which.
+# Reset races between the ring and the core (review rows R35 and R44)
+# Release 1.4 must pass at both grades' core periods. Release 1.2 must fail where the late ring reset
+# view lets the core perform the last COMMIT a second time, and release 1.3 where it refuses the read
+# that follows a read cut after its address within the crossing bound. Both older releases perform a
+# read once its address is complete, which +read_on_address tells the bench.
 RING_RESET_BENCH := --top ring_reset_race_tb --bench tb/ring_reset_race_tb.sv
 RING_RESET_R35 := [ring reset after completion, late capture 2]
+RING_RESET_R44 := [cut read after its address, then read]
 
 bench-ring-reset:
-	$(RING_RESET_COMMAND) $(RING_RESET_BENCH) eco/design.json eco/design_150.json
+	$(RING_RESET_COMMAND) $(RING_RESET_BENCH) eco/metal_fix/design.json eco/metal_fix/design_150.json
 
 bench-ring-reset-fail:
-	$(RING_RESET_COMMAND) $(RING_RESET_BENCH) --expect-check '$(RING_RESET_R35) repeated access' \
-	  --expect-check '$(RING_RESET_R35) commit_pending' design.json design_150.json
+	$(RING_RESET_COMMAND) $(RING_RESET_BENCH) --plusarg +read_on_address \
+	  --expect-check '$(RING_RESET_R35) repeated access' --expect-check '$(RING_RESET_R35) commit_pending' \
+	  design.json design_150.json
+
+bench-ring-reset-served-fail:
+	$(RING_RESET_COMMAND) $(RING_RESET_BENCH) --plusarg +read_on_address \
+	  --expect-check '$(RING_RESET_R44) served' eco/design.json
 
 # Synthesis
 synth: $(RESULTS_DIR)/1_synth.v

@@ -22,8 +22,9 @@ STEPS = [
     ("proof of the sweep slot mutant", "proof-sweep-slot", None, None),
     ("patched copies of the RTL and constraints", "eco-sources-check", None, None),
     ("comparison of release 1.3 with release 1.2", "compare-release-1-2", None, None),
-    ("reset race bench on release 1.3", "bench-ring-reset", None, None),
+    ("reset race bench on release 1.4", "bench-ring-reset", None, None),
     ("reset race bench seen to fail on release 1.2", "bench-ring-reset-fail", None, None),
+    ("reset race bench seen to refuse on release 1.3", "bench-ring-reset-served-fail", None, None),
     ("proof of the ring crossing", "proof-ring-crossing", None, None),
     ("ring crossing proof seen to fail", "proof-ring-crossing-fail", None, None),
 ]
