@@ -1167,7 +1167,9 @@ module ring_reset_race_tb;
     end
 
     // Keep the latest completion of the first transfer and the latest fall of its acknowledge in
-    // the node's view, counted in ring_clk edges from byte 0 of the second packet.
+    // the node's view, counted in ring_clk edges from byte 0 of the second packet. The read is
+    // served only if the first transfer is done by edge 1, and release 1.4 needs the view low by
+    // edge 5, two edges after the read's request rises.
     if (INSIDE && kind != CUT_WRITE && (kind != CUT_AFTER_ADDRESS || read_on_address) && wait_falls.size() > 0) begin
       if (wait_falls[0] - second_start > latest_done)
         latest_done = wait_falls[0] - second_start;
@@ -1237,8 +1239,8 @@ module ring_reset_race_tb;
     case_outcome = $sformatf("%0d runs, second read served in %0d, refused in %0d", pair_runs, pair_served,
                              pair_refused);
     if (latest_done > -100)
-      $display("  latest completion of the first transfer at ring edge %0d, latest fall of its acknowledge view at %0d",
-               latest_done, latest_view_fall);
+      case_outcome = {case_outcome, $sformatf(", first transfer done by edge %0d, its acknowledge view low by edge %0d",
+                                              latest_done, latest_view_fall)};
     pair_results.push_back($sformatf("%s%s at %0.3f ns: %s", pair_name(kind), beyond ? ", beyond the bound" : "",
                                      clk_period, case_outcome));
     end_case();
