@@ -602,8 +602,9 @@ compare-release-1-3: $(ECO_RESULTS_DIR)/1_synth.v $(METAL_FIX_RESULTS_DIR)/1_syn
 # period, and the first stage takes it at the edge after it arrives or one edge later. The bundles are
 # connected directly. The first two runs leave the ring input free; the service runs keep it to packets
 # of 12 bytes and packets cut short, with gaps of at least four cycles. The second run lags the wires
-# into the ring node by up to two core cycles instead, as release 1.3's second run did. The four runs
-# take about ten minutes together, most of it in the served run.
+# into the ring node by up to two core cycles instead, as release 1.3's second run did. The service of
+# packets is proved for the status byte and the data bytes in runs of their own, which take about five
+# minutes each, side by side.
 # proof-ring-crossing-fail runs the harness on older RTL and on planted faults, and passes only when each
 # fails on its own property: release 1.2 performing a completed access again after a ring reset (row R35,
 # a bounded search in which the ring reset falls only while the ring node holds a completed transfer),
@@ -615,7 +616,7 @@ compare-release-1-3: $(ECO_RESULTS_DIR)/1_synth.v $(METAL_FIX_RESULTS_DIR)/1_syn
 RING_CROSSING_DIR := $(abspath build/ring_crossing)
 RING_CROSSING_SOURCES := $(RING_CROSSING_DIR)/sources
 RING_CROSSING_JOB := $(RING_CROSSING_DIR)/ring_crossing
-RING_CROSSING_PROOFS := prove prove_any_input served handshake
+RING_CROSSING_PROOFS := prove prove_any_input served_status served_data handshake
 RING_CROSSING_FAULTS := release_1_2 served_release_1_3 handshake_release_1_3 hang_release_1_3 accept_ignores_ack \
   complete_unaged read_at_address
 
@@ -634,7 +635,7 @@ ring-crossing-sources: eco-sources-check
 	! cmp -s $(METAL_FIX_DIR)/rtl/tde_ring_node.sv $(RING_CROSSING_SOURCES)/tde_ring_node_read_at_address.sv
 
 proof-ring-crossing: eco-sources-check
-	cd formal/ring_crossing && sby -f -j 4 --prefix $(RING_CROSSING_JOB) ring_crossing.sby $(RING_CROSSING_PROOFS)
+	cd formal/ring_crossing && sby -f -j 5 --prefix $(RING_CROSSING_JOB) ring_crossing.sby $(RING_CROSSING_PROOFS)
 	for task in $(RING_CROSSING_PROOFS); do grep -q '^PASS' $(RING_CROSSING_JOB)_$$task/status || exit 1; done
 	grep 'Property proved\|DONE (PASS' $(foreach task,$(RING_CROSSING_PROOFS),$(RING_CROSSING_JOB)_$(task)/logfile.txt)
 

@@ -448,16 +448,18 @@ module ring_crossing_harness (
   assign answer_byte = ring_tick && normal_edges >= 6'd34 && u_ring_node.valid[7] && u_ring_node.out_take
                        && !u_ring_node.keep;
 
-`ifdef CHECK_SERVED
   always_comb begin
+`ifdef CHECK_SERVED_STATUS
     if (answer_byte && u_ring_node.out_count == 4'd11) begin
       served_status: assert (u_ring_node.read_ok && !u_ring_node.refused);
     end
+`endif
+`ifdef CHECK_SERVED_DATA
     if (answer_byte && !u_ring_node.out_write && u_ring_node.out_count >= 4'd3 && u_ring_node.out_count <= 4'd10) begin
       served_data: assert (u_ring_node.read_ok);
     end
-  end
 `endif
+  end
 
   // Bound the handshake
   // Each request must fall and the acknowledge with it within HANDSHAKE_EDGES ring edges of its rise,
