@@ -18,6 +18,10 @@ LINT_COMMAND = $(SYNTHESIS) lint --rules chip --top $(DESIGN_NAME) --empty-black
 ROUTER_HOOKS := tools/router_hooks.tcl
 export ROUTER_HOOKS
 
+# Check hooks that the metal fix stages source, for checks of the router's own
+CHECK_HOOKS := tools/check_hooks.tcl
+export CHECK_HOOKS
+
 # Layout stages, one session each
 LAYOUT_COMMAND = $(ROUTER) -exit -no_init -no_splash -threads $(NUM_CORES) $(1)
 
