@@ -494,6 +494,30 @@ $(FINAL).odb: $(RESULTS_DIR)/8_change.odb FORCE
 
 $(FINAL).def $(FINAL).v $(FINAL).gds: $(FINAL).odb ;
 
+# Metal fix on the release 1.3 layout
+# The fix starts from the change's final database and changes only pin connections and wires: spare cells
+# of the ring node take up the new logic, and the nets whose pins changed are routed again on Metal2 and
+# Metal3 in a session of their own, with every other wire held. Its stages write their own final layout,
+# which FINAL_STAGE does not name yet.
+METAL_FIX_START := $(RESULTS_DIR)/9_final
+METAL_FIX_SCRIPTS := flow/scripts/metal_fix.tcl flow/scripts/metal_fix_settings.tcl flow/scripts/metal_fix_edit.tcl \
+  flow/scripts/metal_fix_route.tcl flow/scripts/change_edit.tcl flow/scripts/corners.tcl
+METAL_FIX_ROUTE_SESSION = $(call LAYOUT_COMMAND,flow/scripts/metal_fix_route.tcl)
+METAL_FIX_CONSTRAINTS := $(ECO_CONSTRAINTS) $(ECO_SDC_SHIFT_FILE)
+
+.PHONY: metal-fix
+
+metal-fix: $(RESULTS_DIR)/10_metal_fix.odb
+
+$(RESULTS_DIR)/10_metal_fix.odb: $(METAL_FIX_START).odb FORCE
+	@SDC_FILE=$(ECO_SDC_FILE) SDC_SHIFT_FILE=$(ECO_SDC_SHIFT_FILE) METAL_FIX_ROUTE_SESSION='$(METAL_FIX_ROUTE_SESSION)' \
+	  $(STAMP) $(STAMP_DIR)/metal_fix.json --name metal-fix --log $(LOG_DIR)/metal_fix.log \
+	  --inputs $< $(wildcard $(STAGE_COMMON) $(METAL_FIX_SCRIPTS) $(CHECK_HOOKS)) $(METAL_FIX_CONSTRAINTS) \
+	  --env $(CHANGE_ENV) METAL_FIX_ROUTE_SESSION --outputs $@ $(RESULTS_DIR)/10_metal_fix.def \
+	  $(RESULTS_DIR)/metal_fix/nets.txt -- $(call LAYOUT_COMMAND,flow/scripts/metal_fix.tcl)
+
+$(RESULTS_DIR)/metal_fix/nets.txt: $(RESULTS_DIR)/10_metal_fix.odb ;
+
 # Equivalence of the changed layout with the patched RTL
 .PHONY: eco-equiv
 
