@@ -500,12 +500,13 @@ $(FINAL).def $(FINAL).v $(FINAL).gds: $(FINAL).odb ;
 # Metal3 in a session of their own, with every other wire held. Its stages write their own final layout,
 # which FINAL_STAGE does not name yet.
 METAL_FIX_START := $(RESULTS_DIR)/9_final
+METAL_FIX_FINAL := $(RESULTS_DIR)/11_final
 METAL_FIX_SCRIPTS := flow/scripts/metal_fix.tcl flow/scripts/metal_fix_settings.tcl flow/scripts/metal_fix_edit.tcl \
   flow/scripts/metal_fix_route.tcl flow/scripts/change_edit.tcl flow/scripts/corners.tcl
 METAL_FIX_ROUTE_SESSION = $(call LAYOUT_COMMAND,flow/scripts/metal_fix_route.tcl)
 METAL_FIX_CONSTRAINTS := $(ECO_CONSTRAINTS) $(ECO_SDC_SHIFT_FILE)
 
-.PHONY: metal-fix
+.PHONY: metal-fix metal-fix-final
 
 metal-fix: $(RESULTS_DIR)/10_metal_fix.odb
 
@@ -517,6 +518,31 @@ $(RESULTS_DIR)/10_metal_fix.odb: $(METAL_FIX_START).odb FORCE
 	  $(RESULTS_DIR)/metal_fix/nets.txt -- $(call LAYOUT_COMMAND,flow/scripts/metal_fix.tcl)
 
 $(RESULTS_DIR)/metal_fix/nets.txt: $(RESULTS_DIR)/10_metal_fix.odb ;
+
+# Final database and streams of the metal fix
+METAL_FIX_FINAL_SCRIPTS := flow/scripts/metal_fix_final.tcl flow/scripts/metal_fix_settings.tcl flow/scripts/corners.tcl \
+  flow/scripts/gds_merge.py flow/checks/layer_changes.py
+
+metal-fix-final: $(METAL_FIX_FINAL).odb
+
+$(METAL_FIX_FINAL).odb: $(RESULTS_DIR)/10_metal_fix.odb FORCE
+	@SDC_FILE=$(ECO_SDC_FILE) SDC_SHIFT_FILE=$(ECO_SDC_SHIFT_FILE) $(STAMP) $(STAMP_DIR)/metal_fix_final.json \
+	  --name metal-fix-final --log $(LOG_DIR)/metal_fix_final.log --inputs $< $(METAL_FIX_START).def \
+	  $(RESULTS_DIR)/metal_fix/nets.txt $(wildcard $(STAGE_COMMON) $(METAL_FIX_FINAL_SCRIPTS) $(CHECK_HOOKS)) \
+	  $(METAL_FIX_CONSTRAINTS) --env $(CHANGE_ENV) \
+	  --outputs $@ $(METAL_FIX_FINAL).def $(METAL_FIX_FINAL).v $(METAL_FIX_FINAL).gds \
+	  $(METAL_FIX_FINAL).spef $(METAL_FIX_FINAL)_slow.spef $(METAL_FIX_FINAL)_fast.spef \
+	  -- $(call LAYOUT_COMMAND,flow/scripts/metal_fix_final.tcl)
+
+$(METAL_FIX_FINAL).def $(METAL_FIX_FINAL).v $(METAL_FIX_FINAL).gds: $(METAL_FIX_FINAL).odb ;
+
+# Layers changed by the metal fix
+# The check first sees a copy of the start layout with one Metal4 wire moved fail.
+.PHONY: layer-changes
+
+layer-changes: $(METAL_FIX_FINAL).def
+	python3 flow/checks/layer_changes.py --self-test $(METAL_FIX_START).def
+	python3 flow/checks/layer_changes.py $(METAL_FIX_START).def $< --nets $(RESULTS_DIR)/metal_fix/nets.txt
 
 # Equivalence of the changed layout with the patched RTL
 .PHONY: eco-equiv
