@@ -536,6 +536,16 @@ $(METAL_FIX_FINAL).odb: $(RESULTS_DIR)/10_metal_fix.odb FORCE
 
 $(METAL_FIX_FINAL).def $(METAL_FIX_FINAL).v $(METAL_FIX_FINAL).gds: $(METAL_FIX_FINAL).odb ;
 
+# Logic of the metal fix
+# The fan-in of the ring node's wait flag and of the two flops that the fix reuses, before and after it.
+METAL_FIX_PINS := u_ring_node.xfer_wait$$_DFFE_PP0P_/D u_ring_node.ack_sync$$_DFF_PP0_/D u_ring_node.ack_last$$_DFF_PP0_/D
+
+.PHONY: metal-fix-logic
+
+metal-fix-logic: $(METAL_FIX_FINAL).v
+	python3 flow/reports/fan_in.py --depth 4 $(METAL_FIX_START).v $(foreach pin,$(METAL_FIX_PINS),'$(pin)')
+	python3 flow/reports/fan_in.py --depth 4 $< $(foreach pin,$(METAL_FIX_PINS),'$(pin)')
+
 # Layers changed by the metal fix
 # The check first sees a copy of the start layout with one Metal4 wire moved fail.
 .PHONY: layer-changes
