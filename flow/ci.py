@@ -16,6 +16,7 @@ GRADE_STEPS = [
     ("routing and the change of release 1.3", "change-final", "place"),
     ("equivalence of the changed netlist with the patched RTL", "eco-equiv", "change-final"),
     ("early sign-off on the changed DEF", "early", "change-final"),
+    ("metal fix of release 1.4 and its changed layers", "layer-changes", "change-final"),
 ]
 STEPS = [
     ("reference model checks", "model-check", None, None),
