@@ -11,8 +11,9 @@ SCRIPTS_DIR := flow/scripts
 SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
 
 # Final layout
-# Release 1.3 hands off the layout of the change stage, which starts from the base's 7_final.
-FINAL_STAGE := 9_final
+# Release 1.4 hands off the layout of the metal fix, which starts from release 1.3's 9_final, the layout
+# of the change stage, which in turn starts from the base's 7_final.
+FINAL_STAGE := 11_final
 FINAL := $(RESULTS_DIR)/$(FINAL_STAGE)
 export FINAL_STAGE
 
@@ -134,9 +135,9 @@ $(RESULTS_DIR)/7_final.def $(RESULTS_DIR)/7_final.v $(RESULTS_DIR)/7_final.gds: 
 VIEWS_DIR := $(RESULTS_DIR)/views
 VIEWS := $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc \
   $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
-VIEWS_SESSION_COMMAND = VIEWS_SESSION=$(1) SDC_FILE=$(ECO_SDC_FILE) SDC_SHIFT_FILE=$(ECO_SDC_SHIFT_FILE) $(STAMP) $(STAMP_DIR)/views_$(1).json --name views_$(1) \
+VIEWS_SESSION_COMMAND = VIEWS_SESSION=$(1) SDC_FILE=$(METAL_FIX_SDC_FILE) SDC_SHIFT_FILE=$(METAL_FIX_SDC_SHIFT_FILE) $(STAMP) $(STAMP_DIR)/views_$(1).json --name views_$(1) \
   --log $(LOG_DIR)/views_$(1).log --inputs $(FINAL).odb $(wildcard $(STAGE_COMMON) $(VIEWS_SCRIPTS)) \
-  $(ECO_CONSTRAINTS) $(2) --env $(STAGE_ENV) FINAL_STAGE VIEWS_SESSION --outputs $(3) -- $(call LAYOUT_COMMAND,flow/scripts/views.tcl)
+  $(METAL_FIX_CONSTRAINTS) $(2) --env $(STAGE_ENV) FINAL_STAGE VIEWS_SESSION --outputs $(3) -- $(call LAYOUT_COMMAND,flow/scripts/views.tcl)
 
 views: $(VIEWS)
 
@@ -145,10 +146,10 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(FINAL).odb FORCE
 	  $@ $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).gds)
 
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(FINAL).odb FORCE
-	@$(call VIEWS_SESSION_COMMAND,$*,$(ECO_SDC_SHIFT_FILE) $(FINAL)_slow.spef,$@)
+	@$(call VIEWS_SESSION_COMMAND,$*,$(METAL_FIX_SDC_SHIFT_FILE) $(FINAL)_slow.spef,$@)
 
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL).odb FORCE
-	@$(call VIEWS_SESSION_COMMAND,$*,$(ECO_SDC_FILE) $(FINAL)_$*.spef,\
+	@$(call VIEWS_SESSION_COMMAND,$*,$(METAL_FIX_SDC_FILE) $(FINAL)_$*.spef,\
 	  $@ $(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef)
 
 # Bus pin order table
@@ -289,7 +290,7 @@ FLOORPLAN_PICTURE := $(REPORTS_DIR)/$(FINAL_STAGE)_floorplan.png
 .PHONY: floorplan-picture floorplan-picture-doc
 
 floorplan-picture: $(FINAL).def
-	$${PYTHON_EXE:-python3} flow/scripts/floorplan_picture.py --def $< --changes $(REPORTS_DIR)/8_change.txt \
+	$${PYTHON_EXE:-python3} flow/scripts/floorplan_picture.py --def $< --changes $(REPORTS_DIR)/10_metal_fix.txt \
 	  $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) --out $(FLOORPLAN_PICTURE)
 
 floorplan-picture-doc: floorplan-picture
@@ -484,36 +485,37 @@ CHANGE_FINAL_SCRIPTS := flow/scripts/change_final.tcl flow/scripts/corners.tcl f
 
 .PHONY: change-final
 
-change-final: $(FINAL).odb
+CHANGE_FINAL := $(RESULTS_DIR)/9_final
 
-$(FINAL).odb: $(RESULTS_DIR)/8_change.odb FORCE
+change-final: $(CHANGE_FINAL).odb
+
+$(CHANGE_FINAL).odb: $(RESULTS_DIR)/8_change.odb FORCE
 	@SDC_FILE=$(ECO_SDC_FILE) SDC_SHIFT_FILE=$(ECO_SDC_SHIFT_FILE) $(STAMP) $(STAMP_DIR)/change_final.json \
 	  --name change-final --log $(LOG_DIR)/change_final.log --inputs $< $(wildcard $(STAGE_COMMON) $(CHANGE_FINAL_SCRIPTS)) \
-	  $(ECO_CONSTRAINTS) --env $(CHANGE_ENV) --outputs $@ $(FINAL).def $(FINAL).v $(FINAL).gds $(FINAL).spef \
-	  $(FINAL)_slow.spef $(FINAL)_fast.spef -- $(call LAYOUT_COMMAND,flow/scripts/change_final.tcl)
+	  $(ECO_CONSTRAINTS) --env $(CHANGE_ENV) --outputs $@ $(CHANGE_FINAL).def $(CHANGE_FINAL).v $(CHANGE_FINAL).gds \
+	  $(CHANGE_FINAL).spef $(CHANGE_FINAL)_slow.spef $(CHANGE_FINAL)_fast.spef -- $(call LAYOUT_COMMAND,flow/scripts/change_final.tcl)
 
-$(FINAL).def $(FINAL).v $(FINAL).gds: $(FINAL).odb ;
+$(CHANGE_FINAL).def $(CHANGE_FINAL).v $(CHANGE_FINAL).gds: $(CHANGE_FINAL).odb ;
 
 # Metal fix on the release 1.3 layout
 # The fix starts from the change's final database and changes only pin connections and wires: spare cells
 # of the ring node take up the new logic, and the nets whose pins changed are routed again on Metal2 and
-# Metal3 in a session of their own, with every other wire held. Its stages write their own final layout,
-# which FINAL_STAGE does not name yet.
-METAL_FIX_START := $(RESULTS_DIR)/9_final
-METAL_FIX_FINAL := $(RESULTS_DIR)/11_final
+# Metal3 in a session of their own, with every other wire held. Its final layout is the release's.
+METAL_FIX_START := $(CHANGE_FINAL)
+METAL_FIX_FINAL := $(FINAL)
 METAL_FIX_SCRIPTS := flow/scripts/metal_fix.tcl flow/scripts/metal_fix_settings.tcl flow/scripts/metal_fix_edit.tcl \
   flow/scripts/metal_fix_route.tcl flow/scripts/change_edit.tcl flow/scripts/corners.tcl
 METAL_FIX_ROUTE_SESSION = $(call LAYOUT_COMMAND,flow/scripts/metal_fix_route.tcl)
-METAL_FIX_CONSTRAINTS := $(ECO_CONSTRAINTS) $(ECO_SDC_SHIFT_FILE)
+METAL_FIX_STAGE_CONSTRAINTS := $(METAL_FIX_CONSTRAINTS) $(METAL_FIX_SDC_SHIFT_FILE)
 
 .PHONY: metal-fix metal-fix-final
 
 metal-fix: $(RESULTS_DIR)/10_metal_fix.odb
 
 $(RESULTS_DIR)/10_metal_fix.odb: $(METAL_FIX_START).odb FORCE
-	@SDC_FILE=$(ECO_SDC_FILE) SDC_SHIFT_FILE=$(ECO_SDC_SHIFT_FILE) METAL_FIX_ROUTE_SESSION='$(METAL_FIX_ROUTE_SESSION)' \
+	@SDC_FILE=$(METAL_FIX_SDC_FILE) SDC_SHIFT_FILE=$(METAL_FIX_SDC_SHIFT_FILE) METAL_FIX_ROUTE_SESSION='$(METAL_FIX_ROUTE_SESSION)' \
 	  $(STAMP) $(STAMP_DIR)/metal_fix.json --name metal-fix --log $(LOG_DIR)/metal_fix.log \
-	  --inputs $< $(wildcard $(STAGE_COMMON) $(METAL_FIX_SCRIPTS) $(CHECK_HOOKS)) $(METAL_FIX_CONSTRAINTS) \
+	  --inputs $< $(wildcard $(STAGE_COMMON) $(METAL_FIX_SCRIPTS) $(CHECK_HOOKS)) $(METAL_FIX_STAGE_CONSTRAINTS) \
 	  --env $(CHANGE_ENV) METAL_FIX_ROUTE_SESSION --outputs $@ $(RESULTS_DIR)/10_metal_fix.def \
 	  $(RESULTS_DIR)/metal_fix/nets.txt -- $(call LAYOUT_COMMAND,flow/scripts/metal_fix.tcl)
 
@@ -526,10 +528,10 @@ METAL_FIX_FINAL_SCRIPTS := flow/scripts/metal_fix_final.tcl flow/scripts/metal_f
 metal-fix-final: $(METAL_FIX_FINAL).odb
 
 $(METAL_FIX_FINAL).odb: $(RESULTS_DIR)/10_metal_fix.odb FORCE
-	@SDC_FILE=$(ECO_SDC_FILE) SDC_SHIFT_FILE=$(ECO_SDC_SHIFT_FILE) $(STAMP) $(STAMP_DIR)/metal_fix_final.json \
+	@SDC_FILE=$(METAL_FIX_SDC_FILE) SDC_SHIFT_FILE=$(METAL_FIX_SDC_SHIFT_FILE) $(STAMP) $(STAMP_DIR)/metal_fix_final.json \
 	  --name metal-fix-final --log $(LOG_DIR)/metal_fix_final.log --inputs $< $(METAL_FIX_START).def \
 	  $(RESULTS_DIR)/metal_fix/nets.txt $(wildcard $(STAGE_COMMON) $(METAL_FIX_FINAL_SCRIPTS) $(CHECK_HOOKS)) \
-	  $(METAL_FIX_CONSTRAINTS) --env $(CHANGE_ENV) \
+	  $(METAL_FIX_STAGE_CONSTRAINTS) --env $(CHANGE_ENV) \
 	  --outputs $@ $(METAL_FIX_FINAL).def $(METAL_FIX_FINAL).v $(METAL_FIX_FINAL).gds \
 	  $(METAL_FIX_FINAL).spef $(METAL_FIX_FINAL)_slow.spef $(METAL_FIX_FINAL)_fast.spef \
 	  -- $(call LAYOUT_COMMAND,flow/scripts/metal_fix_final.tcl)
@@ -557,8 +559,14 @@ layer-changes: $(METAL_FIX_FINAL).def
 # Equivalence of the changed layout with the patched RTL
 .PHONY: eco-equiv
 
-eco-equiv: $(FINAL).v
+eco-equiv: $(CHANGE_FINAL).v
 	RESULTS_DIR=$(ECO_RESULTS_DIR) VERILOG_FILES="$(ECO_VERILOG_FILES)" $(call EQUIV_COMMAND,$<)
+
+# Equivalence of the metal fix's layout with the release 1.4 RTL
+.PHONY: metal-fix-equiv
+
+metal-fix-equiv: $(FINAL).v $(METAL_FIX_RESULTS_DIR)/1_synth.v
+	RESULTS_DIR=$(METAL_FIX_RESULTS_DIR) VERILOG_FILES="$(METAL_FIX_VERILOG_FILES)" $(call EQUIV_COMMAND,$<)
 
 # Comparison of release 1.3 with release 1.2
 # Each synthesized netlist is first proved equal to its own RTL. The two netlists are then compared

@@ -1,12 +1,26 @@
 #!/usr/bin/env python3
-"""Continuous integration steps, in order, with their times."""
+"""Continuous integration steps, in lanes that run side by side, with their times."""
 
+import os
 import subprocess
 import sys
+import threading
 import time
 
-# Each step is a make target of a speed grade; a step after a failed one it needs is not run and
-# counts as failed.
+# Each lane runs its steps in order, and the lanes run at once. Steps that write the same build folder
+# share a lane. A step after a failed one it needs is not run and counts as failed.
+CHECK_STEPS = [
+    ("reference model checks", "model-check", None),
+    ("proof of the sweep slot mutant", "proof-sweep-slot", None),
+    ("patched copies of the RTL and constraints", "eco-sources-check", None),
+    ("reset race bench on release 1.4", "bench-ring-reset", None),
+    ("reset race bench seen to fail on release 1.2", "bench-ring-reset-fail", None),
+    ("reset race bench seen to refuse a read on release 1.3", "bench-ring-reset-served-fail", None),
+]
+PROOF_STEPS = [
+    ("proof of the ring crossing", "proof-ring-crossing", None),
+    ("ring crossing proof seen to fail", "proof-ring-crossing-fail", None),
+]
 GRADE_STEPS = [
     ("sign-off lock, design, bench, mutants and coverage", "ci-signoff", None),
     ("synthesis to placement", "place", None),
@@ -14,50 +28,73 @@ GRADE_STEPS = [
     ("equivalence of the placed netlist with the RTL", "equiv", "place"),
     ("floorplan and scan targets", "floorplan-check", "place"),
     ("routing and the change of release 1.3", "change-final", "place"),
-    ("equivalence of the changed netlist with the patched RTL", "eco-equiv", "change-final"),
-    ("early sign-off on the changed DEF", "early", "change-final"),
-    ("metal fix of release 1.4 and its changed layers", "layer-changes", "change-final"),
+    ("equivalence of the changed netlist with the release 1.3 RTL", "eco-equiv", "change-final"),
+    ("metal-only change of release 1.4", "metal-fix-final", "change-final"),
+    ("layers changed by the metal-only change", "layer-changes", "metal-fix-final"),
+    ("equivalence of the release 1.4 netlist with its RTL", "metal-fix-equiv", "metal-fix-final"),
+    ("early sign-off on the release 1.4 DEF", "early", "metal-fix-final"),
 ]
-STEPS = [
-    ("reference model checks", "model-check", None, None),
-    ("proof of the sweep slot mutant", "proof-sweep-slot", None, None),
-    ("patched copies of the RTL and constraints", "eco-sources-check", None, None),
-    ("comparison of release 1.3 with release 1.2", "compare-release-1-2", None, None),
-    ("reset race bench on release 1.4", "bench-ring-reset", None, None),
-    ("reset race bench seen to fail on release 1.2", "bench-ring-reset-fail", None, None),
-    ("reset race bench seen to refuse on release 1.3", "bench-ring-reset-served-fail", None, None),
-    ("proof of the ring crossing", "proof-ring-crossing", None, None),
-    ("ring crossing proof seen to fail", "proof-ring-crossing-fail", None, None),
+COMPARE_STEPS = [
+    ("comparison of release 1.3 with release 1.2", "compare-release-1-2", "change-final"),
+    ("comparison of release 1.4 with release 1.3", "compare-release-1-3", "change-final"),
 ]
-STEPS += [(f"{title}, {grade} MHz", target, needs, grade) for grade in ("120", "150")
-          for title, target, needs in GRADE_STEPS]
+LANES = [
+    [(title, target, needs, None) for title, target, needs in CHECK_STEPS],
+    [(title, target, needs, None) for title, target, needs in PROOF_STEPS],
+    [(f"{title}, 120 MHz", target, needs, "120") for title, target, needs in GRADE_STEPS + COMPARE_STEPS],
+    [(f"{title}, 150 MHz", target, needs, "150") for title, target, needs in GRADE_STEPS],
+]
+LOG_DIR = "build/ci"
+
+
+def run_lane(steps, results, rows, lock):
+    for title, target, needs, grade in steps:
+        command = ["make", "--no-print-directory", target] + ([f"GRADE={grade}"] if grade else [])
+        name = target + (f"_{grade}" if grade else "")
+        log = os.path.join(LOG_DIR, f"{name}.log")
+        if needs and results.get((needs, grade)) != "pass":
+            with lock:
+                results[(target, grade)] = "not run"
+                rows.append((title, "not run", 0.0, log))
+                print(f"=== {title}: not run, because make {needs} did not pass", flush=True)
+            continue
+        with lock:
+            print(f"=== {title} ({' '.join(command)}), log in {log}", flush=True)
+        begin = time.time()
+        with open(log, "w") as handle:
+            code = subprocess.call(command, stdin=subprocess.DEVNULL, stdout=handle, stderr=subprocess.STDOUT)
+        minutes = (time.time() - begin) / 60
+        with lock:
+            results[(target, grade)] = "pass" if code == 0 else "fail"
+            rows.append((title, results[(target, grade)], minutes, log))
+            print(f"=== {title}: {results[(target, grade)]} in {minutes:.1f} min", flush=True)
 
 
 def main():
+    os.makedirs(LOG_DIR, exist_ok=True)
     results = {}
     rows = []
+    lock = threading.Lock()
     started = time.time()
-    for title, target, needs, grade in STEPS:
-        command = ["make", "--no-print-directory", target] + ([f"GRADE={grade}"] if grade else [])
-        print(f"\n=== {title} ({' '.join(command)})", flush=True)
-        if needs and results.get((needs, grade)) != "pass":
-            results[(target, grade)] = "not run"
-            rows.append((title, "not run", 0.0))
-            print(f"=== {title}: not run, because make {needs} failed", flush=True)
-            continue
-        begin = time.time()
-        code = subprocess.call(command, stdin=subprocess.DEVNULL)
-        minutes = (time.time() - begin) / 60
-        results[(target, grade)] = "pass" if code == 0 else "fail"
-        rows.append((title, results[(target, grade)], minutes))
-        print(f"=== {title}: {results[(target, grade)]} in {minutes:.1f} min", flush=True)
+    lanes = [threading.Thread(target=run_lane, args=(steps, results, rows, lock)) for steps in LANES]
+    for lane in lanes:
+        lane.start()
+    for lane in lanes:
+        lane.join()
+
+    # Show the end of each failed step's log
+    for title, result, _, log in rows:
+        if result == "fail":
+            print(f"\n=== last lines of {title} ({log})")
+            with open(log, errors="replace") as handle:
+                print("".join(handle.readlines()[-40:]), end="")
 
     # Summary
-    print(f"\n{'step':<58} {'result':<9} minutes")
-    for title, result, minutes in rows:
-        print(f"{title:<58} {result:<9} {minutes:7.1f}")
+    print(f"\n{'step':<66} {'result':<9} minutes")
+    for title, result, minutes, _ in rows:
+        print(f"{title:<66} {result:<9} {minutes:7.1f}")
     print(f"total {(time.time() - started) / 60:.1f} min")
-    passed = sum(result == "pass" for _, result, _ in rows)
+    passed = sum(result == "pass" for _, result, _, _ in rows)
     failed = len(rows) - passed
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1

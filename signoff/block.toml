@@ -20,8 +20,8 @@ reason = "request level of a ring access (the ring node's wait flag), sampled in
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_registers.xack"]
-stages = 3
-reason = "acknowledge level of a ring access, sampled in the ring node by three flops"
+stages = 2
+reason = "acknowledge level of a ring access, sampled in the ring node by two flops, whose first stage has a whole ring_clk period to settle"
 
 [[crossing]]
 scheme = "qualified"

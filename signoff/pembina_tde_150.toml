@@ -1,20 +1,20 @@
 include = ["signoff/pembina_tde_150.limits.toml", "signoff/block.toml"]
-design = "eco/design_150.json"
+design = "eco/metal_fix/design_150.json"
 
 [files]
-synth = "build/pembina_tde_150/eco/1_synth.v"
-def = "build/pembina_tde_150/9_final.def"
-gds = "build/pembina_tde_150/9_final.gds"
+synth = "build/pembina_tde_150/metal_fix/1_synth.v"
+def = "build/pembina_tde_150/11_final.def"
+gds = "build/pembina_tde_150/11_final.gds"
 
 # Modes
 [[mode]]
 name = "func"
-sdc = ["eco/constraints/func.sdc"]
+sdc = ["eco/metal_fix/constraints/func.sdc"]
 vars = { CLOCK_PERIOD = "6.667" }
 
 [[mode]]
 name = "shift"
-sdc = ["eco/constraints/shift.sdc"]
+sdc = ["eco/metal_fix/constraints/shift.sdc"]
 vars = { CLOCK_PERIOD = "6.667" }
 
 # Reset races between the ring and the core
@@ -27,22 +27,14 @@ defines = ["RING_RESET_PORTS_ONLY"]
 plusargs = ["+period_ns=6.667 +ring_phase_ns=5.0", "+period_ns=6.667 +ring_phase_ns=21.0"]
 timescale = "1ns/1ps"
 
-# Release 1.3 change against the release 1.2 layout
-# The start is release 1.2's final layout, which the stages up to the fill rebuild from rtl/ and the
-# flow as they are. The exceptions are the cells that the ring handshake change removes or renames,
-# the flop that it adds to the ring clock tree, and the spare cells, whose flops count as clock sinks.
+# Release 1.4 metal-only change against the release 1.3 layout
+# The start is release 1.3's final layout, which the stages up to the change rebuild from the release 1.3
+# sources as they are. The fix changes wires on Metal1 to Metal3 and their vias only.
 [frozen]
-start = "build/pembina_tde_150/7_final.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = [
-  "u_ring_node.xreq_toggle$_DFFE_PP0P_",
-  "u_ring_node.ack_last$_DFF_PP0_",
-  "u_registers.xack_toggle$_DFFE_PP0P_",
-  "u_registers.xack$_DFFE_PP0P_",
-  "_28521_", "_27198_", "_53238_", "_53237_", "_53266_", "_47088_",
-  "spare_*",
-]
-reason = "the request toggle becomes a level (the wait flag), and the new last acknowledge flop takes its place, clock leaf and scan position; the acknowledge flop is renamed to the new RTL's name; the two compare gates and the update gates of both toggles are removed for the new gates; the spare clusters (spare_*) are added for later metal-only fixes, and their flops join no clock tree"
+start = "build/pembina_tde_150/9_final.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via3", "Via4", "TopVia1", "TopVia2"]
+reason = "a metal-only fix: every cell, its place and the fill stay as release 1.3 has them, and only the wires of the nets whose pins change are routed again, on Metal1 to Metal3"
 
 # Clock, reset and scan pins in functional mode
 # The interfaces have their budgets in the limits, and every other pin gets the scan chains' fifth of
@@ -82,6 +74,16 @@ max = 46414
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.05
+
+# Release 1.4 give-back
+# The metal-only change may give back at most 20 ps of release 1.3's worst setup and hold slack (run r18).
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.062
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.055
 
 # Hand-off views that integration reads first
 [[rebuilt]]

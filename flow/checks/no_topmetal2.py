@@ -10,7 +10,7 @@ from pathlib import Path
 
 import klayout.db as db
 
-# Final layout stage, 9_final once the change stage has run
+# Final layout stage, 11_final once the metal fix has run
 FINAL_STAGE = os.environ.get("FINAL_STAGE", "7_final")
 
 ROOT = Path(__file__).resolve().parents[2]

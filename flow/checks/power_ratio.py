@@ -11,7 +11,7 @@ import sys
 import time
 from pathlib import Path
 
-# Final layout stage, 9_final once the change stage has run
+# Final layout stage, 11_final once the metal fix has run
 FINAL_STAGE = os.environ.get("FINAL_STAGE", "7_final")
 
 ROOT = Path(__file__).resolve().parents[2]

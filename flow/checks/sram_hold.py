@@ -9,7 +9,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import Connectivity, Netlist, NetlistError, library_files, read_liberty  # noqa: E402
 
-# Final layout stage, 9_final once the change stage has run
+# Final layout stage, 11_final once the metal fix has run
 FINAL_STAGE = os.environ.get("FINAL_STAGE", "7_final")
 
 ROOT = Path(__file__).resolve().parents[2]

@@ -260,7 +260,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=900)
-    parser.add_argument("--changes", help="change record whose added cells are ringed, with the spare cells boxed")
+    parser.add_argument("--changes", help="change or metal fix record whose cells are ringed, with the spare cells boxed")
     arguments = parser.parse_args()
     start = time.time()
 
@@ -321,6 +321,11 @@ def main():
             fields = line.split()
             if fields[:1] == ["added"] or fields[:1] == ["renamed"]:
                 added.append(fields[-2] if fields[0] == "added" else fields[2])
+            elif fields[:1] == ["moved"] or fields[:1] == ["spare_used"]:
+                # A metal fix record names the cells whose pins it moves and the spares that it uses.
+                name = fields[1].rsplit("/", 1)[0]
+                if name not in added:
+                    added.append(name)
         missing = [name for name in added if name not in components]
         if missing:
             fail(f"changed cells not in the DEF: {missing[:5]}")
