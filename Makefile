@@ -230,7 +230,7 @@ picture: $(RESULTS_DIR)/3_place.def
 OWN_CHECKS_DIR ?= build/own_checks/$(CONFIG_NAME)
 OWN_NETLIST = $(firstword $(wildcard $(FINAL).v) $(RESULTS_DIR)/3_place.v)
 # The abstract must equal release 1.2's of the same grade, and at 150 MHz the 120 MHz one as well.
-LEF_REFERENCES := $(LEF_REFERENCE) $(patsubst views%,eco/reference%,$(VIEWS_COMMITTED))/$(DESIGN_NAME).lef
+LEF_REFERENCES := $(LEF_REFERENCE) $(patsubst views%,eco/metal_fix/reference%,$(VIEWS_COMMITTED))/$(DESIGN_NAME).lef
 OWN_CHECKS := scan-shift reset-xstate gated-flops sram-hold power-ratio no-topmetal2 lef-view liberty-view
 export OWN_CHECKS_DIR
 
