@@ -1174,3 +1174,74 @@ each, and one `sg13g2_tiehi` ties the flops' `RESET_B` high. The outputs are
 open. The spare cells are kept out of scan and out of every repair, and their
 flops are on no clock tree. The integration notes, section Spare cells, say
 how to find and use them.
+
+Release 1.4 metal fix
+---------------------
+
+Release 1.4 closes review row R44 in the routed layouts of release 1.3 of
+both grades as a metal-only change. Every cell, its place and the fill stay
+as release 1.3 has them, and only wires on Metal1 to Metal3 and their vias
+change. `rtl/`, `flow/constraints/` and the flow up to `9_final` stay as
+they were, so the flow still rebuilds the final database of release 1.3 byte
+for byte. A second patch, `eco/metal_fix/ring_service.patch`, applies after
+release 1.3's and makes the copies in `eco/metal_fix/rtl/` and
+`eco/metal_fix/constraints/`, which the synthesis, equivalence and timing of
+release 1.4 read. It changes the ring node alone, as section Ring crossing
+describes.
+
+Fix stage
+~~~~~~~~~
+
+The fix stage (`make metal-fix`, then `make metal-fix-final`) edits the final
+database of release 1.3 and writes the stages `10_metal_fix` and `11_final`.
+It finds each cell by its connections and then:
+
+* takes the third acknowledge stage (`u_ring_node.ack_sync`) off the
+  second stage's output and gives it the inverse of the active request, so
+  that it holds `request_off_last`,
+* feeds the fourth stage (`u_ring_node.ack_last`) from a spare
+  `sg13g2_nor2_1` of that flop and the inverse request, so that it holds
+  `request_held`,
+* completes a transfer through a spare `sg13g2_nand2_1` of the second
+  acknowledge stage and `request_held`, in place of the rising-edge detect
+  `eco_ack_rise_n` of release 1.3, which stays in place unloaded,
+* widens the read decision with a spare `sg13g2_nor2_1` and `sg13g2_inv_1`,
+  so that it also needs `ring_in_valid`.
+
+The two flops keep their names, clock leaf, reset and scan position, so the
+scan chains and the clock trees are those of release 1.3. No cell is added,
+removed, resized or moved, and no repair is made. The stage checks these
+itself and stops where the change would need timing repair. The nets whose
+pins change, 14 in each grade, are routed again on Metal2 and Metal3 in a
+session of their own that holds every other net's wires as they are. The
+stage then extracts the wires as sign-off does, and `make layer-changes`
+compares the final DEF with release 1.3's layer by layer. Each grade's
+sign-off configuration holds the base layers, placement, ports, pins, pin
+order, outline, clock tree and every layer from Metal4 up to release 1.3's
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - 120 MHz
+     - 150 MHz
+   * - Cells added, removed, resized or moved
+     - 0
+     - 0
+   * - Spare cells used, all in `spare_u_ring_node_0`
+     - 4
+     - 4
+   * - Flops given a new function
+     - 2
+     - 2
+   * - Cells left unloaded (`eco_ack_rise_n`)
+     - 1
+     - 1
+   * - Nets routed again
+     - 14
+     - 14
+   * - Layers that change
+     - Metal1 to Metal3, Via1, Via2
+     - Metal1 to Metal3, Via1, Via2

@@ -390,11 +390,12 @@ module ring_crossing_harness (
   end
 
 `ifdef R44_CASE
-  // Narrow the search to reads after cut reads
-  // Every packet is a read for this node, whole or cut after its address, each gap is exactly four
-  // cycles, and neither reset falls once both have risen.
+  // Narrow the search to the case of row R44
+  // The ring input carries two packets for this node, both reads: the first cut after its address,
+  // the second whole and exactly four idle cycles later. Neither reset falls once both have risen.
   logic       both_up = 1'b0;
   logic [2:0] gap_count = 3'd0;
+  logic [1:0] packets_seen = 2'd0;
 
   always_ff @(posedge global_clk) begin
     if (rst_n && ring_rst_n) begin
@@ -405,20 +406,26 @@ module ring_crossing_harness (
     end else if (ring_tick && gap_count != 3'd7) begin
       gap_count <= gap_count + 3'd1;
     end
+    if (ring_tick && ring_in_valid && run_bytes == 4'd0 && packets_seen != 2'd3) begin
+      packets_seen <= packets_seen + 2'd1;
+    end
   end
 
   always_comb begin
+    if (!started) begin
+      assume (run_bytes == 4'd0);
+    end
     if (both_up) begin
       assume (rst_n_next && ring_rst_n_next);
     end
     if (ring_tick && ring_in_valid && run_bytes == 4'd0) begin
-      assume (ring_in_data == 8'h00);
+      assume (ring_in_data == 8'h00 && packets_seen < 2'd2);
+    end
+    if (ring_tick && ring_in_valid && run_bytes == 4'd0 && packets_seen == 2'd1) begin
+      assume (gap_count == 3'd4);
     end
     if (ring_tick && !ring_in_valid && run_bytes != 4'd0) begin
-      assume (run_bytes == 4'd3 || run_bytes == 4'd12);
-    end
-    if (ring_tick && ring_in_valid && run_bytes == 4'd0 && started) begin
-      assume (gap_bytes == 3'd4 && gap_count == 3'd4);
+      assume (packets_seen == 2'd1 ? run_bytes == 4'd3 : run_bytes == 4'd12);
     end
   end
 `endif
