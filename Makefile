@@ -556,6 +556,17 @@ layer-changes: $(METAL_FIX_FINAL).def
 	python3 flow/checks/layer_changes.py --self-test $(METAL_FIX_START).def
 	python3 flow/checks/layer_changes.py $(METAL_FIX_START).def $< --nets $(RESULTS_DIR)/metal_fix/nets.txt
 
+# Masks changed by the metal fix
+# The final GDS is compared with release 1.3's, layer by layer, and only the masks of the wires that the fix
+# routes may differ. The check first sees a copy of the start GDS with one Metal4 shape moved fail.
+METAL_FIX_MASKS := Metal1 Via1 Metal2 Via2 Metal3
+
+.PHONY: mask-changes
+
+mask-changes: $(METAL_FIX_FINAL).gds
+	$${PYTHON_EXE:-python3} flow/checks/gds_layer_changes.py --self-test $(METAL_FIX_START).gds $< \
+	  --allowed $(METAL_FIX_MASKS)
+
 # Equivalence of the changed layout with the patched RTL
 .PHONY: eco-equiv
 

@@ -31,6 +31,7 @@ GRADE_STEPS = [
     ("equivalence of the changed netlist with the release 1.3 RTL", "eco-equiv", "change-final"),
     ("metal-only change of release 1.4", "metal-fix-final", "change-final"),
     ("layers changed by the metal-only change", "layer-changes", "metal-fix-final"),
+    ("masks changed by the metal-only change", "mask-changes", "metal-fix-final"),
     ("equivalence of the release 1.4 netlist with its RTL", "metal-fix-equiv", "metal-fix-final"),
     ("early sign-off on the release 1.4 DEF", "early", "metal-fix-final"),
 ]
