@@ -54,7 +54,7 @@ def main():
         job = handle.read().format(top=os.environ["DESIGN_NAME"],
                                    libraries=", ".join(f"'{path}'" for path in libraries),
                                    budget=os.environ.get("COMPARE_BUDGET_S", "600"),
-                                   threads=os.environ.get("NUM_CORES", "4"))
+                                   threads=os.environ.get("COMPARE_THREADS", "8"))
     with open(os.path.join(folder, "job.yaml"), "w") as handle:
         handle.write(job)
     for name in ("report.json", "points.json"):
@@ -62,24 +62,32 @@ def main():
             os.remove(os.path.join(folder, name))
 
     # Exit 0 and 1 are answers, anything else leaves points undecided
+    # eqcheck can end a run that finds differences with its list of them cut short and the other points
+    # undecided, more often at fewer threads (seen at 1, 2 and 4 on the same job, never at 8 in twelve
+    # runs). Such a run is made again, up to three times in all, and the last one counts.
     command = [os.environ.get("EQUIVALENCE", "eqcheck"), "--config", "job.yaml"]
-    print("compare: " + " ".join(command), flush=True)
-    try:
-        with open(os.path.join(folder, "compare.out"), "w") as output:
-            code = subprocess.call(command, cwd=folder, stdin=subprocess.DEVNULL, stdout=output, stderr=subprocess.STDOUT)
-    except OSError as error:
-        print(f"compare: the checker did not start ({error})")
-        return 1
-    verdict = {0: "equivalent", 1: "not equivalent", 2: "no answer"}.get(code, "not checked")
-    print(f"compare: {verdict} (exit {code}), log in {os.path.join(folder, 'compare.log')}", flush=True)
-    try:
-        with open(os.path.join(folder, "report.json")) as handle:
-            report = json.load(handle)
-    except (OSError, ValueError) as error:
-        print(f"compare: no report ({error})")
-        return 1
-    problems = [] if code in (0, 1) else [f"exit {code}: {report.get('why', '')}"]
-    problems += completeness(report)
+    for attempt in range(1, 4):
+        print("compare: " + " ".join(command) + (f", attempt {attempt}" if attempt > 1 else ""), flush=True)
+        try:
+            with open(os.path.join(folder, "compare.out"), "w") as output:
+                code = subprocess.call(command, cwd=folder, stdin=subprocess.DEVNULL, stdout=output,
+                                       stderr=subprocess.STDOUT)
+        except OSError as error:
+            print(f"compare: the checker did not start ({error})")
+            return 1
+        verdict = {0: "equivalent", 1: "not equivalent", 2: "no answer"}.get(code, "not checked")
+        print(f"compare: {verdict} (exit {code}), log in {os.path.join(folder, 'compare.log')}", flush=True)
+        try:
+            with open(os.path.join(folder, "report.json")) as handle:
+                report = json.load(handle)
+        except (OSError, ValueError) as error:
+            print(f"compare: no report ({error})")
+            return 1
+        problems = [] if code in (0, 1) else [f"exit {code}: {report.get('why', '')}"]
+        problems += completeness(report)
+        if not (code == 1 and report["comparison"].get("differences_truncated")):
+            break
+        print(f"compare: the list of differences was cut short, {report['comparison'].get('differences_found')} found")
 
     # Differences, with registers paired by name alone
     differing = {}
