@@ -669,8 +669,9 @@ compare-release-1-3: $(ECO_RESULTS_DIR)/1_synth.v $(METAL_FIX_RESULTS_DIR)/1_syn
 # never performs an access twice or one that the ring node did not request, that every access that the
 # ring node sees completed and not refused was performed exactly once, that every whole packet for the
 # node that follows an earlier packet, whole or cut, by at least the minimum gap is served while the core
-# is out of reset and init, and that every request is acknowledged and both levels are low again within
-# 8 ring_clk cycles. The core performs an access when the registers accept a request outside init, and the
+# is out of reset and init, that every request is acknowledged and both levels are low again within
+# 8 ring_clk cycles, and that every transfer completes on its own acknowledge, which a tag that travels
+# beside the acknowledge shows. The core performs an access when the registers accept a request outside init, and the
 # ring node requests one when it decides to issue it. The harness holds both reset synchronizers, the
 # ring node and the registers with two lanes, wired as in the top in functional mode, and the gate cells
 # are read as clock enables. Each step of the proof is a moment at which either clock, both or neither
@@ -690,14 +691,15 @@ compare-release-1-3: $(ECO_RESULTS_DIR)/1_synth.v $(METAL_FIX_RESULTS_DIR)/1_syn
 # release 1.3 leaving a read after a cut read unserved (row R44, in a search narrowed to reads whole or
 # cut after their address at exactly the minimum gap), missing the handshake bound, and leaving a
 # request that the core performed unanswered for 20 ring edges (row R46), and release 1.4
-# with an accept that ignores the acknowledge, a completion that ignores the request's age, and a read
-# issued at its address. It prints the events of each trace and keeps the first two as VCD files.
+# with an accept that ignores the acknowledge, a completion that ignores the request's age, a read
+# issued at its address, and an acknowledge two ring cycles late, beyond the crossing bound (row R47).
+# It prints the events of each trace and keeps the first two as VCD files.
 RING_CROSSING_DIR := $(abspath build/ring_crossing)
 RING_CROSSING_SOURCES := $(RING_CROSSING_DIR)/sources
 RING_CROSSING_JOB := $(RING_CROSSING_DIR)/ring_crossing
 RING_CROSSING_PROOFS := prove prove_any_input served_status served_data handshake
 RING_CROSSING_FAULTS := release_1_2 served_release_1_3 handshake_release_1_3 hang_release_1_3 accept_ignores_ack \
-  complete_unaged read_at_address
+  complete_unaged read_at_address stale_ack_beyond_bound
 
 .PHONY: proof-ring-crossing proof-ring-crossing-fail ring-crossing-sources
 
@@ -734,7 +736,9 @@ proof-ring-crossing-fail: ring-crossing-sources
 	python3 formal/ring_crossing/trace_events.py --unanswered $(RING_CROSSING_JOB)_hang_release_1_3
 	grep 'failed assertion.*access_requested' $(RING_CROSSING_JOB)_accept_ignores_ack/logfile.txt
 	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_accept_ignores_ack
-	grep 'failed assertion.*completed_once' $(RING_CROSSING_JOB)_complete_unaged/logfile.txt
+	grep 'failed assertion.*completed_own' $(RING_CROSSING_JOB)_complete_unaged/logfile.txt
 	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_complete_unaged
 	grep 'failed assertion.*served_' $(RING_CROSSING_JOB)_read_at_address/logfile.txt
 	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_read_at_address
+	grep 'failed assertion.*completed_own' $(RING_CROSSING_JOB)_stale_ack_beyond_bound/logfile.txt
+	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_stale_ack_beyond_bound

@@ -389,6 +389,66 @@ module ring_crossing_harness (
     end
   end
 
+`ifdef CHECK_OWN_ACK
+  // Tag each request and its acknowledge
+  // The tag flips with each request that the ring node issues, the core takes the current one when it
+  // performs an access, and the tag travels to the ring node beside the acknowledge, through the same
+  // lags and two stages. A transfer must complete on an acknowledge that carries its own tag, which an
+  // acknowledge left from the last transfer does not.
+  logic request_tag = 1'b0;
+  logic performed_tag = 1'b0;
+  logic tag_late;
+  logic tag_first = 1'b0;
+  logic tag_view = 1'b0;
+
+  always_ff @(posedge global_clk) begin
+    if (ring_request) begin
+      request_tag <= !request_tag;
+    end
+    if (core_performed) begin
+      performed_tag <= request_tag;
+    end
+    if (ring_tick) begin
+      tag_first <= tag_late;
+      tag_view  <= tag_first;
+    end
+  end
+
+`ifdef LATE_FIRST_STAGE
+  logic tag_arrived;
+
+  crossing_lag u_tag_path (
+    .global_clk (global_clk),
+    .tick       (clk_tick),
+    .lag        ({1'b0, ack_lag[0]}),
+    .d          (performed_tag),
+    .q          (tag_arrived)
+  );
+
+  crossing_lag u_tag_lag (
+    .global_clk (global_clk),
+    .tick       (ring_tick),
+    .lag        ({1'b0, ack_lag[1]}),
+    .d          (tag_arrived),
+    .q          (tag_late)
+  );
+`else
+  crossing_lag u_tag_lag (
+    .global_clk (global_clk),
+    .tick       (ring_lag_tick),
+    .lag        (ack_lag),
+    .d          (performed_tag),
+    .q          (tag_late)
+  );
+`endif
+
+  always_comb begin
+    if (ring_completed) begin
+      completed_own: assert (tag_view == request_tag);
+    end
+  end
+`endif
+
 `ifdef R44_CASE
   // Narrow the search to the case of row R44
   // The ring input carries two packets for this node, both reads: the first cut after its address,
