@@ -15,13 +15,14 @@ The block comes in two speed grades, the 120 MHz block and a 150 MHz grade.
 Both have the same top module, pins, pin order, outline and SRAMs, so a chip
 can take either grade without a change to its floorplan or routing. Only the
 timing models, the constraints and the abstract's antenna figures differ.
-These notes describe the views of release 1.3. The whole sign-off gave
-SIGNOFF PASS on the changed layouts of both grades (run r18, listed with the
-other runs in the README). Figures marked r18 are those of release 1.3, and
-figures marked r15 or r17 are those of release 1.2, which the change leaves
-within a few picoseconds or microwatts (run r18 compares both). Figures are
-those of the 120 MHz block wherever the section 150 MHz grade does not give
-its own.
+These notes describe the views of release 1.4. The whole sign-off gave
+SIGNOFF PASS on the fixed layouts of both grades (run r20, listed with the
+other runs in the README). Figures marked r20 are those of release 1.4,
+figures marked r18 are those of release 1.3, and figures marked r15 or r17
+are those of release 1.2, which the later changes leave within a few
+picoseconds or microwatts (runs r18 and r20 compare them). Figures are those
+of the 120 MHz block wherever the section 150 MHz grade does not give its
+own.
 
 The layout of the 120 MHz block was rebuilt in release 1.2. The flow now
 extracts the routed wires with the cut resistances, rules and process corner
@@ -40,6 +41,18 @@ replaces (section Timing models), and it adds spare cells for later
 metal-only fixes (section Spare cells). The ports, pins, pin order and
 outline are unchanged, so a chip that used the views of 1.2 can take those
 of 1.3 in their place.
+
+Release 1.4 is a metal-only change of the layouts of release 1.3 of both
+grades. It makes the ring node serve every packet for it that follows an
+earlier packet, whole or cut, by the interface's minimum gap of four idle
+cycles while the core is out of reset and init, where release 1.3 could
+refuse a read that followed a read cut after its address (review row R44).
+Every cell, its place and the fill are those of release 1.3, and only wires
+on Metal1 to Metal3 and their vias change. Four spare cells of the ring
+node's cluster are used (section Spare cells). The abstracts are byte for
+byte those of release 1.3, so a chip that used the views of 1.3 can take
+those of 1.4 in their place, and a chip whose base layers are made for 1.3
+needs new masks for Metal1 to Metal3 and Via1 and Via2 only.
 
 Views
 -----
@@ -96,7 +109,32 @@ committed folder.
 
 The release record in `runs/` gives the size and checksum of each built view.
 
-In release 1.3 the views differ from those of release 1.2 as follows:
+In release 1.4 the views differ from those of release 1.3 as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - View
+     - Change in release 1.4
+   * - Abstract
+     - None. Each grade's abstract is byte for byte that of release 1.3.
+   * - Bus pin order
+     - None
+   * - Timing models
+     - Arcs change by a few ps at most
+   * - Mode constraints
+     - The ring ports' budgets refer to the clock pin of the acknowledge
+       synchronizer's first stage (`u_ring_node.u_ack_sync.meta`) in place
+       of `u_ring_node.wdata_load`, on the same clock leaf. The crossing
+       exceptions are unchanged.
+   * - Netlist and GDS
+     - Carry the fixed ring node. The GDS differs from release 1.3's on
+       Metal1, Metal2, Metal3, Via1 and Via2 only.
+   * - Parasitics
+     - Extracted from the fixed layout
+
+In release 1.3 the views differed from those of release 1.2 as follows:
 
 .. list-table::
    :header-rows: 1
@@ -530,7 +568,8 @@ logic behind it is in reset.
   either completes whole or does not happen.
 
 The interface specification (Resets) gives the exact rules, and since
-release 1.3 they hold in every case. A ring access crosses as a request level
+release 1.3 they hold in every case, with each crossing path within its bound
+of one core period. A ring access crosses as a request level
 and an acknowledge level, and a reset on either side can only lower a level,
 which starts nothing. The core never performs an access twice or one that the
 ring did not request, whichever domain sees a reset first (specification,
@@ -685,15 +724,78 @@ are tied high by the `sg13g2_tiehi`. Each tie cell drives the net
 `<cluster>_tie_<i>_out`. The outputs are left open. The spare flops are out of
 the scan chains, and with `CLK` tied low they are on no clock tree. Every
 spare cell is marked do-not-touch, so no repair step has sized, buffered or
-moved it, and each grade's sign-off configuration names them (`spare_*`) among
-the cells that differ from release 1.2.
+moved it, and release 1.3's sign-off configurations named them (`spare_*`)
+among the cells that differ from release 1.2.
 
 A metal-only fix that uses a spare cell must re-tie what it uses. Take each
 input that the fix drives off its tie net, and tie any input of that cell
 that the fix leaves unused to the level its function needs, from the
 cluster's own tie cells. The inputs of the cells that stay spare keep their
 ties. A spare flop that a fix uses needs a clock net from the tree of its
-domain in place of the tie, and it stays outside scan.
+domain in place of the tie, and full scan then needs a spare `sg13g2_mux2_1`
+in front of its `D`, selected by `scan_en`, and a place in the nearest chain.
+
+Release 1.4 uses four cells of `spare_u_ring_node_0` in both grades and no
+other cluster. It also gives new functions to the ring node's third and
+fourth acknowledge flops (`u_ring_node.ack_sync$_DFF_PP0_` and
+`u_ring_node.ack_last$_DFF_PP0_`), which keep their names, clock, reset and
+scan position, so no spare flop is used. The cell `eco_ack_rise_n` of
+release 1.3 stays in place with no load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Spare cell
+     - Used for
+     - Inputs
+   * - `spare_u_ring_node_0_nor2_1_0`
+     - `request_held`, into the `D` of `ack_last`
+     - `ack_sync`, the inverse active request
+   * - `spare_u_ring_node_0_nand2_1_0`
+     - completion of a transfer
+     - second acknowledge stage, `ack_last`
+   * - `spare_u_ring_node_0_nor2_1_1`, `spare_u_ring_node_0_inv_1_0`
+     - the read decision's need for `ring_in_valid`
+     - the count decode, the inverse of `ring_in_valid`
+
+The spare set left is therefore the full cluster of 14 cells in each of the
+other 12 clusters and, in `spare_u_ring_node_0`, two `sg13g2_dfrbpq_1`, one
+`sg13g2_nand2_1`, one `sg13g2_inv_1`, one `sg13g2_mux2_1`, one `sg13g2_buf_1`
+and the four tie cells, tied as described above. The ring node's cluster has
+no `sg13g2_nor2_1` left.
+
+RTL for simulation
+------------------
+
+If you simulate the block from RTL, take the released function from the
+files that the release's design description lists
+(`eco/metal_fix/design.json`, the same for both grades but for the core
+period): every file of `rtl/` but three, which patched copies replace.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - File of `rtl/`
+     - Replaced in release 1.4 by
+     - Patched since
+   * - `pembina_tde.sv`
+     - `eco/rtl/pembina_tde.sv`
+     - release 1.3
+   * - `tde_registers.sv`
+     - `eco/rtl/tde_registers.sv`
+     - release 1.3
+   * - `tde_ring_node.sv`
+     - `eco/metal_fix/rtl/tde_ring_node.sv`
+     - release 1.3 and 1.4
+
+The copies are written by `make eco-sources` from the two patches,
+`eco/ring_handshake.patch` and `eco/metal_fix/ring_service.patch`, which
+apply in that order, and each begins with a line that names them. The files
+of `rtl/` alone are the function of release 1.2. The functional and scan
+shift constraints of release 1.4 are `eco/metal_fix/constraints/func.sdc`
+and `eco/metal_fix/constraints/shift.sdc`.
 
 Power
 -----

@@ -310,9 +310,9 @@ The ring node runs on `ring_clk`. It decodes each packet as it passes,
 forwards every byte after a fixed eight cycles and takes the packets that are
 addressed to it. Accesses to core registers and catalog entries cross to the
 core as a request level and an acknowledge level with bundled address and
-data, described under the ring crossing below. A read is requested as soon as
-both address bytes are in, so that its data can replace the data bytes before
-the first of them leaves the node. A write is requested when its last data
+data, described under the ring crossing below. A read is requested when both
+address bytes are in and byte 3 arrives, so that its data can replace the
+data bytes before the first of them leaves the node. A write is requested when its last data
 byte is in, and its outcome goes into the status byte. The core registers
 (`tde_registers`) implement the register map, the shadow and active sets with
 their commit, the counters and the catalog access through the matcher's port.
@@ -474,11 +474,16 @@ running. The length is set by the slower clock. Even a view asserted through
 its synchronizer rather than at once would take at most two edges of its
 clock and one cycle of phase, which is three `ring_clk` cycles in the ring
 domain. Four cycles therefore clear every synchronizer with a cycle to spare.
-They also leave both levels of the ring crossing low before either domain
-leaves reset. A ring reset lowers the request at once, and the core lowers its
-acknowledge within five `clk` cycles. A core reset lowers the acknowledge at
-once, and the node lowers its request within three `ring_clk` cycles. The
-testbench applies each reset at this minimum length.
+A ring reset lowers the request at once, and the core lowers its acknowledge
+within six `clk` cycles, since its first stage may take the falling request
+one edge late. A core reset lowers the acknowledge at once, and the node
+lowers its request within one `clk` period and four `ring_clk` edges, for the
+same reason. A core reset of exactly four cycles can therefore end while the
+request is still high (review row R50). The core then accepts the request in
+its init and answers it refused, and the node, which has seen the core in
+reset, drops the transfer and completes nothing, so nothing is performed and
+no port sees the answer. The testbench and the proof apply each reset at
+this minimum length.
 
 In `scan_mode` both reset synchronizers (`u_rst_sync` and `u_ring_rst_sync`)
 are bypassed, so both resets act directly from their pins and are
