@@ -186,7 +186,8 @@ $(HANDOFF_DIR)/%.csv: $(VIEWS_DIR)/%.csv FORCE
 # The view checks read the hand-off copies, the built netlist and parasitics, and the committed bus pin order.
 .PHONY: handoff update-views
 
-handoff: $(HANDOFF_FILES)
+# The release 1.4 RTL's netlist goes with the views, since sign-off compares the layout with it.
+handoff: $(HANDOFF_FILES) $(METAL_FIX_RESULTS_DIR)/1_synth.v
 	@$(MAKE) --no-print-directory lef-view liberty-view
 
 update-views: $(HANDOFF_FILES)
@@ -274,7 +275,7 @@ own-checks:
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 # Sign-off
-signoff: $(FINAL).def $(HANDOFF_FILES)
+signoff: $(FINAL).def $(HANDOFF_FILES) $(METAL_FIX_RESULTS_DIR)/1_synth.v
 	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 clean:
