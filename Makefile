@@ -187,7 +187,7 @@ $(HANDOFF_DIR)/%.csv: $(VIEWS_DIR)/%.csv FORCE
 .PHONY: handoff update-views
 
 # The release 1.4 RTL's netlist goes with the views, since sign-off compares the layout with it.
-handoff: $(HANDOFF_FILES) $(METAL_FIX_RESULTS_DIR)/1_synth.v
+handoff: $(HANDOFF_FILES) $(RESULTS_DIR)/metal_fix/1_synth.v
 	@$(MAKE) --no-print-directory lef-view liberty-view
 
 update-views: $(HANDOFF_FILES)
@@ -275,7 +275,7 @@ own-checks:
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 # Sign-off
-signoff: $(FINAL).def $(HANDOFF_FILES) $(METAL_FIX_RESULTS_DIR)/1_synth.v
+signoff: $(FINAL).def $(HANDOFF_FILES) $(RESULTS_DIR)/metal_fix/1_synth.v
 	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 clean:
