@@ -51,3 +51,7 @@ r19-release-make-grade120,538af82,signoff,1,43817,10042,0.829,0.000,0.080,0,0,95
 r19-release-make-grade150,538af82,signoff,1,44484,10042,0.082,0.000,0.075,0,0,962686,"release 1.3, 150 MHz grade: make signoff from a clean clone: SIGNOFF PASS (32 passed) and own checks passed; the first run was killed for memory and run again alone"
 r20-metal-fix-grade120,3107463,signoff --record,1,43817,10042,0.829,0.000,0.080,0,0,957956,"release 1.4 metal fix on the release 1.3 layout: SIGNOFF PASS (32 passed, frozen included); cells added, removed, resized and moved 0; 14 nets rerouted; masks Metal1 to Metal3, Via1 and Via2"
 r20-metal-fix-grade150,3107463,signoff --record,1,44484,10042,0.082,0.000,0.075,0,0,962686,"release 1.4 metal fix on the release 1.3 layout, 150 MHz grade: SIGNOFF PASS (32 passed, frozen included); cells added, removed, resized and moved 0; 14 nets rerouted"
+r21-release-bars-grade120,2cbe443,signoff --release,1,43817,10042,0.829,0.000,0.080,0,0,957956,"release 1.4: signoff run --release from a clean clone: SIGNOFF PASS (33 passed, frozen included) with nothing open"
+r21-release-bars-grade150,2cbe443,signoff --release,1,44484,10042,0.082,0.000,0.075,0,0,962686,"release 1.4, 150 MHz grade: signoff run --release from a clean clone: SIGNOFF PASS (33 passed, frozen included) with nothing open; the first run was stopped for memory and run again"
+r21-release-make-grade150,2cbe443,signoff,1,44484,10042,0.082,0.000,0.075,0,0,962686,"release 1.4, 150 MHz grade: make signoff from a clean clone: SIGNOFF PASS (33 passed) and own checks passed"
+r21-release-make-grade120,2cbe443,signoff,1,43817,10042,0.829,0.000,0.080,0,0,957956,"release 1.4: make signoff from a clean clone: SIGNOFF PASS (33 passed) and own checks passed; the first run was killed for memory and run again in the same clone"
