@@ -826,6 +826,9 @@ Measured figures
 
 The figures below are those of the 120 MHz block of release 1.3, from the
 whole sign-off (run r18) and the project's own checks on the same layout.
+Release 1.4 leaves every one of them within 3 ps, 1 uW and 0.1 um2 (run r20:
+setup in shift mode +1.427 ns, power 16.298 mW, idle 1.1488 mW and partial
+load 1.8291 mW).
 
 .. list-table::
    :header-rows: 1
