@@ -42,6 +42,9 @@ BENCH_COMMAND := tools/run_bench.sh
 # Reset race bench runs, one for each design file given
 RING_RESET_COMMAND := tools/run_ring_reset.sh
 
+# Output traces of the testbench runs, one design file a call
+OUTPUT_TRACE_COMMAND := tools/run_output_trace.sh
+
 # First line of every view that the router writes
 # It names the router's build, so the hand-off copies drop it and put their own generator line first.
 VIEW_STAMP_PATTERN := ^\(\# \|\/\* \)generated-by: $(ROUTER)
