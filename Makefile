@@ -7,15 +7,17 @@ RESULTS_DIR := build/$(CONFIG_NAME)
 REPORTS_DIR := $(RESULTS_DIR)/reports
 LOG_DIR := $(RESULTS_DIR)/logs
 STAMP_DIR := $(RESULTS_DIR)/stamps
-SCRIPTS_DIR := flow/scripts
 SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
 
 # Final layout
 # Release 1.4 hands off the layout of the metal fix, which starts from release 1.3's 9_final, the layout
-# of the change stage, which in turn starts from the base's 7_final.
-FINAL_STAGE := 11_final
+# of the change stage, which in turn starts from the base's 7_final. The derivative hands off the base's
+# 7_final (flow/config.mk).
 FINAL := $(RESULTS_DIR)/$(FINAL_STAGE)
 export FINAL_STAGE
+
+# Netlist that sign-off compares the final layout with: the release 1.4 RTL's
+SIGNOFF_NETLIST := $(if $(filter 150split,$(GRADE)),$(RESULTS_DIR)/1_synth.v,$(RESULTS_DIR)/metal_fix/1_synth.v)
 
 # RTL as the design description lists it
 VERILOG_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null)
@@ -80,7 +82,7 @@ floorplan: $(RESULTS_DIR)/2_floorplan.odb
 $(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/1_synth.v FORCE
 	@$(STAMP) $(STAMP_DIR)/floorplan.json --name floorplan --log $(LOG_DIR)/floorplan.log \
 	  --inputs $< $(wildcard $(STAGE_COMMON) $(FLOORPLAN_SCRIPTS)) $(STAGE_CONSTRAINTS) --env $(STAGE_ENV) \
-	  --outputs $@ -- $(call LAYOUT_COMMAND,flow/scripts/floorplan.tcl)
+	  --outputs $@ -- $(call LAYOUT_COMMAND,$(SCRIPTS_DIR)/floorplan.tcl)
 
 # Global placement, scan stitch and detailed placement
 place: $(RESULTS_DIR)/3_place.odb
@@ -89,7 +91,7 @@ $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb FORCE
 	@$(STAMP) $(STAMP_DIR)/place.json --name place --log $(LOG_DIR)/place.log \
 	  --inputs $< $(wildcard $(STAGE_COMMON) $(PLACE_SCRIPTS)) $(STAGE_CONSTRAINTS) --env $(STAGE_ENV) \
 	  --outputs $@ $(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/3_place.v \
-	  -- $(call LAYOUT_COMMAND,flow/scripts/place.tcl)
+	  -- $(call LAYOUT_COMMAND,$(SCRIPTS_DIR)/place.tcl)
 
 $(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/3_place.v: $(RESULTS_DIR)/3_place.odb ;
 
@@ -99,7 +101,7 @@ cts: $(RESULTS_DIR)/4_cts.odb
 $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb FORCE
 	@$(STAMP) $(STAMP_DIR)/cts.json --name cts --log $(LOG_DIR)/cts.log \
 	  --inputs $< $(wildcard $(STAGE_COMMON) $(CTS_SCRIPTS)) $(STAGE_CONSTRAINTS) --env $(STAGE_ENV) \
-	  --outputs $@ -- $(call LAYOUT_COMMAND,flow/scripts/cts.tcl)
+	  --outputs $@ -- $(call LAYOUT_COMMAND,$(SCRIPTS_DIR)/cts.tcl)
 
 # Routing
 route: $(RESULTS_DIR)/5_route.odb
@@ -107,7 +109,7 @@ route: $(RESULTS_DIR)/5_route.odb
 $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb FORCE
 	@$(STAMP) $(STAMP_DIR)/route.json --name route --log $(LOG_DIR)/route.log \
 	  --inputs $< $(wildcard $(STAGE_COMMON) $(ROUTE_SCRIPTS)) $(STAGE_CONSTRAINTS) --env $(STAGE_ENV) \
-	  --outputs $@ -- $(call LAYOUT_COMMAND,flow/scripts/route.tcl)
+	  --outputs $@ -- $(call LAYOUT_COMMAND,$(SCRIPTS_DIR)/route.tcl)
 
 # Repairs on the routed design
 eco: $(RESULTS_DIR)/6_eco.odb
@@ -115,7 +117,7 @@ eco: $(RESULTS_DIR)/6_eco.odb
 $(RESULTS_DIR)/6_eco.odb: $(RESULTS_DIR)/5_route.odb FORCE
 	@$(STAMP) $(STAMP_DIR)/eco.json --name eco --log $(LOG_DIR)/eco.log \
 	  --inputs $< $(wildcard $(STAGE_COMMON) $(ECO_SCRIPTS) $(ROUTER_HOOKS)) $(STAGE_CONSTRAINTS) --env $(STAGE_ENV) \
-	  --outputs $@ -- $(call LAYOUT_COMMAND,flow/scripts/eco.tcl)
+	  --outputs $@ -- $(call LAYOUT_COMMAND,$(SCRIPTS_DIR)/eco.tcl)
 
 # Fill, final database, DEF and netlist
 final: $(RESULTS_DIR)/7_final.odb
@@ -125,7 +127,7 @@ $(RESULTS_DIR)/7_final.odb: $(RESULTS_DIR)/6_eco.odb FORCE
 	  --inputs $< $(wildcard $(STAGE_COMMON) $(FINAL_SCRIPTS)) $(STAGE_CONSTRAINTS) --env $(STAGE_ENV) \
 	  --outputs $@ $(RESULTS_DIR)/7_final.def $(RESULTS_DIR)/7_final.v $(RESULTS_DIR)/7_final.gds \
 	  $(RESULTS_DIR)/7_final.spef $(RESULTS_DIR)/7_final_slow.spef $(RESULTS_DIR)/7_final_fast.spef \
-	  -- $(call LAYOUT_COMMAND,flow/scripts/final.tcl)
+	  -- $(call LAYOUT_COMMAND,$(SCRIPTS_DIR)/final.tcl)
 
 $(RESULTS_DIR)/7_final.def $(RESULTS_DIR)/7_final.v $(RESULTS_DIR)/7_final.gds: $(RESULTS_DIR)/7_final.odb ;
 
@@ -137,7 +139,7 @@ VIEWS := $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(
   $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
 VIEWS_SESSION_COMMAND = VIEWS_SESSION=$(1) SDC_FILE=$(METAL_FIX_SDC_FILE) SDC_SHIFT_FILE=$(METAL_FIX_SDC_SHIFT_FILE) $(STAMP) $(STAMP_DIR)/views_$(1).json --name views_$(1) \
   --log $(LOG_DIR)/views_$(1).log --inputs $(FINAL).odb $(wildcard $(STAGE_COMMON) $(VIEWS_SCRIPTS)) \
-  $(METAL_FIX_CONSTRAINTS) $(2) --env $(STAGE_ENV) FINAL_STAGE VIEWS_SESSION --outputs $(3) -- $(call LAYOUT_COMMAND,flow/scripts/views.tcl)
+  $(METAL_FIX_CONSTRAINTS) $(2) --env $(STAGE_ENV) FINAL_STAGE VIEWS_SESSION --outputs $(3) -- $(call LAYOUT_COMMAND,$(SCRIPTS_DIR)/views.tcl)
 
 views: $(VIEWS)
 
@@ -187,7 +189,7 @@ $(HANDOFF_DIR)/%.csv: $(VIEWS_DIR)/%.csv FORCE
 .PHONY: handoff update-views
 
 # The release 1.4 RTL's netlist goes with the views, since sign-off compares the layout with it.
-handoff: $(HANDOFF_FILES) $(RESULTS_DIR)/metal_fix/1_synth.v
+handoff: $(HANDOFF_FILES) $(SIGNOFF_NETLIST)
 	@$(MAKE) --no-print-directory lef-view liberty-view
 
 update-views: $(HANDOFF_FILES)
@@ -215,6 +217,12 @@ equiv: $(RESULTS_DIR)/3_place.v
 early: $(FINAL).def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
+# CI holds the derivative's constraints to its placed DEF, whose netlist is the release 1.4 RTL's.
+.PHONY: early-placed
+
+early-placed: $(RESULTS_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $<
+
 floorplan-check: $(RESULTS_DIR)/3_place.def
 	python3 flow/checks/check_floorplan.py --self-test
 	python3 flow/checks/check_floorplan.py
@@ -230,8 +238,15 @@ picture: $(RESULTS_DIR)/3_place.def
 # final netlist, or the placed one until routing has run.
 OWN_CHECKS_DIR ?= build/own_checks/$(CONFIG_NAME)
 OWN_NETLIST = $(firstword $(wildcard $(FINAL).v) $(RESULTS_DIR)/3_place.v)
-# The abstract must equal release 1.2's of the same grade, and at 150 MHz the 120 MHz one as well.
+# The abstract must equal release 1.2's of the same grade, and at 150 MHz the 120 MHz one as well. The
+# derivative's outline is its own, so its abstract must have the 120 MHz block's pins on the same edges, in
+# the same order along each edge and on the same layers, and match its own committed bus pin order.
+ifeq ($(GRADE),150split)
+LEF_VIEW_OPTIONS := --same-pins-as views/$(DESIGN_NAME).lef --table $(VIEWS_COMMITTED)/$(DESIGN_NAME)_bus_pins.csv
+else
 LEF_REFERENCES := $(LEF_REFERENCE) $(patsubst views%,eco/metal_fix/reference%,$(VIEWS_COMMITTED))/$(DESIGN_NAME).lef
+LEF_VIEW_OPTIONS := $(foreach reference,$(LEF_REFERENCES),--reference $(reference))
+endif
 OWN_CHECKS := scan-shift reset-xstate gated-flops sram-hold power-ratio no-topmetal2 lef-view liberty-view
 export OWN_CHECKS_DIR
 
@@ -263,7 +278,7 @@ no-topmetal2:
 
 lef-view:
 	python3 flow/checks/lef_view.py --self-test
-	python3 flow/checks/lef_view.py $(foreach reference,$(LEF_REFERENCES),--reference $(reference))
+	python3 flow/checks/lef_view.py $(LEF_VIEW_OPTIONS)
 
 liberty-view:
 	python3 flow/checks/liberty_view.py --self-test
@@ -275,7 +290,7 @@ own-checks:
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 # Sign-off
-signoff: $(FINAL).def $(HANDOFF_FILES) $(RESULTS_DIR)/metal_fix/1_synth.v
+signoff: $(FINAL).def $(HANDOFF_FILES) $(SIGNOFF_NETLIST)
 	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 clean:
@@ -503,7 +518,7 @@ $(CHANGE_FINAL).def $(CHANGE_FINAL).v $(CHANGE_FINAL).gds: $(CHANGE_FINAL).odb ;
 # of the ring node take up the new logic, and the nets whose pins changed are routed again on Metal2 and
 # Metal3 in a session of their own, with every other wire held. Its final layout is the release's.
 METAL_FIX_START := $(CHANGE_FINAL)
-METAL_FIX_FINAL := $(FINAL)
+METAL_FIX_FINAL := $(RESULTS_DIR)/11_final
 METAL_FIX_SCRIPTS := flow/scripts/metal_fix.tcl flow/scripts/metal_fix_settings.tcl flow/scripts/metal_fix_edit.tcl \
   flow/scripts/metal_fix_route.tcl flow/scripts/change_edit.tcl flow/scripts/corners.tcl
 METAL_FIX_ROUTE_SESSION = $(call LAYOUT_COMMAND,flow/scripts/metal_fix_route.tcl)
@@ -743,3 +758,4 @@ proof-ring-crossing-fail: ring-crossing-sources
 	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_read_at_address
 	grep 'failed assertion.*completed_own' $(RING_CROSSING_JOB)_stale_ack_beyond_bound/logfile.txt
 	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_stale_ack_beyond_bound
+include split/benches.mk

@@ -1250,3 +1250,198 @@ layout.
    * - Layers that change
      - Metal1 to Metal3, Via1, Via2
      - Metal1 to Metal3, Via1, Via2
+
+Split-bank derivative
+---------------------
+
+The split-bank derivative (`pembina_tde_150_split`) is the 150 MHz grade
+with each image bank held in two 256 x 64 SRAMs in place of one 512 x 64
+SRAM. Its function, pins, pin order and layers are release 1.4's, and it is
+laid out from the release 1.4 RTL as a block of its own, in an outline of its
+own. At the slow corner the 512 x 64 macro gives its data 6.48 ns after its
+clock edge (about 6.8 ns with the 5% derate), more than the 6.667 ns period.
+The 256 x 64 macro gives it after 5.22 ns (about 5.48 ns with the derate),
+1.19 ns inside the period, so every SRAM read of the derivative fits the
+cycle without a late capture clock.
+
+Bank wrapper
+~~~~~~~~~~~~
+
+The derivative's `tde_sram_512x64` has the ports, read latency and behavior
+of the block's. It holds `u_macro_low` (words 0 to 255) and `u_macro_high`
+(words 256 to 511), each behind a clock gate of its own. Address bit 8
+selects the half, and only that half is enabled and clocked. Write data, the
+write mask and the low eight address bits go to both halves. A macro's output
+changes only on a read, so the flop `read_high` loads address bit 8 on every
+read and holds through writes and idle cycles, and `rdata` comes from the
+half that it names. Like the block's wrapper, this one has no reset, and its
+output is unknown until the first read. The BIST pins are tied inactive and
+`A_DLY` high, as in the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 34 18
+
+   * - Instances
+     - Words x bits
+     - Macro
+     - Size (um)
+   * - `u_bank0` to `u_bank3`, two halves each
+     - 256 x 64
+     - `RM_IHPSG13_1P_256x64_c2_bm_bist`
+     - 784.48 x 118.78
+   * - `u_line0`, `u_line1`
+     - 64 x 64
+     - `RM_IHPSG13_1P_64x64_c2_bm_bist`
+     - 784.48 x 64.36
+   * - `u_catalog`
+     - 256 x 64
+     - `RM_IHPSG13_1P_256x64_c2_bm_bist`
+     - 784.48 x 118.78
+
+The eleven macros cover 939,603 um2.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the block's formula at 53% starting utilization and
+1.6:1. The synthesized derivative has 759,524 um2 of standard cells, so the
+core is (759,524 + 939,603) / 0.53 = 3.206 mm2 and the die 1,433 um tall. On
+rows and sites the die is 2298.24 um by 1436.40 um (3.301 mm2, 52.8%).
+
+Macro columns
+~~~~~~~~~~~~~
+
+A 256 x 64 macro is 784.48 um wide, so two macros stand side by side in the
+2,298 um width and a third does not. The macros therefore form a west and an
+east column with the logic between them, as in the block. The pins of each
+macro lie on one long edge, and every macro needs a channel on that edge.
+
+The block's rules keep their values: channels of at least 100 um clear
+between facing macros, 10 um halos, a corridor band of 170 um clear, a line
+buffer gap of at least 300 um and 20 um to the die edge. Each bank's two
+halves face each other across a channel of their own, so that the bank's
+slice in that channel reaches the pins of both. Such a pair is
+2 x 118.78 + 100 + 2 x 10 = 357.6 um tall. Eight halves in one column need
+four pairs and the corridor, 4 x 357.6 + 2 x 20 + 190 + 2 x 20 = 1,700 um,
+against the 1,436 um die. Three pairs and the corridor need 1,345 um (west
+column below). The fourth bank goes to the east column.
+
+.. list-table:: West column, from south to north
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Row of the column
+     - Height (um)
+     - Contents
+   * - Edge margin
+     - 22.7
+     -
+   * - `u_bank3` low half, MX, pins up
+     - 118.78
+     -
+   * - Channel of bank 3
+     - 123.1
+     - Slice of `u_bank3`, halos included
+   * - `u_bank3` high half, R0, pins down
+     - 118.78
+     -
+   * - Corridor
+     - 171.2 + 2 x 10
+     - Bus on Metal3 and Metal5, event inputs, `u_bus_west`, halos
+   * - `u_bank2`, as `u_bank3`, channel 172.3
+     - 409.8
+     - Slice of `u_bank2`
+   * - Two halos
+     - 21.1
+     - Backs of banks 2 and 1
+   * - `u_bank1`, as `u_bank2`
+     - 409.8
+     - Slice of `u_bank1`
+   * - Edge margin
+     - 21.1
+     -
+
+.. list-table:: East column, from south to north
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Row of the column
+     - Height (um)
+     - Contents
+   * - Edge margin
+     - 22.7
+     -
+   * - `u_bank0`, as `u_bank3`
+     - 360.7
+     - Slice of `u_bank0` in its channel
+   * - Corridor band
+     - 171.2 + 2 x 10
+     - Bus, `u_bus_east`
+   * - `u_catalog`, MX, pins up
+     - 118.78
+     -
+   * - Matcher channel
+     - 123.1
+     - Matcher and alert pins, halos included
+   * - `u_line1`, MX, pins up
+     - 64.36
+     - Its back to the matcher channel
+   * - Line gap
+     - 468.6
+     - Column sums of the sweep
+   * - `u_line0`, R0, pins down
+     - 64.36
+     -
+   * - Edge margin
+     - 22.6
+     -
+
+The west column's 104 um above three pairs and the corridor go to the
+channels of banks 2 and 1. The corridor band lies between 393.4 um and
+564.6 um in both columns, so the bus runs straight from the west edge to the
+east edge, bit i at the same height on both, on Metal3 and Metal5 as in the
+block. The columns need 1,274 um (east) and 1,345 um (west) of the die's
+1,436 um, with a row for the snap of each macro. The logic between the
+columns is 689 um wide between the macros and 669 um between their halos.
+
+A first placement had bank 2 south of the corridor as well, with the corridor
+at 775 um, bank 0 and the catalog below it in the east and a line gap of
+329 um. The sweep's column sums then spilled into the corridor band and the
+placed slack was -4.46 ns on the sweep's adders, against -1.12 ns with the
+arrangement above (run r22).
+
+The window sum adds bytes captured in all four banks' channels. Its cells
+(those fed from the capture flops of two banks or more, 847 in the
+synthesized netlist) are kept with the aspect corrector at the east end of
+the corridor, between the mouths of the west channels, next to that of
+bank 3 and across from that of bank 0. A bank's slice, with its select,
+incrementer and write register per byte lane, stays in its own channel next
+to the pins of both halves, so the accumulator's one-cycle step and the
+sweep's reads reach whichever half holds the cell without leaving the
+channel. The ring node sits under the ring pins between bank 1 and
+`u_line0`, and the matcher in its channel north of the catalog.
+
+Rules that the derivative changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Block rule
+     - Derivative
+     - Reason
+   * - The four banks form a column on the west side, with the corridor
+       between banks 1 and 2
+     - Banks 1 to 3 in the west column with the corridor between banks 3
+       and 2, bank 0 in the east column south of the corridor
+     - Four pairs and the corridor need 1,700 um of column
+   * - A channel holds the slices of two banks
+     - A channel holds one bank's two halves and its slice
+     - Each half's pins face the slice that serves it
+   * - The catalog sits at the south-east corner, the line buffers north of
+       the corridor
+     - The catalog stands north of the corridor, facing the matcher across
+       a channel to the back of `u_line1`
+     - Bank 0 takes the corner, and the line gap keeps the block's size

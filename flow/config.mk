@@ -6,8 +6,18 @@ NUM_CORES ?= 4
 # Speed grade
 # Both grades build the same RTL with the same scripts. A grade names its
 # sign-off configuration, design file and build folder, and the core clock
-# period comes from its design file.
+# period comes from its design file. Both hand off the layout of the
+# release 1.4 metal fix, and the stages up to it take release 1.2's sources.
+# The split-bank derivative (GRADE=150split) is the 150 MHz grade with each
+# image bank in two 256 x 64 SRAMs. It is laid out from the release 1.4 RTL
+# with that wrapper and the release 1.4 constraints, in an outline of its own,
+# and hands off the base flow's final layout. Its scripts folder holds its
+# own floorplan, placement and settings, and links to the block's scripts
+# for every other stage.
 GRADE ?= 120
+SCRIPTS_DIR := flow/scripts
+FINAL_STAGE := 11_final
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 ifeq ($(GRADE),120)
 CONFIG_NAME := pembina_tde
 DESIGN_FILE := design.json
@@ -17,8 +27,18 @@ CONFIG_NAME := pembina_tde_150
 DESIGN_FILE := design_150.json
 VIEWS_COMMITTED := views/150
 LEF_REFERENCE := views/pembina_tde.lef
+else ifeq ($(GRADE),150split)
+CONFIG_NAME := pembina_tde_150_split
+DESIGN_FILE := split/design.json
+VIEWS_COMMITTED := views/150_split
+SCRIPTS_DIR := split/scripts
+FINAL_STAGE := 7_final
+SRAMS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+# Scripts of the block that the derivative's own scripts source
+SPLIT_BLOCK_SCRIPTS := flow/scripts/settings.tcl flow/scripts/place.tcl flow/scripts/change_settings.tcl \
+  flow/scripts/change_place.tcl flow/scripts/pins.tcl flow/scripts/pdn.tcl $(SCRIPTS_DIR)/corridor.tcl
 else
-$(error GRADE must be 120 or 150, not $(GRADE))
+$(error GRADE must be 120, 150 or 150split, not $(GRADE))
 endif
 CLOCK_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 
@@ -28,7 +48,6 @@ CLOCK_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -54,19 +73,26 @@ DONT_USE_CELLS := sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold \
 SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) sg13g2_sdf*
 
 # Constraints
+# The derivative's stages take the release 1.4 constraints.
+ifeq ($(GRADE),150split)
+SDC_FILE := eco/metal_fix/constraints/func.sdc
+SDC_SHIFT_FILE := eco/metal_fix/constraints/shift.sdc
+STAGE_CONSTRAINTS := $(SDC_FILE) eco/metal_fix/constraints/crossings.sdc
+else
 SDC_FILE := flow/constraints/func.sdc
 SDC_SHIFT_FILE := flow/constraints/shift.sdc
 STAGE_CONSTRAINTS := $(SDC_FILE) flow/constraints/crossings.sdc
+endif
 
 # Placement and timing repair
 HOLD_SLACK_MARGIN := 0.08
 
 # Scripts read by each layout stage
-STAGE_COMMON := flow/scripts/common.tcl flow/scripts/settings.tcl
-FLOORPLAN_SCRIPTS := flow/scripts/floorplan.tcl flow/scripts/pins.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
-PLACE_SCRIPTS := flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/tie_share.tcl
-CTS_SCRIPTS := flow/scripts/cts.tcl flow/scripts/corners.tcl
-ROUTE_SCRIPTS := flow/scripts/route.tcl flow/scripts/corners.tcl flow/scripts/tie_share.tcl flow/scripts/buffer_prune.tcl
-ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/corners.tcl
-FINAL_SCRIPTS := flow/scripts/final.tcl flow/scripts/corners.tcl flow/scripts/gds_merge.py flow/scripts/route_picture.tcl
-VIEWS_SCRIPTS := flow/scripts/views.tcl
+STAGE_COMMON := $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/settings.tcl $(SPLIT_BLOCK_SCRIPTS)
+FLOORPLAN_SCRIPTS := $(SCRIPTS_DIR)/floorplan.tcl $(SCRIPTS_DIR)/pins.tcl $(SCRIPTS_DIR)/pdn.tcl $(SCRIPTS_DIR)/scan_swap.tcl
+PLACE_SCRIPTS := $(SCRIPTS_DIR)/place.tcl $(SCRIPTS_DIR)/scan_stitch.tcl $(SCRIPTS_DIR)/tie_share.tcl
+CTS_SCRIPTS := $(SCRIPTS_DIR)/cts.tcl $(SCRIPTS_DIR)/corners.tcl
+ROUTE_SCRIPTS := $(SCRIPTS_DIR)/route.tcl $(SCRIPTS_DIR)/corners.tcl $(SCRIPTS_DIR)/tie_share.tcl $(SCRIPTS_DIR)/buffer_prune.tcl
+ECO_SCRIPTS := $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/corners.tcl
+FINAL_SCRIPTS := $(SCRIPTS_DIR)/final.tcl $(SCRIPTS_DIR)/corners.tcl $(SCRIPTS_DIR)/gds_merge.py $(SCRIPTS_DIR)/route_picture.tcl
+VIEWS_SCRIPTS := $(SCRIPTS_DIR)/views.tcl

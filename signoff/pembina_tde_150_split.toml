@@ -1,0 +1,95 @@
+include = ["signoff/pembina_tde_150_split.limits.toml", "signoff/block.toml"]
+design = "split/design.json"
+
+[files]
+synth = "build/pembina_tde_150_split/1_synth.v"
+def = "build/pembina_tde_150_split/7_final.def"
+gds = "build/pembina_tde_150_split/7_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["eco/metal_fix/constraints/func.sdc"]
+vars = { CLOCK_PERIOD = "6.667" }
+
+[[mode]]
+name = "shift"
+sdc = ["eco/metal_fix/constraints/shift.sdc"]
+vars = { CLOCK_PERIOD = "6.667" }
+
+# Reset races between the ring and the core
+# Sign-off builds the design without its hierarchy, so this bench runs at the ports alone here. Its
+# late captures of the reset views and its access monitor run in make bench-ring-reset.
+[[extra_bench]]
+top = "ring_reset_race_tb"
+files = ["tb/ring_reset_race_tb.sv"]
+defines = ["RING_RESET_PORTS_ONLY"]
+plusargs = ["+period_ns=6.667 +ring_phase_ns=5.0", "+period_ns=6.667 +ring_phase_ns=21.0"]
+timescale = "1ns/1ps"
+
+# Clock, reset and scan pins in functional mode
+# The interfaces have their budgets in the limits, and every other pin gets the scan chains' fifth of
+# the core period, the common driver and the common load.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 1.333]
+output_ns = [0.0, 1.333]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Every pin in scan shift, 8 ns for the tester on each side
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Release 1.5 targets of the derivative
+# Power, area and cells are the 150 MHz grade's, and setup keeps 0.1 ns in both modes.
+[[goal]]
+figure = "power_mw"
+max = 21.25
+
+[[goal]]
+figure = "cell_area_um2"
+max = 985415
+
+[[goal]]
+figure = "placed_cells"
+max = 46414
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
+
+# Hand-off views that integration reads first
+[[rebuilt]]
+committed = "views/150_split/pembina_tde.lef"
+built = "build/pembina_tde_150_split/handoff/pembina_tde.lef"
+
+[[rebuilt]]
+committed = "views/150_split/pembina_tde_slow.lib"
+built = "build/pembina_tde_150_split/handoff/pembina_tde_slow.lib"
+
+[[rebuilt]]
+committed = "views/150_split/pembina_tde_fast.lib"
+built = "build/pembina_tde_150_split/handoff/pembina_tde_fast.lib"
+
+[[rebuilt]]
+committed = "views/150_split/pembina_tde_func.sdc"
+built = "build/pembina_tde_150_split/handoff/pembina_tde_func.sdc"
+
+[[rebuilt]]
+committed = "views/150_split/pembina_tde_shift.sdc"
+built = "build/pembina_tde_150_split/handoff/pembina_tde_shift.sdc"
+
+[[rebuilt]]
+committed = "views/150_split/pembina_tde_bus_pins.csv"
+built = "build/pembina_tde_150_split/handoff/pembina_tde_bus_pins.csv"

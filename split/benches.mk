@@ -1,0 +1,53 @@
+# Benches of the split-bank derivative
+
+# The targets name their design files, so they give the same runs under every GRADE.
+SPLIT_DESIGN := split/design.json
+SPLIT_REFERENCE_DESIGN := eco/metal_fix/design_150.json
+SPLIT_BENCH_DIR := build/pembina_tde_150_split/benches
+
+.PHONY: bench-split bench-ring-reset-split compare-split-outputs split-fault-sources
+
+# Locked testbench
+bench-split:
+	DESIGN_FILE=$(SPLIT_DESIGN) BENCH_BUILD=$(SPLIT_BENCH_DIR)/bench $(BENCH_COMMAND)
+
+# Reset races between the ring and the core
+bench-ring-reset-split:
+	RING_RESET_BUILD=$(SPLIT_BENCH_DIR)/ring_reset $(RING_RESET_COMMAND) $(RING_RESET_BENCH) $(SPLIT_DESIGN)
+
+# Outputs against release 1.4
+# Every run of the locked testbench is simulated on the release 1.4 RTL and on the derivative, with a
+# recorder bound to the block that samples every output port at each rising edge of both clocks. The
+# comparison takes the port list from the block's declaration and fails on any differing sample, and on
+# a missing, short or unreadable trace. Its self-test spoils copies of one trace and must see each fail.
+# Last, two short runs are repeated on a copy of the derivative whose read data follow the current address
+# in place of the read's, and the comparison must find that copy's outputs different. The copy fails the
+# bench, and most of its other runs go on to the bench's time limits with traces of up to 400 MB.
+OUTPUT_RECORDER := tb/tde_output_recorder.sv
+SPLIT_TRACE_DIR := $(SPLIT_BENCH_DIR)/output_traces
+SPLIT_FAULT_DIR := $(SPLIT_BENCH_DIR)/planted_fault
+SPLIT_FAULT_RUNS := test_partial test_crowded
+SPLIT_COMPARE := python3 split/compare_outputs.py --reference-design $(SPLIT_REFERENCE_DESIGN) \
+  --reference $(SPLIT_TRACE_DIR)/release_1_4
+
+split-fault-sources:
+	mkdir -p $(SPLIT_FAULT_DIR)
+	sed 's/^  assign rdata = read_high ? rdata_high : rdata_low;$$/  assign rdata = addr[8] ? rdata_high : rdata_low;/' \
+	  split/rtl/tde_sram_512x64.sv > $(SPLIT_FAULT_DIR)/tde_sram_512x64.sv
+	! cmp -s split/rtl/tde_sram_512x64.sv $(SPLIT_FAULT_DIR)/tde_sram_512x64.sv
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  files = [sys.argv[3] if name == sys.argv[2] else name for name in design["files"]]; \
+	  assert files != design["files"], "no file replaced"; design["files"] = files; \
+	  json.dump(design, open(sys.argv[4], "w"), indent=2)' \
+	  $(SPLIT_DESIGN) split/rtl/tde_sram_512x64.sv $(SPLIT_FAULT_DIR)/tde_sram_512x64.sv $(SPLIT_FAULT_DIR)/design.json
+
+compare-split-outputs: split-fault-sources
+	$(OUTPUT_TRACE_COMMAND) --recorder $(OUTPUT_RECORDER) --out $(SPLIT_TRACE_DIR)/release_1_4 $(SPLIT_REFERENCE_DESIGN)
+	$(OUTPUT_TRACE_COMMAND) --recorder $(OUTPUT_RECORDER) --out $(SPLIT_TRACE_DIR)/split $(SPLIT_DESIGN)
+	$(SPLIT_COMPARE) --candidate-design $(SPLIT_DESIGN) --candidate $(SPLIT_TRACE_DIR)/split \
+	  --self-test $(SPLIT_TRACE_DIR)/self_test
+	$(SPLIT_COMPARE) --candidate-design $(SPLIT_DESIGN) --candidate $(SPLIT_TRACE_DIR)/split
+	$(OUTPUT_TRACE_COMMAND) --allow-bench-fail --recorder $(OUTPUT_RECORDER) --out $(SPLIT_TRACE_DIR)/planted_fault \
+	  $(addprefix --only ,$(SPLIT_FAULT_RUNS)) $(SPLIT_FAULT_DIR)/design.json
+	$(SPLIT_COMPARE) --candidate-design $(SPLIT_FAULT_DIR)/design.json --candidate $(SPLIT_TRACE_DIR)/planted_fault \
+	  $(addprefix --only ,$(SPLIT_FAULT_RUNS)) --expect-difference

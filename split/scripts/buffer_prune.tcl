@@ -1,0 +1,1 @@
+../../flow/scripts/buffer_prune.tcl

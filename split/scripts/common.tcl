@@ -1,0 +1,1 @@
+../../flow/scripts/common.tcl

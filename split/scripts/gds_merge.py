@@ -1,0 +1,1 @@
+../../flow/scripts/gds_merge.py

@@ -1,0 +1,1 @@
+../../flow/scripts/route_picture.tcl

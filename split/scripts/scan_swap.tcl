@@ -1,0 +1,1 @@
+../../flow/scripts/scan_swap.tcl

@@ -1,0 +1,1 @@
+../../flow/scripts/tie_share.tcl
