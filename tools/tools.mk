@@ -48,3 +48,7 @@ OUTPUT_TRACE_COMMAND := tools/run_output_trace.sh
 # First line of every view that the router writes
 # It names the router's build, so the hand-off copies drop it and put their own generator line first.
 VIEW_STAMP_PATTERN := ^\(\# \|\/\* \)generated-by: $(ROUTER)
+
+# Pins of black boxes that a register by register comparison checked
+# The folder of the comparison gets their count in box_pins.json.
+BOX_PINS_COMMAND = python3 tools/box_pins.py $(1)
