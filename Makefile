@@ -306,7 +306,7 @@ FLOORPLAN_PICTURE := $(REPORTS_DIR)/$(FINAL_STAGE)_floorplan.png
 .PHONY: floorplan-picture floorplan-picture-doc
 
 floorplan-picture: $(FINAL).def
-	$${PYTHON_EXE:-python3} flow/scripts/floorplan_picture.py --def $< --changes $(REPORTS_DIR)/10_metal_fix.txt \
+	$${PYTHON_EXE:-python3} flow/scripts/floorplan_picture.py --def $< $(if $(filter 150split,$(GRADE)),,--changes $(REPORTS_DIR)/10_metal_fix.txt) \
 	  $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) --out $(FLOORPLAN_PICTURE)
 
 floorplan-picture-doc: floorplan-picture
@@ -759,3 +759,4 @@ proof-ring-crossing-fail: ring-crossing-sources
 	grep 'failed assertion.*completed_own' $(RING_CROSSING_JOB)_stale_ack_beyond_bound/logfile.txt
 	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_stale_ack_beyond_bound
 include split/benches.mk
+include split/proofs.mk
