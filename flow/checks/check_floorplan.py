@@ -6,10 +6,10 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-SETTINGS = ROOT / "flow" / "scripts" / "settings.tcl"
 CASES = ROOT / "tests" / "cases"
 
 BANKS = [("u_bank0", "N"), ("u_bank1", "FS"), ("u_bank2", "N"), ("u_bank3", "FS")]
@@ -17,6 +17,28 @@ LINES = [("u_line0", "N"), ("u_line1", "FS")]
 CATALOG = ("u_catalog", "FS")
 CORE_CLOCK = "clk"
 RING_CLOCK = "ring_clk"
+
+# Split-bank derivative
+# Each bank's low half faces north (FS) and its high half south (N) across the bank's own channel. The
+# columns list their macros and the corridor from south to north.
+SPLIT_BANKS = ["u_bank0", "u_bank1", "u_bank2", "u_bank3"]
+HALVES = [(f"{bank}.u_macro_{half}", orient) for bank in SPLIT_BANKS
+          for half, orient in (("low", "FS"), ("high", "N"))]
+WEST_COLUMN = ["u_bank3.u_macro_low", "u_bank3.u_macro_high", "corridor", "u_bank2.u_macro_low",
+               "u_bank2.u_macro_high", "u_bank1.u_macro_low", "u_bank1.u_macro_high"]
+EAST_COLUMN = ["u_bank0.u_macro_low", "u_bank0.u_macro_high", "corridor", "u_catalog", "u_line1", "u_line0"]
+
+# Floorplans by grade
+# The corridor lies between the north edge of its south macro and the south edge of its north macro.
+FLOORPLANS = {
+    "block": {"settings": "flow/scripts/settings.tcl", "macros": BANKS + LINES + [CATALOG],
+              "corridor": ("u_bank2", "u_bank1"), "limits": None},
+    "split": {"settings": "split/scripts/settings.tcl", "macros": HALVES + LINES + [CATALOG],
+              "corridor": tuple(WEST_COLUMN[WEST_COLUMN.index("corridor") + step] for step in (-1, 1)),
+              "limits": "signoff/pembina_tde_150_split.limits.toml"},
+}
+GRADES = {"120": "block", "150": "block", "150split": "split"}
+CONFIGURATIONS = {"pembina_tde": "block", "pembina_tde_150": "block", "pembina_tde_150_split": "split"}
 
 
 class CheckFailed(Exception):
@@ -32,7 +54,7 @@ def read_settings(path):
         "  if {$name ni $before} { puts \"$name\\t[set $name]\" }\n"
         "}\n"
     )
-    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True, cwd=ROOT)
     settings = {}
     for line in result.stdout.splitlines():
         name, _, value = line.partition("\t")
@@ -171,7 +193,7 @@ class Layout:
 
 def find_macro(layout, level):
     found = [name for name, component in layout.components.items()
-             if component["class"] == "BLOCK" and re.search(rf"(^|[./]){level}([./]|$)", name)]
+             if component["class"] == "BLOCK" and re.search(rf"(^|[./]){re.escape(level)}([./]|$)", name)]
     if len(found) != 1:
         raise CheckFailed(f"expected one macro under {level}, found {len(found)}")
     return layout.components[found[0]]
@@ -189,13 +211,30 @@ def grow(box, margin):
     return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
 
 
+# Pick the floorplan of the grade that the Makefile exports
+def floorplan_name():
+    grade = os.environ.get("GRADE")
+    configuration = os.environ.get("CONFIG_NAME")
+    if grade:
+        if grade not in GRADES:
+            raise CheckFailed(f"no floorplan for GRADE={grade}")
+        return GRADES[grade]
+    if configuration:
+        if configuration not in CONFIGURATIONS:
+            raise CheckFailed(f"no floorplan for CONFIG_NAME={configuration}")
+        return CONFIGURATIONS[configuration]
+    return "block"
+
+
 class Checker:
-    def __init__(self, layout, macros, site, settings, floorplan_report):
+    def __init__(self, layout, macros, site, settings, floorplan_report, floorplan="block"):
         self.layout = layout
         self.macros = macros
         self.site = site
         self.settings = settings
         self.floorplan_report = floorplan_report
+        self.floorplan = floorplan
+        self.plan = FLOORPLANS[floorplan]
         self.results = []
 
     def record(self, name, ok, text):
@@ -209,9 +248,8 @@ class Checker:
             self.record(name, False, str(error))
 
     def corridor(self):
-        bank1 = find_macro(self.layout, "u_bank1")["box"]
-        bank2 = find_macro(self.layout, "u_bank2")["box"]
-        return bank2[3], bank1[1]
+        south, north = self.plan["corridor"]
+        return find_macro(self.layout, south)["box"][3], find_macro(self.layout, north)["box"][1]
 
     def check_outline(self):
         die = self.layout.die
@@ -220,6 +258,18 @@ class Checker:
         target = self.settings["aspect_target"]
         self.record("outline", abs(aspect - target) <= 0.005 * target,
                     f"die {width:.2f} x {height:.2f} um, aspect {aspect:.4f} against {target}")
+        if self.plan["limits"] is None:
+            return
+
+        # Hold the die area to the outline goal of the limits
+        limits = tomllib.loads((ROOT / self.plan["limits"]).read_text())
+        goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+        if len(goals) != 1 or "min" not in goals[0] or "max" not in goals[0]:
+            raise CheckFailed(f"{self.plan['limits']} gives no die_area_um2 goal with min and max")
+        low, high = goals[0]["min"], goals[0]["max"]
+        area = width * height
+        self.record("outline goal", low <= area <= high,
+                    f"die area {area:,.0f} um2 against {low:,} to {high:,} um2")
 
     def check_utilization(self):
         core = self.layout.core()
@@ -246,16 +296,17 @@ class Checker:
         starting = float(figures["utilization"])
         target = self.settings["util_target"]
         short = figures.get("outline_short", "0").strip() == "1"
+        columns = "bank column" if self.floorplan == "block" else "macro columns"
         self.record("starting utilization", abs(starting - target) <= 0.01 and not short,
                     f"{100 * starting:.1f}% from the synthesized area against {100 * target:.0f}%"
-                    + (", raised because the bank column did not fit" if short else ""))
+                    + (f", raised because the {columns} did not fit" if short else ""))
 
     def check_macros(self):
         die = self.layout.die
         core = self.layout.core()
         margin = self.settings["macro_edge_margin"]
         placed = []
-        for level, orient in BANKS + LINES + [CATALOG]:
+        for level, orient in self.plan["macros"]:
             component = find_macro(self.layout, level)
             box = component["box"]
             placed.append(box)
@@ -293,6 +344,91 @@ class Checker:
                                   if self.layout.components[name]["class"] == "BLOCK"]
                   if box[1] < high and box[3] > low]
         self.record("corridor band", not inside, f"{len(inside)} macros between {low:.2f} and {high:.2f} um")
+
+    def check_columns(self):
+        layout = self.layout
+        halo = self.settings["macro_halo"]
+        clear_min = self.settings["channel_min_clear"]
+        die = layout.die
+        orients = dict(self.plan["macros"])
+
+        def box(level):
+            return find_macro(layout, level)["box"]
+
+        # Count the macros and keep their halos apart
+        blocks = {name: component["box"] for name, component in layout.components.items()
+                  if component["class"] == "BLOCK"}
+        wanted = len(self.plan["macros"])
+        self.record("macro count", len(blocks) == wanted, f"{len(blocks)} macros (wanted {wanted})")
+        names = sorted(blocks)
+        close = []
+        for index, name in enumerate(names):
+            for other in names[index + 1:]:
+                a, b = blocks[name], blocks[other]
+                apart = max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
+                if apart < 2 * halo - 1e-6:
+                    close.append(f"{plain(name)} and {plain(other)} {apart:.2f} um apart")
+        self.record("macro spacing", not close, f"{len(close)} pairs closer than two halos ({2 * halo:.0f} um)"
+                    + (f", such as {close[0]}" if close else ""))
+
+        # Check each bank's facing pair and its channel
+        for bank in SPLIT_BANKS:
+            low, high = box(f"{bank}.u_macro_low"), box(f"{bank}.u_macro_high")
+            clear = high[1] - low[3] - 2 * halo
+            ok = abs(low[0] - high[0]) < 1e-6 and clear >= clear_min - 1e-6
+            self.record(f"{bank} pair", ok, f"low half at ({low[0]:.2f}, {low[1]:.2f}), high half at "
+                        f"({high[0]:.2f}, {high[1]:.2f}), channel {clear:.2f} um clear of the halos "
+                        f"(at least {clear_min:.0f})")
+
+        # Stack each column from south to north
+        # A pin edge needs a channel of the clear width in front of it, the line buffers' facing pair needs
+        # the line gap, and macros back to back need two halos. The corridor band lies at the same height
+        # in both columns.
+        south, north = self.corridor()
+        middle = (die[0] + die[2]) / 2.0
+        for column, levels in (("west", WEST_COLUMN), ("east", EAST_COLUMN)):
+            problems = []
+            macros = [level for level in levels if level != "corridor"]
+            boxes = {level: box(level) for level in macros}
+            sides = [level for level in macros
+                     if not (boxes[level][2] < middle if column == "west" else boxes[level][0] > middle)]
+            if sides:
+                problems.append(f"{sides[0]} is not in the {column} column")
+            for lower, upper in zip(levels, levels[1:]):
+                if "corridor" in (lower, upper):
+                    continue
+                gap = boxes[upper][1] - boxes[lower][3]
+                facing = [orients[lower] == "FS", orients[upper] == "N"]
+                if all(facing) and lower.startswith("u_line") and upper.startswith("u_line"):
+                    need, rule = self.settings["line_gap_min"], "the line gap"
+                elif any(facing):
+                    need, rule = clear_min + 2 * halo, "a channel"
+                else:
+                    need, rule = 2 * halo, "two halos"
+                if gap < need - 1e-6:
+                    problems.append(f"{lower} and {upper} {gap:.2f} um apart, under {rule} ({need:.0f} um)")
+            at = levels.index("corridor")
+            below, above = boxes[levels[at - 1]], boxes[levels[at + 1]]
+            if below[3] > south + 1e-6 or above[1] < north - 1e-6:
+                problems.append(f"the corridor runs from {below[3]:.2f} to {above[1]:.2f} um, "
+                                f"the west column's from {south:.2f} to {north:.2f} um")
+            self.record(f"{column} column", not problems, f"{len(macros)} macros from {macros[0]} north to "
+                        f"{macros[-1]}, the corridor after {levels[at - 1]}" + (f"; {problems[0]}" if problems else ""))
+
+        # Keep the corridor band clear in both columns
+        clear = north - south - 2 * halo
+        self.record("corridor height", clear >= self.settings["corridor_height"] - 1e-6,
+                    f"{clear:.2f} um clear of the halos from {south + halo:.2f} to {north - halo:.2f} um "
+                    f"(at least {self.settings['corridor_height']:.0f})")
+        inside = [plain(name) for name, item in blocks.items() if item[1] < north and item[3] > south]
+        self.record("corridor band", not inside, f"{len(inside)} macros between {south:.2f} and {north:.2f} um"
+                    + (f", such as {inside[0]}" if inside else ""))
+
+        # Keep the line buffers' facing pair apart
+        line0, line1 = box(LINES[0][0]), box(LINES[1][0])
+        gap = line0[1] - line1[3]
+        self.record("line buffer pair", gap >= self.settings["line_gap_min"] - 1e-6,
+                    f"{gap:.2f} um between u_line1 and u_line0 (at least {self.settings['line_gap_min']:.0f})")
 
     def check_keepouts(self):
         halo = self.settings["macro_halo"]
@@ -523,9 +659,11 @@ class Checker:
                     + (f"; {first_stage_ends[0]}" if first_stage_ends else ""))
 
     def check_all(self):
+        columns = ("bank column", self.check_column) if self.floorplan == "block" \
+            else ("macro columns", self.check_columns)
         for name, function in [
             ("outline", self.check_outline), ("utilization", self.check_utilization),
-            ("macros", self.check_macros), ("bank column", self.check_column),
+            ("macros", self.check_macros), columns,
             ("keep-outs", self.check_keepouts), ("pins", self.check_pins),
             ("layers", self.check_layers), ("bus stages", self.check_bus_stages),
             ("scan", self.check_scan),
@@ -533,11 +671,21 @@ class Checker:
             self.run(name, function)
 
 
-def lef_paths():
+def lef_paths(self_test=False):
     paths = [os.environ.get("TECH_LEF"), os.environ.get("SC_LEF")] + os.environ.get("ADDITIONAL_LEFS", "").split()
     missing = [path for path in paths if not path or not Path(path).exists()]
     if missing:
         raise CheckFailed("set TECH_LEF, SC_LEF and ADDITIONAL_LEFS to the layout's LEF files")
+
+    # Add the macros of the other floorplan's cases from the same kit folder
+    if self_test:
+        folder = Path(paths[1]).parent
+        known = {Path(path).stem for path in paths}
+        extra = [folder / f"{name}.lef" for name in CASE_MACROS if name not in known]
+        missing = [str(path) for path in extra if not path.exists()]
+        if missing:
+            raise CheckFailed(f"missing {missing[0]}")
+        paths += [str(path) for path in extra]
     return paths
 
 
@@ -547,21 +695,37 @@ def summary(results):
     return failed
 
 
-# Each case holds only pins and macros, so only the pin and macro checks run on it
+# Each case holds only pins and macros, so only the pin and macro checks run on it. A case of the
+# derivative also runs its column checks, and its good case must pass every check that runs.
 SELF_TEST_CASES = [
-    ("floorplan_pins.def", "bus pin order", True),
-    ("floorplan_bus_swapped.def", "bus pin order", False),
+    ("floorplan_pins.def", "block", "bus pin order", True),
+    ("floorplan_bus_swapped.def", "block", "bus pin order", False),
+    ("floorplan_split_pins.def", "split", None, True),
+    ("floorplan_split_bus_swapped.def", "split", "bus pin order", False),
+    ("floorplan_split_channel_narrow.def", "split", "u_bank3 pair", False),
+    ("floorplan_split_catalog_in_corridor.def", "split", "corridor band", False),
 ]
 
+# Kit macros that the cases of both floorplans hold
+CASE_MACROS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"]
 
-def self_test(macros, site, settings):
+
+def self_test(macros, site):
     outcomes = []
-    for case, check, expected in SELF_TEST_CASES:
-        print(f"self-test: {case}, expecting {check} to {'pass' if expected else 'fail'}", flush=True)
-        checker = Checker(Layout(CASES / case, macros), macros, site, settings, None)
+    settings = {floorplan: read_settings(ROOT / plan["settings"]) for floorplan, plan in FLOORPLANS.items()}
+    for case, floorplan, check, expected in SELF_TEST_CASES:
+        wanted = check or "every check"
+        print(f"self-test: {case}, {floorplan} floorplan, expecting {wanted} to {'pass' if expected else 'fail'}",
+              flush=True)
+        checker = Checker(Layout(CASES / case, macros), macros, site, settings[floorplan], None, floorplan)
         checker.run("pins", checker.check_pins)
-        seen = [ok for name, ok in checker.results if name == check]
-        matched = len(seen) == 1 and seen[0] == expected
+        if floorplan == "split":
+            checker.run("macro columns", checker.check_columns)
+        seen = [ok for name, ok in checker.results if check is None or name == check]
+        if check is None:
+            matched = bool(seen) and all(seen)
+        else:
+            matched = len(seen) == 1 and seen[0] == expected
         outcomes.append((f"self-test {case}", matched))
         print(f"self-test: {case}: {'as expected' if matched else 'NOT as expected'}", flush=True)
     return summary(outcomes)
@@ -575,17 +739,18 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        macros, site = read_lef(lef_paths())
-        settings = read_settings(SETTINGS)
+        macros, site = read_lef(lef_paths(arguments.self_test))
         if arguments.self_test:
-            return 1 if self_test(macros, site, settings) else 0
+            return 1 if self_test(macros, site) else 0
+        floorplan = floorplan_name()
+        settings = read_settings(ROOT / FLOORPLANS[floorplan]["settings"])
         results = os.environ.get("RESULTS_DIR", "build/pembina_tde")
         reports = os.environ.get("REPORTS_DIR", f"{results}/reports")
         def_file = arguments.def_file or f"{results}/3_place.def"
         report = arguments.floorplan_report or f"{reports}/2_1_floorplan.rpt"
-        print(f"reading {def_file}", flush=True)
+        print(f"reading {def_file} against the {floorplan} floorplan", flush=True)
         checker = Checker(Layout(def_file, macros), macros, site, settings,
-                          report if Path(report).exists() else None)
+                          report if Path(report).exists() else None, floorplan)
         checker.check_all()
         return 1 if summary(checker.results) else 0
     except (CheckFailed, OSError, subprocess.CalledProcessError, KeyError, ValueError) as error:

@@ -162,7 +162,65 @@ def compare_reference(lef, reference):
     return problems, figure
 
 
-def check(lef, table_path, report, references=()):
+# Find a signal pin's edge, its place along that edge and its layers
+def pin_place(pin, size):
+    edges = {edge for _, box in pin["shapes"] for edge in edges_of(box, size) or ["none"]}
+    edge = edges.pop() if len(edges) == 1 else None
+    boxes = [box for _, box in pin["shapes"]]
+    if edge in ("west", "east"):
+        along = centre_y(pin)
+    else:
+        along = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2.0
+    return edge, along, sorted({layer for layer, _ in pin["shapes"]})
+
+
+# Compare pins, edges, order along each edge and layers with an abstract of another outline
+def compare_same_pins(lef, reference):
+    size, pins, _ = read_lef(lef)
+    reference_size, reference_pins, _ = read_lef(reference)
+    problems = []
+    for name in sorted(set(reference_pins) - set(pins)):
+        problems.append(f"{name} is missing")
+    for name in sorted(set(pins) - set(reference_pins)):
+        problems.append(f"{name} is not in the reference")
+    common = sorted(name for name in set(pins) & set(reference_pins)
+                    if reference_pins[name]["use"] not in ("POWER", "GROUND"))
+    orders = {}
+    for label, outline, table in (("ours", size, pins), ("theirs", reference_size, reference_pins)):
+        places = {}
+        for name in common:
+            if not table[name]["shapes"]:
+                problems.append(f"{name} has no shape in {'the abstract' if label == 'ours' else 'the reference'}")
+                continue
+            places[name] = pin_place(table[name], outline)
+        orders[label] = places
+    edges = {}
+    for name in common:
+        if name not in orders["ours"] or name not in orders["theirs"]:
+            continue
+        pin, other = pins[name], reference_pins[name]
+        (edge, _, layers), (other_edge, _, other_layers) = orders["ours"][name], orders["theirs"][name]
+        if (pin["use"], pin["direction"]) != (other["use"], other["direction"]):
+            problems.append(f"{name} is {pin['use']} {pin['direction']}, the reference has {other['use']} "
+                            f"{other['direction']}")
+        if edge is None or edge != other_edge:
+            problems.append(f"{name} is on the {edge or 'no single'} edge, the reference has the {other_edge} edge")
+        elif layers != other_layers:
+            problems.append(f"{name} is on {' '.join(layers)}, the reference has {' '.join(other_layers)}")
+        else:
+            edges.setdefault(edge, []).append(name)
+    for edge, names in sorted(edges.items()):
+        ours = sorted(names, key=lambda name: (orders["ours"][name][1], name))
+        theirs = sorted(names, key=lambda name: (orders["theirs"][name][1], name))
+        if ours != theirs:
+            index = next(index for index, (one, two) in enumerate(zip(ours, theirs)) if one != two)
+            problems.append(f"{edge} edge: pin {index} along it is {ours[index]}, the reference has {theirs[index]}")
+    figure = (f"{len(common)} signal pins on {len(edges)} edges, outline {size[0]} x {size[1]} um against "
+              f"{reference_size[0]} x {reference_size[1]} um of {Path(reference).name}")
+    return problems, figure
+
+
+def check(lef, table_path, report, references=(), same_pins=()):
     print(f"reading {lef}", flush=True)
     size, pins, obstructions = read_lef(lef)
     print(f"macro {DESIGN}: {size[0]} x {size[1]} um, {len(pins)} pins, {len(obstructions)} obstruction shapes",
@@ -257,6 +315,12 @@ def check(lef, table_path, report, references=()):
         problems, figure = compare_reference(lef, reference)
         results.append((f"same as {reference}", problems, figure))
 
+    # Keep the pins of an abstract of another outline on the same edges, in the same order and layers
+    for reference in same_pins:
+        print(f"reading {reference}", flush=True)
+        problems, figure = compare_same_pins(lef, reference)
+        results.append((f"same pins as {reference}", problems, figure))
+
     # Report
     report.parent.mkdir(parents=True, exist_ok=True)
     failed = 0
@@ -277,15 +341,20 @@ def check(lef, table_path, report, references=()):
         handle.write(f"\n{len(results) - failed} passed, {failed} failed\n")
     print(f"{len(results) - failed} passed, {failed} failed", flush=True)
     print(f"wrote {report}", flush=True)
-    return failed == 0
+    return [name for name, problems, _ in results if problems]
 
 
-def check_safely(lef, table, report, references=()):
+# List the checks that fail, or one entry when the abstract can't be checked
+def failed_checks(lef, table, report, references=(), same_pins=()):
     try:
-        return check(lef, table, report, references)
+        return check(lef, table, report, references, same_pins)
     except (CheckFailed, OSError, ValueError, KeyError, IndexError) as error:
         print(f"abstract could not be checked: {error}: FAIL", flush=True)
-        return False
+        return ["could not run"]
+
+
+def check_safely(lef, table, report, references=(), same_pins=()):
+    return not failed_checks(lef, table, report, references, same_pins)
 
 
 # Shift one pin's shapes up by the given distance
@@ -333,6 +402,24 @@ def self_test(table, build):
             cases.append((path, expected))
             print(f"self-test: {path.name} against {good.name}: {'as expected' if matched else 'NOT as expected'}",
                   flush=True)
+
+        # Compare abstracts of another outline with the good one, pin by pin
+        others = Path(folder) / "same_pins"
+        print("self-test: making the abstracts of another outline", flush=True)
+        subprocess.run([sys.executable, str(CASES / "view_cases.py"), "same-pins", str(others)], check=True)
+        other_table = others / "outline_other_bus_pins.csv"
+        other_cases = [(others / "outline_other.lef", True)]
+        other_cases += [(path, False) for path in sorted(others.glob("outline_other_*.lef"))]
+        for path, expected in other_cases:
+            print(f"self-test: {path.name} with the same pins as {good.name}, expecting "
+                  f"{'pass' if expected else 'a fail of that comparison'}", flush=True)
+            failed = failed_checks(path, other_table, build / "self_test.txt", same_pins=[good])
+            compared = any(name.startswith("same pins as ") for name in failed)
+            matched = not failed if expected else compared
+            failures += not matched
+            cases.append((path, expected))
+            print(f"self-test: {path.name} with the same pins as {good.name}: "
+                  f"{'as expected' if matched else 'NOT as expected'}", flush=True)
     print(f"{len(cases) - failures} passed, {failures} failed", flush=True)
     return failures == 0
 
@@ -343,6 +430,9 @@ def main():
     parser.add_argument("--table", help="bus pin order (default: the committed views/DESIGN_NAME_bus_pins.csv)")
     parser.add_argument("--reference", action="append", default=[],
                         help="abstract that this one must equal in outline, pins and layers (repeatable)")
+    parser.add_argument("--same-pins-as", action="append", default=[], metavar="REFERENCE",
+                        help="abstract of another outline whose pins this one must have on the same edges, "
+                             "in the same order along each edge and on the same layers (repeatable)")
     parser.add_argument("--self-test", action="store_true", help="run on the bad abstracts of tests/cases")
     arguments = parser.parse_args()
 
@@ -358,7 +448,8 @@ def main():
         return 1
     lef = Path(arguments.lef) if arguments.lef else results / "handoff" / f"{DESIGN}.lef"
     references = [Path(reference) for reference in arguments.reference]
-    return 0 if check_safely(lef, table, build / "report.txt", references) else 1
+    same_pins = [Path(reference) for reference in arguments.same_pins_as]
+    return 0 if check_safely(lef, table, build / "report.txt", references, same_pins) else 1
 
 
 if __name__ == "__main__":

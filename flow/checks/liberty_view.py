@@ -17,7 +17,8 @@ ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
 SCRIPT = Path(__file__).resolve().with_suffix(".tcl")
 LIMITS = ROOT / "signoff" / f"{os.environ.get('CONFIG_NAME', 'pembina_tde')}.limits.toml"
-BLOCK_SDC = "flow/constraints/func.sdc"
+# Functional constraints of the layout, which the derivative takes from release 1.4
+BLOCK_SDC = os.environ.get("SDC_FILE", "flow/constraints/func.sdc")
 DESIGN = os.environ.get("DESIGN_NAME", "pembina_tde")
 CLOCKS = ("clk", "ring_clk")
 TIMEOUT_S = 900

@@ -2,6 +2,7 @@
 # Floorplan picture
 
 import argparse
+import os
 import re
 import struct
 import sys
@@ -41,6 +42,9 @@ NAMELESS = re.compile(r"_\d+_|remap\d+")
 
 # Nets with more loads than this are clocks, resets or enables and say nothing about a unit
 NEIGHBOUR_FANOUT = 40
+
+# SRAM macros of each grade, the block's seven unless named here
+MACRO_COUNTS = {"150split": 11}
 
 PIN_GROUPS = [
     ("bus in", re.compile(r"mmw_in\b"), "bus"),
@@ -172,14 +176,14 @@ def unit_by_name(name):
 # Classify by instance name
 # Synthesis flattens the design and numbers its own gates, which are half of the logic. Each of them takes
 # the unit that most of its neighbours on its nets belong to, found in rounds outward from the named cells.
-def classify(components, nets):
+def classify(components, nets, marked_styles):
     category, unit = {}, {}
     unknown = []
     for name, (master, _, _) in components.items():
         if FILL_MASTERS.fullmatch(master):
             category[name] = "fill"
             continue
-        marked = next((key for key, _, _, prefixes in MARKED if name.startswith(prefixes)), None)
+        marked = next((key for key, _, _, prefixes in marked_styles if name.startswith(prefixes)), None)
         named_unit = unit_by_name(name)
         if marked:
             category[name] = marked
@@ -243,6 +247,15 @@ def add_text(cell, layer, string, height, x, y, align="left", valign="center"):
     cell.shapes(layer).insert(text)
 
 
+# Name a macro by its bank or unit, with the half of a split bank
+def macro_label(name, master):
+    parts = name.replace("\\", "").split(".")
+    half = re.fullmatch(r"u_macro_(low|high)", parts[-1])
+    owner = f"{parts[-2]} {half.group(1)}" if half else parts[-2]
+    shape = re.search(r"_(\d+)x(\d+)_", master)
+    return f"{owner}   {shape.group(1)} x {shape.group(2)}" if shape else name
+
+
 # Name the generator in a text chunk after the PNG header
 def add_png_text(path, key, value):
     data = Path(path).read_bytes()
@@ -263,21 +276,29 @@ def main():
     parser.add_argument("--changes", help="change or metal fix record whose cells are ringed, with the spare cells boxed")
     arguments = parser.parse_args()
     start = time.time()
+    if arguments.changes and not Path(arguments.changes).exists():
+        fail(f"missing change record {arguments.changes}")
 
     sizes, blocks, pin_extents = lef_sizes(arguments.lef)
     design, die, components, pins, blockages, nets = read_def(arguments.def_file, sizes)
     print(f"floorplan picture: read {len(components)} components, {len(pins)} pins and {len(nets)} nets "
           f"in {time.time() - start:.0f} s")
     macros = {name: value for name, value in components.items() if value[0] in blocks}
-    if len(macros) != 7:
-        fail(f"expected 7 SRAM macros, found {len(macros)}")
-    category = classify(components, nets)
+    wanted = MACRO_COUNTS.get(os.environ.get("GRADE", ""), 7)
+    if len(macros) != wanted:
+        fail(f"expected {wanted} SRAM macros, found {len(macros)}")
+
+    # Box the spare clusters, and ring the changed cells where a record names them
+    # A layout without a change record, such as the derivative's, still has its spare clusters boxed.
+    spares = any(name.startswith(SPARE[3]) for name in components)
+    marked = MARKED if arguments.changes else [SPARE] if spares else []
+    category = classify(components, nets, marked)
 
     # Build a layout with one layer for each category
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("floorplan")
-    styles = CATEGORIES + (MARKED if arguments.changes else []) + [MACRO_STYLE, BLOCKAGE_STYLE]
+    styles = CATEGORIES + marked + [MACRO_STYLE, BLOCKAGE_STYLE]
     if "other" in category.values():
         styles.append(OTHER)
     layers = {key: layout.layer(index + 1, 0) for index, (key, _, _, _) in enumerate(styles)}
@@ -309,14 +330,12 @@ def main():
             inward = edge_depth if pins_box.left - box.left < box.right - pins_box.right else -edge_depth
             band = db.DBox(pins_box.center().x, box.bottom, pins_box.center().x + inward, box.top)
         top.shapes(pin_edge).insert(band)
-        shape = re.search(r"_(\d+)x(\d+)_", master)
-        label = f"{name.split('.')[-2]}   {shape.group(1)} x {shape.group(2)}" if shape else name
-        add_text(top, ink, label, text_height, box.center().x, box.center().y, "center")
+        add_text(top, ink, macro_label(name, master), text_height, box.center().x, box.center().y, "center")
 
-    # Ring the changed cells and box the spare clusters
+    # Ring the changed cells
     # The cells are a few microns wide, so each gets a mark large enough to see at the picture's scale.
+    added = []
     if arguments.changes:
-        added = []
         for line in Path(arguments.changes).read_text().splitlines():
             fields = line.split()
             if fields[:1] == ["added"] or fields[:1] == ["renamed"]:
@@ -333,16 +352,25 @@ def main():
         for name in added:
             centre = components[name][1].center()
             top.shapes(layers["change"]).insert(db.DBox(centre.x - ring, centre.y - ring, centre.x + ring, centre.y + ring))
+
+    # Box the spare clusters
+    if SPARE in marked:
         clusters = defaultdict(list)
         for name, (master, box, _) in components.items():
             if name.startswith(SPARE[3]):
-                clusters[re.match(r"spare_u_[a-z_]*[a-z]_\d+_", name).group(0)].append(box)
+                cluster = re.match(r"spare_u_[a-z_]*[a-z]_\d+_", name)
+                if not cluster:
+                    fail(f"spare cell {name} names no cluster")
+                clusters[cluster.group(0)].append(box)
         for cluster, boxes in sorted(clusters.items()):
             span = boxes[0]
             for box in boxes[1:]:
                 span = span + box
             top.shapes(layers["spare"]).insert(span.enlarged(12.0, 12.0))
-        print(f"floorplan picture: {len(added)} changed cells ringed, {len(clusters)} spare clusters boxed")
+        if arguments.changes:
+            print(f"floorplan picture: {len(added)} changed cells ringed, {len(clusters)} spare clusters boxed")
+        else:
+            print(f"floorplan picture: {len(clusters)} spare clusters boxed")
 
     # Mark the signal pins outside the die and name each group
     margin = 270.0
@@ -416,7 +444,7 @@ def main():
     drawing = [(layers[key], color, color, 0) for key, _, color, _ in reversed(CATEGORIES)]
     if "other" in layers:
         drawing.append((layers["other"], OTHER[2], "#000000", 1))
-    for key, _, color, _ in (MARKED if arguments.changes else []):
+    for key, _, color, _ in marked:
         drawing.append((layers[key], None, color, 3))
     drawing += [(layers["blockage"], BLOCKAGE_STYLE[2], BLOCKAGE_STYLE[2], 1),
                 (layers["macro"], MACRO_STYLE[2], "#000000", 1), (pin_edge, "#333333", "#333333", 0),

@@ -10,6 +10,9 @@ ROOT = Path(__file__).resolve().parents[2]
 VIEWS = ROOT / "views"
 DESIGN = "pembina_tde"
 
+# Outline of the split-bank derivative, whose abstract keeps the block's pins in its own outline
+OTHER_OUTLINE = (2298.24, 1436.40)
+
 
 def pin_block(text, name):
     match = re.search(rf"^  PIN {re.escape(name)}\n.*?^  END {re.escape(name)}\n", text, re.S | re.M)
@@ -30,9 +33,9 @@ def swap_pins(text, first, second):
     return text.replace(one.group(0), first_text).replace(two.group(0), second_text)
 
 
-def with_header(text, comment, note):
+def with_header(text, comment, note, kind="Bad case"):
     body = text.split("\n", 1)[1] if text.startswith(comment[0]) else text
-    return f"{comment[0]} Bad case made by tests/cases/view_cases.py from views/: {note}{comment[1]}\n{body}"
+    return f"{comment[0]} {kind} made by tests/cases/view_cases.py from views/: {note}{comment[1]}\n{body}"
 
 
 def write_lef_cases(folder):
@@ -66,6 +69,74 @@ def write_lef_cases(folder):
         if text == source:
             raise SystemExit(f"case {name} left the abstract unchanged")
         (folder / name).write_text(with_header(text, comment, note))
+        print(f"wrote {folder / name}: {note}")
+
+
+# Stretch the abstract and its bus table to another outline
+# Every shape scales with the outline, so each pin keeps its edge, its place in the order along the edge
+# and its layer.
+def stretch_lef(text, size):
+    old = re.search(r"^  SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M)
+    scale_x, scale_y = size[0] / float(old.group(1)), size[1] / float(old.group(2))
+
+    def rect(match):
+        x1, y1, x2, y2 = (float(value) for value in match.groups())
+        return f"RECT  {x1 * scale_x:.6f} {y1 * scale_y:.6f} {x2 * scale_x:.6f} {y2 * scale_y:.6f} ;"
+
+    text = re.sub(r"RECT\s+([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+) ;", rect, text)
+    return text.replace(old.group(0), f"  SIZE {size[0]} BY {size[1]} ;"), scale_x, scale_y
+
+
+def stretch_table(text, scale_x, scale_y):
+    lines = []
+    for line in text.splitlines():
+        fields = line.split(",")
+        if line.startswith("#") or fields[0] == "bit":
+            lines.append(line)
+            continue
+        west_x, west_y, east_x, east_y = (float(value) for value in fields[1:5])
+        lines.append(",".join([fields[0], f"{west_x * scale_x:.6f}", f"{west_y * scale_y:.6f}",
+                               f"{east_x * scale_x:.6f}", f"{east_y * scale_y:.6f}", fields[5]]))
+    return "\n".join(lines) + "\n"
+
+
+# Move one pin's shapes to another layer
+def relayer_pin(text, name, layer):
+    block = pin_block(text, name).group(0)
+    return text.replace(block, re.sub(r"(^      LAYER )\S+( ;)", rf"\g<1>{layer}\g<2>", block, flags=re.M))
+
+
+def write_same_pins_cases(folder):
+    source = (VIEWS / f"{DESIGN}.lef").read_text()
+    comment = ("#", "")
+    stretched, scale_x, scale_y = stretch_lef(source, OTHER_OUTLINE)
+    outline = f"stretched to {OTHER_OUTLINE[0]} x {OTHER_OUTLINE[1]} um"
+    (folder / "outline_other.lef").write_text(with_header(stretched, comment, outline, "Case"))
+    table = stretch_table((VIEWS / f"{DESIGN}_bus_pins.csv").read_text(), scale_x, scale_y)
+    (folder / "outline_other_bus_pins.csv").write_text(table)
+    print(f"wrote {folder / 'outline_other.lef'} and its bus pin order: {outline}")
+    cases = {}
+
+    # Swap two event pins along the west edge
+    cases["outline_other_pins_swapped.lef"] = (swap_pins(stretched, "evt_valid", "evt_ready"),
+                                               "evt_valid and evt_ready swapped")
+
+    # Move a ring pin onto the south edge
+    ring = pin_block(stretched, "ring_in_valid").group(0)
+    south = ring
+    for rect in re.findall(r"RECT\s+([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+) ;", ring):
+        x0, y0, x1, y1 = (float(value) for value in rect)
+        south = south.replace(f"{rect[0]} {rect[1]} {rect[2]} {rect[3]}", f"{x0:.6f} 0 {x1:.6f} {y1 - y0:.6f}")
+    cases["outline_other_ring_on_south.lef"] = (stretched.replace(ring, south), "ring_in_valid moved to the south edge")
+
+    # Put a ring pin on Metal3
+    cases["outline_other_ring_on_metal3.lef"] = (relayer_pin(stretched, "ring_out_valid", "Metal3"),
+                                                 "ring_out_valid moved to Metal3")
+
+    for name, (text, note) in cases.items():
+        if text == stretched:
+            raise SystemExit(f"case {name} left the abstract unchanged")
+        (folder / name).write_text(with_header(text, comment, f"{outline}, {note}"))
         print(f"wrote {folder / name}: {note}")
 
 
@@ -134,13 +205,15 @@ def write_liberty_cases(folder):
 
 def main():
     parser = argparse.ArgumentParser(description="Write bad copies of the committed abstract or Liberty model.")
-    parser.add_argument("view", choices=["lef", "liberty"])
+    parser.add_argument("view", choices=["lef", "liberty", "same-pins"])
     parser.add_argument("folder", help="folder to write the cases into")
     arguments = parser.parse_args()
     folder = Path(arguments.folder)
     folder.mkdir(parents=True, exist_ok=True)
     if arguments.view == "lef":
         write_lef_cases(folder)
+    elif arguments.view == "same-pins":
+        write_same_pins_cases(folder)
     else:
         write_liberty_cases(folder)
     return 0
