@@ -1349,18 +1349,18 @@ column below). The fourth bank goes to the east column.
    * - Corridor
      - 171.2 + 2 x 10
      - Bus on Metal3 and Metal5, event inputs, `u_bus_west`, halos
-   * - `u_bank2`, as `u_bank3`, channel 172.3
-     - 409.8
+   * - `u_bank2`, as `u_bank3`
+     - 360.7
      - Slice of `u_bank2`
    * - Two halos
      - 21.1
      - Backs of banks 2 and 1
-   * - `u_bank1`, as `u_bank2`
-     - 409.8
+   * - `u_bank1`, as `u_bank3`
+     - 360.7
      - Slice of `u_bank1`
-   * - Edge margin
-     - 21.1
-     -
+   * - Spare height and edge margin
+     - 119.4
+     - The halo, then about 98 um of rows under a placement blockage
 
 .. list-table:: East column, from south to north
    :header-rows: 1
@@ -1397,8 +1397,9 @@ column below). The fourth bank goes to the east column.
      - 22.6
      -
 
-The west column's 104 um above three pairs and the corridor go to the
-channels of banks 2 and 1. The corridor band lies between 393.4 um and
+The west column's spare height, above the halo of bank 1, is kept free of
+cells. Given to the channels of banks 2 and 1, it drew candidate and
+sweep logic into their far ends (run r22). The corridor band lies between 393.4 um and
 564.6 um in both columns, so the bus runs straight from the west edge to the
 east edge, bit i at the same height on both, on Metal3 and Metal5 as in the
 block. The columns need 1,274 um (east) and 1,345 um (west) of the die's
@@ -1407,9 +1408,14 @@ columns is 689 um wide between the macros and 669 um between their halos.
 
 A first placement had bank 2 south of the corridor as well, with the corridor
 at 775 um, bank 0 and the catalog below it in the east and a line gap of
-329 um. The sweep's column sums then spilled into the corridor band and the
+329 um. The sweep's column sums then spilled into the corridor band, and the
 placed slack was -4.46 ns on the sweep's adders, against -1.12 ns with the
 arrangement above (run r22).
+
+The flops that capture the catalog's reads are held in a strip of rows
+15 um tall over its pin edge. Placed beside the matcher's logic, up to
+600 um west of their pins, they left the catalog's outputs driving up to
+179 fF against their 64 fF limit (run r22).
 
 The window sum adds bytes captured in all four banks' channels. Its cells
 (those fed from the capture flops of two banks or more, 847 in the

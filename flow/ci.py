@@ -35,6 +35,21 @@ GRADE_STEPS = [
     ("equivalence of the release 1.4 netlist with its RTL", "metal-fix-equiv", "metal-fix-final"),
     ("early sign-off on the release 1.4 DEF", "early", "metal-fix-final"),
 ]
+SPLIT_STEPS = [
+    ("sign-off lock, design, bench, mutants and coverage", "ci-signoff", None),
+    ("synthesis to placement", "place", None),
+    ("placement checks", "place-checks", "place"),
+    ("equivalence of the placed netlist with the RTL", "equiv", "place"),
+    ("floorplan and scan targets", "floorplan-check", "place"),
+    ("early sign-off on the placed DEF", "early-placed", "place"),
+    ("comparison of the RTL with release 1.4's, banks as black boxes", "compare-split-rtl", None),
+]
+SPLIT_CHECK_STEPS = [
+    ("proof of the split bank wrapper", "proof-split-wrapper", None),
+    ("split bank wrapper proof seen to fail", "proof-split-wrapper-fail", None),
+    ("reset race bench", "bench-ring-reset-split", None),
+    ("outputs of both RTLs on the testbench workloads", "compare-split-outputs", None),
+]
 COMPARE_STEPS = [
     ("comparison of release 1.3 with release 1.2", "compare-release-1-2", "change-final"),
     ("comparison of release 1.4 with release 1.3", "compare-release-1-3", "change-final"),
@@ -44,6 +59,8 @@ LANES = [
     [(title, target, needs, None) for title, target, needs in PROOF_STEPS],
     [(f"{title}, 120 MHz", target, needs, "120") for title, target, needs in GRADE_STEPS + COMPARE_STEPS],
     [(f"{title}, 150 MHz", target, needs, "150") for title, target, needs in GRADE_STEPS],
+    [(f"{title}, split-bank derivative", target, needs, "150split") for title, target, needs in SPLIT_STEPS],
+    [(f"{title}, split-bank derivative", target, needs, "150split") for title, target, needs in SPLIT_CHECK_STEPS],
 ]
 LOG_DIR = "build/ci"
 

@@ -36,7 +36,8 @@ FINAL_STAGE := 7_final
 SRAMS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 # Scripts of the block that the derivative's own scripts source
 SPLIT_BLOCK_SCRIPTS := flow/scripts/settings.tcl flow/scripts/place.tcl flow/scripts/change_settings.tcl \
-  flow/scripts/change_place.tcl flow/scripts/pins.tcl flow/scripts/pdn.tcl $(SCRIPTS_DIR)/corridor.tcl
+  flow/scripts/change_place.tcl flow/scripts/pins.tcl flow/scripts/pdn.tcl flow/scripts/tie_share.tcl \
+  flow/scripts/corners.tcl $(SCRIPTS_DIR)/corridor.tcl
 else
 $(error GRADE must be 120, 150 or 150split, not $(GRADE))
 endif
@@ -85,7 +86,11 @@ STAGE_CONSTRAINTS := $(SDC_FILE) flow/constraints/crossings.sdc
 endif
 
 # Placement and timing repair
-HOLD_SLACK_MARGIN := 0.08
+# The derivative's eight bank halves do not all fit at the top of the
+# accumulator's tree, and with 0.08 ns the clock tree stage delayed the
+# launches into the lower ones too little: 176 hold buffers then stood on
+# their inputs after routing, against 12 with 0.10 ns.
+HOLD_SLACK_MARGIN := $(if $(filter 150split,$(GRADE)),0.10,0.08)
 
 # Scripts read by each layout stage
 STAGE_COMMON := $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/settings.tcl $(SPLIT_BLOCK_SCRIPTS)

@@ -22,14 +22,16 @@ SPLIT_WRAPPER := split/rtl/tde_sram_512x64.sv
 # proof-split-wrapper-fail runs copies of the split wrapper with planted faults, without the relations
 # that the induction needs, and passes only when each copy fails its own property in a run from the
 # start: read data selected by the current address, read_high loading in every cycle, read_high loading
-# on writes too, and writes that enable both halves (on rdata and on the half enables), and the high
-# half clocked in every cycle.
+# on writes too, and writes that enable both halves (on rdata and on the half enables), the high
+# half clocked in every cycle, and the low half reading on its writes as well. The last is the mutant
+# that the sign-off's mutant check leaves alive: the macro then shows the written word, which the slices
+# never capture, since they capture only in the cycle after a read.
 SPLIT_WRAPPER_SOURCES := $(SPLIT_FORMAL_DIR)/split_wrapper_sources
 SPLIT_WRAPPER_JOB := $(SPLIT_FORMAL_DIR)/split_wrapper
 SPLIT_WRAPPER_RENAME := s/^module tde_sram_512x64 /module tde_sram_512x64_split /
 SPLIT_WRAPPER_PROOFS := prove reach
 SPLIT_WRAPPER_FAULTS := current_address select_every_cycle select_on_write both_halves_write_data \
-  both_halves_write_pins ungated_high
+  both_halves_write_pins ungated_high read_on_write
 
 .PHONY: proof-split-wrapper proof-split-wrapper-fail split-wrapper-sources
 
@@ -52,6 +54,9 @@ split-wrapper-sources:
 	sed '$(SPLIT_WRAPPER_RENAME); s/\.A_CLK       (clk_high)/.A_CLK       (clk)/' \
 	  $(SPLIT_WRAPPER) > $(SPLIT_WRAPPER_SOURCES)/tde_sram_512x64_split_ungated_high.sv
 	! cmp -s $(SPLIT_WRAPPER_SOURCES)/tde_sram_512x64_split.sv $(SPLIT_WRAPPER_SOURCES)/tde_sram_512x64_split_ungated_high.sv
+	sed '$(SPLIT_WRAPPER_RENAME); s/\.A_REN       (req_low \& ~we)/.A_REN       (req_low)/' \
+	  $(SPLIT_WRAPPER) > $(SPLIT_WRAPPER_SOURCES)/tde_sram_512x64_split_read_on_write.sv
+	! cmp -s $(SPLIT_WRAPPER_SOURCES)/tde_sram_512x64_split.sv $(SPLIT_WRAPPER_SOURCES)/tde_sram_512x64_split_read_on_write.sv
 
 # Run one task at a time. With several tasks in one call the prover was seen to hang after a time-out.
 proof-split-wrapper: split-wrapper-sources
@@ -77,6 +82,7 @@ proof-split-wrapper-fail: split-wrapper-sources
 	grep 'summary: *failed assertion.*low_enables\|summary: *failed assertion.*high_enables' \
 	  $(SPLIT_WRAPPER_JOB)_both_halves_write_pins/logfile.txt
 	grep 'summary: *failed assertion.*high_clocked' $(SPLIT_WRAPPER_JOB)_ungated_high/logfile.txt
+	grep 'summary: *failed assertion.*rdata_equal' $(SPLIT_WRAPPER_JOB)_read_on_write/logfile.txt
 
 # Comparison of the split bank RTL with release 1.4
 # compare-split-rtl synthesizes the release 1.4 RTL of the 150 MHz grade and the derivative's RTL, each

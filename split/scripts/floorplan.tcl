@@ -126,17 +126,18 @@ proc place_pair {bank x low_y high_y} {
 
 # Place the west column
 # Bank 3 stands at the south edge with the corridor above it, and banks 2 and
-# 1 fill the rest of the column, sharing its spare height in their channels.
+# 1 follow on channels of the clear width. Wider channels drew unrelated logic
+# into their far ends, so the spare height stays at the north edge.
 set column_x [snap_x $macro_edge_margin up]
 set bank3_y [snap_y $macro_edge_margin up]
 place_pair u_bank3 $column_x $bank3_y [snap_y [expr {$bank3_y + $half_height + $channel_min}] up]
 set corridor_south [expr {[lindex $placements end-1] + $half_height}]
 set bank2_y [snap_y [expr {$corridor_south + $corridor_full}] up]
 set top_y [snap_y [expr {$die_height - $macro_edge_margin - $half_height}] down]
-set spare [expr {$top_y + $half_height - $bank2_y - 2.0 * $pair_min - 2.0 * $macro_halo}]
-place_pair u_bank2 $column_x $bank2_y [snap_y [expr {$bank2_y + $half_height + $channel_min + $spare / 2.0}] down]
+place_pair u_bank2 $column_x $bank2_y [snap_y [expr {$bank2_y + $half_height + $channel_min}] up]
 set bank1_y [snap_y [expr {[lindex $placements end-1] + $half_height + 2.0 * $macro_halo}] up]
-place_pair u_bank1 $column_x $bank1_y $top_y
+place_pair u_bank1 $column_x $bank1_y [snap_y [expr {$bank1_y + $half_height + $channel_min}] up]
+set west_top [expr {[lindex $placements end-1] + $half_height + $macro_halo}]
 
 # Find the corridor band between the halos
 set corridor_low [expr {$corridor_south + $macro_halo}]
@@ -206,6 +207,11 @@ set column_east [expr {$column_x + $half_width + $macro_halo}]
 set reach_x [expr {$bus_stage_reach - 10.0}]
 set west_stage_east [snap_x $reach_x down]
 create_blockage -region [list $west_stage_east $corridor_low $column_east $corridor_high]
+
+# Keep the rows over bank 1 free
+# The column's spare height lies there, in a pocket that only its east end
+# reaches.
+create_blockage -region [list $core_x [snap_y $west_top up] $column_east [expr {$core_y + $core_height}]]
 
 # Find the window logic
 # The window sum adds bytes captured at the pins of all four banks. Cells fed
@@ -339,6 +345,55 @@ foreach {name levels extra x_low y_low x_high y_high} [list \
   if {$fill > $place_density} {
     error "region $name is too small for its cells"
   }
+}
+
+# Keep the catalog's capture flops at its pins
+# The matcher's logic lies west of the catalog, and the placer pulls the flops
+# that capture the catalog's reads towards it, so that the macro's outputs
+# drive wires of up to 600 um, over their 64 fF limit once the clock tree
+# stage takes the buffers off a read that misses its margin. A strip of rows
+# over the catalog's pin edge holds them.
+set capture_flops {}
+foreach iterm [$catalog getITerms] {
+  if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set front [list [$iterm getNet]]
+  while {[llength $front] > 0} {
+    set net [lindex $front end]
+    set front [lrange $front 0 end-1]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      if {![$load isInputSignal] || [$master isBlock]} {
+        continue
+      }
+      if {[is_storage $master]} {
+        if {$inst ni $capture_flops} {
+          lappend capture_flops $inst
+        }
+      } elseif {[string match sg13g2_buf_* [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend front [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+set strip_low [snap_y [expr {$catalog_y + $catalog_height + $macro_halo}] up]
+set strip_high [snap_y [expr {$strip_low + $capture_strip_height}] up]
+set region [odb::dbRegion_create $block catalog_capture]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [dbu [snap_x $east_x up]] [dbu $strip_low] [dbu [snap_x [expr {$east_x + $half_width}] down]] [dbu $strip_high]
+foreach inst $capture_flops {
+  $region addInst $inst
+}
+puts [format "region catalog_capture holds %d flops in (%.2f %.2f) (%.2f %.2f)" [llength $capture_flops] \
+  $east_x $strip_low [expr {$east_x + $half_width}] $strip_high]
+if {[llength $capture_flops] == 0} {
+  error "no flop captures the catalog's reads"
 }
 
 # Report the floorplan

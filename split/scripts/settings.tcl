@@ -6,3 +6,11 @@ source flow/scripts/settings.tcl
 # The window sum adds bytes captured in the channels of all four banks, so its
 # logic is the logic fed from the capture flops of two banks or more.
 set window_banks_min 2
+
+# Rows over the catalog's pin edge for the flops that capture its reads
+set capture_strip_height 15.0
+
+# Routed repair
+# The derivative's target is 0.1 ns of setup slack at sign-off, so a round
+# of routed repair aims above it.
+set eco_setup_margin 0.15
