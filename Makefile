@@ -301,12 +301,14 @@ FORCE:
 # Floorplan picture
 # The picture is drawn from the final DEF, with the changed cells ringed and the spare clusters boxed, and
 # is copied into the documents by its own target, so that a rebuild leaves the committed picture alone.
+# The derivative's picture draws the gcells that global routing left over capacity in place of changes.
 FLOORPLAN_PICTURE := $(REPORTS_DIR)/$(FINAL_STAGE)_floorplan.png
 
 .PHONY: floorplan-picture floorplan-picture-doc
 
 floorplan-picture: $(FINAL).def
-	$${PYTHON_EXE:-python3} flow/scripts/floorplan_picture.py --def $< $(if $(filter 150split,$(GRADE)),,--changes $(REPORTS_DIR)/10_metal_fix.txt) \
+	$${PYTHON_EXE:-python3} flow/scripts/floorplan_picture.py --def $< \
+	  $(if $(filter 150split,$(GRADE)),--congestion $(REPORTS_DIR)/5_route_congestion.rpt,--changes $(REPORTS_DIR)/10_metal_fix.txt) \
 	  $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) --out $(FLOORPLAN_PICTURE)
 
 floorplan-picture-doc: floorplan-picture

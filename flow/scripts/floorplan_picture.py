@@ -33,6 +33,7 @@ FILL = ("fill", "Fill", "#e2e2e2", ())
 OTHER = ("other", "Gates of no unit", "#ffffff", ())
 MACRO_STYLE = ("macro", "SRAM macro, dark pin edge", "#ffffff", ())
 BLOCKAGE_STYLE = ("blockage", "Placement blockage", "#9a9a9a", ())
+CONGESTION_STYLE = ("congestion", "Global-route overflow", "#ff0000", ())
 CATEGORIES = UNITS + [BUFFERS, FILL]
 MARKED = [CHANGE, SPARE]
 FILL_MASTERS = re.compile(r"sg13g2_(fill|decap)_\w+|sg13g2_antennanp")
@@ -274,6 +275,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--changes", help="change or metal fix record whose cells are ringed, with the spare cells boxed")
+    parser.add_argument("--congestion", help="congestion report of global routing, whose overflowing gcells are drawn")
     arguments = parser.parse_args()
     start = time.time()
     if arguments.changes and not Path(arguments.changes).exists():
@@ -298,7 +300,7 @@ def main():
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("floorplan")
-    styles = CATEGORIES + marked + [MACRO_STYLE, BLOCKAGE_STYLE]
+    styles = CATEGORIES + marked + [MACRO_STYLE, BLOCKAGE_STYLE] + ([CONGESTION_STYLE] if arguments.congestion else [])
     if "other" in category.values():
         styles.append(OTHER)
     layers = {key: layout.layer(index + 1, 0) for index, (key, _, _, _) in enumerate(styles)}
@@ -407,6 +409,20 @@ def main():
     for box in blockages:
         top.shapes(layers["blockage"]).insert(box)
     top.shapes(outline).insert(die)
+
+    # Draw the gcells that global routing left over their capacity
+    if arguments.congestion:
+        if not Path(arguments.congestion).exists():
+            fail(f"missing congestion report {arguments.congestion}")
+        cells = re.findall(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)",
+                           Path(arguments.congestion).read_text())
+        markers = Path(arguments.congestion).read_text().count("violation type:")
+        if len(cells) != markers:
+            fail(f"{markers} markers but {len(cells)} boxes in {arguments.congestion}")
+        for cell in cells:
+            box = db.DBox(*map(float, cell))
+            top.shapes(layers["congestion"]).insert(box.enlarged(4.0, 4.0))
+        print(f"floorplan picture: {len(cells)} overflowing gcells drawn")
     add_text(top, ink, f"{design}   {die.width():.2f} x {die.height():.2f} um", text_height,
              die.left - margin + 0.5 * text_height, die.top + tick + gap, "left", "bottom")
 
@@ -449,6 +465,8 @@ def main():
     drawing += [(layers["blockage"], BLOCKAGE_STYLE[2], BLOCKAGE_STYLE[2], 1),
                 (layers["macro"], MACRO_STYLE[2], "#000000", 1), (pin_edge, "#333333", "#333333", 0),
                 (outline, None, "#000000", 1)]
+    if arguments.congestion:
+        drawing.append((layers["congestion"], CONGESTION_STYLE[2], CONGESTION_STYLE[2], 1))
     # Give the text layer a white frame to hide the origin mark that the viewer draws at every text.
     drawing += [(ink, None, "#ffffff", 0)]
     for layer, fill_color, frame_color, frame_width in drawing:
