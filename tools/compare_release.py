@@ -64,9 +64,10 @@ def main():
     # Exit 0 and 1 are answers, anything else leaves points undecided
     # eqcheck can end a run that finds differences with its list of them cut short and the other points
     # undecided, more often at fewer threads (seen at 1, 2 and 4 on the same job, never at 8 in twelve
-    # runs). Such a run is made again, up to three times in all, and the last one counts.
+    # runs). Such a run is made again, up to five times in all, and the last one counts. On a host loaded
+    # with two whole sign-offs and the flows of three grades, three runs in a row were cut short.
     command = [os.environ.get("EQUIVALENCE", "eqcheck"), "--config", "job.yaml"]
-    for attempt in range(1, 4):
+    for attempt in range(1, 6):
         print("compare: " + " ".join(command) + (f", attempt {attempt}" if attempt > 1 else ""), flush=True)
         try:
             with open(os.path.join(folder, "compare.out"), "w") as output:
