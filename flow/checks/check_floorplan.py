@@ -32,10 +32,10 @@ EAST_COLUMN = ["u_bank0.u_macro_low", "u_bank0.u_macro_high", "corridor", "u_cat
 # The corridor lies between the north edge of its south macro and the south edge of its north macro.
 FLOORPLANS = {
     "block": {"settings": "flow/scripts/settings.tcl", "macros": BANKS + LINES + [CATALOG],
-              "corridor": ("u_bank2", "u_bank1"), "limits": None},
+              "corridor": ("u_bank2", "u_bank1"), "limits": None, "alerts_above": CATALOG[0]},
     "split": {"settings": "split/scripts/settings.tcl", "macros": HALVES + LINES + [CATALOG],
               "corridor": tuple(WEST_COLUMN[WEST_COLUMN.index("corridor") + step] for step in (-1, 1)),
-              "limits": "signoff/pembina_tde_150_split.limits.toml"},
+              "limits": "signoff/pembina_tde_150_split.limits.toml", "alerts_above": "u_bank0.u_macro_high"},
 }
 GRADES = {"120": "block", "150": "block", "150split": "split"}
 CONFIGURATIONS = {"pembina_tde": "block", "pembina_tde_150": "block", "pembina_tde_150_split": "split"}
@@ -476,11 +476,16 @@ class Checker:
 
         self.check_bus(pins, low, high)
 
-        catalog = find_macro(self.layout, CATALOG[0])["box"]
+        # The alerts stand just above the macro in the south-east corner, below the bus
+        corner_name = self.plan["alerts_above"]
+        corner = find_macro(self.layout, corner_name)["box"]
         alerts = [pins[name]["centre"][1] for name in pins if name.startswith("alert_") and pins[name]["centre"]]
-        near = bool(alerts) and min(alerts) >= catalog[3] and max(alerts) <= catalog[3] + 100.0
+        bus = [pins[name]["centre"][1] for name in pins if name.startswith("mmw_out[") and pins[name]["centre"]]
+        near = bool(alerts) and min(alerts) >= corner[3] and max(alerts) <= corner[3] + 100.0 \
+            and max(alerts) < min(bus, default=0)
         self.record("alert pins", near, f"{len(alerts)} pins from {min(alerts, default=0):.2f} to "
-                    f"{max(alerts, default=0):.2f} um, catalog top at {catalog[3]:.2f} um")
+                    f"{max(alerts, default=0):.2f} um, {corner_name} top at {corner[3]:.2f} um, "
+                    f"bus from {min(bus, default=0):.2f} um")
 
     def check_bus(self, pins, low, high):
         pitch = self.settings["bus_pin_pitch"]

@@ -14,3 +14,8 @@ set capture_strip_height 15.0
 # The derivative's target is 0.1 ns of setup slack at sign-off, so a round
 # of routed repair aims above it.
 set eco_setup_margin 0.15
+
+# Macros
+# The corridor band holds the alert pins on the east edge below the bus, in
+# the block's order along that edge, so it is 40 um taller than the block's.
+set corridor_height 210.0
