@@ -15,14 +15,18 @@ The block comes in two speed grades, the 120 MHz block and a 150 MHz grade.
 Both have the same top module, pins, pin order, outline and SRAMs, so a chip
 can take either grade without a change to its floorplan or routing. Only the
 timing models, the constraints and the abstract's antenna figures differ.
-These notes describe the views of release 1.4. The whole sign-off gave
-SIGNOFF PASS on the fixed layouts of both grades (run r20, listed with the
-other runs in the README). Figures marked r20 are those of release 1.4,
-figures marked r18 are those of release 1.3, and figures marked r15 or r17
-are those of release 1.2, which the later changes leave within a few
-picoseconds or microwatts (runs r18 and r20 compare them). Figures are those
-of the 120 MHz block wherever the section 150 MHz grade does not give its
-own.
+Release 1.5 adds a third block, the split-bank derivative of the 150 MHz
+grade, with eleven SRAMs in a larger outline and its pins at other positions
+(section Split-bank derivative). These notes describe the views of release
+1.5, in which both grades keep their views of release 1.4. The whole sign-off
+gave SIGNOFF PASS on the fixed layouts of both grades (run r20, listed with
+the other runs in the README). Figures marked r20 are those of release 1.4,
+figures marked r18 are those of release 1.3, and figures marked r15 or r17 are
+those of release 1.2, which the later changes leave within a few picoseconds
+or microwatts (runs r18 and r20 compare them). Figures are those of the
+120 MHz block wherever the section 150 MHz grade does not give its own. The
+section Split-bank derivative gives the derivative's figures and says which
+parts of these notes hold for it.
 
 The layout of the 120 MHz block was rebuilt in release 1.2. The flow now
 extracts the routed wires with the cut resistances, rules and process corner
@@ -54,23 +58,31 @@ byte those of release 1.3, so a chip that used the views of 1.3 can take
 those of 1.4 in their place, and a chip whose base layers are made for 1.3
 needs new masks for Metal1 to Metal3 and Via1 and Via2 only.
 
+Release 1.5 leaves both grades, their layouts and their views as release
+1.4 has them. It adds the split-bank derivative for new integrations at
+150 MHz, laid out from the release 1.4 RTL with a bank wrapper of two
+256 x 64 SRAMs.
+
 Views
 -----
 
 The text views that you read first are committed in `views/` for the
-120 MHz block and in `views/150/` for the 150 MHz grade. Each begins with a
-comment line that names its generator, and the sign-off compares every one of
-them with a fresh build of the same layout (`[[rebuilt]]` in
-`signoff/pembina_tde.toml` and `signoff/pembina_tde_150.toml`). The GDS, the
-netlist and the SPEF files are built and not committed. You build every view
-with::
+120 MHz block, in `views/150/` for the 150 MHz grade and in
+`views/150_split/` for the split-bank derivative. Each begins with a comment
+line that names its generator, and the sign-off compares every one of them
+with a fresh build of the same layout (`[[rebuilt]]` in
+`signoff/pembina_tde.toml`, `signoff/pembina_tde_150.toml` and
+`signoff/pembina_tde_150_split.toml`). The GDS, the netlist and the SPEF
+files are built and not committed. You build every view with::
 
    make handoff
    make handoff GRADE=150
+   make handoff GRADE=150split
 
-This writes the views into `build/pembina_tde/views/` or
-`build/pembina_tde_150/views/`, the headed copies of the text views into the
-`handoff/` folder beside them, and then runs the checks of the next section.
+This writes the views into `build/pembina_tde/views/`,
+`build/pembina_tde_150/views/` or `build/pembina_tde_150_split/views/`, the
+headed copies of the text views into the `handoff/` folder beside them, and
+then runs the checks of the next section.
 `make update-views`, with the same `GRADE`, copies a new build into the
 committed folder.
 
@@ -260,7 +272,8 @@ Pins
 ----
 
 Every signal pin is 0.2 um wide and reaches 1 um into the die from its edge.
-The positions are the same in both grades.
+The positions are the same in both grades. Those of the split-bank
+derivative differ (section Split-bank derivative).
 
 .. list-table::
    :header-rows: 1
@@ -644,7 +657,8 @@ Spare cells
 -----------
 
 The layouts of release 1.3 hold 182 spare cells in 13 clusters for later
-metal-only fixes, the same in both grades. Each unit has one cluster for
+metal-only fixes, the same in both grades. The split-bank derivative holds the
+same clusters (section Split-bank derivative). Each unit has one cluster for
 every 1,500 of its flops and at least one, placed among its flops. A cluster
 is named `spare_<unit>_<n>`, where `<unit>` is the unit's instance name and
 `<n>` counts from 0:
@@ -1087,6 +1101,274 @@ What differs from the 120 MHz block
   kit gives no minimum cycle time, only a 0.4 ns minimum pulse width, so
   the sign-off accepts any period. Before you use this grade, confirm with
   the macro's supplier that it works at a 6.667 ns cycle. No check in this
-  project can settle it (review row R31).
+  project can settle it (review row R31). The split-bank derivative avoids
+  the question, and it is the block to take for a new integration at
+  150 MHz.
 * The SRAM share of the power figure is low against the macros' energies at
   the workload's rate, as the Power section describes (review row R33).
+
+Split-bank derivative
+---------------------
+
+The split-bank derivative, `pembina_tde_150_split`, is the 150 MHz grade
+with each image bank held in two 256 x 64 SRAMs in place of one 512 x 64
+SRAM. It is new in release 1.5. Its top module, function, ports, pin order
+and layers are those of release 1.4, and so are its constraints, port
+budgets and limits at 150 MHz. It is laid out from the RTL as a block of its
+own, in a larger outline with its pins at other positions on the same edges,
+so a chip floorplanned for the 120 MHz block cannot take it without a
+change. `make GRADE=150split` builds it into `build/pembina_tde_150_split`,
+with the sign-off configuration `signoff/pembina_tde_150_split.toml`. Its
+final layout is the flow's stage `7_final`, because it has no change or
+metal-fix stage.
+
+The sections Clocks and port budgets, Timing models, Resets, Scan and Power
+hold for the derivative as they do for the 150 MHz grade, whose port budgets
+it keeps. The measured figures in those sections belong to the grades. The
+derivative's are given below or are read from its views.
+
+Which block to take at 150 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Take the derivative for a new integration at 150 MHz. Its SRAMs give their
+read data within 5.556 ns of the clock edge at the slow corner, with the
+derate and at the largest load of their Liberty tables, which is 1.111 ns
+inside the period, and no capture flop is clocked late. The 150 MHz grade of
+release 1.4 rests on a 512 x 64 macro cycle that the datasheet does not
+promise (review row R31) and on capture flops clocked about 0.75 ns after
+their macros (review row R37).
+
+Keep the release 1.4 grade where the chip's floorplan is already made for
+the 120 MHz block, because it takes that block's outline and pin positions
+as they are. Against that grade the derivative has:
+
+* a die 10% larger, 3.30 mm2 against 3.00 mm2,
+* other pin positions on the same edges,
+* eleven SRAMs in place of seven,
+* 20.23 mW at the sign-off workload against 19.77 mW.
+
+What differs from the 150 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Item
+     - 150 MHz grade
+     - Derivative
+   * - Outline
+     - 2,189.28 um by 1,368.36 um (3.00 mm2)
+     - 2,298.24 um by 1,436.40 um (3.30 mm2), aspect 1.600, 52.8% starting
+       utilization
+   * - SRAMs
+     - Seven: four 512 x 64 banks, two 64 x 64 line buffers and the
+       256 x 64 catalog, 794,568 um2
+     - Eleven: eight 256 x 64 bank halves, two 64 x 64 line buffers and the
+       256 x 64 catalog, 939,603 um2
+   * - Pins
+     - Those of the 120 MHz block
+     - The same ports on the same edges, in the same order along each edge
+       and on the same layers, at the positions given below
+   * - Obstructions
+     - Metal1 to TopMetal1 over the whole die
+     - The same over the derivative's die. Neither draws on TopMetal2.
+   * - Supplies
+     - 48 `VDD` and 48 `VSS` straps on TopMetal1, from y = 11.12 um to
+       y = 1,357.24 um
+     - 50 `VDD` and 51 `VSS` straps at the same width, pitch and x
+       positions, from y = 11.12 um to y = 1,425.28 um
+   * - Power at the sign-off workload
+     - 19.77 mW (run r18)
+     - 20.23 mW (run r24)
+   * - Timing models
+     - The bank captures are clocked late, and the models carry that
+       grade's tree delays and mean clock arrival
+     - From the derivative's layout, with no late capture clock. Read
+       its tree delays and mean clock arrival from its models.
+   * - Scan
+     - 10,016 flops in eight chains
+     - 10,020 flops in eight chains, the `read_high` flops of the four bank
+       wrappers added (run r23)
+   * - Spare cells
+     - Four cells of `spare_u_ring_node_0` used
+     - All 182 unused
+
+The SRAM share of the derivative's power is the same kind of estimate as
+that of the grades (review row R33).
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pins have the shape of the block's, 0.2 um wide and 1 um deep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 12 28
+
+   * - Edge
+     - Ports
+     - Layer
+     - Position
+   * - West
+     - `evt_valid`, `evt_ready`, `evt_mark`, `evt_data[31:0]`,
+       `mmw_in[135:0]`
+     - Metal3
+     - y from 426.72 to 572.04 um, events south of the bus
+   * - East
+     - `alert_valid`, `alert_ready`, `alert_data[63:0]`, `mmw_out[135:0]`
+     - Metal3
+     - Alerts from y 399.00 to 453.60 um, south of the bus, and the bus
+       as on the west edge
+   * - North
+     - `ring_clk`, `ring_rst_n`, `ring_in_valid`, `ring_in_data[7:0]`,
+       `ring_out_valid`, `ring_out_data[7:0]`
+     - Metal4
+     - x from 1,131.36 to 1,167.84 um
+   * - South
+     - `clk`, `rst_n`, `scan_en`, `scan_mode`, `scan_in[7:0]`,
+       `scan_out[7:0]`
+     - Metal4
+     - x from 1,130.40 to 1,166.88 um
+
+Bit i of `mmw_in` and bit i of `mmw_out` lie at the same y on Metal3 at the
+block's pitch of 0.84 um, bit 0 at 458.64 um and bit 135 at 572.04 um.
+Measured from each block's origin, the bus lies 189.84 um lower than in the
+120 MHz block. The alert pins sit south of the bus, as in the block, just
+above bank 0's high half in the south-east corner. The frame processor and the memory controller must place their bus
+pins by the derivative's table, `views/150_split/pembina_tde_bus_pins.csv`.
+Connect the supply straps as section Supplies and power grid describes.
+
+Views and hand-off
+~~~~~~~~~~~~~~~~~~
+
+The derivative's text views are committed in `views/150_split/` under the
+names of section Views: the abstract, the timing models at both corners,
+the constraints of both modes and the bus pin order. Each timing model is
+written in a session of its own corner. You build every view, the GDS, the
+netlist and the SPEF files of both corners included, with::
+
+   make handoff GRADE=150split
+
+This writes them into `build/pembina_tde_150_split/views/` and runs the view
+checks. `make update-views GRADE=150split` copies a new build into
+`views/150_split/`. The release record of release 1.5 (run r25)
+gives the size and checksum of each built view.
+
+The abstract check cannot compare positions with the block's, so
+`make lef-view GRADE=150split` holds each pin to the 120 MHz abstract by
+edge, by order along its edge and by layer, and the bus pins to the
+derivative's committed table. Its other checks are those of section Checks
+of the views. `make liberty-view GRADE=150split` times the models against
+the routed derivative under its constraints, with the same tolerances.
+
+RTL of the derivative
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's design description, `split/design.json`, lists the files of
+release 1.4 with one change: `rtl/tde_sram_512x64.sv` is replaced by
+`split/rtl/tde_sram_512x64.sv`. The new wrapper has the same module name,
+ports, read latency and behavior. It holds `u_macro_low` (words 0 to 255)
+and `u_macro_high` (words 256 to 511), each behind a separate clock gate
+(`u_clock_gate_low`, `u_clock_gate_high`), and the flop `read_high` keeps
+the half of the last read and has no reset. To simulate the derivative, run
+`make eco-sources` for the patched copies and take these files with the
+top module `pembina_tde`::
+
+   eco/rtl/pembina_tde.sv
+   rtl/tde_accumulator.sv
+   rtl/tde_aspect.sv
+   rtl/tde_bank_slice.sv
+   rtl/tde_bus_stage.sv
+   rtl/tde_candidates.sv
+   rtl/tde_clock_control.sv
+   rtl/tde_clock_gate.sv
+   rtl/tde_lane.sv
+   rtl/tde_matcher.sv
+   eco/rtl/tde_registers.sv
+   rtl/tde_reset_sync.sv
+   eco/metal_fix/rtl/tde_ring_node.sv
+   rtl/tde_sram_256x64.sv
+   split/rtl/tde_sram_512x64.sv
+   rtl/tde_sram_64x64.sv
+   rtl/tde_sweep.sv
+   rtl/tde_sync.sv
+
+The constraints are those of release 1.4, unchanged:
+`eco/metal_fix/constraints/func.sdc`, `eco/metal_fix/constraints/shift.sdc`
+and `eco/metal_fix/constraints/crossings.sdc`.
+
+Spare cells of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative holds the 13 clusters of the released grades, with their
+names, cells, instance names and ties (section Spare cells), 182 cells in
+all. All clusters are full, because the derivative's RTL already carries the
+ring node of release 1.4, which used spare cells only in the grades' metal
+fix. The clusters are:
+
+* `spare_u_accumulator_0`, `spare_u_aspect_0`, `spare_u_bus_east_0` and
+  `spare_u_bus_west_0`,
+* `spare_u_candidates_0` to `spare_u_candidates_2`,
+* `spare_u_matcher_0`, `spare_u_registers_0` and `spare_u_ring_node_0`,
+* `spare_u_sweep_0` to `spare_u_sweep_2`.
+
+Each holds two `sg13g2_dfrbpq_1`, two `sg13g2_nand2_1`, two `sg13g2_nor2_1`,
+two `sg13g2_inv_1`, one `sg13g2_mux2_1`, one `sg13g2_buf_1`, three
+`sg13g2_tielo` and one `sg13g2_tiehi`. The grades received their clusters in
+release 1.3's change of the routed layout. The derivative's placement adds
+them by the same rules, each beside the flops of its unit in the
+derivative's floorplan, and they are tied, kept out of scan and repair and
+used as section Spare cells describes.
+
+Sign-off figures of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the derivative's whole sign-off and the project's own
+checks on the same layout (run r24), against the goals of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - Figure
+     - Value
+     - Run
+   * - Worst setup slack in the functional mode, slow corner (goal
+       +0.10 ns)
+     - +0.198 ns
+     - r24
+   * - Worst setup slack in the shift mode, slow corner (goal +0.10 ns)
+     - +1.028 ns
+     - r24
+   * - Worst hold slack, fast corner (goal +0.05 ns)
+     - +0.078 ns
+     - r24
+   * - Worst setup slack of the SRAM reads at the slow corner: bank
+       halves, catalog and line buffers (limit 0)
+     - 0.607 to 0.846 ns (banks), 0.201 ns (catalog), 0.843 and 1.141 ns
+       (line buffers), by make sram-clock
+     - r23
+   * - Power at the sign-off workload (goal 21.25 mW)
+     - 20.23 mW
+     - r24
+   * - Idle power against full load (limit 15%, goal at most 1.552 mW)
+     - 5.1% (1.546 mW)
+     - r24
+   * - Partial-load power against full load (limit 35%, goal at most
+       2.409 mW)
+     - 8.1% (2.472 mW, over the 2.409 mW goal)
+     - r24
+   * - Flops behind clock gates (limit 85%)
+     - 99.08%
+     - r24
+   * - Placed cells and standard-cell area, spares included (goals 46,414
+       and 985,415 um2)
+     - 46,124 and 978,606 um2
+     - r24
+   * - Hold buffers on SRAM inputs (goal at most 100)
+     - 12
+     - r24
+   * - Static IR drop of the block, worse supply (limit 3%)
+     - 0.055%
+     - r24

@@ -13,7 +13,7 @@ The 136-bit memory write bus of the chip passes through the block in two
 register stages.
 
 The block is one level, `pembina_tde`, implemented flat on IHP SG13G2 with
-seven SRAM macros. What you see at the ports and through the registers is
+seven SRAM macros, and its split-bank derivative with eleven. What you see at the ports and through the registers is
 defined in the interface specification, which is normative. This page says how
 the block implements it and derives the sizes, margins and budgets that the
 implementation has to meet.
@@ -31,6 +31,13 @@ core period differs between the grades. The constraints read it from the
 grade's design file, and synthesis and every repair step work to it. The
 layouts then differ only where timing makes them differ, chiefly in the clock
 tree stage's capture delays that the read path below describes.
+
+The split-bank derivative (`make GRADE=150split`, build folder
+`build/pembina_tde_150_split`, sign-off configuration
+`signoff/pembina_tde_150_split.toml`) runs at the 150 MHz grade's period with
+each image bank in two 256 x 64 SRAMs. It has the same ports, pin order and
+layers, but an outline, floorplan and pin positions of its own, which the
+section Split-bank derivative at the end of this page derives.
 
 Units and pipeline
 ------------------
@@ -1260,9 +1267,12 @@ SRAM. Its function, pins, pin order and layers are release 1.4's, and it is
 laid out from the release 1.4 RTL as a block of its own, in an outline of its
 own. At the slow corner the 512 x 64 macro gives its data 6.48 ns after its
 clock edge (about 6.8 ns with the 5% derate), more than the 6.667 ns period.
-The 256 x 64 macro gives it after 5.22 ns (about 5.48 ns with the derate),
-1.19 ns inside the period, so every SRAM read of the derivative fits the
-cycle without a late capture clock.
+The 256 x 64 and 64 x 64 macros give theirs after 5.22 ns by the datasheet
+and after at most 5.29 ns at the largest load of their Liberty tables, which
+is 5.556 ns with the derate and 1.111 ns inside the period. That margin must
+still hold the setup uncertainty, the bank wrapper's read select and the
+capture flop's setup, so the whole read budget is derived in section Clock
+tree and read path of the derivative.
 
 Bank wrapper
 ~~~~~~~~~~~~
@@ -1318,13 +1328,15 @@ east column with the logic between them, as in the block. The pins of each
 macro lie on one long edge, and every macro needs a channel on that edge.
 
 The block's rules keep their values: channels of at least 100 um clear
-between facing macros, 10 um halos, a corridor band of 170 um clear, a line
-buffer gap of at least 300 um and 20 um to the die edge. Each bank's two
+between facing macros, 10 um halos, a line buffer gap of at least 300 um and
+20 um to the die edge. The corridor band is 210 um clear in place of 170 um,
+because on the east edge it also holds the alert pins below the bus, as the
+block's east edge has them. Each bank's two
 halves face each other across a channel of their own, so that the bank's
 slice in that channel reaches the pins of both. Such a pair is
 2 x 118.78 + 100 + 2 x 10 = 357.6 um tall. Eight halves in one column need
-four pairs and the corridor, 4 x 357.6 + 2 x 20 + 190 + 2 x 20 = 1,700 um,
-against the 1,436 um die. Three pairs and the corridor need 1,345 um (west
+four pairs and the corridor, 4 x 357.6 + 2 x 20 + 230 + 2 x 20 = 1,740 um,
+against the 1,436 um die. Three pairs and the corridor need 1,385 um (west
 column below). The fourth bank goes to the east column.
 
 .. list-table:: West column, from south to north
@@ -1347,7 +1359,7 @@ column below). The fourth bank goes to the east column.
      - 118.78
      -
    * - Corridor
-     - 171.2 + 2 x 10
+     - 212.8 + 2 x 10
      - Bus on Metal3 and Metal5, event inputs, `u_bus_west`, halos
    * - `u_bank2`, as `u_bank3`
      - 360.7
@@ -1359,8 +1371,8 @@ column below). The fourth bank goes to the east column.
      - 360.7
      - Slice of `u_bank1`
    * - Spare height and edge margin
-     - 119.4
-     - The halo, then about 98 um of rows under a placement blockage
+     - 77.8
+     - The halo, then about 53 um of rows under a placement blockage
 
 .. list-table:: East column, from south to north
    :header-rows: 1
@@ -1376,19 +1388,19 @@ column below). The fourth bank goes to the east column.
      - 360.7
      - Slice of `u_bank0` in its channel
    * - Corridor band
-     - 171.2 + 2 x 10
-     - Bus, `u_bus_east`
+     - 212.8 + 2 x 10
+     - Bus, `u_bus_east`, alert pins below the bus
    * - `u_catalog`, MX, pins up
      - 118.78
      -
    * - Matcher channel
      - 123.1
-     - Matcher and alert pins, halos included
+     - Matcher, halos included
    * - `u_line1`, MX, pins up
      - 64.36
      - Its back to the matcher channel
    * - Line gap
-     - 468.6
+     - 427.0
      - Column sums of the sweep
    * - `u_line0`, R0, pins down
      - 64.36
@@ -1399,11 +1411,14 @@ column below). The fourth bank goes to the east column.
 
 The west column's spare height, above the halo of bank 1, is kept free of
 cells. Given to the channels of banks 2 and 1, it drew candidate and
-sweep logic into their far ends (run r22). The corridor band lies between 393.4 um and
-564.6 um in both columns, so the bus runs straight from the west edge to the
-east edge, bit i at the same height on both, on Metal3 and Metal5 as in the
-block. The columns need 1,274 um (east) and 1,345 um (west) of the die's
-1,436 um, with a row for the snap of each macro. The logic between the
+sweep logic into their far ends (run r23). The corridor band lies between
+393.4 um and 606.1 um in both columns, so the bus runs straight from the
+west edge to the east edge, bit i at the same height on both (458.6 um to
+572.0 um), on Metal3 and Metal5 as in the block. The alert pins stand below
+it on the east edge (399.0 um to 453.6 um), just above the halo of bank 0's
+high half, as the block's stand above the catalog in the same corner. The
+columns need 1,314 um (east) and 1,385 um (west) of the die's 1,436 um, with
+a row for the snap of each macro. The logic between the
 columns is 689 um wide between the macros and 669 um between their halos.
 
 A first placement had bank 2 south of the corridor as well, with the corridor
@@ -1428,26 +1443,155 @@ sweep's reads reach whichever half holds the cell without leaving the
 channel. The ring node sits under the ring pins between bank 1 and
 `u_line0`, and the matcher in its channel north of the catalog.
 
-Rules that the derivative changes
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clock tree and read path of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank read leaves its half through the wrapper's read select, which
+synthesis merges into the gates in front of each capture flop (an
+`sg13g2_nor2b_1` and an `sg13g2_a21o_1` on bit 5 of bank 0). At the slow
+corner the setup uncertainty takes 0.25 ns of the 6.667 ns period and the
+derated read 5.556 ns, which leaves 0.861 ns. The select takes about 0.3 to
+0.45 ns of that with the derate, and a short wire and the capture flop's
+setup about 0.4 ns, as in the block (section Read path). A bank read
+therefore keeps only about 0 to 0.16 ns before the clock tree moves any
+clock.
+
+The rest comes from the early macro clocks. The clock tree stage hangs the
+gate of each half at the top of the accumulator's tree, behind the unit
+gate, or on the first buffer below it where the top has no room, as it does
+for the block's SRAMs to meet their input hold. In run r23 that moved the
+halves' clocks 0.56 to 0.87 ns earlier at the slow corner, and the reads
+gain the same time. The final layout's reads keep this setup slack at the
+slow corner with OCV, timed by `make sram-clock` on the flow's extraction
+(run r23):
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 50 50
+
+   * - Reads
+     - Worst setup slack
+   * - Bank halves, through the read select
+     - at least 0.607 ns
+   * - Catalog
+     - 0.201 ns
+   * - Line buffers
+     - 0.843 and 1.141 ns
+
+No capture flop of the derivative is clocked late. The block's late-capture
+step (section Read path) runs unchanged, but it follows a macro's outputs
+only through buffers, so it finds no capture flop behind the select and
+leaves the eight halves alone without a message. Their output nets are then
+not kept from repair either. In run r23 its log names no macro whose reads
+miss the 0.15 ns margin, the catalog and the line buffers included. The
+step is the block's script and is not changed for the derivative. A later
+layout whose bank reads fell below the margin would therefore get no late
+capture clock and no line in the stage's log, and the miss would show only
+in the timing reports and in sign-off's setup check (review row R55).
+
+The eight halves do not all fit at the top of the accumulator's tree. With
+the block's hold margin of 0.08 ns the stage delayed the launches into the
+lower halves too little, and 176 hold buffers stood on SRAM inputs after
+routing. The derivative's margin is 0.10 ns, which left 12 in run r23 and
+12 in the final layout (own check, run r24), against a limit of 100.
+
+Spare cells of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative carries the 13 spare clusters of release 1.3, with the rules,
+names and 14 cells of each that section Spare cells under Release 1.3 change
+gives, 182 cells in all. None is used. The block received its clusters in a
+change of its routed layout, but the derivative has no change stage, so its
+placement adds them at the points that those rules give, after the block's
+placement steps, and legalizes them with the other cells. The tie sharing of the later stages
+leaves the clusters' tie cells on their nets, because the block received
+its spares only after its tie sharing had run.
+
+Rules that the derivative changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r22 placed the first arrangement and the re-planned one, run r23 routed
+the derivative with all the changes below, and run r24 is its sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 28 32 14
 
    * - Block rule
      - Derivative
      - Reason
+     - Run that shows it routes
    * - The four banks form a column on the west side, with the corridor
        between banks 1 and 2
      - Banks 1 to 3 in the west column with the corridor between banks 3
        and 2, bank 0 in the east column south of the corridor
-     - Four pairs and the corridor need 1,700 um of column
+     - Four pairs and the corridor need 1,740 um of column
+     - r23, r24
+   * - The corridor band is 170 um clear, and the alert pins stand above
+       the catalog in the south-east corner
+     - The band is 210 um clear, and the alert pins stand in it below the
+       bus, above the halo of bank 0's high half in that corner
+     - The abstract keeps the block's pin order along the east edge
+       (alerts south of the bus)
+     - r23 step f, r24
    * - A channel holds the slices of two banks
      - A channel holds one bank's two halves and its slice
      - Each half's pins face the slice that serves it
+     - r23, r24
    * - The catalog sits at the south-east corner, the line buffers north of
        the corridor
      - The catalog stands north of the corridor, facing the matcher across
        a channel to the back of `u_line1`
-     - Bank 0 takes the corner, and the line gap keeps the block's size
+     - Bank 0 takes the corner
+     - r23, r24
+   * - The window sum's adder lies next to the ends of both channels, which
+       hold all four banks' slices
+     - The window sum's cells, those fed from the captures of two banks or
+       more, are kept with the aspect corrector at the east end of the
+       corridor, between the mouths of the west channels and across from
+       bank 0's
+     - The four banks' channels open in two columns, so no place is next
+       to all of them
+     - r23, r24
+   * - The alert pins sit on the east edge next to the catalog
+     - The alert pins sit on the east edge at the matcher channel, north of
+       the catalog
+     - The matcher that drives them stands in that channel
+     - r23, r24
+   * - The clock tree stage clocks a macro's capture gates late where its
+       reads miss 0.15 ns (row R37)
+     - The stage sees no bank half behind the read select and delays no
+       gate
+     - The 256 x 64 read fits the cycle with the early macro clock
+     - r23, read slack in r24
+   * - The line buffers face each other across a gap of 442 um (at least
+       300 um)
+     - The gap is 427.0 um
+     - At 329 um the sweep's column sums spilled into the corridor band, and
+       the placed slack was -4.46 ns on its adders (run r22)
+     - r23, r24
+   * - The spare height of the column goes to the channels and the corridor
+     - The channels have the clear width of 100 um, and the west column's
+       spare height above bank 1 is a placement blockage
+     - Wider channels drew sweep and candidate logic into their far ends,
+       and the sweep's load enable ended in a chain of fifty buffers
+       (-0.496 ns)
+     - r23, r24
+   * - The placer puts the flops that capture the catalog's reads
+     - They stand in a strip of rows 15 um tall over the catalog's pin edge
+     - Beside the matcher, up to 600 um from their pins, they left the
+       catalog's outputs at up to 179 fF against their 64 fF limit (run
+       r22)
+     - r23, r24
+   * - The routed repair counts no violation on a macro pin and aims at
+       0.05 ns of setup slack
+     - It counts the SRAM input pins and aims at 0.15 ns
+     - The catalog's mask inputs were 4 ps over their slew limit at the
+       fast corner, and sign-off's setup target is +0.10 ns
+     - r23, r24
+   * - The clock tree stage and hold repair work to a hold margin of
+       0.08 ns
+     - It is 0.10 ns
+     - At 0.08 ns, 176 hold buffers stood on SRAM inputs after routing,
+       against 12 at 0.10 ns
+     - r23, r24

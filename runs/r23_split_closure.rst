@@ -41,7 +41,12 @@ flow's own timing of its final layout, and those marked sign-off come from
      - +0.151
      - 46,076
      - 12
-     - None of these; whole sign-off in run r24
+     - The abstract's east edge: alert pins above the bus
+   * - f. Alert pins below the bus, corridor 210 um clear (commit 427c921)
+     - +0.152
+     - 46,135
+     - 15
+     - None; whole sign-off in run r24
 
 Causes and fixes
 ----------------
@@ -116,6 +121,21 @@ took its paths under the margin. Two trials with the same flow gave:
 The derivative takes 0.10 ns (step e). Its final layout was rebuilt in
 another folder from the same sources and came out byte for byte the same.
 
+The abstract check of step e's views against the 120 MHz block's pins
+failed on the east edge::
+
+   check same pins as views/pembina_tde.lef: ... FAIL
+     east edge: pin 0 along it is mmw_out[0], the reference has alert_valid
+
+The block's alert pins start above the halo of the catalog in the
+south-east corner, below the corridor, and step e had them above the
+catalog, north of the bus. Step f starts them above the halo of the macro
+in that corner, bank 0's high half, and makes the corridor band 210 um
+clear, so that the bus, centred in the band with the event pins on the west
+edge, clears them: alerts from 399.0 to 453.6 um, bus from 458.6 to
+572.0 um. The line gap falls from 468.6 to 427.0 um (the block's is
+442 um), and setup, hold and the cell count stayed where they were.
+
 Clock tree and reads
 --------------------
 
@@ -128,9 +148,68 @@ slacks of the final layout are in run r24.
 Global routing
 --------------
 
-The final layout's global routing ended with 353 tracks over the derated
-capacity on 177 gcell edges, and none short of tracks once every layer is
-counted (the block's 150 MHz grade: 139 on 86). Detailed routing left no
+The final layout's global routing (step f) ended with 481 tracks over the
+derated capacity on 300 gcell edges, and none short of tracks once every
+layer is counted (step e: 353 on 177; the block's 150 MHz grade: 139 on
+86). Detailed routing left no
 violation. The overflowing gcells lie at the mouth of the matcher's channel,
 where the catalog's capture strip meets the matcher's logic, and at the
 mouth of bank 2's channel next to the aspect corrector.
+
+Partial-load power
+------------------
+
+The power ratio check of the final layout (commit 427c921) gives 2.472 mW
+at partial load against the goal of 2.409 mW, and 1.546 mW idle against
+1.552 mW. Most of the partial-load power is the clock tree's::
+
+   test=partial: standard cells 2.4715 mW (sequential 0.8178,
+     combinational 0.1134, clock 1.5403), macros 0.0933 mW left out
+   test=idle: standard cells 1.5461 mW (sequential 0.3470,
+     combinational 0.0040, clock 1.1951)
+
+The tree builder laid 278,600 um of clock wire in the first flow of the
+derivative against 230,100 um in the 150 MHz grade, because the
+accumulator's slices now stand in four channels across both macro columns.
+Two trials of the same flow loosened the tree builder's bounds, which set
+how many buffers and branches it adds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 12 12 14
+
+   * - Clock tree bounds
+     - Partial (mW)
+     - Idle (mW)
+     - Setup (flow)
+     - Cells
+     - Sign-off
+   * - Skew 0.20 ns, slew 0.15 ns (released)
+     - 2.472
+     - 1.546
+     - +0.152
+     - 46,135
+     - run r24
+   * - Skew 0.30 ns, slew 0.17 ns
+     - 2.420
+     - 1.447
+     - +0.220
+     - 45,991
+     - not run
+   * - Skew 0.40 ns, slew 0.17 ns
+     - 2.388
+     - 1.416
+     - +0.190
+     - 45,986
+     - slack, clocks pass (setup +0.251 ns); electrical fails, one catalog output at 72.8 fF (64 fF)
+
+A trial with the skew bound alone at 0.30 ns was stopped before its power
+was measured. The third meets the partial-load goal, but sign-off's slack,
+clocks, electrical and power checks on it found one of the catalog's
+outputs loaded with 72.8 fF against its 64 fF limit::
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+     u_matcher.u_catalog.u_macro/A_DOUT[52] 72.81 fF (at most 64)
+ The released layout keeps the block's bounds, because the
+record and release runs of release 1.5 were made on it before the power
+check had run, and the partial-load goal stays open (review row R64).

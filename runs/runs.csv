@@ -55,3 +55,13 @@ r21-release-bars-grade120,2cbe443,signoff --release,1,43817,10042,0.829,0.000,0.
 r21-release-bars-grade150,2cbe443,signoff --release,1,44484,10042,0.082,0.000,0.075,0,0,962686,"release 1.4, 150 MHz grade: signoff run --release from a clean clone: SIGNOFF PASS (33 passed, frozen included) with nothing open; the first run was stopped for memory and run again"
 r21-release-make-grade150,2cbe443,signoff,1,44484,10042,0.082,0.000,0.075,0,0,962686,"release 1.4, 150 MHz grade: make signoff from a clean clone: SIGNOFF PASS (33 passed) and own checks passed"
 r21-release-make-grade120,2cbe443,signoff,1,43817,10042,0.829,0.000,0.080,0,0,957956,"release 1.4: make signoff from a clean clone: SIGNOFF PASS (33 passed) and own checks passed; the first run was killed for memory and run again in the same clone"
+r22a-split-place,5850f2e~,place,1,42764,10046,-4.457,-178.4,,281 edges 406 tracks (estimate),,,"split-bank derivative, first arrangement: corridor at 775 um, line gap 329 um; sweep adders spill into the corridor band"
+r22b-split-place,5850f2e,place,1,,10046,-1.117,-166.0,,142 edges 271 tracks (estimate),,,"second arrangement: corridor at 393 um, bank 0 alone in the south-east, line gap 469 um"
+r23a-split,5850f2e,signoff (slack electrical clocks power placement ir),1,46011,10046,0.167,0.000,0.078,,,976947,"spare ties kept out of tie sharing; catalog outputs up to 179 fF (64)"
+r23b-split,5850f2e+,final,1,46338,10046,-0.496,,0.080,,0,,"catalog capture strip; a chain of fifty buffers on the sweep's window load"
+r23c-split,5850f2e+,signoff (slack electrical placement),1,46180,10046,0.093,0.000,0.075,,0,978417,"channels at the clear width, spare height blocked; catalog mask inputs 0.3845 ns slew (0.38) at fast"
+r23d-split,5850f2e+,signoff (slack electrical clocks power placement ir),1,46210,10046,0.227,0.000,0.075,,0,978740,"SRAM inputs in the routed repair; 176 hold buffers on SRAM inputs"
+r23e-split,a5d11ca,final,1,46076,10046,0.151,,0.081,353 tracks on 177 edges,0,,"hold margin 0.10 ns: 12 SRAM hold buffers; abstract's east edge has the alerts above the bus"
+r23f-split,427c921,signoff (slack electrical clocks power placement ir),1,46124,10046,0.198,0.000,0.078,481 tracks on 300 edges,0,978606,"alerts below the bus, corridor 210 um; partial-load power 2.472 mW (goal 2.409)"
+r23g-split-trial,427c921+,signoff (slack electrical clocks power),1,45986,10046,0.251,0.000,0.075,,0,,"trial: clock tree skew 0.40 ns, slew 0.17 ns; partial 2.388 mW; catalog A_DOUT[52] 72.8 fF (64)"
+r24-record-split,427c921,signoff --record,1,46124,10046,0.198,0.000,0.078,0,0,978606,"release 1.5 derivative: whole sign-off with the record, DRC extra rules: SIGNOFF PASS (31 passed); own checks pass but partial-load power"

@@ -12,7 +12,12 @@ bus passes through the block in two register stages. The block is one level,
 `pembina_tde`, implemented flat on IHP SG13G2 with seven SRAM macros, in two
 speed grades: the block at a core clock of 120 MHz and a 150 MHz grade. Both
 come from the same RTL and scripts and have the same pins, pin order, outline
-and SRAMs, so the chip can take either.
+and SRAMs, so the chip can take either. A third block, the split-bank
+derivative `pembina_tde_150_split`, runs at 150 MHz with each image bank in
+two 256 x 64 SRAMs (eleven in all), so that every SRAM read fits the cycle by
+its datasheet. It has the same ports, pin order and layers, in an outline and
+floorplan of its own, and it is the block to take at 150 MHz for a new chip
+floorplan.
 
 ![Floorplan of the final layout](doc/images/floorplan.png)
 
@@ -29,11 +34,36 @@ the same floorplan. Synthesis numbers most logic gates without a unit prefix,
 so the picture gives each such gate the unit of the cells that it is wired
 to.
 
+![Floorplan of the split-bank derivative](doc/images/floorplan_150split.png)
+
+The derivative's final layout (run r24, commit 427c921, drawn by `make
+floorplan-picture-doc GRADE=150split`) with the gcells that global routing
+left over their derated capacity in red: banks 3, 2 and 1 as facing pairs of
+halves on channels of their own in the west column, with the corridor between
+banks 3 and 2, bank 0 at the south-east corner, the catalog north of the
+corridor facing the matcher, and the line buffers as the block's pair. The
+13 spare clusters are boxed in blue.
+
 The block is judged by the installed sign-off command, `signoff`, which the
 project configures in `signoff/` and never modifies. Only its SIGNOFF PASS
 counts as signed off.
 
 ## Releases
+
+Release 1.5 adds the split-bank derivative `pembina_tde_150_split`, which
+closes review row R31 for a 150 MHz block: each image bank is two 256 x 64
+SRAMs behind a wrapper with the 512 x 64 wrapper's ports, latency and
+behavior, and every SRAM's datasheet read, with the 5% derate, ends at least
+1.11 ns inside the 6.667 ns period. The derivative is the release 1.4 RTL
+with that wrapper (`split/design.json`), laid out from RTL by the block's
+flow with its own floorplan, placement settings and scripts (`split/scripts`,
+`make ... GRADE=150split`). The whole sign-off with `--record` on commit
+427c921 gave SIGNOFF PASS, 31 passed, with the DRC deck's extra rules (run
+r24, `runs/signoff.csv`). Its partial-load power misses the goal of its
+issue by 2.6% (below). The release runs from clean checkouts, and the
+rebuild of both grades' release 1.4 layouts with run r21's checksums, are
+recorded in run r25 (`runs/r25_release.rst`). The 120 MHz block and the
+150 MHz grade stay as release 1.4 has them.
 
 Release 1.4 is commit 2cbe443. It makes the ring node of both grades serve
 every packet for it that follows an earlier packet, whole or cut, by the
@@ -85,6 +115,36 @@ Release 1.2 is commit 3abef0f (runs r15 to r17), release 1.1 is commit
 5bb9c73 (runs r12 to r14), and release 1.0 is commit a2c8e52 (run r09).
 Nothing in these commits or in 538af82 has changed, so each builds from its
 own checkout as it did then, with its own sign-off configuration.
+
+## Release 1.5 targets
+
+The derivative's figures beside the release 1.4 150 MHz grade's (run r20).
+The sign-off figures are those of run r24 (commit 427c921), the SRAM read
+slacks come from `make sram-clock` on the same layout, and the hold buffers,
+power ratios and gated flops from the project's own checks.
+
+| Target | Derivative (r24) | 150 MHz grade (r20) | Check |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS, 31 passed | SIGNOFF PASS | sign-off |
+| SRAM datasheet read with 5% derate, inside 6.667 ns (at least 1.0 ns) | 1.11 ns (256 x 64 and 64 x 64, 5.29 ns at the largest Liberty load) | -0.22 ns (512 x 64, 6.56 ns) | review row R31 |
+| Worst SRAM read setup, slow corner with OCV | +0.201 ns (catalog), banks +0.607 ns or more, no late capture clock | met with late capture clocks (R37) | `make sram-clock` |
+| Worst setup, func and shift (at least +0.10 ns) | +0.198 ns, +1.028 ns | +0.082 ns, +0.893 ns | sign-off slack, goals |
+| Worst hold (at least +0.05 ns) | +0.078 ns | +0.075 ns | sign-off slack, goals |
+| Power at the sign-off workload (at most 21.25 mW) | 20.23 mW | 19.77 mW | sign-off power, goals |
+| Idle and partial load (at most 15%, 35%, 1.552 mW, 2.409 mW) | 1.546 mW (5.1%), 2.472 mW (8.1%): the partial-load power misses its 2.409 mW by 2.6% | 1.42 mW (4.8%), 2.29 mW (7.7%) | power ratio check |
+| Flops behind clock gates (at least 85%) | 99.08% (9,954 of 10,046, the 26 spare flops ungated) | 99.08% | gated flops check |
+| Static IR drop (at most 3%) | 0.055% | 0.068% | sign-off ir |
+| Standard-cell area (at most 985,415 um2) | 978,606 um2 | 962,686 um2 | sign-off placement, goals |
+| Placed cells, spares included (at most 46,414) | 46,124 | 44,484 | sign-off placement, goals |
+| Hold buffers on SRAM inputs (at most 100) | 12 | 24 | SRAM hold check |
+| Die area and aspect (3,200,000 to 3,350,000 um2, 1.58 to 1.62) | 3,301,192 um2 (2298.24 x 1436.40 um), 1.6000, 52.8% starting utilization | 2,995,720 um2, 1.5999 | sign-off goals |
+| SRAM area (at least 939,603 um2) | 939,603 um2, eleven macros | 794,568 um2, seven | sign-off goals |
+| Pins against the 120 MHz block's abstract | all 415 pins, same edges, order and layers; bus bit i at one height on both edges | same positions | LEF and bus pin order checks |
+| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | the same | sign-off routing, TopMetal2 and LEF checks |
+| Wrapper against the 512 x 64 wrapper | proved without bound, seven planted faults fail | - | `make proof-split-wrapper`, `-fail` |
+| RTL against release 1.4 with the bank wrappers as black boxes | every register, output and 1,398 wrapper input pins equal; planted address fault found | - | `make compare-split-rtl` |
+| Locked testbench and own benches at 6.667 ns | pass | pass | sign-off bench, `make bench-split`, `bench-ring-reset-split` |
+| Outputs of both RTLs on the testbench workloads | equal in every cycle of all 12 runs; planted fault seen | - | `make compare-split-outputs` |
 
 ## Release 1.4 targets
 
@@ -138,6 +198,52 @@ flops come from the project's own checks on the same layouts.
 | Testbench mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | 29 of 30 and 18 of 20 | sign-off mutants, faults |
 
 ## What is closed and what is open
+
+Release 1.5: the derivative meets every target of its issue at run r24
+(SIGNOFF PASS, 31 passed) but one, and review row R31 is closed for it. The miss:
+
+- The partial-load power is 2.472 mW against the goal of 2.409 mW (2.6%
+  over), though 8.1% of full load against the limit of 35% (review row R64,
+  open). Most of it is the clock tree's, which carries 21% more wire than
+  the 150 MHz grade's, because the accumulator's slices stand in four
+  channels in both macro columns. A tree with a skew bound of 0.30 ns and a
+  slew bound of 0.17 ns gave 2.420 mW in a trial (run r23), still 0.45%
+  over, and one with a skew bound of 0.40 ns gave 2.388 mW, but sign-off
+  then found a catalog output at 72.8 fF against its 64 fF limit. So the power ratio own
+  check fails for the derivative, and `make signoff GRADE=150split` ends
+  with that failure. The idle power, 1.546 mW, meets its 1.552 mW.
+ R31 stays open for
+the release 1.4 150 MHz grade, whose remedy is the derivative. What is not
+checked, or checked only in part, for the derivative:
+
+- The clock tree stage's late-capture step follows an SRAM's outputs through
+  buffers only, so it does not see the bank halves' capture flops behind the
+  read select. No read needed it (the worst bank read keeps 0.607 ns), but a
+  later layout whose reads fall short would get no late capture (row R55).
+- The kit still gives the 256 x 64 and 64 x 64 macros no minimum cycle time,
+  only a minimum pulse width, and no metastability or aging data (R31).
+- The wrapper proof's memory model is written from the kit's behavioral
+  model and not proved equal to it, and the proof is two-valued (row R61).
+  Its planted faults fail on real traces, and the recipe fails on any other
+  outcome.
+- The comparison with release 1.4's RTL holds the wrappers as black boxes,
+  and with the wrapper file removed both file lists are the same, so it shows
+  that nothing else changed. Joining it with the wrapper proof rests on the
+  slices capturing read data only in the cycle after a read, which no
+  assertion checks (row R62).
+- The cycle-for-cycle output comparison sees the banks' contents only
+  through the alert ports, and the sustained workload gives no alert (row
+  R60). The wrapper proof and the RTL comparison carry the rest.
+- The floorplan check's bad cases for the derivative cover swapped bus pins,
+  a narrow channel and the catalog in the corridor, but no macro turned away
+  from its channel (row R56).
+- The matcher's channel and the mouth of bank 2's channel hold most of the
+  global-route overflow (481 tracks on 300 gcell edges, none short of tracks
+  on all layers); detailed routing left no violation.
+- The items below for the released grades (density, SRAM black boxes in DRC
+  and LVS, ideal supplies for IR, the SRAM power estimate, glitch power,
+  scan capture untimed, random points of the rtl check) hold for the
+  derivative as well.
 
 `signoff/pending` is empty, and both configurations pass. Every target of
 release 1.4 is met in both grades. Review row R44 is closed:
@@ -209,14 +315,16 @@ What is not checked, or checked only in part:
 
 The text views that chip integration reads first (abstract LEF, Liberty at
 the slow and fast corners, the SDC of each mode and the bus pin order table)
-are committed in `views/` for the 120 MHz block and in `views/150/` for the
-150 MHz grade, built from the fixed layouts, and the sign-off shows them
-equal to a fresh build. `make handoff` (with `GRADE=150` for the faster
+are committed in `views/` for the 120 MHz block, in `views/150/` for the
+150 MHz grade and in `views/150_split/` for the derivative, built from the
+final layouts, and the sign-off shows them equal to a fresh build. `make handoff` (with `GRADE=150` for the faster
 grade) builds every view into `build/CONFIG/views/`, GDS, netlist and SPEF
 included, and checks the LEF against release 1.3's and both timing models as
-a chip flow would read them. `doc/integration.rst` holds the integration
-notes for both grades, with the spare cells used and left and the RTL file
-list of the release.
+a chip flow would read them (with `GRADE=150split`, the derivative's LEF
+against the 120 MHz block's pins by edge, order and layer).
+`doc/integration.rst` holds the integration notes for all three blocks, with
+the spare cells used and left and the RTL file list of each, and says which
+block to take at 150 MHz.
 
 ## Building and testing
 
@@ -230,7 +338,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs, in four lanes side by side, the reference model checks, the check
+It runs, in six lanes side by side, the reference model checks, the check
 of the patched copies against both patches, the reset race bench on release
 1.4 and its failing runs on releases 1.2 and 1.3, the proofs of the sweep slot
 mutant and the ring crossing with their failing runs, and for each grade
@@ -241,16 +349,27 @@ the flow through routing and release 1.3's change with its equivalence proof,
 the metal fix with its layer and mask comparisons and its equivalence proof
 against the release 1.4 RTL, and `signoff run --early` on the fixed layout,
 and for the 120 MHz grade the comparisons of release 1.3 with release 1.2 and
-of release 1.4 with release 1.3. A run from an empty build folder took
-32 minutes beside two whole sign-offs, and a run on a built tree 19 minutes.
+of release 1.4 with release 1.3. For the derivative it runs the same
+`signoff run --only` groups, synthesis and the flow through placement with
+its constraint checks, the equivalence proof of the placed netlist against
+its RTL, its floorplan and scan check, `signoff run --early` on the placed
+DEF, the comparison of its RTL with release 1.4's, the wrapper proof and its
+failing runs, its reset race bench and the output comparison of both RTLs.
+A run on a built tree took 32 minutes beside two whole sign-offs and three
+flows, and failed once on the equivalence checker's cut-short list, which
+`tools/compare_release.py` now repeats up to five times (run r25 gives the
+times of the release's run).
 
-Every target takes `GRADE=120` (the default) or `GRADE=150`. `make signoff`
-builds the grade to GDS, both changes included, and runs the whole sign-off and
-the project's own checks (about 90 minutes, most of it in the DRC deck's
+Every target takes `GRADE=120` (the default), `GRADE=150` or
+`GRADE=150split` (the derivative). `make signoff` builds the grade to GDS,
+both changes included for the released grades, and runs the whole sign-off
+and the project's own checks (about 90 minutes, most of it in the DRC deck's
 extra rules). `signoff run signoff/CONFIG.toml --release` on that build
 applies the release bars. Other targets: `make bench`, `make synth`, `make
 final` (release 1.2's layout), `make change-final` (release 1.3's),
-`make metal-fix-final` (release 1.4's), `make handoff`, `make own-checks`,
+`make metal-fix-final` (release 1.4's), `make final GRADE=150split` (the
+derivative's), `make handoff`, `make own-checks`, `make proof-split-wrapper`,
+`make compare-split-rtl`, `make compare-split-outputs`,
 `make eco-sources` (after an edit of a patch).
 
 `build/` holds every result, with a folder for each grade. Make it a link to
