@@ -210,6 +210,7 @@ outputs loaded with 72.8 fF against its 64 fF limit::
 
    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
      u_matcher.u_catalog.u_macro/A_DOUT[52] 72.81 fF (at most 64)
- The released layout keeps the block's bounds, because the
-record and release runs of release 1.5 were made on it before the power
-check had run, and the partial-load goal stays open (review row R64).
+
+The released layout keeps the block's bounds, because the record and
+release runs of release 1.5 were made on it before the power check had
+run, and the partial-load goal stays open (review row R64).

@@ -50,8 +50,8 @@ counts as signed off.
 
 ## Releases
 
-Release 1.5 adds the split-bank derivative `pembina_tde_150_split`, which
-closes review row R31 for a 150 MHz block: each image bank is two 256 x 64
+Release 1.5 is commit 40f64d0. It adds the split-bank derivative
+`pembina_tde_150_split`, which closes review row R31 for a 150 MHz block: each image bank is two 256 x 64
 SRAMs behind a wrapper with the 512 x 64 wrapper's ports, latency and
 behavior, and every SRAM's datasheet read, with the 5% derate, ends at least
 1.11 ns inside the 6.667 ns period. The derivative is the release 1.4 RTL
@@ -60,9 +60,13 @@ flow with its own floorplan, placement settings and scripts (`split/scripts`,
 `make ... GRADE=150split`). The whole sign-off with `--record` on commit
 427c921 gave SIGNOFF PASS, 31 passed, with the DRC deck's extra rules (run
 r24, `runs/signoff.csv`). Its partial-load power misses the goal of its
-issue by 2.6% (below). The release runs from clean checkouts, and the
-rebuild of both grades' release 1.4 layouts with run r21's checksums, are
-recorded in run r25 (`runs/r25_release.rst`). The 120 MHz block and the
+issue by 2.6% (below). From a clean checkout of 40f64d0, `signoff run
+signoff/pembina_tde_150_split.toml --release` gave SIGNOFF PASS with
+nothing open (32 passed), `make signoff GRADE=150split` was still running in that checkout (its result follows in run r25),
+and the same checkout rebuilt both grades' release 1.4 layouts and views
+with run r21's checksums (run r25, `runs/r25_release.rst`, with the
+checksums of the derivative's views). The commits after 40f64d0 change
+documents and run records only. The 120 MHz block and the
 150 MHz grade stay as release 1.4 has them.
 
 Release 1.4 is commit 2cbe443. It makes the ring node of both grades serve
@@ -355,10 +359,12 @@ its constraint checks, the equivalence proof of the placed netlist against
 its RTL, its floorplan and scan check, `signoff run --early` on the placed
 DEF, the comparison of its RTL with release 1.4's, the wrapper proof and its
 failing runs, its reset race bench and the output comparison of both RTLs.
-A run on a built tree took 32 minutes beside two whole sign-offs and three
-flows, and failed once on the equivalence checker's cut-short list, which
-`tools/compare_release.py` now repeats up to five times (run r25 gives the
-times of the release's run).
+At 40f64d0 a run on a built tree passed its 45 steps in 23.8 minutes
+beside two whole sign-offs (run r25). An earlier run under a heavier load
+failed once on the equivalence checker's cut-short list of differences,
+which `tools/compare_release.py` now repeats up to five times. No run from
+an empty build folder was made for release 1.5; release 1.4's took
+32 minutes, and the derivative's lane adds its flow through placement.
 
 Every target takes `GRADE=120` (the default), `GRADE=150` or
 `GRADE=150split` (the derivative). `make signoff` builds the grade to GDS,
