@@ -19,7 +19,23 @@ and an empty HOME.
      SIGNOFF PASS pembina_tde_150_split: 32 passed; not applicable: frozen, levels
 
 - In the same checkout, `make signoff GRADE=150split` gave
-  no result yet: the run was still going when this record was written.
+  SIGNOFF PASS with the DRC deck's extra rules, and every own check
+  passing but the power ratio check's partial-load power (2.4715 mW
+  against 2.4087 mW, review row R64), so make ends with an error::
+
+     PASS  drc          3 of 3 items passed, 3974 s
+     PASS  faults       2 of 2 items passed, 50 s
+     PASS  record       22 of 22 items passed, 0 s
+     SIGNOFF PASS pembina_tde_150_split: 32 passed; not applicable: frozen, levels
+     check chain 0 shift: 4280 bits out after exactly 1405 cycles: pass
+     9954 of 10046 flops behind clock gates (99.08%, limit at least 85%)
+     15 hold buffers on the inputs of 11 SRAMs (limit at most 100)
+     test=partial: standard cells 2.4715 mW (sequential 0.8178,
+       combinational 0.1134, clock 1.5403), macros 0.0933 mW left out
+     check partial power: 2.4715 mW (limit 2.4087 mW): FAIL
+     check slow model: 12 group checks, 0 faults: pass
+     check fast model: 12 group checks, 0 faults: pass
+     own checks failed: power-ratio
 - In the same checkout, `make update-views GRADE=120` and `GRADE=150`
   rebuilt both grades from their RTL through release 1.3's change and
   release 1.4's metal fix. Every view, and each grade's `9_final` and

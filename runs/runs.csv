@@ -66,3 +66,4 @@ r23f-split,427c921,signoff (slack electrical clocks power placement ir),1,46124,
 r23g-split-trial,427c921+,signoff (slack electrical clocks power),1,45986,10046,0.251,0.000,0.075,,0,,"trial: clock tree skew 0.40 ns, slew 0.17 ns; partial 2.388 mW; catalog A_DOUT[52] 72.8 fF (64)"
 r24-record-split,427c921,signoff --record,1,46124,10046,0.198,0.000,0.078,0,0,978606,"release 1.5 derivative: whole sign-off with the record, DRC extra rules: SIGNOFF PASS (31 passed); own checks pass but partial-load power"
 r25-release-bars-split,40f64d0,signoff --release,1,46124,10046,0.198,0.000,0.078,0,0,978606,"release 1.5 derivative: signoff run --release from a clean clone: SIGNOFF PASS (32 passed) with nothing open"
+r25-release-make-split,40f64d0,signoff,1,46124,10046,0.198,0.000,0.078,0,0,978606,"release 1.5 derivative: make signoff from a clean clone: SIGNOFF PASS (32 passed); own checks pass but partial-load power 2.4715 mW (2.4087)"

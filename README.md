@@ -62,7 +62,8 @@ flow with its own floorplan, placement settings and scripts (`split/scripts`,
 r24, `runs/signoff.csv`). Its partial-load power misses the goal of its
 issue by 2.6% (below). From a clean checkout of 40f64d0, `signoff run
 signoff/pembina_tde_150_split.toml --release` gave SIGNOFF PASS with
-nothing open (32 passed), `make signoff GRADE=150split` was still running in that checkout (its result follows in run r25),
+nothing open (32 passed), `make signoff GRADE=150split` gave SIGNOFF PASS (32 passed, DRC extra
+rules) with every own check passing but the partial-load power,
 and the same checkout rebuilt both grades' release 1.4 layouts and views
 with run r21's checksums (run r25, `runs/r25_release.rst`, with the
 checksums of the derivative's views). The commits after 40f64d0 change
