@@ -104,9 +104,24 @@ $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb FORCE
 	  --outputs $@ -- $(call LAYOUT_COMMAND,$(SCRIPTS_DIR)/cts.tcl)
 
 # Routing
+# The derivative keeps its global routes as a stage of their own, so that a
+# layout can be judged on them before it is routed in detail.
+ifeq ($(GRADE),150split)
+ROUTE_START := $(RESULTS_DIR)/5_1_grt.odb
+
+grt: $(RESULTS_DIR)/5_1_grt.odb
+
+$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb FORCE
+	@$(STAMP) $(STAMP_DIR)/grt.json --name grt --log $(LOG_DIR)/grt.log \
+	  --inputs $< $(wildcard $(STAGE_COMMON) $(GRT_SCRIPTS)) $(STAGE_CONSTRAINTS) --env $(STAGE_ENV) \
+	  --outputs $@ -- $(call LAYOUT_COMMAND,$(SCRIPTS_DIR)/global_route.tcl)
+else
+ROUTE_START := $(RESULTS_DIR)/4_cts.odb
+endif
+
 route: $(RESULTS_DIR)/5_route.odb
 
-$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb FORCE
+$(RESULTS_DIR)/5_route.odb: $(ROUTE_START) FORCE
 	@$(STAMP) $(STAMP_DIR)/route.json --name route --log $(LOG_DIR)/route.log \
 	  --inputs $< $(wildcard $(STAGE_COMMON) $(ROUTE_SCRIPTS)) $(STAGE_CONSTRAINTS) --env $(STAGE_ENV) \
 	  --outputs $@ -- $(call LAYOUT_COMMAND,$(SCRIPTS_DIR)/route.tcl)
@@ -250,7 +265,7 @@ endif
 OWN_CHECKS := scan-shift reset-xstate gated-flops sram-hold power-ratio no-topmetal2 lef-view liberty-view
 export OWN_CHECKS_DIR
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) power-view power-stage clock-power cts-read-check-fail
 
 scan-shift:
 	python3 flow/checks/scan_shift.py --self-test
@@ -271,6 +286,39 @@ sram-hold:
 power-ratio:
 	python3 flow/checks/power_ratio.py --self-test
 	python3 flow/checks/power_ratio.py
+
+# Power of a stage before detailed routing
+# A stage's view is its netlist, layout and estimated wires, stamped with the
+# stage's database, so that the power check refuses a view of another layout.
+POWER_VIEW_STAGE ?= 4_cts
+
+power-view:
+	POWER_VIEW_STAGE=$(POWER_VIEW_STAGE) $(call LAYOUT_COMMAND,$(SCRIPTS_DIR)/power_view.tcl) \
+	  > $(LOG_DIR)/power_view_$(POWER_VIEW_STAGE).log 2>&1
+	python3 flow/checks/power_ratio.py --stamp-view $(POWER_VIEW_STAGE)
+
+power-stage:
+	python3 flow/checks/power_ratio.py --stage $(POWER_VIEW_STAGE)
+
+# The derivative's clock tree stage must stop on an SRAM read below its margin
+# with no late capture (review row R55). The stage runs on a copy of the placed
+# layout with the check's margin raised to a full nanosecond, which every read
+# misses.
+CTS_READ_CHECK_DIR := $(RESULTS_DIR)/cts_read_check
+
+cts-read-check-fail: $(RESULTS_DIR)/3_place.odb
+	rm -rf $(CTS_READ_CHECK_DIR) && mkdir -p $(CTS_READ_CHECK_DIR)
+	cp $< $(CTS_READ_CHECK_DIR)/3_place.odb
+	! CTS_READ_MARGIN=1.0 RESULTS_DIR=$(CTS_READ_CHECK_DIR) REPORTS_DIR=$(CTS_READ_CHECK_DIR) \
+	  $(call LAYOUT_COMMAND,$(SCRIPTS_DIR)/cts.tcl) > $(CTS_READ_CHECK_DIR)/cts.log 2>&1
+	grep 'SRAM reads below the margin of 1.0 ns with no late capture' $(CTS_READ_CHECK_DIR)/cts.log
+
+# Clock and register power by segment and unit
+CLOCK_POWER_STAGE ?= final
+
+clock-power:
+	python3 flow/power/clock_power.py --self-test
+	python3 flow/power/clock_power.py --stage $(CLOCK_POWER_STAGE) --results $(RESULTS_DIR)
 
 no-topmetal2:
 	$${PYTHON_EXE:-python3} flow/checks/no_topmetal2.py --self-test

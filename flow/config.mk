@@ -97,7 +97,12 @@ STAGE_COMMON := $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/settings.tcl $(SPLIT_BL
 FLOORPLAN_SCRIPTS := $(SCRIPTS_DIR)/floorplan.tcl $(SCRIPTS_DIR)/pins.tcl $(SCRIPTS_DIR)/pdn.tcl $(SCRIPTS_DIR)/scan_swap.tcl
 PLACE_SCRIPTS := $(SCRIPTS_DIR)/place.tcl $(SCRIPTS_DIR)/scan_stitch.tcl $(SCRIPTS_DIR)/tie_share.tcl
 CTS_SCRIPTS := $(SCRIPTS_DIR)/cts.tcl $(SCRIPTS_DIR)/corners.tcl
+ifeq ($(GRADE),150split)
+GRT_SCRIPTS := $(SCRIPTS_DIR)/global_route.tcl $(SCRIPTS_DIR)/corners.tcl $(SCRIPTS_DIR)/tie_share.tcl $(SCRIPTS_DIR)/buffer_prune.tcl
+ROUTE_SCRIPTS := $(SCRIPTS_DIR)/route.tcl $(SCRIPTS_DIR)/corners.tcl
+else
 ROUTE_SCRIPTS := $(SCRIPTS_DIR)/route.tcl $(SCRIPTS_DIR)/corners.tcl $(SCRIPTS_DIR)/tie_share.tcl $(SCRIPTS_DIR)/buffer_prune.tcl
+endif
 ECO_SCRIPTS := $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/corners.tcl
 FINAL_SCRIPTS := $(SCRIPTS_DIR)/final.tcl $(SCRIPTS_DIR)/corners.tcl $(SCRIPTS_DIR)/gds_merge.py $(SCRIPTS_DIR)/route_picture.tcl
 VIEWS_SCRIPTS := $(SCRIPTS_DIR)/views.tcl

@@ -2,12 +2,14 @@
 # Idle and partial power against full load
 
 import argparse
+import hashlib
 import json
 import os
 import re
 import shutil
 import subprocess
 import sys
+import tempfile
 import time
 from pathlib import Path
 
@@ -48,6 +50,51 @@ def pick_layout(results):
         if layout[key] is not None and not layout[key].exists():
             raise CheckFailed(f"missing {layout[key]}")
     return layout
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# Files of a stage's power view, and the database that they were written from
+def view_files(results, stage):
+    view = results / "power_view"
+    return {"odb": results / f"{stage}.odb", "netlist": view / f"{stage}.v", "def": view / f"{stage}.def",
+            "spef": view / f"{stage}.spef"}, view / f"{stage}.json"
+
+
+def stamp_view(results, stage):
+    files, stamp = view_files(results, stage)
+    for key, path in files.items():
+        if not path.exists():
+            raise CheckFailed(f"missing {path}")
+    stamp.write_text(json.dumps({"stage": stage, **{key: sha256(path) for key, path in files.items()}}, indent=1) + "\n")
+    print(f"stamped the power view of {stage} with its database {files['odb']}")
+
+
+# Pick a stage's view, which must come whole from the stage's present database
+def stage_layout(results, stage):
+    files, stamp = view_files(results, stage)
+    if not stamp.exists():
+        raise CheckFailed(f"missing {stamp}: the view of {stage} was never written")
+    recorded = json.loads(stamp.read_text())
+    if recorded.get("stage") != stage:
+        raise CheckFailed(f"{stamp} is the view of stage {recorded.get('stage')}, not of {stage}")
+    for key, path in files.items():
+        if not path.exists():
+            raise CheckFailed(f"missing {path}")
+        if sha256(path) != recorded.get(key):
+            raise CheckFailed(f"{path} is not the file that the view of {stage} was written with: "
+                              f"it comes from another stage or layout")
+    spef = files["spef"].read_text(errors="replace")
+    if "*D_NET" not in spef:
+        raise CheckFailed(f"{files['spef']} holds no parasitics")
+    return {"netlist": files["netlist"], "def": files["def"], "spef": files["spef"], "tree": "1",
+            "name": f"{stage} stage with estimated wires"}
 
 
 def build_simulation(netlist, build):
@@ -165,9 +212,9 @@ def judge(powers, period=RELEASE_PERIOD_NS):
     return results
 
 
-def check(build):
+def check(build, stage=None):
     results_dir = Path(os.environ.get("RESULTS_DIR", "build/pembina_tde"))
-    layout = pick_layout(results_dir)
+    layout = stage_layout(results_dir, stage) if stage else pick_layout(results_dir)
     print(f"measuring the {layout['name']} layout {layout['def']}"
           + (f" with {layout['spef']}" if layout["spef"] else " with estimated wires"), flush=True)
     build = build / layout["netlist"].stem
@@ -214,19 +261,58 @@ def self_test():
     return passed == len(cases)
 
 
+def view_self_test():
+    # A stage's view must be refused when a file is missing or from another database
+    passed = 0
+    with tempfile.TemporaryDirectory() as folder:
+        results = Path(folder)
+        (results / "power_view").mkdir()
+        files, _ = view_files(results, "4_cts")
+        for key, path in files.items():
+            path.write_text(f"{key} of the stage\n*D_NET net 1.0\n")
+        stamp_view(results, "4_cts")
+        cases = {"a database changed after the view": lambda: files["odb"].write_text("another layout\n"),
+                 "parasitics of another stage": lambda: files["spef"].write_text("*D_NET other 2.0\n"),
+                 "parasitics missing": lambda: files["spef"].unlink()}
+        for name, spoil in cases.items():
+            for key, path in files.items():
+                path.write_text(f"{key} of the stage\n*D_NET net 1.0\n")
+            stamp_view(results, "4_cts")
+            spoil()
+            try:
+                stage_layout(results, "4_cts")
+                print(f"self-test: {name}: accepted, NOT as expected")
+            except CheckFailed as error:
+                print(f"self-test: {name}: refused as expected: {error}")
+                passed += 1
+        try:
+            stage_layout(results, "5_1_grt")
+            print("self-test: a stage without a view: accepted, NOT as expected")
+        except CheckFailed as error:
+            print(f"self-test: a stage without a view: refused as expected: {error}")
+            passed += 1
+    print(f"{passed} passed, {4 - passed} failed")
+    return passed == 4
+
+
 def main():
     parser = argparse.ArgumentParser(description="Measure idle and partial standard-cell power against full load.")
     parser.add_argument("--build", help="build folder (default: OWN_CHECKS_DIR/power_ratio)")
     parser.add_argument("--self-test", action="store_true", help="judge the bad reports in tests/cases")
+    parser.add_argument("--stage", help="measure this stage's power view (such as 4_cts) in place of the final layout")
+    parser.add_argument("--stamp-view", metavar="STAGE", help="record the database that a stage's view was written from")
     arguments = parser.parse_args()
     build = Path(arguments.build or Path(os.environ.get("OWN_CHECKS_DIR", "build/own_checks")) / "power_ratio")
     try:
         if arguments.self_test:
-            return 0 if self_test() else 1
+            return 0 if self_test() and view_self_test() else 1
+        if arguments.stamp_view:
+            stamp_view(Path(os.environ.get("RESULTS_DIR", "build/pembina_tde")), arguments.stamp_view)
+            return 0
         for tool in ("verilator", "yosys", "openroad"):
             if shutil.which(tool) is None:
                 raise CheckFailed(f"{tool} is not on PATH")
-        return 0 if check(build.resolve()) else 1
+        return 0 if check(build.resolve(), arguments.stage) else 1
     except (CheckFailed, OSError, subprocess.CalledProcessError) as error:
         print(f"check could not run: {error}")
         print("0 passed, 1 failed")
