@@ -1,1 +1,661 @@
-../../flow/scripts/cts.tcl
+# Clock tree
+
+source $::env(SCRIPTS_DIR)/common.tcl
+source $::env(SCRIPTS_DIR)/corners.tcl
+load_corners 3_place 0
+set block [ord::get_db_block]
+
+# Drop the unit fences
+# The tree builder keeps its buffers out of every region, which left the
+# west bus stage's buffers in channel A, 300 um from their flops. Placement
+# is done, so the fences are dropped and the bus stages are held to their
+# reach below.
+foreach region [$block getRegions] {
+  puts "dropping region [$region getName]"
+  odb::dbRegion_destroy $region
+}
+
+# Buffer the ports
+# Sign-off wants a buffer at every port that switches, and placement left
+# the ports that meet a register or a gate directly without one.
+buffer_ports
+detailed_placement
+
+# Hold the port buffers at their pins
+# Setup repair at 150 MHz moved the alert_ready buffer 300 um into the core,
+# which hung 430 um of wire on the neighbour's driver and left the timing
+# model 9 ps optimistic at that port.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+
+# Build the trees through the clock gates
+# Every cell of the kit has a fanout limit of 8, the tree's leaves included.
+# The upper nets get no non-default rule. Sign-off read the ruled nets from
+# the DEF at twice the resistance that the router's extraction gave them, so
+# hold behind them was about 0.1 ns worse at sign-off than in the flow.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+  -max_slew $cts_max_slew -buf_list $cts_buffers -apply_ndr none
+report_cts -out_file $reports/4_cts_tree.rpt
+
+# Buffer the clock nets left without a tree
+# The builder leaves a gate with a few sinks driving them directly, which
+# sign-off counts as a clock without a tree. The SRAM gates are such nets.
+set unbuilt [dict create]
+foreach {name pin} [clock_tree_pins] {
+  set driver ""
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set load [$block findInst [regsub {/[^/]+$} $pin {}]]
+  if {![is_clock_cell [$load getMaster]]} {
+    dict incr unbuilt $name
+  }
+}
+dict for {name sinks} $unbuilt {
+  if {$sinks > $cts_small_tree} {
+    error "clock net $name drives $sinks sinks without a tree"
+  }
+  set buffer [insert_buffer -net $name -buffer_cell $cts_small_tree_buffer -buffer_name clkbuf_small]
+  puts "clock net $name: $sinks sinks behind [get_name $buffer]"
+}
+
+# Read the constraints behind the tree
+# The clocks are propagated from here on, and the port budgets count from
+# the mean arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_stage_figures 4_1_tree
+
+# Repair setup
+# Setup is repaired ahead of the SRAM clocks, because it sizes down cells on
+# paths into the SRAMs and left them short of hold after the clocks had been
+# moved for it.
+repair_timing -setup
+report_stage_figures 4_1_setup
+
+# Clock the SRAMs early
+# The SRAM inputs need about 0.4 ns of hold at the fast corner and 1.0 ns at
+# the slow one, and the tree clocks each SRAM's gate with the flops that
+# launch into it. Each SRAM gate is moved up its own unit's tree, never past
+# the unit's gate, to the lowest point whose arrival covers the hold that its
+# inputs miss, and is placed beside that point's driver. Its buffer then
+# drives the long wire to the macro.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Read the earliest and latest arrival at a pin, which are the fast corner's
+# and the slow corner's
+proc pin_arrivals {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+
+proc hold_slack {pins scene} {
+  set paths [find_timing_paths -to $pins -path_delay min -scenes $scene -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set sram_clocks {}
+foreach {name pin_name} [clock_tree_pins] {
+  set macro [$block findInst [regsub {/[^/]+$} $pin_name {}]]
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+
+  # Find the macro's own gate behind its clock buffers
+  set buffers {}
+  set gate ""
+  set net [$block findNet $name]
+  while {[set driver [net_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      lappend buffers $inst
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {lgcp} $master]} {
+      set gate $inst
+      break
+    } else {
+      break
+    }
+  }
+  if {$gate eq ""} {
+    error "[$macro getName] has no clock gate of its own"
+  }
+  set gate_clock [$gate findITerm CLK]
+
+  # Measure the hold that its inputs miss before repair
+  set inputs {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isInputSignal] && ![$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  lappend sram_clocks $gate $inputs
+  set need_fast [expr {$::env(HOLD_SLACK_MARGIN) - [hold_slack $inputs fast]}]
+  set need_slow [expr {$::env(HOLD_SLACK_MARGIN) - [hold_slack $inputs slow]}]
+  lassign [pin_arrivals $gate_clock] gate_fast gate_slow
+  puts [format "%s: gate %s at %.3f ns fast, %.3f ns slow; inputs miss %.3f ns fast, %.3f ns slow" \
+    [$macro getName] [$gate getName] $gate_fast $gate_slow $need_fast $need_slow]
+  if {$need_fast <= 0 && $need_slow <= 0} {
+    continue
+  }
+
+  # Walk up the unit's tree to the lowest point that covers it
+  set chosen ""
+  set net [$gate_clock getNet]
+  while {[set driver [net_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {![regexp {lgcp} $master]} {
+      break
+    }
+    set higher [[$inst findITerm [expr {[regexp {lgcp} $master] ? "GCLK" : "X"}]] getNet]
+    if {[net_loads $higher] >= $cts_fanout_limit} {
+      if {[regexp {lgcp} $master]} {
+        break
+      }
+      continue
+    }
+    set chosen $higher
+    lassign [pin_arrivals [net_driver $higher]] arrival_fast arrival_slow
+    if {$gate_fast - $arrival_fast >= $need_fast && $gate_slow - $arrival_slow >= $need_slow} {
+      break
+    }
+    if {[regexp {lgcp} $master]} {
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    puts "[$macro getName]: no point of its tree has room"
+    continue
+  }
+
+  # Hang the gate there and place it and its buffers beside the driver
+  set driver [[net_driver $chosen] getInst]
+  $gate_clock disconnect
+  $gate_clock connect $chosen
+  set location [list [[$driver getBBox] xMin] [[$driver getBBox] yMin]]
+  foreach inst [concat [list $gate] $buffers] {
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $buffers {
+    $inst swapMaster [[ord::get_db] findMaster $cts_sram_clock_buffer]
+  }
+  lassign [pin_arrivals [net_driver $chosen]] arrival_fast arrival_slow
+  puts [format "%s: gate hung on %s (%s), %.3f ns fast and %.3f ns slow earlier" [$macro getName] \
+    [$chosen getName] [$driver getName] [expr {$gate_fast - $arrival_fast}] [expr {$gate_slow - $arrival_slow}]]
+
+  # Buffer the gate's enable beside its driver
+  # The enable net also drives the macro's A_MEN. Its wire to the moved gate
+  # left A_MEN with a slew of up to 2.2 ns at the slow corner once routed,
+  # against a limit of 0.6 ns, though the placed estimate met it.
+  set enable [net_driver [[$gate findITerm GATE] getNet]]
+  set box [[$enable getInst] getBBox]
+  set buffer [insert_buffer -buffer_cell $cts_sram_enable_buffer -load_pins [list "[$gate getName]/GATE"] \
+    -buffer_name sram_enable -net_name sram_enable -location [list [um [$box xMin]] [um [$box yMin]]]]
+  puts "[$macro getName]: gate enable behind [get_name $buffer]"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Clock the flops that launch into the SRAMs later
+# Where an SRAM gate hangs at the top of its unit's tree and its inputs still
+# miss the hold margin at either corner, the gate of the flops that launch
+# into them gets a clock buffer ahead of its clock pin, up to three. This
+# gives every input of the SRAM hold for the cost of one cell, and takes
+# setup from the paths into the SRAM, which keep over 1 ns at the slow
+# corner. A gate above the SRAM's own gate is never delayed.
+proc clock_gate_of {net} {
+  while {[set driver [net_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    if {[regexp {lgcp} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Find the registers on port paths under each gate
+# Sign-off holds their clock within 0.5 ns of the mean arrival at the slow
+# corner, so a delay that takes one of them past the limit, less a margin,
+# is taken back and its gate is delayed no further. The chains' scan_out
+# flops are such registers, and one of them sits behind a bank's step gate.
+proc port_registers_by_gate {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set points {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -scenes slow \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend points [get_full_name [get_property $path endpoint]]
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -scenes slow \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend points [get_full_name [get_property $path startpoint]]
+  }
+  foreach point $points {
+    set flop [$block findInst [regsub {/[^/]+$} $point {}]]
+    if {$flop eq "NULL" || [$flop findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set gate [clock_gate_of [[$flop findITerm CLK] getNet]]
+    if {$gate ne ""} {
+      dict set found [$gate getName] [$flop getName] [$flop findITerm CLK]
+    }
+  }
+  return $found
+}
+
+proc port_skew_exceeded {gate_name port_registers} {
+  if {![dict exists $port_registers $gate_name]} {
+    return 0
+  }
+  set mean [mean_clock_arrival clk slow]
+  dict for {flop clock_pin} [dict get $port_registers $gate_name] {
+    set arrival [lindex [pin_arrivals $clock_pin] 1]
+    if {$arrival - $mean > $::cts_port_skew_limit - $::cts_port_skew_margin} {
+      puts [format "%s: port register %s at %.3f ns, %.3f ns after the mean" $gate_name $flop $arrival \
+        [expr {$arrival - $mean}]]
+      return 1
+    }
+  }
+  return 0
+}
+
+# Take a clock buffer out from ahead of a gate
+proc take_back_delay {gate buffer} {
+  set clock_pin [$gate findITerm CLK]
+  set delayed [$clock_pin getNet]
+  set source [[$buffer findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $source
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $delayed
+}
+
+# Delay the leaf buffers of a gate's tree that clock none of the given flops
+proc delay_leaves {gate spared buffer_cell} {
+  set by_net [dict create]
+  set front [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $front] > 0} {
+    set net [lindex $front end]
+    set front [lrange $front 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      set sinks {}
+      set inner 0
+      foreach load [$output getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        if {[regexp {^sg13g2_buf_} [[[$load getInst] getMaster] getName]]} {
+          set inner 1
+        } else {
+          lappend sinks [[$load getInst] getName]
+        }
+      }
+      if {$inner} {
+        lappend front $output
+        continue
+      }
+      set keeps_port 0
+      foreach sink $sinks {
+        if {$sink in $spared} {
+          set keeps_port 1
+        }
+      }
+      if {!$keeps_port} {
+        dict lappend by_net [$net getName] "[$inst getName]/A"
+      }
+    }
+  }
+  set count 0
+  dict for {net pins} $by_net {
+    set first [[ord::get_db_block] findInst [regsub {/A$} [lindex $pins 0] {}]]
+    set box [$first getBBox]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins -buffer_name clkbuf_delay \
+      -net_name clknet_delay -location [list [um [$box xMin]] [um [$box yMin]]]
+    incr count [llength $pins]
+  }
+  return $count
+}
+
+set port_registers [port_registers_by_gate]
+set held_gates {}
+
+for {set round 1} {$round <= $cts_launch_delay_limit} {incr round} {
+  set late [dict create]
+  foreach {gate inputs} $sram_clocks {
+    set above {}
+    for {set step $gate} {$step ne ""} {set step [clock_gate_of [[$step findITerm CLK] getNet]]} {
+      lappend above [$step getName]
+    }
+    foreach path [concat \
+        [find_timing_paths -to $inputs -path_delay min -scenes fast -group_path_count 1000 \
+          -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] \
+        [find_timing_paths -to $inputs -path_delay min -scenes slow -group_path_count 1000 \
+          -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)]] {
+      set start [get_full_name [get_property $path startpoint]]
+      set flop [$block findInst [regsub {/[^/]+$} $start {}]]
+      if {$flop eq "NULL" || [$flop findITerm CLK] eq "NULL"} {
+        continue
+      }
+      set launch [clock_gate_of [[$flop findITerm CLK] getNet]]
+      if {$launch ne "" && [$launch getName] ni $above && [$launch getName] ni $held_gates} {
+        dict incr late [$launch getName]
+      }
+    }
+  }
+  if {[dict size $late] == 0} {
+    break
+  }
+  set inserted [dict create]
+  dict for {name paths} $late {
+    set gate [$block findInst $name]
+    set box [$gate getBBox]
+    set buffer [insert_buffer -buffer_cell $cts_launch_delay_buffer -load_pins [list $name/CLK] \
+      -buffer_name clkbuf_delay -net_name clknet_delay -location [list [um [$box xMin]] [um [$box yMin]]]]
+    puts "round $round: $name launches $paths short hold paths into an SRAM, delayed by [get_name $buffer]"
+    dict set inserted $name [get_name $buffer]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  # Move delays that break the port skew to the leaves
+  # Such a delay is taken back from the gate and put ahead of each leaf
+  # buffer of the gate's tree that clocks no port register, so only the
+  # port registers' own leaves are left to hold repair.
+  set taken_back 0
+  dict for {name buffer} $inserted {
+    if {[port_skew_exceeded $name $port_registers]} {
+      set gate [$block findInst $name]
+      take_back_delay $gate [$block findInst $buffer]
+      lappend held_gates $name
+      set spared [dict keys [dict get $port_registers $name]]
+      set leaves [delay_leaves $gate $spared $cts_launch_delay_buffer]
+      puts "round $round: delay of $name moved to $leaves of its leaves, sparing [llength $spared] port registers"
+      set taken_back 1
+    }
+  }
+  if {$taken_back} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+report_stage_figures 4_2_sram
+
+# Clock the read captures later
+# An SRAM read takes up to 6.9 ns from the macro's clock at the slow corner,
+# so at a short period the flops that capture its outputs must be clocked
+# well after the macro. Where a macro's reads miss the margin, the repair
+# buffers on its output nets come out, since each costs 0.1 ns there, and
+# the gates of its capture flops get a clock buffer ahead of their clock
+# pins in each round. The output nets are then kept from repair, which
+# buffers them again while the read misses.
+proc read_captures {macro} {
+  set buffers {}
+  set pins {}
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set front [list [$iterm getNet]]
+    while {[llength $front] > 0} {
+      set net [lindex $front end]
+      set front [lrange $front 0 end-1]
+      lappend nets $net
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_buf_} $master]} {
+          lappend buffers $inst
+          lappend front [[$inst findITerm X] getNet]
+        } elseif {[regexp {^sg13g2_s?df} $master]} {
+          lappend pins [get_pins "[$inst getName]/[[$load getMTerm] getName]"]
+        }
+      }
+    }
+  }
+  return [list $buffers $pins $nets]
+}
+
+proc setup_slack {pins} {
+  set paths [find_timing_paths -to $pins -path_delay max -scenes slow -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set read_repaired 0
+set late_captures {}
+foreach inst $macros {
+  lassign [read_captures $inst] buffers pins nets
+  if {[llength $pins] == 0 || [setup_slack $pins] >= $cts_read_margin} {
+    continue
+  }
+  lappend late_captures [$inst getName]
+  puts [format "%s: reads miss by %.3f ns against a margin of %.3f ns" [$inst getName] \
+    [expr {$cts_read_margin - [setup_slack $pins]}] $cts_read_margin]
+  set read_repaired 1
+
+  # Take the repair buffers off the output nets
+  if {[llength $buffers] > 0} {
+    set names {}
+    foreach buffer $buffers {
+      lappend names [$buffer getName]
+    }
+    remove_buffers {*}$names
+    estimate_parasitics -placement
+    lassign [read_captures $inst] buffers pins nets
+    puts [format "%s: %d output buffers taken out, reads at %.3f ns" [$inst getName] [llength $names] \
+      [setup_slack $pins]]
+  }
+  foreach net $nets {
+    set_dont_touch [get_nets [$net getName]]
+  }
+
+  # Delay the capture gates a buffer at a time
+  set gates [dict create]
+  foreach pin $pins {
+    set flop [$block findInst [get_full_name [get_property $pin instance]]]
+    set gate [clock_gate_of [[$flop findITerm CLK] getNet]]
+    if {$gate eq ""} {
+      error "[$flop getName] captures [$inst getName] without a clock gate"
+    }
+    dict set gates [$gate getName] $gate
+  }
+  for {set round 1} {$round <= $cts_read_delay_limit && [dict size $gates] > 0 \
+      && [setup_slack $pins] < $cts_read_margin} {incr round} {
+    set inserted [dict create]
+    dict for {name gate} $gates {
+      set box [$gate getBBox]
+      set buffer [insert_buffer -buffer_cell $cts_read_delay_buffer -load_pins [list $name/CLK] \
+        -buffer_name clkbuf_read -net_name clknet_read -location [list [um [$box xMin]] [um [$box yMin]]]]
+      dict set inserted $name [get_name $buffer]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    dict for {name buffer} $inserted {
+      if {[port_skew_exceeded $name $port_registers]} {
+        take_back_delay [$block findInst $name] [$block findInst $buffer]
+        dict unset gates $name
+        puts "[$inst getName]: delay of $name taken back"
+        detailed_placement
+        estimate_parasitics -placement
+      }
+    }
+    puts [format "%s: round %d delays %d capture gates, reads at %.3f ns" [$inst getName] $round \
+      [dict size $gates] [setup_slack $pins]]
+  }
+}
+
+# Repair setup behind the delayed captures
+if {$read_repaired} {
+  repair_timing -setup
+  report_stage_figures 4_3_read
+}
+
+# Check every SRAM read against the margin
+# The step above follows a macro's outputs through buffers only, so it can't
+# see the bank halves' captures behind the read select. Such a read is timed
+# here through the macro's output pins, and a read below the margin that got
+# no late capture stops the stage. CTS_READ_MARGIN raises the margin of
+# this check alone, so that a test can see the stage stop.
+set read_misses {}
+if {[info exists ::env(CTS_READ_MARGIN)]} {
+  set cts_read_margin $::env(CTS_READ_MARGIN)
+  puts "reads judged against a margin of $cts_read_margin ns"
+}
+foreach inst $macros {
+  set outputs [get_pins -quiet "[$inst getName]/A_DOUT*"]
+  if {[llength $outputs] == 0} {
+    error "[$inst getName] has no read data pins"
+  }
+  set paths [find_timing_paths -through $outputs -path_delay max -scenes slow -group_path_count 1]
+  if {[llength $paths] == 0} {
+    continue
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  set late [expr {[$inst getName] in $late_captures ? "late capture" : "no late capture"}]
+  puts [format "%s: reads at %.3f ns, %s" [$inst getName] $slack $late]
+  if {$slack < $cts_read_margin && $late eq "no late capture"} {
+    lappend read_misses [format "%s at %.3f ns" [$inst getName] $slack]
+  }
+}
+if {[llength $read_misses] > 0} {
+  error "SRAM reads below the margin of $cts_read_margin ns with no late capture: [join $read_misses {, }]"
+}
+
+# Repair hold
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Legalize
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Hold the bus stages to their reach from the edges
+set die [$block getDieArea]
+foreach {level side} {u_bus_west west u_bus_east east} {
+  set farthest 0.0
+  foreach inst [instances_under $level] {
+    set box [$inst getBBox]
+    set gap [expr {$side eq "west" ? [um [expr {[$box xMax] - [$die xMin]}]] : [um [expr {[$die xMax] - [$box xMin]}]]}]
+    set farthest [expr {max($farthest, $gap)}]
+  }
+  puts [format "%s reaches %.1f um from the %s edge" $level $farthest $side]
+  if {$farthest > $bus_stage_reach} {
+    error "$level is [format %.1f $farthest] um from the $side edge, over $bus_stage_reach um"
+  }
+}
+
+# Rule the trunk with double spacing
+# The rule keeps the default width, so the trunk keeps the resistance that
+# sign-off reads from the DEF. Nets that drive registers stay unruled.
+if {$cts_trunk_spacing_rule} {
+  create_ndr -name clock_trunk -spacing *2
+  set front {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend front [[$block findBTerm [get_full_name $source]] getNet]
+    }
+  }
+  set ruled 0
+  while {[llength $front] > 0} {
+    set net [lindex $front end]
+    set front [lrange $front 0 end-1]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend front [$output getNet]
+          }
+        }
+      } elseif {![is_clock_cell [$inst getMaster]]} {
+        incr sinks
+      }
+    }
+    if {$sinks == 0} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      incr ruled
+    }
+  }
+  puts "clock trunk: $ruled nets under the rule clock_trunk"
+}
+
+save_stage 4_cts
+
+# Report timing and the tree
+estimate_parasitics -placement
+report_stage_figures 4_cts
+report_clock_trees $reports/4_cts_clocks.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+  -digits 3 > $reports/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+  -digits 3 > $reports/4_cts_hold.rpt
