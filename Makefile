@@ -36,7 +36,7 @@ STAGE_ENV := DESIGN_NAME GRADE CLOCK_PERIOD PLATFORM_DIR TECH_LEF SC_LEF ADDITIO
 STAMP := python3 flow/stamp.py
 
 .PHONY: all lint bench bench-ring-reset bench-ring-reset-fail bench-ring-reset-served-fail model-check synth floorplan place cts route eco final views ci ci-signoff place-checks \
-  equiv early floorplan-check picture signoff clean FORCE
+  equiv early floorplan-check floorplan-check-self-test picture signoff clean FORCE
 
 all: final
 
@@ -241,6 +241,10 @@ early-placed: $(RESULTS_DIR)/3_place.def
 floorplan-check: $(RESULTS_DIR)/3_place.def
 	python3 flow/checks/check_floorplan.py --self-test
 	python3 flow/checks/check_floorplan.py
+
+# Cases alone, without a layout
+floorplan-check-self-test:
+	python3 flow/checks/check_floorplan.py --self-test
 
 # Picture of the placed block
 # The viewer exits with 0 even after an error, so the picture must be newer than its DEF.

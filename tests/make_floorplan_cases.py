@@ -11,6 +11,10 @@ SWAPPED = ("mmw_out[70]", "mmw_out[71]")
 NARROW_CHANNEL = ("u_bank3.u_macro_high", -30.0)
 CATALOG_IN_CORRIDOR = ("u_catalog.u_macro", -20.0)
 
+# Faults of the split-bank derivative, as a macro and the orientation it is turned to in place
+HALF_TURNED = ("u_bank1.u_macro_low", "N")
+CATALOG_TURNED = ("u_catalog.u_macro", "N")
+
 
 def main():
     parser = argparse.ArgumentParser(description="Write the floorplan check's cases from a placed DEF.")
@@ -56,19 +60,33 @@ def main():
     if not arguments.derivative:
         return
 
-    # Move one macro north or south
-    def moved(level, distance):
+    def find_macro(level):
         pattern = rf"^- (\S*\.)?{re.escape(level)} "
         matches = [index for index, macro in enumerate(macros) if re.match(pattern, macro.replace("\\", ""))]
         if len(matches) != 1:
             raise SystemExit(f"expected one macro {level}, found {len(matches)}")
-        statement = macros[matches[0]]
+        return matches[0]
+
+    # Move one macro north or south
+    def moved(level, distance):
+        index = find_macro(level)
+        statement = macros[index]
         location = re.search(place, statement)
         y = int(location.group(2)) + round(distance * scale)
         changed = list(macros)
-        changed[matches[0]] = statement.replace(location.group(0), location.group(0).rsplit(" ", 2)[0] + f" {y} )")
-        if changed[matches[0]] == statement:
+        changed[index] = statement.replace(location.group(0), location.group(0).rsplit(" ", 2)[0] + f" {y} )")
+        if changed[index] == statement:
             raise SystemExit(f"{level} did not move")
+        return changed
+
+    # Turn one macro in place
+    def turned(level, orient):
+        index = find_macro(level)
+        statement = macros[index]
+        changed = list(macros)
+        changed[index] = re.sub(r"(\) )\S+$", rf"\g<1>{orient}", statement)
+        if changed[index] == statement:
+            raise SystemExit(f"{level} is already {orient}")
         return changed
 
     level, distance = NARROW_CHANNEL
@@ -77,6 +95,12 @@ def main():
     level, distance = CATALOG_IN_CORRIDOR
     write(f"{prefix}_catalog_in_corridor.def", pins, f"{level} moved {-distance:.0f} um south into the corridor band, "
           "a deliberate fault", moved(level, distance))
+    level, orient = HALF_TURNED
+    write(f"{prefix}_half_turned.def", pins, f"{level} turned to {orient} in place, its pins away from its channel, "
+          "a deliberate fault", turned(level, orient))
+    level, orient = CATALOG_TURNED
+    write(f"{prefix}_catalog_turned.def", pins, f"{level} turned to {orient} in place, its pins to the corridor band, "
+          "a deliberate fault", turned(level, orient))
 
 
 if __name__ == "__main__":

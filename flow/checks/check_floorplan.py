@@ -709,6 +709,8 @@ SELF_TEST_CASES = [
     ("floorplan_split_bus_swapped.def", "split", "bus pin order", False),
     ("floorplan_split_channel_narrow.def", "split", "u_bank3 pair", False),
     ("floorplan_split_catalog_in_corridor.def", "split", "corridor band", False),
+    ("floorplan_split_half_turned.def", "split", "pin edges", False),
+    ("floorplan_split_catalog_turned.def", "split", "pin edges", False),
 ]
 
 # Kit macros that the cases of both floorplans hold
