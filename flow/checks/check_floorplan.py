@@ -82,7 +82,7 @@ def read_lef(paths):
                 site = (float(words[1]), float(words[3]))
                 in_site = False
             elif words[0] == "MACRO" and len(words) == 2:
-                macro = {"name": words[1], "pins": {}, "class": None, "size": (0.0, 0.0)}
+                macro = {"name": words[1], "pins": {}, "class": None, "size": (0.0, 0.0), "signal_shapes": []}
                 macros[words[1]] = macro
             elif macro is None:
                 continue
@@ -95,6 +95,9 @@ def read_lef(paths):
                 macro["pins"][pin] = None
             elif words[0] == "DIRECTION" and pin is not None:
                 macro["pins"][pin] = words[1]
+            elif words[0] == "RECT" and pin is not None and macro["pins"][pin] in ("INPUT", "OUTPUT"):
+                numbers = [float(word) for word in words[1:] if word != ";"][-4:]
+                macro["signal_shapes"].append(numbers)
             elif words[0] == "END" and len(words) == 2:
                 if words[1] == pin:
                     pin = None
@@ -122,6 +125,20 @@ def orient_point(x, y, orient):
         "N": (x, y), "S": (-x, -y), "W": (-y, x), "E": (y, -x),
         "FN": (-x, y), "FS": (x, -y), "FW": (y, x), "FE": (-y, -x),
     }[orient]
+
+
+# Find the edge that holds a macro's signal pins, after its orientation
+def pin_edge(macro, orient):
+    shapes = macro["signal_shapes"]
+    if not shapes:
+        raise CheckFailed(f"{macro['name']} has no signal pin shapes in its LEF")
+    width, height = macro["size"]
+    x = sum(shape[0] + shape[2] for shape in shapes) / (2 * len(shapes))
+    y = sum(shape[1] + shape[3] for shape in shapes) / (2 * len(shapes))
+    distances = {(-1, 0): x, (1, 0): width - x, (0, -1): y, (0, 1): height - y}
+    outward = min(distances, key=distances.get)
+    turned = tuple(round(value) for value in orient_point(*outward, orient))
+    return {(-1, 0): "west", (1, 0): "east", (0, -1): "south", (0, 1): "north"}[turned]
 
 
 class Layout:
@@ -350,10 +367,13 @@ class Checker:
         halo = self.settings["macro_halo"]
         clear_min = self.settings["channel_min_clear"]
         die = layout.die
-        orients = dict(self.plan["macros"])
 
         def box(level):
             return find_macro(layout, level)["box"]
+
+        def edge(level):
+            component = find_macro(layout, level)
+            return pin_edge(self.macros[component["master"]], component["orient"])
 
         # Count the macros and keep their halos apart
         blocks = {name: component["box"] for name, component in layout.components.items()
@@ -398,7 +418,7 @@ class Checker:
                 if "corridor" in (lower, upper):
                     continue
                 gap = boxes[upper][1] - boxes[lower][3]
-                facing = [orients[lower] == "FS", orients[upper] == "N"]
+                facing = [edge(lower) == "north", edge(upper) == "south"]
                 if all(facing) and lower.startswith("u_line") and upper.startswith("u_line"):
                     need, rule = self.settings["line_gap_min"], "the line gap"
                 elif any(facing):
@@ -414,6 +434,29 @@ class Checker:
                                 f"the west column's from {south:.2f} to {north:.2f} um")
             self.record(f"{column} column", not problems, f"{len(macros)} macros from {macros[0]} north to "
                         f"{macros[-1]}, the corridor after {levels[at - 1]}" + (f"; {problems[0]}" if problems else ""))
+
+        # Turn every pin edge to a channel
+        # A pin edge must face the next macro of its column, never the corridor band or the die edge, and a
+        # bank half must face the other half of its bank. The edge is found from the LEF's pin shapes and
+        # the placed orientation, so a macro mirrored or rotated in place is seen.
+        turned = []
+        for levels in (WEST_COLUMN, EAST_COLUMN):
+            for index, level in enumerate(levels):
+                if level == "corridor":
+                    continue
+                side = edge(level)
+                step = {"north": 1, "south": -1}.get(side)
+                if step is None:
+                    turned.append(f"{level} has its pins on the {side}")
+                    continue
+                neighbour = levels[index + step] if 0 <= index + step < len(levels) else "die edge"
+                partner = level.replace("low", "high") if level.endswith("low") else level.replace("high", "low")
+                if neighbour in ("corridor", "die edge"):
+                    turned.append(f"{level} turns its pins {side} to the {neighbour}")
+                elif level.startswith("u_bank") and neighbour != partner:
+                    turned.append(f"{level} turns its pins {side} to {neighbour}, not to {partner}")
+        self.record("pin edges", not turned, f"{len(turned)} macros with their pins away from a channel"
+                    + (f", such as {turned[0]}" if turned else ""))
 
         # Keep the corridor band clear in both columns
         clear = north - south - 2 * halo
