@@ -7,6 +7,8 @@ cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/bench}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 poppy_run=${POPPY_RUN:-+test=resets}
+only_runs=${BENCH_RUNS:-}
+expect_error=${BENCH_EXPECT_ERROR:-}
 mkdir -p "$build"
 
 # list the sources and runs from design.json
@@ -38,9 +40,26 @@ verdict() {
   sed -n '/^- .*: Verilog \$finish/q; /^- S i m u l a t i o n/q; p' "$1" | tail -n 1
 }
 
+# With BENCH_EXPECT_ERROR a run passes only when it fails and its log names that text, as a planted
+# fault must make it.
 judge() {
   local name=$1 log=$2 status=$3 seconds=$4
+  local clean=0
   if [ "$status" -eq 0 ] && [ "$(verdict "$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    clean=1
+  fi
+  if [ -n "$expect_error" ]; then
+    if [ "$clean" -eq 0 ] && grep -q -F -- "$expect_error" "$log"; then
+      passed=$((passed + 1))
+      echo "PASS $name ($seconds s, fails on $expect_error as expected)"
+      grep -m 1 -F -- "$expect_error" "$log" | sed 's/^/    /'
+    else
+      failed=$((failed + 1))
+      echo "FAIL $name ($seconds s, exit $status): $expect_error not seen: $log"
+    fi
+    return
+  fi
+  if [ "$clean" -eq 1 ]; then
     passed=$((passed + 1))
     echo "PASS $name ($seconds s)"
   else
@@ -62,9 +81,14 @@ fi
 
 # run every entry of the bench
 start_all=$(date +%s.%N)
+ran=""
 while read -r args; do
   [ -z "$args" ] && continue
   name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
+  if [ -n "$only_runs" ] && ! printf '%s\n' $only_runs | grep -q -x -F -- "$name"; then
+    continue
+  fi
+  ran="$ran $name"
   log="$build/verilator_${name//[=,]/_}.log"
   echo "running $name"
   start=$(date +%s.%N)
@@ -77,6 +101,14 @@ while read -r args; do
 done < "$build/runs.txt"
 total=$(echo "$(date +%s.%N) - $start_all" | bc)
 echo "Verilator runs took $total s together"
+
+# see that every run asked for was found
+for name in $only_runs; do
+  if ! printf '%s\n' $ran | grep -q -x -F -- "$name"; then
+    failed=$((failed + 1))
+    echo "FAIL $name: no such run"
+  fi
+done
 
 # one four-state run in Poppy
 name="poppy,$(echo "$poppy_run" | sed 's/^+//; s/ +/,/g')"

@@ -5,12 +5,13 @@ set -u
 cd "$(dirname "$0")/.."
 
 usage() {
-  echo "usage: $0 --top TOP --bench FILE [--plusarg +ARG]... [--expect-check TEXT]... DESIGN_FILE..." >&2
+  echo "usage: $0 --top TOP --bench FILE [--with FILE]... [--plusarg +ARG]... [--expect-check TEXT]... DESIGN_FILE..." >&2
   exit 2
 }
 
 top=""
 bench=""
+with=()
 expected=()
 plusargs=()
 designs=()
@@ -18,6 +19,7 @@ while [ $# -gt 0 ]; do
   case $1 in
     --top) top=$2; shift 2 ;;
     --bench) bench=$2; shift 2 ;;
+    --with) with+=("$2"); shift 2 ;;
     --expect-check) expected+=("$2"); shift 2 ;;
     --plusarg) plusargs+=("$2"); shift 2 ;;
     -*) usage ;;
@@ -26,6 +28,9 @@ while [ $# -gt 0 ]; do
 done
 [ -n "$top" ] && [ -n "$bench" ] && [ ${#designs[@]} -gt 0 ] || usage
 [ -f "$bench" ] || { echo "FAIL: bench $bench not found"; exit 1; }
+for file in "${with[@]}"; do
+  [ -f "$file" ] || { echo "FAIL: $file not found"; exit 1; }
+done
 command -v poppy > /dev/null || { echo "FAIL: poppy not found"; exit 1; }
 
 root=${RING_RESET_BUILD:-build/ring_reset}
@@ -41,13 +46,14 @@ for design in "${designs[@]}"; do
   mkdir -p "$build"
 
   # list the sources and the core period from the design file
-  if ! python3 - "$design" "$sram" "$bench" "$build" <<'EOF'
+  if ! python3 - "$design" "$sram" "$bench" "$build" "${with[@]}" <<'EOF'
 import json, sys
-design_file, sram, bench, build = sys.argv[1:]
+design_file, sram, bench, build = sys.argv[1:5]
+checks = sys.argv[5:]
 design = json.load(open(design_file))
 files = [f"{sram}/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 files += [f"{sram}/{macro}.v" for macro in design["macros"]]
-files += ["tb/sg13g2_slgcp_1.v"] + design["files"] + [bench]
+files += ["tb/sg13g2_slgcp_1.v"] + design["files"] + [bench] + checks
 with open(f"{build}/files.f", "w") as handle:
     handle.write("-DFUNCTIONAL\n" + "\n".join(files) + "\n")
 with open(f"{build}/period.txt", "w") as handle:
