@@ -48,6 +48,7 @@ SPLIT_CHECK_STEPS = [
     ("proof of the split bank wrapper", "proof-split-wrapper", None),
     ("split bank wrapper proof seen to fail", "proof-split-wrapper-fail", None),
     ("reset race bench", "bench-ring-reset-split", None),
+    ("bank slice capture checks seen to fail", "bench-split-capture-fault", None),
     ("outputs of both RTLs on the testbench workloads", "compare-split-outputs", None),
 ]
 COMPARE_STEPS = [

@@ -5,15 +5,46 @@ SPLIT_DESIGN := split/design.json
 SPLIT_REFERENCE_DESIGN := eco/metal_fix/design_150.json
 SPLIT_BENCH_DIR := build/pembina_tde_150_split/benches
 
-.PHONY: bench-split bench-ring-reset-split compare-split-outputs split-fault-sources
+.PHONY: bench-split bench-ring-reset-split compare-split-outputs split-fault-sources bench-split-capture-fault \
+  split-capture-fault-sources
+
+# Copy a design file with one source replaced: design file, source, replacement, new design file
+SPLIT_DESIGN_WITH = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+  files = [sys.argv[3] if name == sys.argv[2] else name for name in design["files"]]; \
+  assert files != design["files"], "no file replaced"; design["files"] = files; \
+  json.dump(design, open(sys.argv[4], "w"), indent=2)' $(1) $(2) $(3) $(4)
 
 # Locked testbench
+# The design file lists the bank slice capture checks among the bench files, so every run binds them to
+# the four slices.
 bench-split:
 	DESIGN_FILE=$(SPLIT_DESIGN) BENCH_BUILD=$(SPLIT_BENCH_DIR)/bench $(BENCH_COMMAND)
 
-# Reset races between the ring and the core
+# Capture checks seen to fail
+# A copy of the bank slice that also captures in the cycle after a write must fail the capture checks.
+# The bank's output holds its last read through a write, so the copy captures the word that it already
+# holds and the bench alone does not see the fault.
+SPLIT_CAPTURE_FAULT_DIR := $(SPLIT_BENCH_DIR)/capture_fault
+SPLIT_CAPTURE_FAULT_RUNS := test=partial test=crowded
+
+split-capture-fault-sources:
+	mkdir -p $(SPLIT_CAPTURE_FAULT_DIR)
+	sed 's/^      capture_enable <= event_read | window_read;$$/      capture_enable <= event_read | window_read | event_write;/' \
+	  rtl/tde_bank_slice.sv > $(SPLIT_CAPTURE_FAULT_DIR)/tde_bank_slice.sv
+	! cmp -s rtl/tde_bank_slice.sv $(SPLIT_CAPTURE_FAULT_DIR)/tde_bank_slice.sv
+	$(call SPLIT_DESIGN_WITH,$(SPLIT_DESIGN),rtl/tde_bank_slice.sv,$(SPLIT_CAPTURE_FAULT_DIR)/tde_bank_slice.sv,$(SPLIT_CAPTURE_FAULT_DIR)/design.json)
+
+bench-split-capture-fault: split-capture-fault-sources
+	DESIGN_FILE=$(SPLIT_CAPTURE_FAULT_DIR)/design.json BENCH_BUILD=$(SPLIT_CAPTURE_FAULT_DIR)/bench \
+	  BENCH_RUNS="$(SPLIT_CAPTURE_FAULT_RUNS)" POPPY_RUN=+test=partial BENCH_EXPECT_ERROR=capture_only_after_read \
+	  $(BENCH_COMMAND)
+
+# Reset races between the ring and the core, with the capture checks
+SLICE_CHECKS := tb/tde_bank_slice_checks.sv
+
 bench-ring-reset-split:
-	RING_RESET_BUILD=$(SPLIT_BENCH_DIR)/ring_reset $(RING_RESET_COMMAND) $(RING_RESET_BENCH) $(SPLIT_DESIGN)
+	RING_RESET_BUILD=$(SPLIT_BENCH_DIR)/ring_reset $(RING_RESET_COMMAND) $(RING_RESET_BENCH) --with $(SLICE_CHECKS) \
+	  $(SPLIT_DESIGN)
 
 # Outputs against release 1.4
 # Every run of the locked testbench is simulated on the release 1.4 RTL and on the derivative, with a
