@@ -46,18 +46,25 @@ bench-ring-reset-split:
 	RING_RESET_BUILD=$(SPLIT_BENCH_DIR)/ring_reset $(RING_RESET_COMMAND) $(RING_RESET_BENCH) --with $(SLICE_CHECKS) \
 	  $(SPLIT_DESIGN)
 
-# Outputs against release 1.4
+# Outputs and bank reads against release 1.4
 # Every run of the locked testbench is simulated on the release 1.4 RTL and on the derivative, with a
-# recorder bound to the block that samples every output port at each rising edge of both clocks. The
-# comparison takes the port list from the block's declaration and fails on any differing sample, and on
-# a missing, short or unreadable trace. Its self-test spoils copies of one trace and must see each fail.
-# Last, two short runs are repeated on a copy of the derivative whose read data follow the current address
-# in place of the read's, and the comparison must find that copy's outputs different. The copy fails the
-# bench, and most of its other runs go on to the bench's time limits with traces of up to 400 MB.
+# recorder bound to the block that samples every output port at each rising edge of both clocks. At each
+# clk edge it also records the read data of each bank wrapper that was read at the edge before, which is
+# the word that the bank's slice captures. The comparison takes the port list from the block's declaration
+# and fails on any differing sample or bank word, on a missing, short or unreadable trace, and when no
+# run recorded a bank read. Its self-test spoils copies of one trace and must see each fail.
+# Two planted faults follow, each on two runs. In the first, the derivative's read data follow the
+# current address in place of the read's, and the comparison must find that copy different.
+# The copy fails the bench, and most of its other runs go on to the bench's time limits with traces of
+# up to 400 MB. In the second, bit 0 of the high halves' write data is stuck at 0, so counts of cells in
+# words 256 to 511 of lane 0 stay at 0. Its outputs must stay equal and its bank reads must differ, a
+# fault that only the bank words show.
 OUTPUT_RECORDER := tb/tde_output_recorder.sv
 SPLIT_TRACE_DIR := $(SPLIT_BENCH_DIR)/output_traces
 SPLIT_FAULT_DIR := $(SPLIT_BENCH_DIR)/planted_fault
 SPLIT_FAULT_RUNS := test_partial test_crowded
+SPLIT_BANK_FAULT_DIR := $(SPLIT_BENCH_DIR)/planted_bank_fault
+SPLIT_BANK_FAULT_RUNS := test_workload test_partial
 SPLIT_COMPARE := python3 split/compare_outputs.py --reference-design $(SPLIT_REFERENCE_DESIGN) \
   --reference $(SPLIT_TRACE_DIR)/release_1_4
 
@@ -66,11 +73,12 @@ split-fault-sources:
 	sed 's/^  assign rdata = read_high ? rdata_high : rdata_low;$$/  assign rdata = addr[8] ? rdata_high : rdata_low;/' \
 	  split/rtl/tde_sram_512x64.sv > $(SPLIT_FAULT_DIR)/tde_sram_512x64.sv
 	! cmp -s split/rtl/tde_sram_512x64.sv $(SPLIT_FAULT_DIR)/tde_sram_512x64.sv
-	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	  files = [sys.argv[3] if name == sys.argv[2] else name for name in design["files"]]; \
-	  assert files != design["files"], "no file replaced"; design["files"] = files; \
-	  json.dump(design, open(sys.argv[4], "w"), indent=2)' \
-	  $(SPLIT_DESIGN) split/rtl/tde_sram_512x64.sv $(SPLIT_FAULT_DIR)/tde_sram_512x64.sv $(SPLIT_FAULT_DIR)/design.json
+	$(call SPLIT_DESIGN_WITH,$(SPLIT_DESIGN),split/rtl/tde_sram_512x64.sv,$(SPLIT_FAULT_DIR)/tde_sram_512x64.sv,$(SPLIT_FAULT_DIR)/design.json)
+	mkdir -p $(SPLIT_BANK_FAULT_DIR)
+	sed '/u_macro_high (/,/);/ s/^    \.A_DIN       (wdata),$$/    .A_DIN       ({wdata[63:1], 1'"'"'b0}),/' \
+	  split/rtl/tde_sram_512x64.sv > $(SPLIT_BANK_FAULT_DIR)/tde_sram_512x64.sv
+	test $$(diff split/rtl/tde_sram_512x64.sv $(SPLIT_BANK_FAULT_DIR)/tde_sram_512x64.sv | grep -c '^>') -eq 1
+	$(call SPLIT_DESIGN_WITH,$(SPLIT_DESIGN),split/rtl/tde_sram_512x64.sv,$(SPLIT_BANK_FAULT_DIR)/tde_sram_512x64.sv,$(SPLIT_BANK_FAULT_DIR)/design.json)
 
 compare-split-outputs: split-fault-sources
 	$(OUTPUT_TRACE_COMMAND) --recorder $(OUTPUT_RECORDER) --out $(SPLIT_TRACE_DIR)/release_1_4 $(SPLIT_REFERENCE_DESIGN)
@@ -82,3 +90,7 @@ compare-split-outputs: split-fault-sources
 	  $(addprefix --only ,$(SPLIT_FAULT_RUNS)) $(SPLIT_FAULT_DIR)/design.json
 	$(SPLIT_COMPARE) --candidate-design $(SPLIT_FAULT_DIR)/design.json --candidate $(SPLIT_TRACE_DIR)/planted_fault \
 	  $(addprefix --only ,$(SPLIT_FAULT_RUNS)) --expect-difference
+	$(OUTPUT_TRACE_COMMAND) --allow-bench-fail --recorder $(OUTPUT_RECORDER) --out $(SPLIT_TRACE_DIR)/planted_bank_fault \
+	  $(addprefix --only ,$(SPLIT_BANK_FAULT_RUNS)) $(SPLIT_BANK_FAULT_DIR)/design.json
+	$(SPLIT_COMPARE) --candidate-design $(SPLIT_BANK_FAULT_DIR)/design.json --candidate $(SPLIT_TRACE_DIR)/planted_bank_fault \
+	  $(addprefix --only ,$(SPLIT_BANK_FAULT_RUNS)) --expect-difference banks

@@ -11,7 +11,11 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 SHOWN_DIFFERENCES = 5
 
-SAMPLE = re.compile(r"^(clk|ring_clk) (\d+) (\d+\.\d{3})((?: [0-9a-fxzXZ]+)+)$")
+# Read data of the image banks, recorded on clk lines after the outputs
+BANKS = [("u_bank0", 64), ("u_bank1", 64), ("u_bank2", 64), ("u_bank3", 64)]
+BANK_HEADER = "banks " + " ".join(f"{name}:{width}" for name, width in BANKS)
+
+SAMPLE = re.compile(r"^(clk|ring_clk) (\d+) (\d+\.\d{3})((?: [0-9a-fxzXZ]+)+)(?: \|((?: (?:[0-9a-fxzXZ]+|-))+))?$")
 END = re.compile(r"^end clk (\d+) ring_clk (\d+)$")
 CYCLES = re.compile(r"^\d+ transfers \(\d+ markers\), \d+ alerts, \d+ packets \(\d+ refused\), (\d+) cycles$", re.M)
 
@@ -61,7 +65,7 @@ def bench_runs(design_file):
 
 
 def read_trace(path, ports):
-    """Yield (clock, index, time, values) for each sample, checking every line, then the end line."""
+    """Yield (clock, index, time, values, bank words) for each sample, checking every line, then the end line."""
     if not path.is_file():
         raise TraceError(f"{path} is missing")
     widths = [(width + 3) // 4 for _, width in ports]
@@ -72,7 +76,10 @@ def read_trace(path, ports):
         first = handle.readline().rstrip("\n")
         if first != f"ports {header}":
             raise TraceError(f"{path}: header '{first}' does not list the declared outputs '{header}'")
-        for number, line in enumerate(handle, start=2):
+        second = handle.readline().rstrip("\n")
+        if second != BANK_HEADER:
+            raise TraceError(f"{path}: second line '{second[:80]}' is not '{BANK_HEADER}'")
+        for number, line in enumerate(handle, start=3):
             line = line.rstrip("\n")
             if ended:
                 raise TraceError(f"{path}:{number}: line after the end line")
@@ -90,13 +97,20 @@ def read_trace(path, ports):
             values = sample.group(4).split()
             if len(values) != len(ports) or [len(value) for value in values] != widths:
                 raise TraceError(f"{path}:{number}: {len(values)} values of the wrong widths in '{line[:80]}'")
+            banks = sample.group(5).split() if sample.group(5) else None
+            if clock == "clk":
+                if banks is None or len(banks) != len(BANKS) or any(
+                        word != "-" and len(word) != (width + 3) // 4 for word, (_, width) in zip(banks, BANKS)):
+                    raise TraceError(f"{path}:{number}: clk line without the {len(BANKS)} bank words")
+            elif banks is not None:
+                raise TraceError(f"{path}:{number}: ring_clk line with bank words")
             if index != last[clock] + 1:
                 raise TraceError(f"{path}:{number}: {clock} edge {index} follows edge {last[clock]}")
             last[clock] = index
-            yield clock, index, sample.group(3), values
+            yield clock, index, sample.group(3), values, banks
     if not ended:
         raise TraceError(f"{path}: cut short after clk edge {last['clk']}, no end line")
-    yield None, last["clk"], None, None
+    yield None, last["clk"], None, None, None
 
 
 def bench_cycles(log):
@@ -107,13 +121,16 @@ def bench_cycles(log):
 
 
 def compare_run(name, reference_dir, candidate_dir, ports, require_cycles):
-    """Return the number of samples whose values differ, or raise TraceError."""
+    """Return the numbers of samples and of bank reads that differ, or raise TraceError."""
     reference = read_trace(reference_dir / f"{name}.trace", ports)
     candidate = read_trace(candidate_dir / f"{name}.trace", ports)
     differing = 0
     by_port = {port: 0 for port, _ in ports}
     shown = 0
     samples = 0
+    bank_reads = 0
+    bank_differing = 0
+    by_bank = {bank: 0 for bank, _ in BANKS}
     while True:
         left = next(reference)
         right = next(candidate)
@@ -123,6 +140,21 @@ def compare_run(name, reference_dir, candidate_dir, ports, require_cycles):
             raise TraceError(f"{name}: sample {samples + 1} is {left[0]} edge {left[1]} at {left[2]} ns in the "
                              f"reference and {right[0]} edge {right[1]} at {right[2]} ns in the candidate")
         samples += 1
+
+        # Compare the bank words that either side recorded
+        if left[4] is not None:
+            for bank, ours, theirs in zip((bank for bank, _ in BANKS), left[4], right[4]):
+                if ours == "-" and theirs == "-":
+                    continue
+                bank_reads += 1
+                if ours != theirs:
+                    bank_differing += 1
+                    by_bank[bank] += 1
+                    if shown < SHOWN_DIFFERENCES:
+                        shown += 1
+                        print(f"  {name}: clk edge {left[1]} at {left[2]} ns: {bank} read {theirs}, "
+                              f"reference {ours}", flush=True)
+
         if left[3] == right[3]:
             continue
         differing += 1
@@ -154,10 +186,16 @@ def compare_run(name, reference_dir, candidate_dir, ports, require_cycles):
 
     if differing:
         ports_text = ", ".join(f"{port} in {count}" for port, count in by_port.items() if count)
-        print(f"{name}: {differing} of {samples} samples differ ({ports_text})", flush=True)
+        outputs_text = f"{differing} of {samples} samples differ ({ports_text})"
     else:
-        print(f"{name}: all {samples} samples equal", flush=True)
-    return differing
+        outputs_text = f"all {samples} samples equal"
+    if bank_differing:
+        banks_text = ", ".join(f"{bank} in {count}" for bank, count in by_bank.items() if count)
+        banks_text = f"{bank_differing} of {bank_reads} bank reads differ ({banks_text})"
+    else:
+        banks_text = f"all {bank_reads} bank reads equal"
+    print(f"{name}: outputs {outputs_text}, {banks_text}", flush=True)
+    return differing, bank_differing, bank_reads
 
 
 def compare(arguments):
@@ -174,26 +212,41 @@ def compare(arguments):
         runs = [name for name in runs if name in arguments.only]
     print(f"comparing {', '.join(f'{name}[{width}]' for name, width in ports)} over {len(runs)} runs", flush=True)
 
-    differing_runs = []
+    output_runs = []
+    bank_runs = []
     broken_runs = []
+    bank_reads = 0
     for name in runs:
         try:
-            if compare_run(name, Path(arguments.reference), Path(arguments.candidate), ports,
-                           not arguments.expect_difference):
-                differing_runs.append(name)
+            outputs, banks, reads = compare_run(name, Path(arguments.reference), Path(arguments.candidate), ports,
+                                                not arguments.expect_difference)
         except TraceError as error:
             print(f"{name}: cannot compare: {error}", flush=True)
             broken_runs.append(name)
+            continue
+        bank_reads += reads
+        if outputs:
+            output_runs.append(name)
+        if banks:
+            bank_runs.append(name)
+    differing_runs = sorted(set(output_runs) | set(bank_runs), key=runs.index)
+    print(f"{len(runs) - len(differing_runs) - len(broken_runs)} runs equal, {len(output_runs)} differ at the "
+          f"outputs, {len(bank_runs)} in the bank reads, {len(broken_runs)} could not be compared")
 
-    if arguments.expect_difference:
+    # A comparison that saw no bank read at all has not compared the banks
+    if not broken_runs and bank_reads == 0:
+        print("no bank read was recorded in any run")
+        broken_runs.append("banks")
+
+    if arguments.expect_difference == "banks":
+        ok = not broken_runs and bool(bank_runs) and not output_runs
+        print(f"difference in the bank reads alone {'seen' if ok else 'NOT seen'} as expected")
+    elif arguments.expect_difference:
         ok = not broken_runs and bool(differing_runs)
-        print(f"{len(differing_runs)} of {len(runs)} runs differ, {len(broken_runs)} could not be compared")
         print(f"difference {'seen' if ok else 'NOT seen'} as expected")
     else:
         ok = not broken_runs and not differing_runs
-        print(f"{len(runs) - len(differing_runs) - len(broken_runs)} runs equal, {len(differing_runs)} differ, "
-              f"{len(broken_runs)} could not be compared")
-        print(f"outputs {'EQUAL' if ok else 'NOT EQUAL'} in every cycle")
+        print(f"outputs and bank reads {'EQUAL' if ok else 'NOT EQUAL'} in every cycle")
     return ok
 
 
@@ -209,14 +262,29 @@ def self_test(arguments):
         print(f"self-test: {name}.trace has too few lines to spoil")
         return False
 
-    # write one spoiled copy of the trace for each case
+    # Find a clk line of the second half that holds a bank word
     middle = len(original) // 2
+    read_line = next((number for number in range(middle, len(original))
+                      if original[number].startswith("clk ") and re.search(r"\| .*[0-9a-f]{16}", original[number])), None)
+    if read_line is None:
+        print(f"self-test: {name}.trace holds no bank read after line {middle}")
+        return False
+    outputs, banks = original[read_line].rstrip("\n").split(" | ")
+    words = banks.split()
+    bank = next(index for index, word in enumerate(words) if word != "-")
+    words[bank] = ("0" if words[bank][0] != "0" else "1") + words[bank][1:]
+    changed_word = f"{outputs} | {' '.join(words)}\n"
+
+    # write one spoiled copy of the trace for each case
     cases = {
         "missing": None,
         "cut_short": original[:middle],
         "unparsed_line": original[:middle] + ["clk 1 x\n"] + original[middle:],
         "missing_port": [original[0].replace(" scan_out:8", "")] + original[1:],
         "edge_dropped": original[:middle] + original[middle + 1:],
+        "missing_bank_header": original[:1] + original[2:],
+        "bank_words_dropped": original[:read_line] + [outputs + "\n"] + original[read_line + 1:],
+        "bank_word_changed": original[:read_line] + [changed_word] + original[read_line + 1:],
     }
     results = []
     for case, lines in cases.items():
@@ -228,8 +296,7 @@ def self_test(arguments):
         shutil.copy(source / f"{name}.log", case_dir / f"{name}.log")
         print(f"self-test: {case}", flush=True)
         try:
-            compare_run(name, Path(arguments.reference), case_dir, ports, True)
-            seen = False
+            seen = any(compare_run(name, Path(arguments.reference), case_dir, ports, True)[:2])
         except TraceError as error:
             print(f"  {error}", flush=True)
             seen = True
@@ -245,8 +312,9 @@ def main():
     parser.add_argument("--candidate-design", required=True, help="design file of the candidate RTL")
     parser.add_argument("--reference", required=True, help="trace folder of the reference")
     parser.add_argument("--candidate", required=True, help="trace folder of the candidate")
-    parser.add_argument("--expect-difference", action="store_true",
-                        help="pass only when some run differs and every run could be compared")
+    parser.add_argument("--expect-difference", nargs="?", const="anywhere", choices=["anywhere", "banks"],
+                        help="pass only when some run differs and every run could be compared; with 'banks', "
+                             "only when the bank reads differ and every output is equal")
     parser.add_argument("--only", action="append", metavar="RUN", help="compare this run alone (repeatable)")
     parser.add_argument("--self-test", metavar="DIR", help="spoil copies of the candidate's first trace in DIR")
     arguments = parser.parse_args()
