@@ -148,8 +148,8 @@ power ratios and gated flops from the project's own checks.
 | Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | the same | sign-off routing, TopMetal2 and LEF checks |
 | Wrapper against the 512 x 64 wrapper | proved without bound, seven planted faults fail | - | `make proof-split-wrapper`, `-fail` |
 | RTL against release 1.4 with the bank wrappers as black boxes | every register, output and 1,398 wrapper input pins equal; planted address fault found | - | `make compare-split-rtl` |
-| Locked testbench and own benches at 6.667 ns | pass | pass | sign-off bench, `make bench-split`, `bench-ring-reset-split` |
-| Outputs of both RTLs on the testbench workloads | equal in every cycle of all 12 runs; planted fault seen | - | `make compare-split-outputs` |
+| Locked testbench and own benches at 6.667 ns | pass, with the slice capture assertions; planted capture fault fails them | pass | sign-off bench, `make bench-split`, `bench-ring-reset-split`, `bench-split-capture-fault` |
+| Outputs and bank reads of both RTLs on the testbench workloads | equal in every cycle of all 12 runs; planted faults seen, one in the bank reads alone | - | `make compare-split-outputs` |
 
 ## Release 1.4 targets
 
@@ -234,14 +234,17 @@ checked, or checked only in part, for the derivative:
 - The comparison with release 1.4's RTL holds the wrappers as black boxes,
   and with the wrapper file removed both file lists are the same, so it shows
   that nothing else changed. Joining it with the wrapper proof rests on the
-  slices capturing read data only in the cycle after a read, which no
-  assertion checks (row R62).
-- The cycle-for-cycle output comparison sees the banks' contents only
-  through the alert ports, and the sustained workload gives no alert (row
-  R60). The wrapper proof and the RTL comparison carry the rest.
+  slices capturing read data only in the cycle after a read, which
+  assertions bound to the slices check in every run of the derivative's
+  benches (row R62). They are RTL checks and do not bind to a flat netlist.
+- The cycle-for-cycle comparison of both RTLs covers the outputs and the
+  bank wrappers' read data in every cycle after a read (row R60). It runs
+  only the testbench's workloads, and the wrapper proof covers the rest.
 - The floorplan check's bad cases for the derivative cover swapped bus pins,
-  a narrow channel and the catalog in the corridor, but no macro turned away
-  from its channel (row R56).
+  a narrow channel, the catalog in the corridor and a bank half and the
+  catalog turned in place from their channels (row R56). Its pin edges
+  check has passed on the placed layout's macros in the good case, but the
+  whole check has not been run again on a placed layout.
 - The matcher's channel and the mouth of bank 2's channel hold most of the
   global-route overflow (481 tracks on 300 gcell edges, none short of tracks
   on all layers); detailed routing left no violation.
