@@ -166,8 +166,10 @@ def print_report(results):
 
 
 # Sum what a clock port drives in every cycle, from the full-rate table
-# Ahead of the first gates nothing stops, so these cells toggle at the full
-# rate in every run, idle included.
+# Ahead of the first gates nothing stops, so these buffers, wires and clock
+# pins toggle at the full rate in every run, idle included. The gates on the
+# root are left out, because at the full rate their figure holds their own
+# branch's first net as well.
 def always_running(full_rate):
     parts = defaultdict(float)
     for row in full_rate:
@@ -175,8 +177,6 @@ def always_running(full_rate):
             raise BreakdownFailed(f"cannot place net {row['segment']} in a segment")
         if row["kind"] == "buffer" and row["segment"].startswith("root:"):
             parts[f"{row['segment']} buffers and wires"] += row["total"]
-        elif row["kind"] == "gate" and row["parent"].startswith("root:"):
-            parts[f"{row['parent']} gate cells"] += row["total"]
         elif row["kind"] == "flop" and row["segment"].startswith("root:"):
             parts[f"{row['segment']} register clock pins"] += row["internal"]
     return {part: 1e6 * value for part, value in sorted(parts.items())}
