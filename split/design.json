@@ -2,8 +2,8 @@
   "top": "pembina_tde",
   "files": [
     "eco/rtl/pembina_tde.sv",
-    "rtl/tde_accumulator.sv",
-    "rtl/tde_aspect.sv",
+    "split/rtl/tde_accumulator.sv",
+    "split/rtl/tde_aspect.sv",
     "rtl/tde_bank_slice.sv",
     "rtl/tde_bus_stage.sv",
     "rtl/tde_candidates.sv",

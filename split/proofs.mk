@@ -85,16 +85,17 @@ proof-split-wrapper-fail: split-wrapper-sources
 	grep 'summary: *failed assertion.*rdata_equal' $(SPLIT_WRAPPER_JOB)_read_on_write/logfile.txt
 
 # Comparison of the split bank RTL with release 1.4
-# compare-split-rtl synthesizes the release 1.4 RTL of the 150 MHz grade and the derivative's RTL, each
-# from its design file without the file that declares tde_sram_512x64, so that the four bank wrappers
-# stay black boxes of the same ports in both, described by a Liberty model of their own. The two
-# netlists are then compared register by register, as releases 1.3 and 1.4 were: every register
-# and clock gate, every output and every input pin of every black box, the bank wrappers' 140 each
-# among them, must be equal, and the count of box pins compared must be that of the netlists. Before the
-# real comparison the check must find a planted fault, a copy of the derivative whose accumulator inverts
-# address bit 0 of u_bank2, and that pin alone different. It takes about a minute and a half.
+# compare-split-rtl synthesizes the release 1.4 RTL of the 150 MHz grade and release 1.5's derivative
+# RTL, whose file list split/release15.json keeps, each from its design file without the file that
+# declares tde_sram_512x64, so that the four bank wrappers stay black boxes of the same ports in both,
+# described by a Liberty model of their own. The two netlists are then compared register by register, as
+# releases 1.3 and 1.4 were: every register and clock gate, every output and every input pin of every
+# black box, the bank wrappers' 140 each among them, must be equal, and the count of box pins compared
+# must be that of the netlists. Before the real comparison the check must find a planted fault, a copy
+# of the derivative whose accumulator inverts address bit 0 of u_bank2, and that pin alone different. It
+# takes about a minute and a half.
 SPLIT_COMPARE_DIR := build/pembina_tde_150_split/compare_release_1_4
-SPLIT_COMPARE_NEW_DESIGN := split/design.json
+SPLIT_COMPARE_NEW_DESIGN := split/release15.json
 SPLIT_COMPARE_OLD_DESIGN := eco/metal_fix/design_150.json
 SPLIT_COMPARE_BOX := tde_sram_512x64
 SPLIT_COMPARE_BOX_LIB := $(abspath formal/split_compare/tde_sram_512x64_box.lib)
@@ -141,3 +142,4 @@ compare-split-rtl:
 	@echo "compare: split bank RTL against release 1.4"
 	$(call SPLIT_COMPARE_RUN,$(SPLIT_COMPARE_DIR)/split)
 	$(SPLIT_COMPARE_CHECK) check --folder $(SPLIT_COMPARE_DIR)/split/compare
+
