@@ -50,6 +50,11 @@ module tde_aspect (
   logic signed [21:0] s1_yy_low;
   logic signed [20:0] s1_yy_high;
 
+  logic               product_enable_q;
+  logic               product_clk;
+  logic               address_enable_q;
+  logic               address_clk;
+
   logic               s2_free;
   logic               s1_free;
   logic               s1_move;
@@ -141,6 +146,27 @@ module tde_aspect (
     if (s0_move) begin
       s1_mark <= in_mark;
     end
+  end
+
+  // Gate the products with an event in the input register
+  // The enable runs on the clock root, as in_valid does. The unit clock starts only in the cycle after
+  // the transfer, so an enable register behind the unit gate would miss the first event after idle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_enable_q <= 1'b0;
+    end else begin
+      product_enable_q <= in_valid_next & ~in_mark_next;
+    end
+  end
+
+  tde_clock_gate u_product_gate (
+    .clk       (unit_clk),
+    .enable    (product_enable_q),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     if (s0_move && !in_mark) begin
       s1_xx_low <= a_xx * x_low;
       s1_xx_high <= a_xx * x_high;
@@ -184,11 +210,43 @@ module tde_aspect (
     if (s1_move) begin
       pix_mark <= s1_mark;
     end
+  end
+
+  // Gate the address with an event in the product stage
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address_enable_q <= 1'b0;
+    end else begin
+      address_enable_q <= (s0_move & ~in_mark) | (s1_valid & ~s2_free & ~s1_mark);
+    end
+  end
+
+  tde_clock_gate u_address_gate (
+    .clk       (unit_clk),
+    .enable    (address_enable_q),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (s1_move && !s1_mark && keep) begin
       pix_addr <= {v_cell[5:0], u_cell[5:0]};
     end
   end
 
   assign active = in_valid | s1_valid | pix_valid;
+
+  // Check that each group gate is open for every load and that its registers hold while it is closed
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) product_enable_q || !(s0_move && !in_mark));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(!scan_en && !(unit_enable && product_enable_q))
+    || {s1_xx_low, s1_xx_high, s1_xy_low, s1_xy_high, s1_yx_low, s1_yx_high, s1_yy_low, s1_yy_high, s1_energy_ok}
+       === $past({s1_xx_low, s1_xx_high, s1_xy_low, s1_xy_high, s1_yx_low, s1_yx_high, s1_yy_low, s1_yy_high, s1_energy_ok}));
+  assert property (@(posedge clk) disable iff (!rst_n) address_enable_q || !(s1_move && !s1_mark && keep));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(!scan_en && !(unit_enable && address_enable_q))
+    || pix_addr === $past(pix_addr));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
