@@ -43,6 +43,16 @@ module tde_accumulator (
   logic [1:0]  write_bank;
   logic        write_live;
   logic        forward_next;
+  logic        read_clk;
+  logic        capture_enable_q;
+  logic        capture_clk;
+  logic        step_enable_q;
+  logic        step_clk;
+  logic        write_enable_q;
+  logic        write_clk;
+  logic        clear_last;
+  logic        clear_enable_q;
+  logic        clear_clk;
 
   logic        marker_taken;
   logic        marker_wait;
@@ -96,19 +106,72 @@ module tde_accumulator (
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  // Register the stage enables next to their gates
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_enable_q <= 1'b0;
+      step_enable_q <= 1'b0;
+      write_enable_q <= 1'b0;
+    end else begin
+      capture_enable_q <= accept_event;
+      step_enable_q <= read_valid;
+      write_enable_q <= capture_valid;
+    end
+  end
+
+  // Open the read stage while a pixel is offered
+  // pix_valid is the aspect's output register, set a cycle ahead from its own stage, so it serves as
+  // the enable register of this gate.
+  tde_clock_gate u_read_gate (
+    .clk       (unit_clk),
+    .enable    (pix_valid),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  tde_clock_gate u_capture_gate (
+    .clk       (unit_clk),
+    .enable    (capture_enable_q),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  tde_clock_gate u_step_gate (
+    .clk       (unit_clk),
+    .enable    (step_enable_q),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
+  tde_clock_gate u_write_gate (
+    .clk       (unit_clk),
+    .enable    (write_enable_q),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (accept_event) begin
       read_cell <= pix_addr;
       read_bank <= current_bank;
     end
+  end
+
+  always_ff @(posedge capture_clk) begin
     if (read_valid) begin
       capture_cell <= read_cell;
       capture_bank <= read_bank;
     end
+  end
+
+  always_ff @(posedge step_clk) begin
     if (capture_valid) begin
       step_cell <= capture_cell;
       step_bank <= capture_bank;
     end
+  end
+
+  always_ff @(posedge write_clk) begin
     if (step_valid) begin
       write_cell <= step_cell;
       write_bank <= step_bank;
@@ -159,17 +222,17 @@ module tde_accumulator (
   assign marker_busy = marker_taken | marker_wait | sweep_start | marker_tail;
 
   // Clear all banks after reset and the oldest swept bank on request
+  assign clear_last = clear_word == 9'd511;
+
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       init_busy <= 1'b1;
       clear_busy <= 1'b0;
       clear_bank <= 2'd0;
-      clear_word <= 9'd0;
+      clear_enable_q <= 1'b1;
     end else begin
-      if (init_busy || clear_busy) begin
-        clear_word <= clear_word + 9'd1;
-      end
-      if (clear_word == 9'd511) begin
+      clear_enable_q <= clear_start | (~clear_last & (init_busy | clear_busy));
+      if (clear_last) begin
         init_busy <= 1'b0;
         clear_busy <= 1'b0;
       end
@@ -177,6 +240,22 @@ module tde_accumulator (
         clear_busy <= 1'b1;
         clear_bank <= current_bank + 2'd1;
       end
+    end
+  end
+
+  // Count the cleared words behind a gate that is open while a clear runs
+  tde_clock_gate u_clear_gate (
+    .clk       (unit_clk),
+    .enable    (clear_enable_q),
+    .scan_en   (scan_en),
+    .gated_clk (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_word <= 9'd0;
+    end else if (init_busy || clear_busy) begin
+      clear_word <= clear_word + 9'd1;
     end
   end
 
@@ -202,6 +281,30 @@ module tde_accumulator (
       3'(event_read[bank]) + 3'(event_write[bank]) + 3'(clear_write[bank]) + 3'(window_read[bank]) <= 3'd1);
     /* verilator lint_on SYNCASYNCNET */
   end
+
+  // Check that each group gate is open for every load and that its registers hold while it is closed
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) pix_valid || !accept_event);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(!scan_en && !(unit_enable && pix_valid))
+    || {read_cell, read_bank} === $past({read_cell, read_bank}));
+  assert property (@(posedge clk) disable iff (!rst_n) capture_enable_q || !read_valid);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(!scan_en && !(unit_enable && capture_enable_q))
+    || {capture_cell, capture_bank} === $past({capture_cell, capture_bank}));
+  assert property (@(posedge clk) disable iff (!rst_n) step_enable_q || !capture_valid);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(!scan_en && !(unit_enable && step_enable_q))
+    || {step_cell, step_bank} === $past({step_cell, step_bank}));
+  assert property (@(posedge clk) disable iff (!rst_n) write_enable_q || !step_valid);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(!scan_en && !(unit_enable && write_enable_q))
+    || {write_cell, write_bank} === $past({write_cell, write_bank}));
+  assert property (@(posedge clk) disable iff (!rst_n) clear_enable_q || !(init_busy || clear_busy));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(!scan_en && !(unit_enable && clear_enable_q))
+    || clear_word === $past(clear_word));
+  /* verilator lint_on SYNCASYNCNET */
 
   // Check that no request meets a stopped unit clock
   /* verilator lint_off SYNCASYNCNET */
