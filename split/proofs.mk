@@ -143,3 +143,54 @@ compare-split-rtl:
 	$(call SPLIT_COMPARE_RUN,$(SPLIT_COMPARE_DIR)/split)
 	$(SPLIT_COMPARE_CHECK) check --folder $(SPLIT_COMPARE_DIR)/split/compare
 
+# Register-group gate proof
+# proof-split-gates puts each changed unit, the aspect corrector and the accumulator, into one miter with
+# its release 1.5 RTL on the same inputs, and proves by induction, with no bound on the length of the
+# run, that every register of release 1.5 and every output are equal in every cycle, and for the
+# accumulator every pin of its four bank wrappers as well. Both copies start in reset, with the
+# registers that have no reset equal and arbitrary, and every input is free after the first cycle,
+# unit_enable, scan_en and rst_n included. The bank wrappers are stubs that give a free word after
+# every edge, the same word to both copies. The gate cells are read as clock enables. The enable
+# registers have no counterpart in release 1.5, and the induction holds each to the stage that it
+# follows. proof-split-gates-fail runs two copies with a faulty enable, without those relations, and
+# passes only when each fails its register comparison in a run from reset: a product enable taken one
+# cycle late from in_valid, and a clear enable that resets to 0, so that the word count of the clear
+# after reset misses its first cycle. A late enable in the accumulator's event pipeline would show only
+# after that clear of 512 cycles, which is too deep for the run.
+SPLIT_GATES_SOURCES := $(SPLIT_FORMAL_DIR)/split_gates_sources
+SPLIT_GATES_JOB := $(SPLIT_FORMAL_DIR)/split_gates
+SPLIT_GATES_PROOFS := aspect_prove accumulator_prove
+SPLIT_GATES_FAULTS := aspect_late_product accumulator_closed_clear
+
+.PHONY: proof-split-gates proof-split-gates-fail split-gates-sources
+
+split-gates-sources:
+	mkdir -p $(SPLIT_GATES_SOURCES)
+	sed 's/^module tde_aspect (/module tde_aspect_release (/' rtl/tde_aspect.sv > $(SPLIT_GATES_SOURCES)/tde_aspect_release.sv
+	grep -q '^module tde_aspect_release (' $(SPLIT_GATES_SOURCES)/tde_aspect_release.sv
+	sed 's/^module tde_accumulator (/module tde_accumulator_release (/' rtl/tde_accumulator.sv \
+	  > $(SPLIT_GATES_SOURCES)/tde_accumulator_release.sv
+	grep -q '^module tde_accumulator_release (' $(SPLIT_GATES_SOURCES)/tde_accumulator_release.sv
+	sed 's/product_enable_q <= in_valid_next & ~in_mark_next;/product_enable_q <= in_valid \& ~in_mark;/' \
+	  split/rtl/tde_aspect.sv > $(SPLIT_GATES_SOURCES)/tde_aspect_late_product.sv
+	! cmp -s split/rtl/tde_aspect.sv $(SPLIT_GATES_SOURCES)/tde_aspect_late_product.sv
+	sed "s/clear_enable_q <= 1'b1;/clear_enable_q <= 1'b0;/" \
+	  split/rtl/tde_accumulator.sv > $(SPLIT_GATES_SOURCES)/tde_accumulator_closed_clear.sv
+	! cmp -s split/rtl/tde_accumulator.sv $(SPLIT_GATES_SOURCES)/tde_accumulator_closed_clear.sv
+
+# Run one task at a time, as for the wrapper proof.
+proof-split-gates: split-gates-sources
+	for task in $(SPLIT_GATES_PROOFS); do \
+	  (cd formal/split_gates && sby -f -d $(SPLIT_GATES_JOB)_$$task split_gates.sby $$task) > /dev/null; \
+	  echo "proof: $$task $$(cat $(SPLIT_GATES_JOB)_$$task/status 2>/dev/null || echo 'gave no status')"; \
+	  grep -q '^PASS ' $(SPLIT_GATES_JOB)_$$task/status || exit 1; \
+	  grep 'successful proof by k-induction' $(SPLIT_GATES_JOB)_$$task/logfile.txt || exit 1; \
+	done
+
+proof-split-gates-fail: split-gates-sources
+	for task in $(SPLIT_GATES_FAULTS); do \
+	  (cd formal/split_gates && sby -f -d $(SPLIT_GATES_JOB)_$$task split_gates.sby $$task) > /dev/null; \
+	  echo "proof: $$task $$(cat $(SPLIT_GATES_JOB)_$$task/status 2>/dev/null || echo 'gave no status')"; \
+	  grep -q '^FAIL ' $(SPLIT_GATES_JOB)_$$task/status || exit 1; \
+	  grep 'summary: *failed assertion.*registers_equal' $(SPLIT_GATES_JOB)_$$task/logfile.txt || exit 1; \
+	done
