@@ -94,3 +94,30 @@ compare-split-outputs: split-fault-sources
 	  $(addprefix --only ,$(SPLIT_BANK_FAULT_RUNS)) $(SPLIT_BANK_FAULT_DIR)/design.json
 	$(SPLIT_COMPARE) --candidate-design $(SPLIT_BANK_FAULT_DIR)/design.json --candidate $(SPLIT_TRACE_DIR)/planted_bank_fault \
 	  $(addprefix --only ,$(SPLIT_BANK_FAULT_RUNS)) --expect-difference banks
+
+# Group gate checks on a planted fault
+# The bench runs a copy of the derivative whose product enable is taken one cycle late from in_valid, on
+# the partial-load run and in the simulator's four-state run. It passes only when both runs fail and
+# name the check of the product gate in the aspect corrector, which fires before any output differs.
+SPLIT_GATE_FAULT_DIR := $(SPLIT_BENCH_DIR)/gate_fault
+SPLIT_GATE_FAULT_CHECK = tde_aspect.sv:$(shell grep -n 'disable iff (!rst_n) product_enable_q' split/rtl/tde_aspect.sv | cut -d: -f1)
+
+.PHONY: bench-split-gates-fail
+
+bench-split-gates-fail:
+	mkdir -p $(SPLIT_GATE_FAULT_DIR)
+	sed 's/product_enable_q <= in_valid_next & ~in_mark_next;/product_enable_q <= in_valid \& ~in_mark;/' \
+	  split/rtl/tde_aspect.sv > $(SPLIT_GATE_FAULT_DIR)/tde_aspect.sv
+	! cmp -s split/rtl/tde_aspect.sv $(SPLIT_GATE_FAULT_DIR)/tde_aspect.sv
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  files = [sys.argv[3] if name == sys.argv[2] else name for name in design["files"]]; \
+	  assert files != design["files"], "no file replaced"; design["files"] = files; \
+	  design["bench"]["plusargs"] = ["+test=partial"]; json.dump(design, open(sys.argv[4], "w"), indent=2)' \
+	  $(SPLIT_DESIGN) split/rtl/tde_aspect.sv $(SPLIT_GATE_FAULT_DIR)/tde_aspect.sv $(SPLIT_GATE_FAULT_DIR)/design.json
+	! DESIGN_FILE=$(SPLIT_GATE_FAULT_DIR)/design.json BENCH_BUILD=$(SPLIT_GATE_FAULT_DIR)/bench POPPY_RUN=+test=partial \
+	  $(BENCH_COMMAND) > $(SPLIT_GATE_FAULT_DIR)/bench.log 2>&1
+	grep -E '^(PASS|FAIL)|passed' $(SPLIT_GATE_FAULT_DIR)/bench.log
+	grep -q '^0 passed, 2 failed$$' $(SPLIT_GATE_FAULT_DIR)/bench.log
+	grep -l '$(SPLIT_GATE_FAULT_CHECK)' $(SPLIT_GATE_FAULT_DIR)/bench/verilator_test_partial.log $(SPLIT_GATE_FAULT_DIR)/bench/poppy.log
+	test $$(grep -l '$(SPLIT_GATE_FAULT_CHECK)' $(SPLIT_GATE_FAULT_DIR)/bench/verilator_test_partial.log \
+	  $(SPLIT_GATE_FAULT_DIR)/bench/poppy.log | wc -l) -eq 2
