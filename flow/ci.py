@@ -47,6 +47,9 @@ SPLIT_STEPS = [
 SPLIT_CHECK_STEPS = [
     ("proof of the split bank wrapper", "proof-split-wrapper", None),
     ("split bank wrapper proof seen to fail", "proof-split-wrapper-fail", None),
+    ("proof of the register-group gates", "proof-split-gates", None),
+    ("register-group gate proof seen to fail", "proof-split-gates-fail", None),
+    ("register-group gate checks seen to fail in the testbench", "bench-split-gates-fail", None),
     ("reset race bench", "bench-ring-reset-split", None),
     ("bank slice capture checks seen to fail", "bench-split-capture-fault", None),
     ("outputs of both RTLs on the testbench workloads", "compare-split-outputs", None),
