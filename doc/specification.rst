@@ -1265,8 +1265,10 @@ The split-bank derivative (`pembina_tde_150_split`) is the 150 MHz grade
 with each image bank held in two 256 x 64 SRAMs in place of one 512 x 64
 SRAM. Its function, pins, pin order and layers are release 1.4's, and it is
 laid out from the release 1.4 RTL as a block of its own, in an outline of its
-own. At the slow corner the 512 x 64 macro gives its data 6.48 ns after its
-clock edge (about 6.8 ns with the 5% derate), more than the 6.667 ns period.
+own. Its aspect corrector and accumulator carry register-group gates of their
+own (section Register-group gates of the derivative). At the slow corner
+the 512 x 64 macro gives its data 6.48 ns after its clock edge (about 6.8 ns
+with the 5% derate), more than the 6.667 ns period.
 The 256 x 64 and 64 x 64 macros give theirs after 5.22 ns by the datasheet
 and after at most 5.29 ns at the largest load of their Liberty tables, which
 is 5.556 ns with the derate and 1.111 ns inside the period. That margin must
@@ -1506,6 +1508,95 @@ placement adds them at the points that those rules give, after the block's
 placement steps, and legalizes them with the other cells. The tie sharing of the later stages
 leaves the clusters' tie cells on their nets, because the block received
 its spares only after its tie sharing had run.
+
+Register-group gates of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's aspect corrector and accumulator gate their pipeline and
+data registers by register groups, as the candidate unit does (section
+Candidate unit gates). The block clocks these registers in every cycle that
+their unit gate is open, although each loads about once per event. In run
+r24's final layout they took 336 uW of clock-pin power at partial load, at
+the typical corner: 182 uW under the aspect corrector's unit gate, which is
+open in about 19% of cycles, and 154 uW under the accumulator's, open in
+about 31%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 34 24 8
+
+   * - Gate
+     - Clock
+     - Enable
+     - Registers
+     - Flops
+   * - `u_aspect.u_product_gate`
+     - unit clock
+     - `product_enable_q`, an event in the input register
+     - The eight `s1_*_low` and `s1_*_high` products, `s1_energy_ok`
+     - 173
+   * - `u_aspect.u_address_gate`
+     - unit clock
+     - `address_enable_q`, an event in the product stage
+     - `pix_addr`
+     - 12
+   * - `u_accumulator.u_read_gate`
+     - unit clock
+     - `pix_valid`
+     - `read_cell`, `read_bank`
+     - 14
+   * - `u_accumulator.u_capture_gate`
+     - unit clock
+     - `capture_enable_q`, equal to `read_valid`
+     - `capture_cell`, `capture_bank`
+     - 14
+   * - `u_accumulator.u_step_gate`
+     - unit clock
+     - `step_enable_q`, equal to `capture_valid`
+     - `step_cell`, `step_bank`
+     - 14
+   * - `u_accumulator.u_write_gate`
+     - unit clock
+     - `write_enable_q`, equal to `step_valid`
+     - `write_cell`, `write_bank`
+     - 14
+   * - `u_accumulator.u_clear_gate`
+     - unit clock
+     - `clear_enable_q`, a bank clear or the init clear, reset to 1
+     - `clear_word`
+     - 9
+
+Every register keeps its own load condition behind its gate. A gate can
+therefore open in a cycle without a load, but it is never closed in a cycle
+with one, and every register holds exactly release 1.5's value in every
+cycle. The single-bit control flops stay on the unit clocks, because a gate's
+clock pin is clocked in every unit cycle as a flop's is. The aspect
+corrector's unit clock then drives 5 flops in place of 189, and the
+accumulator's 35 in place of 96, the five enable registers on the unit
+clocks among them.
+
+Each enable register is clocked with the flag that it follows, so it equals
+that flag in every cycle, whatever the unit gate does. `product_enable_q`
+follows `in_valid` on the clock root: the aspect corrector's unit gate opens
+only in the cycle after an event transfer (section Unit gates), and an enable
+register behind it would miss the first event after an idle period. The read
+gate takes `pix_valid` itself, which the aspect corrector registers a cycle
+ahead from its product stage, because the accumulator holds no earlier sign
+of a pixel.
+
+Assertions in both modules check, in every testbench run, that each gate is
+open for every load of its group and that the group holds while the gate is
+closed. `make proof-split-gates` proves by induction that every release 1.5
+register and every output of both units, and every bank wrapper pin of the
+accumulator, are equal to release 1.5's in every cycle from reset, with the
+gate cells read as clock enables.
+
+At partial load the group gates open in about one cycle per event, against
+about 6 aspect and 10 accumulator cycles while the unit gates are open. From
+run r24's figures this takes about 240 uW of flop clock pins off the unit
+clocks, less about 25 uW for the new enable registers and gate cells, an
+estimate until a layout of the gated RTL is measured by the power ratio
+check.
 
 Rules that the derivative changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

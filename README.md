@@ -217,6 +217,12 @@ Release 1.5: the derivative meets every target of its issue at run r24
   then found a catalog output at 72.8 fF against its 64 fF limit. So the power ratio own
   check fails for the derivative, and `make signoff GRADE=150split` ends
   with that failure. The idle power, 1.546 mW, meets its 1.552 mW.
+  After release 1.5 the derivative's aspect corrector and accumulator
+  gained register-group gates (`split/rtl/`), which take 250 flops off the
+  unit clocks, an estimated 215 uW at partial load. They are proved equal to
+  release 1.5's RTL (`make proof-split-gates`), but no layout of them has
+  been made, so the miss stays open until the power ratio check measures
+  one.
  R31 stays open for
 the release 1.4 150 MHz grade, whose remedy is the derivative. What is not
 checked, or checked only in part, for the derivative:
@@ -361,8 +367,10 @@ of release 1.4 with release 1.3. For the derivative it runs the same
 `signoff run --only` groups, synthesis and the flow through placement with
 its constraint checks, the equivalence proof of the placed netlist against
 its RTL, its floorplan and scan check, `signoff run --early` on the placed
-DEF, the comparison of its RTL with release 1.4's, the wrapper proof and its
-failing runs, its reset race bench and the output comparison of both RTLs.
+DEF, the comparison of its release 1.5 RTL with release 1.4's, the wrapper
+proof and its failing runs, the register-group gate proof and its failing
+runs, the testbench's gate checks on a planted fault, its reset race bench
+and the output comparison of both RTLs.
 At 40f64d0 a run on a built tree passed its 45 steps in 23.8 minutes
 beside two whole sign-offs (run r25). An earlier run under a heavier load
 failed once on the equivalence checker's cut-short list of differences,
@@ -379,6 +387,7 @@ applies the release bars. Other targets: `make bench`, `make synth`, `make
 final` (release 1.2's layout), `make change-final` (release 1.3's),
 `make metal-fix-final` (release 1.4's), `make final GRADE=150split` (the
 derivative's), `make handoff`, `make own-checks`, `make proof-split-wrapper`,
+`make proof-split-gates`, `make bench-split-gates-fail`,
 `make compare-split-rtl`, `make compare-split-outputs`,
 `make eco-sources` (after an edit of a patch).
 
