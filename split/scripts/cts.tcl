@@ -590,6 +590,70 @@ if {[llength $read_misses] > 0} {
 # Repair hold
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
+# Size the always-running buffers by their load
+# Ahead of the first gates the tree toggles in every cycle, and the builder
+# leaves large buffers there on short nets, where a buffer's own power is
+# most of the net's. Each such buffer takes the smallest buffer that keeps
+# the slew at its loads under the tree's aim and moves its output's arrival
+# by no more than cts_root_arrival_limit at either corner. This comes after
+# the SRAM clocks and the repairs, which it would otherwise steer, and the
+# limit is well inside the hold margin that they left.
+proc root_buffers {} {
+  set block [ord::get_db_block]
+  set found {}
+  set front [list [[$block findBTerm clk] getNet]]
+  while {[llength $front] > 0} {
+    set net [lindex $front end]
+    set front [lrange $front 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        lappend found $inst
+        lappend front [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc output_timing {inst} {
+  set output [get_pins "[$inst getName]/X"]
+  set slew 0.0
+  foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set slew [expr {max($slew, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+  }
+  return [list [get_property $output arrival_max_rise] [get_property $output arrival_min_rise] $slew]
+}
+
+set root_sized 0
+foreach inst [root_buffers] {
+  set master [[$inst getMaster] getName]
+  lassign [output_timing $inst] late early slew
+  set chosen $master
+  foreach cell [lreverse [lrange $cts_buffers 0 [expr {[lsearch $cts_buffers $master] - 1}]]] {
+    replace_cell [$inst getName] $cell
+    estimate_parasitics -placement
+    lassign [output_timing $inst] new_late new_early new_slew
+    if {$new_slew <= 0.9 * $cts_max_slew && abs($new_late - $late) <= $cts_root_arrival_limit \
+        && abs($new_early - $early) <= $cts_root_arrival_limit} {
+      set chosen $cell
+    } else {
+      break
+    }
+  }
+  replace_cell [$inst getName] $chosen
+  if {$chosen ne $master} {
+    incr root_sized
+    puts "[$inst getName]: $master to $chosen"
+  }
+}
+estimate_parasitics -placement
+puts "root buffers sized down: $root_sized"
+report_stage_figures 4_4_root
+
 # Legalize
 detailed_placement
 check_placement -verbose

@@ -19,3 +19,8 @@ set eco_setup_margin 0.15
 # The corridor band holds the alert pins on the east edge below the bus, in
 # the block's order along that edge, so it is 40 um taller than the block's.
 set corridor_height 210.0
+
+# Clock tree
+# A root buffer that is sized down may move the arrival at its output by
+# this much, well inside the hold margin, so the builder's balance stands.
+set cts_root_arrival_limit 0.03
