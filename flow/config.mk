@@ -94,7 +94,8 @@ HOLD_SLACK_MARGIN := $(if $(filter 150split,$(GRADE)),0.10,0.08)
 
 # Scripts read by each layout stage
 STAGE_COMMON := $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/settings.tcl $(SPLIT_BLOCK_SCRIPTS)
-FLOORPLAN_SCRIPTS := $(SCRIPTS_DIR)/floorplan.tcl $(SCRIPTS_DIR)/pins.tcl $(SCRIPTS_DIR)/pdn.tcl $(SCRIPTS_DIR)/scan_swap.tcl
+FLOORPLAN_SCRIPTS := $(SCRIPTS_DIR)/floorplan.tcl $(SCRIPTS_DIR)/pins.tcl $(SCRIPTS_DIR)/pdn.tcl $(SCRIPTS_DIR)/scan_swap.tcl \
+  $(if $(filter 150split,$(GRADE)),split/reference/pembina_tde.lef)
 PLACE_SCRIPTS := $(SCRIPTS_DIR)/place.tcl $(SCRIPTS_DIR)/scan_stitch.tcl $(SCRIPTS_DIR)/tie_share.tcl
 CTS_SCRIPTS := $(SCRIPTS_DIR)/cts.tcl $(SCRIPTS_DIR)/corners.tcl
 ifeq ($(GRADE),150split)
