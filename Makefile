@@ -259,9 +259,12 @@ OWN_CHECKS_DIR ?= build/own_checks/$(CONFIG_NAME)
 OWN_NETLIST = $(firstword $(wildcard $(FINAL).v) $(RESULTS_DIR)/3_place.v)
 # The abstract must equal release 1.2's of the same grade, and at 150 MHz the 120 MHz one as well. The
 # derivative's outline is its own, so its abstract must have the 120 MHz block's pins on the same edges, in
-# the same order along each edge and on the same layers, and match its own committed bus pin order.
+# the same order along each edge and on the same layers, and match its own committed bus pin order. It
+# must also equal release 1.5's abstract byte for byte, but for the antenna figures of its pins, which
+# follow the routing behind each pin.
 ifeq ($(GRADE),150split)
-LEF_VIEW_OPTIONS := --same-pins-as views/$(DESIGN_NAME).lef --table $(VIEWS_COMMITTED)/$(DESIGN_NAME)_bus_pins.csv
+LEF_VIEW_OPTIONS := --same-pins-as views/$(DESIGN_NAME).lef --table $(VIEWS_COMMITTED)/$(DESIGN_NAME)_bus_pins.csv \
+  --exact split/reference/pembina_tde.lef
 else
 LEF_REFERENCES := $(LEF_REFERENCE) $(patsubst views%,eco/metal_fix/reference%,$(VIEWS_COMMITTED))/$(DESIGN_NAME).lef
 LEF_VIEW_OPTIONS := $(foreach reference,$(LEF_REFERENCES),--reference $(reference))
@@ -358,9 +361,17 @@ FLOORPLAN_PICTURE := $(REPORTS_DIR)/$(FINAL_STAGE)_floorplan.png
 
 .PHONY: floorplan-picture floorplan-picture-doc
 
+# The derivative's picture rings its new clock gates and the root buffers that its tree stage sized
+# down, the changes of its clock network from release 1.5.
+SPLIT_CLOCK_CELLS := $(REPORTS_DIR)/clock_cells.txt
+
 floorplan-picture: $(FINAL).def
+ifeq ($(GRADE),150split)
+	python3 split/clock_cells.py --log $(LOG_DIR)/cts.log --unit u_aspect=split/rtl/tde_aspect.sv=rtl/tde_aspect.sv \
+	  --unit u_accumulator=split/rtl/tde_accumulator.sv=rtl/tde_accumulator.sv > $(SPLIT_CLOCK_CELLS)
+endif
 	$${PYTHON_EXE:-python3} flow/scripts/floorplan_picture.py --def $< \
-	  $(if $(filter 150split,$(GRADE)),--congestion $(REPORTS_DIR)/5_route_congestion.rpt,--changes $(REPORTS_DIR)/10_metal_fix.txt) \
+	  $(if $(filter 150split,$(GRADE)),--congestion $(REPORTS_DIR)/5_route_congestion.rpt --changes $(SPLIT_CLOCK_CELLS),--changes $(REPORTS_DIR)/10_metal_fix.txt) \
 	  $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) --out $(FLOORPLAN_PICTURE)
 
 floorplan-picture-doc: floorplan-picture

@@ -162,6 +162,43 @@ def compare_reference(lef, reference):
     return problems, figure
 
 
+# Compare an abstract with a reference line for line
+# Comment lines are left out. The pins' antenna statements give the wire and
+# gate area behind each pin, which follow the routing inside, so they are
+# counted and named apart. Every other line must be equal byte for byte.
+def compare_exact(lef, reference):
+    # Split a file into its lines without antenna statements, and each pin's antenna statements
+    def statements(path):
+        lines, antenna, pin = [], {}, None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if line.lstrip().startswith("#"):
+                continue
+            if words[:1] == ["PIN"]:
+                pin = words[1]
+            elif words[:1] == ["END"] and words[1:2] == [pin]:
+                pin = None
+            if words and words[0].startswith("ANTENNA"):
+                antenna.setdefault(pin, []).append(line)
+            else:
+                lines.append(line)
+        return lines, antenna
+
+    ours, our_antenna = statements(lef)
+    theirs, their_antenna = statements(reference)
+    problems = []
+    for index, (one, two) in enumerate(zip(ours, theirs)):
+        if one != two:
+            problems.append(f"statement {index + 1} is '{one.strip()}', the reference has '{two.strip()}'")
+    if len(ours) != len(theirs):
+        problems.append(f"{len(ours)} statements besides antenna figures, the reference has {len(theirs)}")
+    changed = sorted(pin for pin in set(our_antenna) | set(their_antenna)
+                     if our_antenna.get(pin) != their_antenna.get(pin))
+    figure = (f"{len(ours)} statements equal to {Path(reference).name} byte for byte, antenna figures of "
+              f"{len(changed)} pins changed")
+    return problems, figure
+
+
 # Find a signal pin's edge, its place along that edge and its layers
 def pin_place(pin, size):
     edges = {edge for _, box in pin["shapes"] for edge in edges_of(box, size) or ["none"]}
@@ -220,7 +257,7 @@ def compare_same_pins(lef, reference):
     return problems, figure
 
 
-def check(lef, table_path, report, references=(), same_pins=()):
+def check(lef, table_path, report, references=(), same_pins=(), exact=()):
     print(f"reading {lef}", flush=True)
     size, pins, obstructions = read_lef(lef)
     print(f"macro {DESIGN}: {size[0]} x {size[1]} um, {len(pins)} pins, {len(obstructions)} obstruction shapes",
@@ -321,6 +358,12 @@ def check(lef, table_path, report, references=(), same_pins=()):
         problems, figure = compare_same_pins(lef, reference)
         results.append((f"same pins as {reference}", problems, figure))
 
+    # Keep the abstract of the last release byte for byte, antenna figures aside
+    for reference in exact:
+        print(f"reading {reference}", flush=True)
+        problems, figure = compare_exact(lef, reference)
+        results.append((f"byte for byte as {reference}", problems, figure))
+
     # Report
     report.parent.mkdir(parents=True, exist_ok=True)
     failed = 0
@@ -345,16 +388,16 @@ def check(lef, table_path, report, references=(), same_pins=()):
 
 
 # List the checks that fail, or one entry when the abstract can't be checked
-def failed_checks(lef, table, report, references=(), same_pins=()):
+def failed_checks(lef, table, report, references=(), same_pins=(), exact=()):
     try:
-        return check(lef, table, report, references, same_pins)
+        return check(lef, table, report, references, same_pins, exact)
     except (CheckFailed, OSError, ValueError, KeyError, IndexError) as error:
         print(f"abstract could not be checked: {error}: FAIL", flush=True)
         return ["could not run"]
 
 
-def check_safely(lef, table, report, references=(), same_pins=()):
-    return not failed_checks(lef, table, report, references, same_pins)
+def check_safely(lef, table, report, references=(), same_pins=(), exact=()):
+    return not failed_checks(lef, table, report, references, same_pins, exact)
 
 
 # Shift one pin's shapes up by the given distance
@@ -403,6 +446,22 @@ def self_test(table, build):
             print(f"self-test: {path.name} against {good.name}: {'as expected' if matched else 'NOT as expected'}",
                   flush=True)
 
+        # Compare a good abstract line for line with itself, with a copy whose antenna figures changed and
+        # with the copy whose evt_mark pin moved
+        antenna = Path(folder) / "antenna_changed.lef"
+        antenna.write_text(re.sub(r"(ANTENNAPARTIALMETALAREA )(\d+)", lambda match: match.group(1) + str(int(match.group(2)) + 1),
+                                  good.read_text()))
+        for path, expected in ((good, True), (antenna, True), (moved, False)):
+            print(f"self-test: {path.name} line for line against {good.name}, expecting "
+                  f"{'pass' if expected else 'a fail of that comparison'}", flush=True)
+            failed = failed_checks(path, table, build / "self_test.txt", exact=[good])
+            compared = any(name.startswith("byte for byte as ") for name in failed)
+            matched = not failed if expected else compared
+            failures += not matched
+            cases.append((path, expected))
+            print(f"self-test: {path.name} line for line against {good.name}: "
+                  f"{'as expected' if matched else 'NOT as expected'}", flush=True)
+
         # Compare abstracts of another outline with the good one, pin by pin
         others = Path(folder) / "same_pins"
         print("self-test: making the abstracts of another outline", flush=True)
@@ -433,6 +492,8 @@ def main():
     parser.add_argument("--same-pins-as", action="append", default=[], metavar="REFERENCE",
                         help="abstract of another outline whose pins this one must have on the same edges, "
                              "in the same order along each edge and on the same layers (repeatable)")
+    parser.add_argument("--exact", action="append", default=[], metavar="REFERENCE",
+                        help="abstract that this one must equal line for line, antenna statements aside (repeatable)")
     parser.add_argument("--self-test", action="store_true", help="run on the bad abstracts of tests/cases")
     arguments = parser.parse_args()
 
@@ -449,7 +510,8 @@ def main():
     lef = Path(arguments.lef) if arguments.lef else results / "handoff" / f"{DESIGN}.lef"
     references = [Path(reference) for reference in arguments.reference]
     same_pins = [Path(reference) for reference in arguments.same_pins_as]
-    return 0 if check_safely(lef, table, build / "report.txt", references, same_pins) else 1
+    exact = [Path(reference) for reference in arguments.exact]
+    return 0 if check_safely(lef, table, build / "report.txt", references, same_pins, exact) else 1
 
 
 if __name__ == "__main__":
