@@ -488,19 +488,22 @@ foreach inst [$block getInsts] {
   }
 }
 set read_repaired 0
-set late_captures {}
+set read_steps [dict create]
 foreach inst $macros {
   lassign [read_captures $inst] buffers pins nets
   if {[llength $pins] == 0 || [setup_slack $pins] >= $cts_read_margin} {
     continue
   }
-  lappend late_captures [$inst getName]
+  dict set read_steps [$inst getName] "output buffers taken out"
   puts [format "%s: reads miss by %.3f ns against a margin of %.3f ns" [$inst getName] \
     [expr {$cts_read_margin - [setup_slack $pins]}] $cts_read_margin]
   set read_repaired 1
 
   # Take the repair buffers off the output nets
-  if {[llength $buffers] > 0} {
+  # The derivative's catalog then drove its capture strip directly, and two
+  # of its outputs stood over their 64 fF limit after routing, so the
+  # derivative keeps the buffers and delays the capture clock alone.
+  if {!$cts_read_buffers_kept && [llength $buffers] > 0} {
     set names {}
     foreach buffer $buffers {
       lappend names [$buffer getName]
@@ -511,8 +514,12 @@ foreach inst $macros {
     puts [format "%s: %d output buffers taken out, reads at %.3f ns" [$inst getName] [llength $names] \
       [setup_slack $pins]]
   }
-  foreach net $nets {
-    set_dont_touch [get_nets [$net getName]]
+  if {$cts_read_buffers_kept} {
+    dict set read_steps [$inst getName] "output buffers kept"
+  } else {
+    foreach net $nets {
+      set_dont_touch [get_nets [$net getName]]
+    }
   }
 
   # Delay the capture gates a buffer at a time
@@ -547,6 +554,7 @@ foreach inst $macros {
     }
     puts [format "%s: round %d delays %d capture gates, reads at %.3f ns" [$inst getName] $round \
       [dict size $gates] [setup_slack $pins]]
+    dict set read_steps [$inst getName] "capture clock delayed"
   }
 }
 
@@ -558,9 +566,9 @@ if {$read_repaired} {
 
 # Check every SRAM read against the margin
 # The step above follows a macro's outputs through buffers only, so it can't
-# see the bank halves' captures behind the read select. Such a read is timed
-# here through the macro's output pins, and a read below the margin that got
-# no late capture stops the stage. CTS_READ_MARGIN raises the margin of
+# see the bank halves' captures behind the read select. Every read is timed
+# here through the macro's output pins, and a read below the margin that the
+# step left alone stops the stage. CTS_READ_MARGIN raises the margin of
 # this check alone, so that a test can see the stage stop.
 set read_misses {}
 if {[info exists ::env(CTS_READ_MARGIN)]} {
@@ -577,10 +585,13 @@ foreach inst $macros {
     continue
   }
   set slack [get_property [lindex $paths 0] slack]
-  set late [expr {[$inst getName] in $late_captures ? "late capture" : "no late capture"}]
-  puts [format "%s: reads at %.3f ns, %s" [$inst getName] $slack $late]
-  if {$slack < $cts_read_margin && $late eq "no late capture"} {
-    lappend read_misses [format "%s at %.3f ns" [$inst getName] $slack]
+  if {[dict exists $read_steps [$inst getName]]} {
+    puts [format "%s: reads at %.3f ns, %s" [$inst getName] $slack [dict get $read_steps [$inst getName]]]
+  } else {
+    puts [format "%s: reads at %.3f ns, no late capture" [$inst getName] $slack]
+    if {$slack < $cts_read_margin} {
+      lappend read_misses [format "%s at %.3f ns" [$inst getName] $slack]
+    }
   }
 }
 if {[llength $read_misses] > 0} {

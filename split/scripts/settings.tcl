@@ -24,3 +24,7 @@ set corridor_height 210.0
 # A root buffer that is sized down may move the arrival at its output by
 # this much, well inside the hold margin, so the builder's balance stands.
 set cts_root_arrival_limit 0.03
+
+# A read that misses its margin keeps its output buffers, and its capture
+# clock is delayed instead.
+set cts_read_buffers_kept 1
