@@ -272,7 +272,7 @@ endif
 OWN_CHECKS := scan-shift reset-xstate gated-flops sram-hold power-ratio no-topmetal2 lef-view liberty-view
 export OWN_CHECKS_DIR
 
-.PHONY: own-checks $(OWN_CHECKS) power-view power-stage clock-power cts-read-check-fail
+.PHONY: own-checks $(OWN_CHECKS) power-view power-stage clock-power cts-read-check-fail power-checks-self-test
 
 scan-shift:
 	python3 flow/checks/scan_shift.py --self-test
@@ -319,6 +319,12 @@ cts-read-check-fail: $(RESULTS_DIR)/3_place.odb
 	! CTS_READ_MARGIN=1.0 RESULTS_DIR=$(CTS_READ_CHECK_DIR) REPORTS_DIR=$(CTS_READ_CHECK_DIR) \
 	  $(call LAYOUT_COMMAND,$(SCRIPTS_DIR)/cts.tcl) > $(CTS_READ_CHECK_DIR)/cts.log 2>&1
 	grep 'SRAM reads below the margin of 1.0 ns with no late capture' $(CTS_READ_CHECK_DIR)/cts.log
+
+# Self-tests of the power breakdown, the power check with its stage views, and the abstract check
+power-checks-self-test:
+	python3 flow/power/clock_power.py --self-test
+	python3 flow/checks/power_ratio.py --self-test
+	python3 flow/checks/lef_view.py --self-test
 
 # Clock and register power by segment and unit
 CLOCK_POWER_STAGE ?= final

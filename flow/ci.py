@@ -42,6 +42,7 @@ SPLIT_STEPS = [
     ("equivalence of the placed netlist with the RTL", "equiv", "place"),
     ("floorplan and scan targets", "floorplan-check", "place"),
     ("early sign-off on the placed DEF", "early-placed", "place"),
+    ("tree stage seen to stop on a short SRAM read", "cts-read-check-fail", "place"),
     ("comparison of the RTL with release 1.4's, banks as black boxes", "compare-split-rtl", None),
 ]
 SPLIT_CHECK_STEPS = [
@@ -53,6 +54,7 @@ SPLIT_CHECK_STEPS = [
     ("reset race bench", "bench-ring-reset-split", None),
     ("bank slice capture checks seen to fail", "bench-split-capture-fault", None),
     ("outputs of both RTLs on the testbench workloads", "compare-split-outputs", None),
+    ("power breakdown, stage views and abstract checks seen to fail", "power-checks-self-test", None),
 ]
 COMPARE_STEPS = [
     ("comparison of release 1.3 with release 1.2", "compare-release-1-2", "change-final"),
