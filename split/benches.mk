@@ -6,7 +6,7 @@ SPLIT_REFERENCE_DESIGN := eco/metal_fix/design_150.json
 SPLIT_BENCH_DIR := build/pembina_tde_150_split/benches
 
 .PHONY: bench-split bench-ring-reset-split compare-split-outputs split-fault-sources bench-split-capture-fault \
-  split-capture-fault-sources
+  split-capture-fault-sources split-checks-design
 
 # Copy a design file with one source replaced: design file, source, replacement, new design file
 SPLIT_DESIGN_WITH = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
@@ -14,11 +14,22 @@ SPLIT_DESIGN_WITH = python3 -c 'import json, sys; design = json.load(open(sys.ar
   assert files != design["files"], "no file replaced"; design["files"] = files; \
   json.dump(design, open(sys.argv[4], "w"), indent=2)' $(1) $(2) $(3) $(4)
 
-# Locked testbench
-# The design file lists the bank slice capture checks among the bench files, so every run binds them to
-# the four slices.
-bench-split:
-	DESIGN_FILE=$(SPLIT_DESIGN) BENCH_BUILD=$(SPLIT_BENCH_DIR)/bench $(BENCH_COMMAND)
+# Locked testbench with the bank slice capture checks
+# Sign-off's bench must reach the design at its ports alone, so the checks stay out of split/design.json.
+# The derivative's own benches run a copy of it with the checks among the bench files, which binds them
+# to the four slices in every run.
+SPLIT_CHECKS_DESIGN := $(SPLIT_BENCH_DIR)/design_checks.json
+SLICE_CHECKS := tb/tde_bank_slice_checks.sv
+
+split-checks-design:
+	mkdir -p $(SPLIT_BENCH_DIR)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  assert sys.argv[2] not in design["bench"]["files"], "checks already listed"; \
+	  design["bench"]["files"].append(sys.argv[2]); json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	  $(SPLIT_DESIGN) $(SLICE_CHECKS) $(SPLIT_CHECKS_DESIGN)
+
+bench-split: split-checks-design
+	DESIGN_FILE=$(SPLIT_CHECKS_DESIGN) BENCH_BUILD=$(SPLIT_BENCH_DIR)/bench $(BENCH_COMMAND)
 
 # Capture checks seen to fail
 # A copy of the bank slice that also captures in the cycle after a write must fail the capture checks.
@@ -27,12 +38,12 @@ bench-split:
 SPLIT_CAPTURE_FAULT_DIR := $(SPLIT_BENCH_DIR)/capture_fault
 SPLIT_CAPTURE_FAULT_RUNS := test=partial test=crowded
 
-split-capture-fault-sources:
+split-capture-fault-sources: split-checks-design
 	mkdir -p $(SPLIT_CAPTURE_FAULT_DIR)
 	sed 's/^      capture_enable <= event_read | window_read;$$/      capture_enable <= event_read | window_read | event_write;/' \
 	  rtl/tde_bank_slice.sv > $(SPLIT_CAPTURE_FAULT_DIR)/tde_bank_slice.sv
 	! cmp -s rtl/tde_bank_slice.sv $(SPLIT_CAPTURE_FAULT_DIR)/tde_bank_slice.sv
-	$(call SPLIT_DESIGN_WITH,$(SPLIT_DESIGN),rtl/tde_bank_slice.sv,$(SPLIT_CAPTURE_FAULT_DIR)/tde_bank_slice.sv,$(SPLIT_CAPTURE_FAULT_DIR)/design.json)
+	$(call SPLIT_DESIGN_WITH,$(SPLIT_CHECKS_DESIGN),rtl/tde_bank_slice.sv,$(SPLIT_CAPTURE_FAULT_DIR)/tde_bank_slice.sv,$(SPLIT_CAPTURE_FAULT_DIR)/design.json)
 
 bench-split-capture-fault: split-capture-fault-sources
 	DESIGN_FILE=$(SPLIT_CAPTURE_FAULT_DIR)/design.json BENCH_BUILD=$(SPLIT_CAPTURE_FAULT_DIR)/bench \
@@ -40,7 +51,6 @@ bench-split-capture-fault: split-capture-fault-sources
 	  $(BENCH_COMMAND)
 
 # Reset races between the ring and the core, with the capture checks
-SLICE_CHECKS := tb/tde_bank_slice_checks.sv
 
 bench-ring-reset-split:
 	RING_RESET_BUILD=$(SPLIT_BENCH_DIR)/ring_reset $(RING_RESET_COMMAND) $(RING_RESET_BENCH) --with $(SLICE_CHECKS) \

@@ -49,8 +49,7 @@
     "top": "tde_tb",
     "files": [
       "tb/tde_port_checks.sv",
-      "tb/tde_tb.sv",
-      "tb/tde_bank_slice_checks.sv"
+      "tb/tde_tb.sv"
     ],
     "inc": [],
     "data": [
