@@ -18,7 +18,8 @@ timing models, the constraints and the abstract's antenna figures differ.
 Release 1.5 adds a third block, the split-bank derivative of the 150 MHz
 grade, with eleven SRAMs in a larger outline and its pins at other positions
 (section Split-bank derivative). These notes describe the views of release
-1.5, in which both grades keep their views of release 1.4. The whole sign-off
+1.6, which changes the derivative alone, and in which both grades keep their
+views of release 1.4. The whole sign-off
 gave SIGNOFF PASS on the fixed layouts of both grades (run r20, listed with
 the other runs in the README). Figures marked r20 are those of release 1.4,
 figures marked r18 are those of release 1.3, and figures marked r15 or r17 are
@@ -1117,7 +1118,8 @@ and layers are those of release 1.4, and so are its constraints, port
 budgets and limits at 150 MHz. It is laid out from the RTL as a block of its
 own, in a larger outline with its pins at other positions on the same edges,
 so a chip floorplanned for the 120 MHz block cannot take it without a
-change. `make GRADE=150split` builds it into `build/pembina_tde_150_split`,
+change. Release 1.6 lowers its idle and partial-load power with the same
+outline, pins, pin order and layers (section Release 1.6 of the derivative). `make GRADE=150split` builds it into `build/pembina_tde_150_split`,
 with the sign-off configuration `signoff/pembina_tde_150_split.toml`. Its
 final layout is the flow's stage `7_final`, because it has no change or
 metal-fix stage.
@@ -1133,7 +1135,8 @@ Which block to take at 150 MHz
 Take the derivative for a new integration at 150 MHz. Its SRAMs give their
 read data within 5.556 ns of the clock edge at the slow corner, with the
 derate and at the largest load of their Liberty tables, which is 1.111 ns
-inside the period, and no capture flop is clocked late. The 150 MHz grade of
+inside the period, and only the capture gate of the catalog's reads is
+clocked one buffer late. The 150 MHz grade of
 release 1.4 rests on a 512 x 64 macro cycle that the datasheet does not
 promise (review row R31) and on capture flops clocked about 0.75 ns after
 their macros (review row R37).
@@ -1145,7 +1148,7 @@ as they are. Against that grade the derivative has:
 * a die 10% larger, 3.30 mm2 against 3.00 mm2,
 * other pin positions on the same edges,
 * eleven SRAMs in place of seven,
-* 20.23 mW at the sign-off workload against 19.77 mW.
+* 19.67 mW at the sign-off workload against 19.77 mW.
 
 What differs from the 150 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1180,16 +1183,18 @@ What differs from the 150 MHz grade
        positions, from y = 11.12 um to y = 1,425.28 um
    * - Power at the sign-off workload
      - 19.77 mW (run r18)
-     - 20.23 mW (run r24)
+     - 19.67 mW (run r28)
    * - Timing models
      - The bank captures are clocked late, and the models carry that
        grade's tree delays and mean clock arrival
-     - From the derivative's layout, with no late capture clock. Read
-       its tree delays and mean clock arrival from its models.
+     - From the derivative's layout, with one buffer ahead of the
+       catalog's capture gate. Read its tree delays and mean clock arrival
+       from its models.
    * - Scan
      - 10,016 flops in eight chains
-     - 10,020 flops in eight chains, the `read_high` flops of the four bank
-       wrappers added (run r23)
+     - 10,026 flops in eight chains, the `read_high` flops of the four bank
+       wrappers and the six enable registers of its register-group gates
+       added (run r28)
    * - Spare cells
      - Four cells of `spare_u_ring_node_0` used
      - All 182 unused
@@ -1252,13 +1257,15 @@ netlist and the SPEF files of both corners included, with::
 
 This writes them into `build/pembina_tde_150_split/views/` and runs the view
 checks. `make update-views GRADE=150split` copies a new build into
-`views/150_split/`. The release record of release 1.5 (run r25)
+`views/150_split/`. The release record of release 1.6 (run r29)
 gives the size and checksum of each built view.
 
 The abstract check cannot compare positions with the block's, so
 `make lef-view GRADE=150split` holds each pin to the 120 MHz abstract by
 edge, by order along its edge and by layer, and the bus pins to the
-derivative's committed table. Its other checks are those of section Checks
+derivative's committed table. It also holds the abstract to release 1.5's,
+kept in `split/reference/`, byte for byte in every statement but the pins'
+antenna figures, which follow the routing behind each pin. Its other checks are those of section Checks
 of the views. `make liberty-view GRADE=150split` times the models against
 the routed derivative under its constraints, with the same tolerances.
 
@@ -1266,8 +1273,10 @@ RTL of the derivative
 ~~~~~~~~~~~~~~~~~~~~~
 
 The derivative's design description, `split/design.json`, lists the files of
-release 1.4 with one change: `rtl/tde_sram_512x64.sv` is replaced by
-`split/rtl/tde_sram_512x64.sv`. The new wrapper has the same module name,
+release 1.4 with three changes: `rtl/tde_sram_512x64.sv` is replaced by
+`split/rtl/tde_sram_512x64.sv`, and `rtl/tde_aspect.sv` and
+`rtl/tde_accumulator.sv` by the copies in `split/rtl/` that add the
+register-group gates of release 1.6. The new wrapper has the same module name,
 ports, read latency and behavior. It holds `u_macro_low` (words 0 to 255)
 and `u_macro_high` (words 256 to 511), each behind a separate clock gate
 (`u_clock_gate_low`, `u_clock_gate_high`), and the flop `read_high` keeps
@@ -1276,8 +1285,8 @@ the half of the last read and has no reset. To simulate the derivative, run
 top module `pembina_tde`::
 
    eco/rtl/pembina_tde.sv
-   rtl/tde_accumulator.sv
-   rtl/tde_aspect.sv
+   split/rtl/tde_accumulator.sv
+   split/rtl/tde_aspect.sv
    rtl/tde_bank_slice.sv
    rtl/tde_bus_stage.sv
    rtl/tde_candidates.sv
@@ -1320,6 +1329,65 @@ release 1.3's change of the routed layout. The derivative's placement adds
 them by the same rules, each beside the flops of its unit in the
 derivative's floorplan, and they are tied, kept out of scan and repair and
 used as section Spare cells describes.
+
+Release 1.6 of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 lowers the derivative's idle and partial-load power. Its
+aspect corrector and accumulator gate their pipeline and data registers by
+register groups, and its clock tree stage sizes the buffers ahead of the
+first gates down to their load (specification, Register-group gates of the
+derivative and Clock network budget of the derivative). The power ratio
+check on the final layout gives (run r28):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Load
+     - Release 1.6
+     - Release 1.5 (run r24)
+     - Goal
+   * - Idle, no events and no sweep
+     - 1.442 mW, 4.9% of full load
+     - 1.546 mW, 5.1%
+     - 1.552 mW, 15%
+   * - Partial, one event in 32 cycles
+     - 2.071 mW, 7.0% of full load
+     - 2.472 mW, 8.1%
+     - 2.409 mW, 35%
+   * - Full load, the power ratio check's workload
+     - 29.59 mW
+     - 30.42 mW
+     -
+   * - Sign-off workload
+     - 19.67 mW
+     - 20.23 mW
+     - 21.25 mW
+
+These are standard-cell figures at the typical corner, with the bus quiet,
+and the SRAMs left out. For the chip, the changes are these:
+
+* The outline, pins, pin order, layers and obstructions are release 1.5's.
+  The abstract equals release 1.5's byte for byte but for the antenna
+  figures of 365 pins. Read them again from the new abstract. On `clk` the
+  wire ahead of the first gate is now mostly Metal4 (131.1 um2 against
+  0.003 um2), the gate area it reaches is 0.94 um2 against 0.31 um2, and
+  the pin no longer has a diode area.
+* The timing models change with the layout. The clock pin `clk` loads the
+  chip's clock net with 124.3 fF at the slow corner and 101.5 fF at the
+  fast one, against 94.3 fF and 75.5 fF. Its clock tree paths at the
+  smallest input slew run from 0.96 to 2.34 ns at the slow corner and from
+  0.41 to 1.00 ns at the fast one, against 1.24 to 2.59 ns and 0.50 to
+  1.11 ns. Balance the chip's clock tree to the new models.
+* The port budgets are unchanged. The constraint views name other
+  reference pins for the mean clock arrival.
+* The RTL for simulation lists the derivative's copies of the aspect
+  corrector and the accumulator (section RTL of the derivative), and the
+  scan chains hold 10,026 flops.
+* One capture gate is clocked late: the catalog's reads missed the tree
+  stage's 0.15 ns margin by 0.041 ns, and a buffer ahead of
+  `u_matcher.u_capture_gate` gives them 0.217 ns there.
 
 Sign-off figures of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

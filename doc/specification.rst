@@ -1480,16 +1480,22 @@ slow corner with OCV, timed by `make sram-clock` on the flow's extraction
    * - Line buffers
      - 0.843 and 1.141 ns
 
-No capture flop of the derivative is clocked late. The block's late-capture
-step (section Read path) runs unchanged, but it follows a macro's outputs
-only through buffers, so it finds no capture flop behind the select and
-leaves the eight halves alone without a message. Their output nets are then
-not kept from repair either. In run r23 its log names no macro whose reads
-miss the 0.15 ns margin, the catalog and the line buffers included. The
-step is the block's script and is not changed for the derivative. A later
-layout whose bank reads fell below the margin would therefore get no late
-capture clock and no line in the stage's log, and the miss would show only
-in the timing reports and in sign-off's setup check (review row R55).
+The derivative's clock tree stage is its own script. Its late-capture step
+follows a macro's outputs through buffers to the capture flops, as the
+block's does, so it finds no capture flop behind a bank's read select. After
+that step the stage therefore times every SRAM read through the macro's
+output pins, and it stops when a read that the step left alone misses the
+0.15 ns margin (review row R55, `make cts-read-check-fail`). Where the step
+finds a read short of the margin, the derivative keeps the read's output
+buffers and delays the capture gate's clock a buffer at a time. The block
+takes those buffers out first, and in the derivative that left the catalog
+driving its capture strip directly, with two outputs over their 64 fF limit
+after routing.
+
+In release 1.6 the catalog's reads missed the margin by 0.041 ns at the
+tree stage, and one buffer ahead of `u_matcher.u_capture_gate` (its
+`clkbuf_read` buffer) brought them to 0.217 ns. That is the derivative's
+only late capture clock. The bank halves and the line buffers need none.
 
 The eight halves do not all fit at the top of the accumulator's tree. With
 the block's hold margin of 0.08 ns the stage delayed the launches into the
@@ -1592,17 +1598,111 @@ accumulator, are equal to release 1.5's in every cycle from reset, with the
 gate cells read as clock enables.
 
 At partial load the group gates open in about one cycle per event, against
-about 6 aspect and 10 accumulator cycles while the unit gates are open. From
-run r24's figures this takes about 240 uW of flop clock pins off the unit
-clocks, less about 25 uW for the new enable registers and gate cells, an
-estimate until a layout of the gated RTL is measured by the power ratio
-check.
+about 6 aspect and 10 accumulator cycles while the unit gates are open. At
+the clock tree stage they took 387 uW off the partial-load power of release
+1.5's RTL (run r27). On the final layout the aspect corrector's unit branch
+takes 9.9 uW at partial load against 256.4 uW in release 1.5, and its two
+group gates with their branches 53.8 uW (run r28).
+
+Clock network budget of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The idle and partial-load goals are release 1.0's energy per cycle at
+150 MHz, 1.552 mW and 2.409 mW of standard-cell power. They are shared out
+by segment of the clock network as below, and `make clock-power GRADE=150split`
+measures each segment with the power ratio check's simulation and
+extraction. The root is everything ahead of the first gates, which toggles
+in every cycle, and a branch is the buffers and wires behind a gate with the
+clock pins of the registers that they reach. A change of the layout or the
+RTL must keep every segment within its budget. The measured figures are
+those of the final layout of release 1.6 (run r28), in uW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Segment
+     - Idle budget
+     - Idle
+     - Partial budget
+     - Partial
+   * - Root of `clk`, buffers and wires
+     - 990
+     - 923.4
+     - 990
+     - 923.4
+   * - Clock pins of the 51 registers on the root
+     - 270
+     - 261.5
+     - 270
+     - 261.5
+   * - Root of `ring_clk`, all
+     - 60
+     - 43.5
+     - 60
+     - 43.5
+   * - Cells of the 60 gates on the root of `clk`
+     - 140
+     - 133.9
+     - 145
+     - 141.1
+   * - Branches of the root's register-group gates
+     - 2
+     - 0.1
+     - 25
+     - 20.8
+   * - Accumulator's unit branch
+     - 2
+     - 0.0
+     - 320
+     - 286.7
+   * - Aspect corrector's unit branch
+     - 2
+     - 0.0
+     - 20
+     - 9.9
+   * - Gates behind the unit gates, with their branches
+     - 2
+     - 0.5
+     - 150
+     - 117.6
+   * - Data power of the registers
+     - 80
+     - 75.2
+     - 180
+     - 148.6
+   * - Combinational cells
+     - 4
+     - 4.0
+     - 130
+     - 117.5
+   * - Reserve
+     - 0
+     - 
+     - 119
+     - 
+   * - Standard cells
+     - 1,552
+     - 1,442.2
+     - 2,409
+     - 2,070.6
+
+The root of `clk` holds the largest share, and its buffers are the part
+that the builder spends to balance the shallow branches on the root (the
+bus stages and the registers on the root) against the deepest gated
+branches. After the repairs, the tree stage sizes each root buffer down to
+the smallest one that keeps the slew at its loads under 0.9 of the tree's
+aim, as long as its output's arrival moves by at most 0.03 ns at either
+corner (`cts_root_arrival_limit`). Sizing a buffer upstream afterwards can
+move a branch by a little more, 0.039 ns at most in release 1.6 (review row
+R70). In release 1.6 three buffers were sized down, two of them from 16x.
 
 Rules that the derivative changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run r22 placed the first arrangement and the re-planned one, run r23 routed
-the derivative with all the changes below, and run r24 is its sign-off.
+the derivative with the changes of release 1.5 below, and run r24 is its
+sign-off. Runs r27 and r28 hold the changes of release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -1650,11 +1750,14 @@ the derivative with all the changes below, and run r24 is its sign-off.
      - The matcher that drives them stands in that channel
      - r23, r24
    * - The clock tree stage clocks a macro's capture gates late where its
-       reads miss 0.15 ns (row R37)
-     - The stage sees no bank half behind the read select and delays no
-       gate
-     - The 256 x 64 read fits the cycle with the early macro clock
-     - r23, read slack in r24
+       reads miss 0.15 ns (row R37), after taking the repair buffers off
+       its outputs
+     - The stage keeps the output buffers, delays the capture gate's
+       clock, times every read through the macro's output pins and stops
+       on a read below the margin that the step left alone (row R55)
+     - With the buffers out the catalog's outputs stood at up to 70.7 fF
+       against 64 fF. The step sees no bank half behind the read select
+     - r28
    * - The line buffers face each other across a gap of 442 um (at least
        300 um)
      - The gap is 427.0 um
@@ -1686,3 +1789,20 @@ the derivative with all the changes below, and run r24 is its sign-off.
      - At 0.08 ns, 176 hold buffers stood on SRAM inputs after routing,
        against 12 at 0.10 ns
      - r23, r24
+   * - The tree keeps the buffers that the builder chose
+     - The stage sizes each root buffer down to its load at its end
+       (section Clock network budget of the derivative)
+     - The root toggles in every cycle, and the builder left 16x buffers
+       on nets to a single gate
+     - r27, r28
+   * - The pin stage places the pins from the macros' positions
+     - Every signal pin is placed from release 1.5's abstract in
+       `split/reference`
+     - The chip is floorplanned around that abstract
+     - r28
+   * - Routing is one stage
+     - Global routing is a stage of its own (`5_1_grt`), ahead of detailed
+       routing
+     - A layout is judged on its global routes before detailed routing
+       (section Clock network budget of the derivative)
+     - r27, r28

@@ -67,3 +67,21 @@ r23g-split-trial,427c921+,signoff (slack electrical clocks power),1,45986,10046,
 r24-record-split,427c921,signoff --record,1,46124,10046,0.198,0.000,0.078,0,0,978606,"release 1.5 derivative: whole sign-off with the record, DRC extra rules: SIGNOFF PASS (31 passed); own checks pass but partial-load power"
 r25-release-bars-split,40f64d0,signoff --release,1,46124,10046,0.198,0.000,0.078,0,0,978606,"release 1.5 derivative: signoff run --release from a clean clone: SIGNOFF PASS (32 passed) with nothing open"
 r25-release-make-split,40f64d0,signoff,1,46124,10046,0.198,0.000,0.078,0,0,978606,"release 1.5 derivative: make signoff from a clean clone: SIGNOFF PASS (32 passed); own checks pass but partial-load power 2.4715 mW (2.4087)"
+r26-breakdown-split,427c921,routed (power ratio check's simulation and extraction),1,46124,10046,,,,,,978606,"release 1.5 derivative: clock and register power by segment; idle 1.546 mW, 1.020 mW of it in the root of clk; partial 2.472 mW"
+r26-breakdown-150,2cbe443,routed (power ratio check's simulation and extraction),1,44484,10042,,,,,,962686,"150 MHz grade of release 1.4 for comparison: idle 1.417 mW, partial 2.291 mW; root of clk 0.907 mW"
+r27-base-cts,427c921,cts (estimated wires),1,47843,10046,-0.008,-0.008,0.101,,,,"release 1.5 measured at the tree stage: idle 1.554 mW, partial 2.481 mW"
+r27-base-grt,427c921,global route (estimated wires),1,46087,10046,-0.227,-1.150,0.037,481 tracks on 300 edges,,,"release 1.5 on its global routes: idle 1.572 mW, partial 2.497 mW"
+r27-b-cts,e057ce3+,cts (estimated wires),1,47907,10046,-0.623,-1.564,0.100,,,,"attempt B, root sized ahead of the repairs: idle 1.505 mW, partial 2.433 mW; bank 0 SRAM gate enable -0.623 ns"
+r27-b-grt,e057ce3+,global route (estimated wires),1,46165,10046,-1.087,-14.425,0.056,581 tracks on 273 edges,,,"attempt B on its global routes; power not measured"
+r27-b2-cts,0d798de+,cts (estimated wires),1,47843,10046,-0.018,-0.018,0.085,,,,"attempt B, root sized after the repairs: idle 1.505 mW, partial 2.432 mW (goal 2.409)"
+r27-b2-grt,0d798de+,global route (estimated wires),1,46087,10046,-0.232,-1.306,0.083,411 tracks on 232 edges,,,"attempt B on its global routes: idle 1.518 mW, partial 2.445 mW"
+r27-c-cts,e057ce3+,cts (estimated wires),1,48903,10046,-0.597,-9.524,0.101,,,,"attempt C, tree per gated domain: idle 1.296 mW, partial 2.207 mW; 934 hold buffers"
+r27-c-grt,e057ce3+,global route (estimated wires),1,47075,10046,-0.678,-13.393,-0.059,455 tracks on 299 edges,,,"attempt C on its global routes: idle 1.302 mW, partial 2.215 mW; 988 cells over release 1.5, hold missed; not routed"
+r27-a-cts,99ff69c,cts (estimated wires),1,47998,10052,-0.116,-0.388,0.100,,,,"attempt A, register-group gates: idle 1.473 mW, partial 2.094 mW"
+r27-a-grt,99ff69c,global route (estimated wires),1,46268,10052,-0.731,-11.845,0.076,243 tracks on 153 edges,,,"attempt A on its global routes: idle 1.483 mW, partial 2.115 mW"
+r27-ab-cts,99ff69c+,cts (estimated wires),1,47998,10052,-0.116,-0.188,0.082,,,,"A with B: idle 1.439 mW, partial 2.060 mW"
+r27-ab-grt,99ff69c+,global route (estimated wires),1,46268,10052,-0.547,-6.804,0.076,293 tracks on 169 edges,,,"A with B on its global routes: idle 1.451 mW, partial 2.085 mW"
+r27-ab-routed,4a63de0,signoff (placement electrical slack power clocks),1,,10052,0.147,,0.082,,,,"A with B routed: catalog A_DOUT[50] 78.7 fF and A_DOUT[51] 72.9 fF over 64 fF after its output buffers were taken out; idle 1.423 mW, partial 2.050 mW"
+r27-final-cts,3800eb2,cts (estimated wires),1,48068,10052,-0.116,-0.188,0.082,,,,"as signed off, catalog buffers kept and its capture clock delayed: idle 1.443 mW, partial 2.064 mW"
+r27-final-grt,3800eb2,global route (estimated wires),1,46338,10052,-0.496,-6.935,0.065,236 tracks on 156 edges,,,"as signed off, on its global routes: idle 1.450 mW, partial 2.082 mW"
+r28-quick-split,75dc664,signoff (placement electrical slack power clocks),1,46402,10052,0.148,0.000,0.076,,,980406,"release 1.6 layout: 19.67 mW; idle 1.442 mW (4.9%), partial 2.071 mW (7.0%) by the power ratio check"
