@@ -780,7 +780,10 @@ compare-release-1-3: $(ECO_RESULTS_DIR)/1_synth.v $(METAL_FIX_RESULTS_DIR)/1_syn
 # request that the core performed unanswered for 20 ring edges (row R46), and release 1.4
 # with an accept that ignores the acknowledge, a completion that ignores the request's age, a read
 # issued at its address, and an acknowledge two ring cycles late, beyond the crossing bound (row R47).
-# It prints the events of each trace and keeps the first two as VCD files.
+# The accept that ignores the acknowledge lets the core take a request again, which fails
+# access_requested or, on a completed transfer, completed_once. The prover reports whichever it finds
+# first, and both were seen, so either passes. It prints the events of each trace and keeps the first
+# two as VCD files.
 RING_CROSSING_DIR := $(abspath build/ring_crossing)
 RING_CROSSING_SOURCES := $(RING_CROSSING_DIR)/sources
 RING_CROSSING_JOB := $(RING_CROSSING_DIR)/ring_crossing
@@ -821,7 +824,8 @@ proof-ring-crossing-fail: ring-crossing-sources
 	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_handshake_release_1_3
 	grep 'failed assertion.*handshake_bounded' $(RING_CROSSING_JOB)_hang_release_1_3/logfile.txt
 	python3 formal/ring_crossing/trace_events.py --unanswered $(RING_CROSSING_JOB)_hang_release_1_3
-	grep 'failed assertion.*access_requested' $(RING_CROSSING_JOB)_accept_ignores_ack/logfile.txt
+	grep 'failed assertion.*access_requested\|failed assertion.*completed_once' \
+	  $(RING_CROSSING_JOB)_accept_ignores_ack/logfile.txt
 	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_accept_ignores_ack
 	grep 'failed assertion.*completed_own' $(RING_CROSSING_JOB)_complete_unaged/logfile.txt
 	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_complete_unaged
