@@ -1393,7 +1393,8 @@ Sign-off figures of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures come from the derivative's whole sign-off and the project's own
-checks on the same layout (run r24), against the goals of release 1.5.
+checks on the same layout of release 1.6 (run r28), against the goals of
+release 1.5, which release 1.6 keeps.
 
 .. list-table::
    :header-rows: 1
@@ -1404,39 +1405,40 @@ checks on the same layout (run r24), against the goals of release 1.5.
      - Run
    * - Worst setup slack in the functional mode, slow corner (goal
        +0.10 ns)
-     - +0.198 ns
-     - r24
+     - +0.148 ns
+     - r28
    * - Worst setup slack in the shift mode, slow corner (goal +0.10 ns)
-     - +1.028 ns
-     - r24
+     - +1.017 ns
+     - r28
    * - Worst hold slack, fast corner (goal +0.05 ns)
-     - +0.078 ns
-     - r24
+     - +0.076 ns
+     - r28
    * - Worst setup slack of the SRAM reads at the slow corner: bank
        halves, catalog and line buffers (limit 0)
-     - 0.607 to 0.846 ns (banks), 0.201 ns (catalog), 0.843 and 1.141 ns
-       (line buffers), by make sram-clock
-     - r23
+     - 0.556 to 0.905 ns (banks), 0.267 ns (catalog, with one buffer
+       ahead of its capture gate), 0.917 and 1.315 ns (line buffers), by
+       make sram-clock
+     - r28
    * - Power at the sign-off workload (goal 21.25 mW)
-     - 20.23 mW
-     - r24
+     - 19.67 mW
+     - r28
    * - Idle power against full load (limit 15%, goal at most 1.552 mW)
-     - 5.1% (1.546 mW)
-     - r24
+     - 4.9% (1.442 mW)
+     - r28
    * - Partial-load power against full load (limit 35%, goal at most
        2.409 mW)
-     - 8.1% (2.472 mW, over the 2.409 mW goal)
-     - r24
+     - 7.0% (2.071 mW)
+     - r28
    * - Flops behind clock gates (limit 85%)
-     - 99.08%
-     - r24
+     - 99.07%
+     - r28
    * - Placed cells and standard-cell area, spares included (goals 46,414
        and 985,415 um2)
-     - 46,124 and 978,606 um2
-     - r24
+     - 46,402 and 980,406 um2
+     - r28
    * - Hold buffers on SRAM inputs (goal at most 100)
-     - 12
-     - r24
+     - 28
+     - r28
    * - Static IR drop of the block, worse supply (limit 3%)
-     - 0.055%
-     - r24
+     - 0.052%
+     - r28

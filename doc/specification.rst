@@ -1461,11 +1461,11 @@ clock.
 The rest comes from the early macro clocks. The clock tree stage hangs the
 gate of each half at the top of the accumulator's tree, behind the unit
 gate, or on the first buffer below it where the top has no room, as it does
-for the block's SRAMs to meet their input hold. In run r23 that moved the
-halves' clocks 0.56 to 0.87 ns earlier at the slow corner, and the reads
+for the block's SRAMs to meet their input hold. In run r28 that moved the
+halves' clocks 0.66 to 0.97 ns earlier at the slow corner, and the reads
 gain the same time. The final layout's reads keep this setup slack at the
 slow corner with OCV, timed by `make sram-clock` on the flow's extraction
-(run r23):
+(run r28):
 
 .. list-table::
    :header-rows: 1
@@ -1474,11 +1474,11 @@ slow corner with OCV, timed by `make sram-clock` on the flow's extraction
    * - Reads
      - Worst setup slack
    * - Bank halves, through the read select
-     - at least 0.607 ns
-   * - Catalog
-     - 0.201 ns
+     - at least 0.556 ns
+   * - Catalog, with one buffer ahead of its capture gate
+     - 0.267 ns
    * - Line buffers
-     - 0.843 and 1.141 ns
+     - 0.917 and 1.315 ns
 
 The derivative's clock tree stage is its own script. Its late-capture step
 follows a macro's outputs through buffers to the capture flops, as the
@@ -1501,7 +1501,9 @@ The eight halves do not all fit at the top of the accumulator's tree. With
 the block's hold margin of 0.08 ns the stage delayed the launches into the
 lower halves too little, and 176 hold buffers stood on SRAM inputs after
 routing. The derivative's margin is 0.10 ns, which left 12 in run r23 and
-12 in the final layout (own check, run r24), against a limit of 100.
+12 in the final layout of release 1.5 (own check, run r24), and 28 in that
+of release 1.6 (run r28, 26 of them on bank 3's high half), against a limit
+of 100.
 
 Spare cells of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

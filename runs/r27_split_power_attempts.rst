@@ -190,6 +190,101 @@ from each stage's report at the slow corner (setup) and the fast corner
      - 46,338
      - 236
 
+The clock segments at partial load on the tree stage, in uW, with the
+tree's wire (CTS-0901), the hold buffers that the tree stage put in, the
+hold buffers on SRAM inputs of the global routes' netlist (SRAM hold check)
+and the worst reads at the tree stage (its read check, slow corner).
+Setup in the shift mode is timed by sign-off alone, so the stages give none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 9 9 9 9 10 9 10 10
+
+   * - Attempt
+     - Root
+     - Accumulator branch
+     - Aspect branch
+     - Their group and SRAM gates
+     - Register clock pins
+     - Tree wire, um
+     - Hold buffers, tree
+     - SRAM hold buffers, global routes
+     - Worst bank and catalog read, ns
+   * - Release 1.5
+     - 1,027.9
+     - 391.0
+     - 260.5
+     - 58.1
+     - 645.5
+     - 308,595
+     - 179
+     - not measured
+     - not logged
+   * - B before the repairs
+     - 978.7
+     - 391.1
+     - 260.6
+     - 58.2
+     - 645.4
+     - 308,595
+     - 208
+     - 3
+     - 0.652, 0.235
+   * - B after the repairs
+     - 978.8
+     - 391.0
+     - 260.5
+     - 58.1
+     - 645.5
+     - 308,595
+     - 179
+     - 2
+     - 0.675, 0.209
+   * - C
+     - 794.6
+     - 365.7
+     - 268.8
+     - 56.8
+     - 647.3
+     - 332,784
+     - 934
+     - 19
+     - 0.460, 0.644
+   * - A
+     - 954.2
+     - 283.2
+     - 12.8
+     - 127.0
+     - 417.5
+     - 278,196
+     - 280
+     - not measured
+     - 0.609, 0.348
+   * - A with B
+     - 920.1
+     - 283.2
+     - 12.8
+     - 127.0
+     - 417.5
+     - 278,196
+     - 280
+     - 2
+     - 0.609, 0.348
+   * - As signed off
+     - 923.5
+     - 283.2
+     - 12.8
+     - 127.0
+     - 417.5
+     - 278,196
+     - 284
+     - 2
+     - 0.609, 0.217
+
+In A and A with B the catalog's 0.348 ns came after its output buffers were
+taken out. Release 1.5's tree stage predates the read check, and A's global
+routes were rebuilt before their netlist was checked.
+
 B sized four root buffers down on release 1.5's RTL (`clkbuf_leaf_1_clk` and
 `clkbuf_leaf_3_clk` from 16x to 2x, two 4x to 2x) and took 49 uW off both
 idle and partial load. Sized ahead of the tree stage's repairs it moved the
@@ -214,8 +309,8 @@ place of 189, and the accumulator's 35 in place of 96. It also changed the
 tree that the builder made: its root took 74 uW less than release 1.5's
 before any sizing. It cost 280 hold buffers at the tree stage against 179,
 181 more cells on the global routes, and setup on the global routes fell to
--0.731 ns, which the routed repair of the next stage closes (below).
-`product_enable_q` is the one new register on the root, 5.5 uW in every
+-0.731 ns, which the routed repair closed in the combination (below).
+`product_enable_q` is the one new register on the root, about 5 uW in every
 cycle.
 
 A with B is the combination that was routed. B took 34 uW more off A's

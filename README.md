@@ -36,19 +36,40 @@ to.
 
 ![Floorplan of the split-bank derivative](doc/images/floorplan_150split.png)
 
-The derivative's final layout (run r24, commit 427c921, drawn by `make
-floorplan-picture-doc GRADE=150split`) with the gcells that global routing
-left over their derated capacity in red: banks 3, 2 and 1 as facing pairs of
-halves on channels of their own in the west column, with the corridor between
-banks 3 and 2, bank 0 at the south-east corner, the catalog north of the
-corridor facing the matcher, and the line buffers as the block's pair. The
-13 spare clusters are boxed in blue.
+The derivative's final layout of release 1.6 (run r28, commit 3800eb2,
+drawn by `make floorplan-picture-doc GRADE=150split`) with the gcells that
+global routing left over their derated capacity in red: banks 3, 2 and 1 as
+facing pairs of halves on channels of their own in the west column, with the
+corridor between banks 3 and 2, bank 0 at the south-east corner, the catalog
+north of the corridor facing the matcher, and the line buffers as the
+block's pair. The 13 spare clusters are boxed in blue, and the clock cells
+that release 1.6 adds or changes are ringed in red: the seven register-group
+gates of the aspect corrector and the accumulator and the three root
+buffers that the clock tree stage sized down.
 
 The block is judged by the installed sign-off command, `signoff`, which the
 project configures in `signoff/` and never modifies. Only its SIGNOFF PASS
 counts as signed off.
 
 ## Releases
+
+Release 1.6 lowers the split-bank derivative's idle
+and partial-load power, which release 1.5 left at 1.546 mW and 2.472 mW
+against 1.552 mW and 2.409 mW (review row R64), and keeps every other
+target of release 1.5 with the same outline, pins, pin order and layers.
+A breakdown of the clock and register power by clock segment (`make
+clock-power`, run r26) put most of both in the root of the clock ahead of
+the gates and in data registers that take every edge of an open unit
+clock. Of three kinds of attempt, each judged at the clock tree stage and
+on the global routes (run r27), two were taken: register-group gates in the
+derivative's aspect corrector and accumulator (`split/rtl/`, proved equal
+to release 1.5's RTL in every cycle by `make proof-split-gates`), and a
+step of the clock tree stage that sizes the root's buffers down to their
+load. The power ratio check on the final layout gives 1.442 mW idle (4.9%
+of full load) and 2.071 mW at partial load (7.0%). The whole sign-off with
+`--record` on commit 3800eb2 gave SIGNOFF PASS (run r28,
+`runs/signoff.csv`). The 120 MHz block and the 150 MHz grade
+stay as release 1.4 has them.
 
 Release 1.5 is commit 40f64d0. It adds the split-bank derivative
 `pembina_tde_150_split`, which closes review row R31 for a 150 MHz block: each image bank is two 256 x 64
@@ -59,8 +80,8 @@ with that wrapper (`split/design.json`), laid out from RTL by the block's
 flow with its own floorplan, placement settings and scripts (`split/scripts`,
 `make ... GRADE=150split`). The whole sign-off with `--record` on commit
 427c921 gave SIGNOFF PASS, 31 passed, with the DRC deck's extra rules (run
-r24, `runs/signoff.csv`). Its partial-load power misses the goal of its
-issue by 2.6% (below). From a clean checkout of 40f64d0, `signoff run
+r24, `runs/signoff.csv`). Its partial-load power missed its goal by 2.6%,
+which release 1.6 closes. From a clean checkout of 40f64d0, `signoff run
 signoff/pembina_tde_150_split.toml --release` gave SIGNOFF PASS with
 nothing open (32 passed), `make signoff GRADE=150split` gave SIGNOFF PASS (32 passed, DRC extra
 rules) with every own check passing but the partial-load power,
@@ -120,6 +141,36 @@ Release 1.2 is commit 3abef0f (runs r15 to r17), release 1.1 is commit
 5bb9c73 (runs r12 to r14), and release 1.0 is commit a2c8e52 (run r09).
 Nothing in these commits or in 538af82 has changed, so each builds from its
 own checkout as it did then, with its own sign-off configuration.
+
+## Release 1.6 targets
+
+The derivative's figures of release 1.6 beside those of release 1.5. The
+sign-off figures are those of run r28 (commit 3800eb2), the SRAM read
+slacks come from `make sram-clock` on the same layout, and the power ratios,
+hold buffers and gated flops from the project's own checks.
+
+| Target | Derivative, release 1.6 (r28) | Derivative, release 1.5 (r24) | Check |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed | sign-off |
+| Idle power (at most 1.552 mW and 15% of full load) | 1.442 mW, 4.9% | 1.546 mW, 5.1% | power ratio check |
+| Partial-load power (at most 2.409 mW and 35% of full load) | 2.071 mW, 7.0% | 2.472 mW, 8.1%, over its goal | power ratio check |
+| Power at the sign-off workload (at most 21.25 mW) | 19.67 mW | 20.23 mW | sign-off power, goals |
+| Worst setup, func and shift (at least +0.10 ns) | +0.148 ns, +1.017 ns | +0.198 ns, +1.028 ns | sign-off slack, goals |
+| Worst hold (at least +0.05 ns) | +0.076 ns | +0.078 ns | sign-off slack, goals |
+| Standard-cell area (at most 985,415 um2) | 980,406 um2 | 978,606 um2 | sign-off placement, goals |
+| Placed cells, spares included (at most 46,414) | 46,402 | 46,124 | sign-off placement, goals |
+| Hold buffers on SRAM inputs (at most 100) | 28 | 12 | SRAM hold check |
+| Flops behind clock gates (at least 85%) | 99.07% (9,959 of 10,052, the 26 spare flops ungated) | 99.08% | gated flops check |
+| Static IR drop (at most 3%) | 0.052% | 0.055% | sign-off ir |
+| Worst SRAM read setup, slow corner with OCV (R31) | banks +0.556 ns, catalog +0.267 ns with one buffer ahead of its capture gate, line buffers +0.917 and +1.315 ns | banks +0.607 ns, catalog +0.201 ns, no late capture clock | `make sram-clock` |
+| Spare clusters | 13, full, by release 1.3's rules and names | the same | sign-off placement, floorplan check |
+| Abstract against release 1.5's | every statement byte for byte but the antenna figures of 365 pins; all 413 signal pins placed from it | - | LEF check |
+| Pins against the 120 MHz block's abstract | same edges, order and layers; bus bit i at one height on both edges; nothing on TopMetal2 | the same | LEF, bus pin order and TopMetal2 checks |
+| Timing models | both pass the Liberty check | the same | Liberty check |
+| Gated RTL against release 1.5's RTL | every release 1.5 register and output equal in every cycle, proved without bound; planted enable faults fail | - | `make proof-split-gates`, `-fail` |
+| Locked testbench and own benches at 6.667 ns | pass, with the gate assertions and the slice capture assertions; planted faults fail them | pass | sign-off bench, `make bench-split`, `bench-split-gates-fail`, `bench-split-capture-fault` |
+| Outputs and bank reads against release 1.4's RTL | equal in every cycle of all 12 runs; planted faults seen | the same | `make compare-split-outputs` |
+| Die, SRAMs, layers | 3,301,192 um2 (2298.24 x 1436.40 um), eleven SRAMs, signals on Metal1 to Metal5 | the same | sign-off goals, routing |
 
 ## Release 1.5 targets
 
@@ -204,33 +255,35 @@ flops come from the project's own checks on the same layouts.
 
 ## What is closed and what is open
 
-Release 1.5: the derivative meets every target of its issue at run r24
-(SIGNOFF PASS, 31 passed) but one, and review row R31 is closed for it. The miss:
+Release 1.6: the derivative meets every target at run r28 (SIGNOFF PASS,
+31 passed), and its own checks pass, the power ratio check among them, so
+review row R64 is closed and `signoff/pending` is empty. Review row R55 is
+closed too: the derivative's clock tree stage times every SRAM read through
+the macro's output pins and stops on one below its margin that its
+late-capture step left alone (`make cts-read-check-fail`). R31 stays open
+for the release 1.4 150 MHz grade, whose remedy is the derivative. What is
+not checked, checked only in part, or weak, for the derivative:
 
-- The partial-load power is 2.472 mW against the goal of 2.409 mW (2.6%
-  over), though 8.1% of full load against the limit of 35% (review row R64,
-  open). Most of it is the clock tree's, which carries 21% more wire than
-  the 150 MHz grade's, because the accumulator's slices stand in four
-  channels in both macro columns. A tree with a skew bound of 0.30 ns and a
-  slew bound of 0.17 ns gave 2.420 mW in a trial (run r23), still 0.45%
-  over, and one with a skew bound of 0.40 ns gave 2.388 mW, but sign-off
-  then found a catalog output at 72.8 fF against its 64 fF limit. So the power ratio own
-  check fails for the derivative, and `make signoff GRADE=150split` ends
-  with that failure. The idle power, 1.546 mW, meets its 1.552 mW.
-  After release 1.5 the derivative's aspect corrector and accumulator
-  gained register-group gates (`split/rtl/`), which take 250 flops off the
-  unit clocks, an estimated 215 uW at partial load. They are proved equal to
-  release 1.5's RTL (`make proof-split-gates`), but no layout of them has
-  been made, so the miss stays open until the power ratio check measures
-  one.
- R31 stays open for
-the release 1.4 150 MHz grade, whose remedy is the derivative. What is not
-checked, or checked only in part, for the derivative:
-
-- The clock tree stage's late-capture step follows an SRAM's outputs through
-  buffers only, so it does not see the bank halves' capture flops behind the
-  read select. No read needed it (the worst bank read keeps 0.607 ns), but a
-  later layout whose reads fall short would get no late capture (row R55).
+- The placed cells stand 12 under their limit of 46,414 (46,402). Any
+  later change that adds cells has almost no room.
+- The abstract's antenna figures changed on 365 pins, because they follow
+  the routing behind each pin, so the abstract equals release 1.5's byte for
+  byte in every other statement only (row R69). On `clk` the timing models
+  give 124.3 fF against 94.3 fF at the slow corner, and the clock tree paths
+  changed; the integration notes give both.
+- The root sizing bounds each buffer's own arrival shift, not the branch's
+  after its neighbours are sized (0.039 ns at most), and the read check runs
+  before it (row R70). The read check passes a read that the late-capture
+  step handled whatever its slack after the step (row R71); the one such
+  read, the catalog's, keeps +0.267 ns at sign-off.
+- The accumulator's read gate assertion that the gate is open for every load
+  cannot fail, because the load condition contains the enable (row R72).
+  Its hold assertion and the gate proof still cover it.
+- `product_enable_q` sits on the clock root and spends 5.2 uW in every
+  cycle (row R73).
+- The tree built per gated domain, one of the three attempts, was not taken:
+  it took 282 uW off the partial load but added 988 cells and missed hold on
+  its global routes (row R66). The floorplan was not changed.
 - The kit still gives the 256 x 64 and 64 x 64 macros no minimum cycle time,
   only a minimum pulse width, and no metastability or aging data (R31).
 - The wrapper proof's memory model is written from the kit's behavioral
@@ -238,29 +291,24 @@ checked, or checked only in part, for the derivative:
   Its planted faults fail on real traces, and the recipe fails on any other
   outcome.
 - The comparison with release 1.4's RTL holds the wrappers as black boxes,
-  and with the wrapper file removed both file lists are the same, so it shows
-  that nothing else changed. Joining it with the wrapper proof rests on the
+  and compares release 1.5's derivative RTL, which the gate proof then
+  joins to release 1.6's. Joining it with the wrapper proof rests on the
   slices capturing read data only in the cycle after a read, which
-  assertions bound to the slices check in every run of the derivative's
-  benches (row R62). They are RTL checks and do not bind to a flat netlist.
+  assertions bound to the slices check in every run of the derivative's own
+  benches (row R62). They are RTL checks, do not bind to a flat netlist, and
+  stay out of sign-off's bench, which must reach the design at its ports
+  alone (row R68).
 - The cycle-for-cycle comparison of both RTLs covers the outputs and the
   bank wrappers' read data in every cycle after a read (row R60). It runs
   only the testbench's workloads, and the wrapper proof covers the rest.
-- The floorplan check's bad cases for the derivative cover swapped bus pins,
-  a narrow channel, the catalog in the corridor and a bank half and the
-  catalog turned in place from their channels (row R56). Its pin edges
-  check has passed on the placed layout's macros in the good case, but the
-  whole check has not been run again on a placed layout.
-- The matcher's channel and the mouth of bank 2's channel hold most of the
-  global-route overflow (481 tracks on 300 gcell edges, none short of tracks
-  on all layers); detailed routing left no violation.
+- The power figures are those of the typical corner, without glitch power,
+  and the stage figures of run r27 rest on estimated parasitics.
 - The items below for the released grades (density, SRAM black boxes in DRC
-  and LVS, ideal supplies for IR, the SRAM power estimate, glitch power,
-  scan capture untimed, random points of the rtl check) hold for the
-  derivative as well.
+  and LVS, ideal supplies for IR, the SRAM power estimate, scan capture
+  untimed, random points of the rtl check) hold for the derivative as well.
 
-`signoff/pending` is empty, and both configurations pass. Every target of
-release 1.4 is met in both grades. Review row R44 is closed:
+For the released grades, both configurations pass, and every target of
+release 1.4 is met in both. Review row R44 is closed:
 `make proof-ring-crossing` proves, with no bound on the run, each crossing
 path within its bound of one core period and each first stage on time or one
 edge late, that every whole packet for the node that follows an earlier
@@ -335,7 +383,8 @@ final layouts, and the sign-off shows them equal to a fresh build. `make handoff
 grade) builds every view into `build/CONFIG/views/`, GDS, netlist and SPEF
 included, and checks the LEF against release 1.3's and both timing models as
 a chip flow would read them (with `GRADE=150split`, the derivative's LEF
-against the 120 MHz block's pins by edge, order and layer).
+against the 120 MHz block's pins by edge, order and layer, and against
+release 1.5's abstract byte for byte but the pins' antenna figures).
 `doc/integration.rst` holds the integration notes for all three blocks, with
 the spare cells used and left and the RTL file list of each, and says which
 block to take at 150 MHz.
@@ -367,16 +416,22 @@ of release 1.4 with release 1.3. For the derivative it runs the same
 `signoff run --only` groups, synthesis and the flow through placement with
 its constraint checks, the equivalence proof of the placed netlist against
 its RTL, its floorplan and scan check, `signoff run --early` on the placed
-DEF, the comparison of its release 1.5 RTL with release 1.4's, the wrapper
-proof and its failing runs, the register-group gate proof and its failing
-runs, the testbench's gate checks on a planted fault, its reset race bench
-and the output comparison of both RTLs.
-At 40f64d0 a run on a built tree passed its 45 steps in 23.8 minutes
-beside two whole sign-offs (run r25). An earlier run under a heavier load
-failed once on the equivalence checker's cut-short list of differences,
-which `tools/compare_release.py` now repeats up to five times. No run from
-an empty build folder was made for release 1.5; release 1.4's took
-32 minutes, and the derivative's lane adds its flow through placement.
+DEF, its clock tree stage on the placed layout with the read margin raised
+(it must stop), the comparison of its release 1.5 RTL with release 1.4's,
+the wrapper proof and its failing runs, the register-group gate proof and
+its failing runs, the testbench's gate checks and slice capture checks on
+planted faults, its reset race bench, the output comparison of both RTLs,
+and the self-tests of the clock power breakdown, of the power ratio check
+with its stage views, and of the abstract check. The power ratio check,
+the clock power breakdown and the other own checks of a routed layout run in
+`make signoff`, and the stage power views (`make power-view`,
+`power-stage`, `clock-power`) by hand.
+At 3800eb2 a run from an empty build folder took 26.8 minutes beside the
+whole sign-off of run r28 and two grades' flows, and passed 50 of its 51
+steps. The ring crossing's failing runs failed once, because the prover
+stopped the planted ignored-acknowledge fault on another of the two
+properties that it breaks (review row R75); the recipe now takes either, and
+the step passed when run again.
 
 Every target takes `GRADE=120` (the default), `GRADE=150` or
 `GRADE=150split` (the derivative). `make signoff` builds the grade to GDS,
@@ -388,7 +443,10 @@ final` (release 1.2's layout), `make change-final` (release 1.3's),
 `make metal-fix-final` (release 1.4's), `make final GRADE=150split` (the
 derivative's), `make handoff`, `make own-checks`, `make proof-split-wrapper`,
 `make proof-split-gates`, `make bench-split-gates-fail`,
-`make compare-split-rtl`, `make compare-split-outputs`,
+`make compare-split-rtl`, `make compare-split-outputs`, `make grt
+GRADE=150split` (the derivative's global routes), `make clock-power`,
+`make power-view` and `make power-stage` (with `POWER_VIEW_STAGE=4_cts` or
+`5_1_grt`),
 `make eco-sources` (after an edit of a patch).
 
 `build/` holds every result, with a folder for each grade. Make it a link to
