@@ -27,6 +27,46 @@ cells, spares included, in a die of 3,301,192 um2 (2298.24 x 1436.40 um),
 no DRC violation, LVS clean. The DRC and LVS checks hold the SRAMs as the
 kit's black boxes, and the DRC deck does not check density.
 
+Worst paths
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 33 33
+
+   * - Check
+     - Slack
+     - Start
+     - End
+   * - Setup, functional mode, slow corner
+     - +0.148 ns
+     - `u_accumulator.u_bank_slice0.captured[26]`
+     - `u_candidates.word_q[28]`
+   * - Hold, functional mode, fast corner
+     - +0.076 ns
+     - `u_accumulator.u_bank_slice3.g_lane[6].count[2]`
+     - `u_accumulator.u_bank3.u_macro_high` (write data)
+   * - Setup, scan shift, slow corner
+     - +1.017 ns
+     - `u_ring_node.xreq_addr[12]`
+     - `u_registers.xack_rdata[2]`
+   * - Hold, scan shift, fast corner
+     - +0.076 ns
+     - `u_accumulator.u_bank_slice3.g_lane[6].count[2]`
+     - `u_accumulator.u_bank3.u_macro_high` (write data)
+
+In release 1.5 the worst functional setup path was the catalog's read
+(+0.198 ns). In release 1.6 it is a captured bank word that the window sum
+takes across the die to the candidate unit, and the catalog's read keeps
++0.267 ns with its delayed capture gate. The worst hold ends at the
+write data of bank 3's high half, which carries 26 of the 28 hold buffers
+on SRAM inputs.
+
+Global routing left 236 tracks of overflow on 156 gcell edges, against 481
+on 300 in release 1.5, none short of tracks on all layers, most of it at the
+mouth of bank 2's channel and at the east end of `u_line1` (red in the
+picture of the README). Detailed routing left no violation.
+
 Two runs before it failed and were fixed:
 
 - The quick run (placement, electrical, slack, power, clocks) on the first

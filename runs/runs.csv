@@ -86,3 +86,5 @@ r27-final-cts,3800eb2,cts (estimated wires),1,48068,10052,-0.116,-0.188,0.082,,,
 r27-final-grt,3800eb2,global route (estimated wires),1,46338,10052,-0.496,-6.935,0.065,236 tracks on 156 edges,,,"as signed off, on its global routes: idle 1.450 mW, partial 2.082 mW"
 r28-quick-split,75dc664,signoff (placement electrical slack power clocks),1,46402,10052,0.148,0.000,0.076,,,980406,"release 1.6 layout: 19.67 mW; idle 1.442 mW (4.9%), partial 2.071 mW (7.0%) by the power ratio check"
 r28-record-split,3800eb2,signoff --record,1,46402,10052,0.148,0.000,0.076,236 tracks on 156 edges,0,980406,"release 1.6 derivative: whole sign-off with the record, DRC extra rules: SIGNOFF PASS (31 passed); idle 1.442 mW (4.9%), partial 2.071 mW (7.0%); IR 0.052%"
+r29-release-bars-split,c600cfe,signoff --release,1,46402,10052,0.148,0.000,0.076,0,0,980406,"release 1.6 derivative: signoff run --release from a clean clone: SIGNOFF PASS (32 passed) with nothing open"
+r29-release-make-split,c600cfe,signoff,1,46402,10052,0.148,0.000,0.076,0,0,980406,"release 1.6 derivative: make signoff from a clean clone: SIGNOFF PASS (32 passed), every own check passing; idle 1.4422 mW, partial 2.0706 mW"

@@ -53,7 +53,7 @@ counts as signed off.
 
 ## Releases
 
-Release 1.6 lowers the split-bank derivative's idle
+Release 1.6 is commit c600cfe. It lowers the split-bank derivative's idle
 and partial-load power, which release 1.5 left at 1.546 mW and 2.472 mW
 against 1.552 mW and 2.409 mW (review row R64), and keeps every other
 target of release 1.5 with the same outline, pins, pin order and layers.
@@ -67,9 +67,16 @@ to release 1.5's RTL in every cycle by `make proof-split-gates`), and a
 step of the clock tree stage that sizes the root's buffers down to their
 load. The power ratio check on the final layout gives 1.442 mW idle (4.9%
 of full load) and 2.071 mW at partial load (7.0%). The whole sign-off with
-`--record` on commit 3800eb2 gave SIGNOFF PASS (run r28,
-`runs/signoff.csv`). The 120 MHz block and the 150 MHz grade
-stay as release 1.4 has them.
+`--record` on commit 3800eb2 gave SIGNOFF PASS, 31 passed, with the DRC
+deck's extra rules (run r28, `runs/signoff.csv`). From a clean checkout of
+c600cfe, `signoff run signoff/pembina_tde_150_split.toml --release` gave
+SIGNOFF PASS with nothing open (32 passed), `make signoff GRADE=150split`
+gave SIGNOFF PASS (32 passed, DRC extra rules) with every own check
+passing, the power ratio check among them, and the same checkout rebuilt
+both grades' release 1.4 layouts and views with run r21's checksums (run
+r29, `runs/r29_release.rst`, with the checksums of the derivative's views
+and GDS). The commits after c600cfe change documents and run records only.
+The 120 MHz block and the 150 MHz grade stay as release 1.4 has them.
 
 Release 1.5 is commit 40f64d0. It adds the split-bank derivative
 `pembina_tde_150_split`, which closes review row R31 for a 150 MHz block: each image bank is two 256 x 64
@@ -426,9 +433,11 @@ with its stage views, and of the abstract check. The power ratio check,
 the clock power breakdown and the other own checks of a routed layout run in
 `make signoff`, and the stage power views (`make power-view`,
 `power-stage`, `clock-power`) by hand.
-At 3800eb2 a run from an empty build folder took 26.8 minutes beside the
-whole sign-off of run r28 and two grades' flows, and passed 50 of its 51
-steps. The ring crossing's failing runs failed once, because the prover
+At c600cfe, with nothing else running, a run on a built tree passed its 51
+steps in 18.4 minutes, and a run from an empty build folder in a clean
+checkout passed them in 21.9 minutes (run r29). At 3800eb2 a run from an
+empty build folder beside the whole sign-off of run r28 took 26.8 minutes
+and passed 50 of its 51 steps. The ring crossing's failing runs failed once, because the prover
 stopped the planted ignored-acknowledge fault on another of the two
 properties that it breaks (review row R75); the recipe now takes either, and
 the step passed when run again.
