@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-poppy_run=${POPPY_RUN:-+test=resets}
+poppy_run=${FOUR_STATE_RUN:-${POPPY_RUN:-+test=resets}}
 only_runs=${BENCH_RUNS:-}
 expect_error=${BENCH_EXPECT_ERROR:-}
 mkdir -p "$build"

@@ -38,6 +38,8 @@ RELEASE_COMPARE_COMMAND = python3 tools/compare_release.py $(1)
 
 # Testbench runs
 BENCH_COMMAND := tools/run_bench.sh
+# Log of the bench's four-state run, which FOUR_STATE_RUN picks
+BENCH_FOUR_STATE_LOG := poppy.log
 
 # Reset race bench runs, one for each design file given
 RING_RESET_COMMAND := tools/run_ring_reset.sh
