@@ -47,7 +47,7 @@ split-capture-fault-sources: split-checks-design
 
 bench-split-capture-fault: split-capture-fault-sources
 	DESIGN_FILE=$(SPLIT_CAPTURE_FAULT_DIR)/design.json BENCH_BUILD=$(SPLIT_CAPTURE_FAULT_DIR)/bench \
-	  BENCH_RUNS="$(SPLIT_CAPTURE_FAULT_RUNS)" POPPY_RUN=+test=partial BENCH_EXPECT_ERROR=capture_only_after_read \
+	  BENCH_RUNS="$(SPLIT_CAPTURE_FAULT_RUNS)" FOUR_STATE_RUN=+test=partial BENCH_EXPECT_ERROR=capture_only_after_read \
 	  $(BENCH_COMMAND)
 
 # Reset races between the ring and the core, with the capture checks
@@ -124,10 +124,10 @@ bench-split-gates-fail:
 	  assert files != design["files"], "no file replaced"; design["files"] = files; \
 	  design["bench"]["plusargs"] = ["+test=partial"]; json.dump(design, open(sys.argv[4], "w"), indent=2)' \
 	  $(SPLIT_DESIGN) split/rtl/tde_aspect.sv $(SPLIT_GATE_FAULT_DIR)/tde_aspect.sv $(SPLIT_GATE_FAULT_DIR)/design.json
-	! DESIGN_FILE=$(SPLIT_GATE_FAULT_DIR)/design.json BENCH_BUILD=$(SPLIT_GATE_FAULT_DIR)/bench POPPY_RUN=+test=partial \
+	! DESIGN_FILE=$(SPLIT_GATE_FAULT_DIR)/design.json BENCH_BUILD=$(SPLIT_GATE_FAULT_DIR)/bench FOUR_STATE_RUN=+test=partial \
 	  $(BENCH_COMMAND) > $(SPLIT_GATE_FAULT_DIR)/bench.log 2>&1
 	grep -E '^(PASS|FAIL)|passed' $(SPLIT_GATE_FAULT_DIR)/bench.log
 	grep -q '^0 passed, 2 failed$$' $(SPLIT_GATE_FAULT_DIR)/bench.log
-	grep -l '$(SPLIT_GATE_FAULT_CHECK)' $(SPLIT_GATE_FAULT_DIR)/bench/verilator_test_partial.log $(SPLIT_GATE_FAULT_DIR)/bench/poppy.log
+	grep -l '$(SPLIT_GATE_FAULT_CHECK)' $(SPLIT_GATE_FAULT_DIR)/bench/verilator_test_partial.log $(SPLIT_GATE_FAULT_DIR)/bench/$(BENCH_FOUR_STATE_LOG)
 	test $$(grep -l '$(SPLIT_GATE_FAULT_CHECK)' $(SPLIT_GATE_FAULT_DIR)/bench/verilator_test_partial.log \
-	  $(SPLIT_GATE_FAULT_DIR)/bench/poppy.log | wc -l) -eq 2
+	  $(SPLIT_GATE_FAULT_DIR)/bench/$(BENCH_FOUR_STATE_LOG) | wc -l) -eq 2
