@@ -75,7 +75,10 @@ gave SIGNOFF PASS (32 passed, DRC extra rules) with every own check
 passing, the power ratio check among them, and the same checkout rebuilt
 both grades' release 1.4 layouts and views with run r21's checksums (run
 r29, `runs/r29_release.rst`, with the checksums of the derivative's views
-and GDS). The commits after c600cfe change documents and run records only.
+and GDS). The commits after c600cfe change documents and run records, and
+the names by which two of the derivative's fault benches pick the bench
+runner's four-state run and read its log, which no layout, sign-off or
+check result depends on (both benches pass as before).
 The 120 MHz block and the 150 MHz grade stay as release 1.4 has them.
 
 Release 1.5 is commit 40f64d0. It adds the split-bank derivative
