@@ -835,3 +835,4 @@ proof-ring-crossing-fail: ring-crossing-sources
 	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_stale_ack_beyond_bound
 include split/benches.mk
 include split/proofs.mk
+include formal/split_model/split_model.mk
