@@ -834,5 +834,6 @@ proof-ring-crossing-fail: ring-crossing-sources
 	grep 'failed assertion.*completed_own' $(RING_CROSSING_JOB)_stale_ack_beyond_bound/logfile.txt
 	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_stale_ack_beyond_bound
 include split/benches.mk
+include split/read_gate.mk
 include split/proofs.mk
 include formal/split_model/split_model.mk

@@ -284,7 +284,10 @@ module tde_accumulator (
 
   // Check that each group gate is open for every load and that its registers hold while it is closed
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) pix_valid || !accept_event);
+  // Check the read gate at its own enable pin. pix_valid drives that pin but is also a term of
+  // accept_event, so a check on pix_valid itself could never fail.
+  read_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+    scan_en || (unit_enable && u_read_gate.enable) || !accept_event);
   assert property (@(posedge clk) disable iff (!rst_n)
     !$past(!scan_en && !(unit_enable && pix_valid))
     || {read_cell, read_bank} === $past({read_cell, read_bank}));
