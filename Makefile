@@ -835,5 +835,6 @@ proof-ring-crossing-fail: ring-crossing-sources
 	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_stale_ack_beyond_bound
 include split/benches.mk
 include split/read_gate.mk
+include split/cts_checks.mk
 include split/proofs.mk
 include formal/split_model/split_model.mk

@@ -567,36 +567,56 @@ if {$read_repaired} {
 # Check every SRAM read against the margin
 # The step above follows a macro's outputs through buffers only, so it can't
 # see the bank halves' captures behind the read select. Every read is timed
-# here through the macro's output pins, and a read below the margin that the
-# step left alone stops the stage. CTS_READ_MARGIN raises the margin of
-# this check alone, so that a test can see the stage stop.
-set read_misses {}
-if {[info exists ::env(CTS_READ_MARGIN)]} {
-  set cts_read_margin $::env(CTS_READ_MARGIN)
-  puts "reads judged against a margin of $cts_read_margin ns"
-}
-foreach inst $macros {
-  set outputs [get_pins -quiet "[$inst getName]/A_DOUT*"]
-  if {[llength $outputs] == 0} {
-    error "[$inst getName] has no read data pins"
-  }
-  set paths [find_timing_paths -through $outputs -path_delay max -scenes slow -group_path_count 1]
-  if {[llength $paths] == 0} {
-    continue
-  }
-  set slack [get_property [lindex $paths 0] slack]
-  if {[dict exists $read_steps [$inst getName]]} {
-    puts [format "%s: reads at %.3f ns, %s" [$inst getName] $slack [dict get $read_steps [$inst getName]]]
-  } else {
-    puts [format "%s: reads at %.3f ns, no late capture" [$inst getName] $slack]
-    if {$slack < $cts_read_margin} {
-      lappend read_misses [format "%s at %.3f ns" [$inst getName] $slack]
+# here through the macro's output pins, and a read below the margin stops the
+# stage, also one that the step has delayed, since the step may stop at its
+# last round or at a port register short of the margin. CTS_READ_MARGIN
+# raises the margin of this check alone, so that a test can see the stage
+# stop.
+proc check_reads {macros read_steps margin} {
+  set untouched {}
+  set delayed {}
+  foreach inst $macros {
+    set outputs [get_pins -quiet "[$inst getName]/A_DOUT*"]
+    if {[llength $outputs] == 0} {
+      error "[$inst getName] has no read data pins"
+    }
+    set paths [find_timing_paths -through $outputs -path_delay max -scenes slow -group_path_count 1]
+    if {[llength $paths] == 0} {
+      error "[$inst getName] has no timed read"
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    set read [format "%s at %.3f ns" [$inst getName] $slack]
+    if {[dict exists $read_steps [$inst getName]]} {
+      puts [format "%s: reads at %.3f ns, %s" [$inst getName] $slack [dict get $read_steps [$inst getName]]]
+      if {$slack < $margin} {
+        lappend delayed $read
+      }
+    } else {
+      puts [format "%s: reads at %.3f ns, no late capture" [$inst getName] $slack]
+      if {$slack < $margin} {
+        lappend untouched $read
+      }
     }
   }
+  set misses {}
+  if {[llength $untouched] > 0} {
+    lappend misses "SRAM reads below the margin of $margin ns with no late capture: [join $untouched {, }]"
+  }
+  if {[llength $delayed] > 0} {
+    lappend misses "SRAM reads below the margin of $margin ns after the late capture step: [join $delayed {, }]"
+  }
+  if {[llength $misses] > 0} {
+    error [join $misses "\n"]
+  }
 }
-if {[llength $read_misses] > 0} {
-  error "SRAM reads below the margin of $cts_read_margin ns with no late capture: [join $read_misses {, }]"
+
+# Judge the reads after the late capture step
+set read_check_margin $cts_read_margin
+if {[info exists ::env(CTS_READ_MARGIN)]} {
+  set read_check_margin $::env(CTS_READ_MARGIN)
+  puts "reads judged against a margin of $read_check_margin ns"
 }
+check_reads $macros $read_steps $read_check_margin
 
 # Repair hold
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -607,8 +627,9 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 # most of the net's. Each such buffer takes the smallest buffer that keeps
 # the slew at its loads under the tree's aim and moves its output's arrival
 # by no more than cts_root_arrival_limit at either corner. This comes after
-# the SRAM clocks and the repairs, which it would otherwise steer, and the
-# limit is well inside the hold margin that they left.
+# the SRAM clocks and the repairs, which it would otherwise steer. The limit
+# holds for each buffer alone, so the whole tree's shift is bounded after
+# the sizing.
 proc root_buffers {} {
   set block [ord::get_db_block]
   set found {}
@@ -639,6 +660,36 @@ proc output_timing {inst} {
   return [list [get_property $output arrival_max_rise] [get_property $output arrival_min_rise] $slew]
 }
 
+# Read the rising clock's arrivals at every sink
+# Returns {pin {corner {clock early late}}} for the clock pins of the
+# registers, gates and macros, at each corner.
+proc clock_sink_arrivals {} {
+  set block [ord::get_db_block]
+  set arrivals [dict create]
+  foreach {net pin_name} [clock_tree_pins] {
+    set inst [$block findInst [regsub {/[^/]+$} $pin_name {}]]
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins $pin_name]
+    foreach corner $::env(CORNERS) {
+      with_output_to_variable text {report_arrival -scene $corner -digits 5 $pin}
+      set edges [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text]
+      if {[llength $edges] != 4} {
+        error "$pin_name has no single rising clock arrival at the $corner corner: $text"
+      }
+      dict set arrivals [get_full_name $pin] $corner [lrange $edges 1 3]
+    }
+  }
+  return $arrivals
+}
+
+set arrivals_before_sizing [clock_sink_arrivals]
+set hold_before_sizing [dict create]
+foreach corner $::env(CORNERS) {
+  dict set hold_before_sizing $corner [worst_slack -min -scene $corner]
+}
+
 set root_sized 0
 foreach inst [root_buffers] {
   set master [[$inst getMaster] getName]
@@ -661,9 +712,127 @@ foreach inst [root_buffers] {
     puts "[$inst getName]: $master to $chosen"
   }
 }
+
+# Plant a larger shift for the check below
+# CTS_ROOT_SHIFT names a root buffer that is then taken one buffer further
+# down than the sizing chose, so that a test can see the stage stop.
+if {[info exists ::env(CTS_ROOT_SHIFT)]} {
+  set planted [$block findInst $::env(CTS_ROOT_SHIFT)]
+  if {$planted eq "NULL" || [lsearch -exact [root_buffers] $planted] < 0} {
+    error "$::env(CTS_ROOT_SHIFT) is not a root buffer"
+  }
+  set size [lsearch -exact $cts_buffers [[$planted getMaster] getName]]
+  if {$size < 1} {
+    error "$::env(CTS_ROOT_SHIFT) has no smaller buffer to take"
+  }
+  replace_cell [$planted getName] [lindex $cts_buffers [expr {$size - 1}]]
+  puts "[$planted getName]: sized to [lindex $cts_buffers [expr {$size - 1}]] for a planted shift"
+}
 estimate_parasitics -placement
 puts "root buffers sized down: $root_sized"
 report_stage_figures 4_4_root
+
+# Bound the tree's arrival shifts over the sizing
+# The limit above holds a buffer's own output while its neighbours stay as
+# they are, and sizing them afterwards adds to the shift below it. A hold
+# check takes the launch clock early and the capture clock late, so the
+# sizing takes a path's hold slack down by the capture's late shift less the
+# launch's early shift at that corner. A path that keeps the hold margin
+# after the sizing also keeps the goal, and every other path may have lost
+# no more than the margin above sign-off's hold goal of 0.05 ns. Ports count
+# as unshifted, as the stage times them. The spread over all of a clock's
+# sinks would be too coarse: the sizing moved the sweep's and the east bus
+# stage's registers 0.055 ns apart at the slow corner, where no hold path
+# came within the margin.
+set hold_goal 0.05
+set root_shift_bound [expr {$::env(HOLD_SLACK_MARGIN) - $hold_goal}]
+set arrivals_after_sizing [clock_sink_arrivals]
+if {[lsort [dict keys $arrivals_after_sizing]] ne [lsort [dict keys $arrivals_before_sizing]]} {
+  error "the sizing changed the set of clock sinks"
+}
+
+# Find the shifts at the sinks
+set shifts [dict create]
+set sink_of [dict create]
+set largest {0.0 "" ""}
+dict for {pin corners} $arrivals_after_sizing {
+  dict set sink_of [regsub {/[^/]+$} $pin {}] $pin
+  dict for {corner figures} $corners {
+    lassign $figures clock early late
+    lassign [dict get $arrivals_before_sizing $pin $corner] clock_before early_before late_before
+    if {$clock ne $clock_before} {
+      error "$pin changed clocks during the sizing"
+    }
+    set early_shift [expr {$early - $early_before}]
+    set late_shift [expr {$late - $late_before}]
+    dict set shifts $pin $corner [list $early_shift $late_shift]
+    foreach {kind shift} [list early $early_shift late $late_shift] {
+      if {abs($shift) > abs([lindex $largest 0])} {
+        set largest [list $shift $pin "$kind at the $corner corner"]
+      }
+    }
+  }
+}
+if {[dict size $sink_of] != [dict size $arrivals_after_sizing]} {
+  error "an instance has more than one clock sink"
+}
+puts [format "root sizing: largest arrival shift %+.3f ns at %s, %s" {*}$largest]
+
+# Judge every hold path under the margin by its launch and capture shifts
+set path_limit 100000
+set shift_misses {}
+foreach corner $::env(CORNERS) {
+  set paths [find_timing_paths -path_delay min -scenes $corner -slack_max $::env(HOLD_SLACK_MARGIN) \
+    -group_path_count $path_limit -endpoint_path_count $path_limit]
+  if {[llength $paths] >= $path_limit} {
+    error "over $path_limit hold paths under the margin at the $corner corner"
+  }
+  set worst {-1e9 "" ""}
+  foreach path $paths {
+    set ends {}
+    foreach side {startpoint endpoint} {
+      set point [get_property $path $side]
+      if {[get_property $point is_port]} {
+        lappend ends [get_full_name $point] {0.0 0.0}
+        continue
+      }
+      set inst [get_full_name [get_property $point instance]]
+      if {![dict exists $sink_of $inst]} {
+        error "[get_full_name $point] has no clock sink of its own"
+      }
+      set sink [dict get $sink_of $inst]
+      lappend ends $sink [dict get $shifts $sink $corner]
+    }
+    lassign $ends launch launch_shifts capture capture_shifts
+    set shift [expr {[lindex $capture_shifts 1] - [lindex $launch_shifts 0]}]
+    if {$shift > [lindex $worst 0]} {
+      set worst [list $shift $launch $capture]
+    }
+    if {$shift > $root_shift_bound} {
+      lappend shift_misses [format "%s to %s at the %s corner, %.3f ns" \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $corner $shift]
+    }
+  }
+  puts [format "root sizing, %s corner: hold %.3f ns before and %.3f ns after, %d paths under the margin of %s ns" \
+    $corner [dict get $hold_before_sizing $corner] [worst_slack -min -scene $corner] [llength $paths] \
+    $::env(HOLD_SLACK_MARGIN)]
+  if {[llength $paths] == 0} {
+    puts [format "root sizing, %s corner: no path to judge against %.3f ns" $corner $root_shift_bound]
+  } else {
+    puts [format "root sizing, %s corner: largest shift between launch and capture %+.3f ns, %s to %s, against %.3f ns" \
+      $corner {*}$worst $root_shift_bound]
+  }
+}
+if {[llength $shift_misses] > 0} {
+  error [format "root sizing shifts %d hold paths beyond the bound of %.3f ns: %s" [llength $shift_misses] \
+    $root_shift_bound [join [lrange $shift_misses 0 9] {; }]]
+}
+
+# Check the reads again after the hold repair and the sizing
+# Hold repair pads paths and the sizing moves the capture clocks, so every
+# read is judged again on the stage's final timing.
+puts "reads after the root sizing:"
+check_reads $macros $read_steps $read_check_margin
 
 # Legalize
 detailed_placement
