@@ -74,7 +74,9 @@ DONT_USE_CELLS := sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold \
 SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) sg13g2_sdf*
 
 # Constraints
-# The derivative's stages take the release 1.4 constraints.
+# The derivative's stages take the release 1.4 constraints. The scan capture mode of release 1.7 is
+# timed and handed off for the final layouts of all three blocks and constrains no stage.
+SDC_CAPTURE_FILE := flow/constraints/capture.sdc
 ifeq ($(GRADE),150split)
 SDC_FILE := eco/metal_fix/constraints/func.sdc
 SDC_SHIFT_FILE := eco/metal_fix/constraints/shift.sdc

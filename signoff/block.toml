@@ -46,6 +46,15 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset asserts at once and releases through a two-flop synchronizer in its own domain"
 
+# Resets in scan capture
+# scan_mode bypasses both reset synchronizers, so each reset pin reaches the reset pins of its own domain
+# and the data input of the other domain's view synchronizer directly.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "in scan capture the tester drives each reset through the bypass, timed for recovery and removal against its own clock, and the other domain's view synchronizer absorbs it"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -24,6 +24,13 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
+# scan capture at the shift clock
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
 # register ring clock
 [[timing.clock]]
 name = "ring_clk"
@@ -34,6 +41,13 @@ uncertainty_ns = [0.05, 1.0]
 [[timing.clock]]
 name = "ring_clk"
 modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.0]
+
+# scan capture at the shift clock
+[[timing.clock]]
+name = "ring_clk"
+modes = ["capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.0]
 

@@ -17,6 +17,12 @@ name = "shift"
 sdc = ["eco/metal_fix/constraints/shift.sdc"]
 vars = { CLOCK_PERIOD = "6.667" }
 
+# The crossings keep the functional bound of the grade's core period.
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/capture.sdc"]
+vars = { CLOCK_PERIOD = "6.667" }
+
 # Reset races between the ring and the core
 # Sign-off builds the design without its hierarchy, so this bench runs at the ports alone here. Its
 # late captures of the reset views and its access monitor run in make bench-ring-reset.
@@ -52,6 +58,15 @@ load_ff = 10
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Every pin in scan capture, driven 4 to 8 ns after the clock edge and strobed 8 ns before the next
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_ns = [4.0, 8.0]
 output_ns = [0.0, 8.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
@@ -105,6 +120,10 @@ built = "build/pembina_tde_150/handoff/pembina_tde_func.sdc"
 [[rebuilt]]
 committed = "views/150/pembina_tde_shift.sdc"
 built = "build/pembina_tde_150/handoff/pembina_tde_shift.sdc"
+
+[[rebuilt]]
+committed = "views/150/pembina_tde_capture.sdc"
+built = "build/pembina_tde_150/handoff/pembina_tde_capture.sdc"
 
 [[rebuilt]]
 committed = "views/150/pembina_tde_bus_pins.csv"

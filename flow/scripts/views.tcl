@@ -12,7 +12,7 @@ file mkdir $views
 # constraints are written at the slow corner, where the port budgets bind.
 switch $session {
   layout { set corner "" }
-  func - shift { set corner slow }
+  func - shift - capture { set corner slow }
   default {
     if {$session ni $::env(CORNERS)} {
       error "unknown views session $session"
@@ -76,11 +76,12 @@ switch $session {
     puts "netlist and GDS copied to $views"
   }
 
-  func - shift {
+  func - shift - capture {
     # Resolve the constraints of the mode
     # The port budgets refer to a register near the mean clock arrival of
     # this layout; the written file names that register's clock pin.
-    set sdc [expr {$session eq "func" ? $::env(SDC_FILE) : $::env(SDC_SHIFT_FILE)}]
+    set sdc [dict get [dict create func $::env(SDC_FILE) shift $::env(SDC_SHIFT_FILE) \
+      capture $::env(SDC_CAPTURE_FILE)] $session]
     read_sdc $sdc
     write_sdc -no_timestamp $views/${design}_$session.sdc
     puts "constraints of $session from $sdc written to $views/${design}_$session.sdc"
