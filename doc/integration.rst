@@ -107,6 +107,10 @@ committed folder.
      - yes
      - Constraints of the functional and scan shift modes, as the block was
        closed against them
+   * - `pembina_tde_capture.sdc`
+     - yes
+     - Constraints of the scan capture mode, timed on the final layout since
+       release 1.7
    * - `pembina_tde_bus_pins.csv`
      - yes
      - Bus pin order, one row for each bit
@@ -643,16 +647,69 @@ port.
    * - `rst_n`, `ring_rst_n`
      - As needed
      - 1
-     - Tester's choice
+     - 1, or a pulse in a capture of the reset's own clock
    * - `clk`, `ring_clk`
      - 120 or 150 MHz, 30 MHz
      - 25 MHz
-     - 25 MHz
+     - 25 MHz, one edge of one clock in the capture cycle
 
 `scan_en` and `scan_mode` have no arcs in the timing models, because the
-functional constraints hold them constant. Use the shift constraints to time
-the scan ports in that mode. The capture mode has no constraints of its own
-and was not timed.
+functional constraints hold them constant. Use the shift and capture
+constraints to time the scan ports in those modes.
+
+Scan capture
+~~~~~~~~~~~~
+
+Since release 1.7 the capture mode has constraints of its own
+(`pembina_tde_capture.sdc` in each block's views), and sign-off times it on
+every block at the slow and fast corners. A pattern loads the chains, captures
+once and unloads them while the next pattern loads. Write the test program's
+capture cycle so:
+
+#. After the last shift edge, lower `scan_en` 5 to 8 ns after the edge.
+   `scan_mode` stays 1 for the whole test.
+#. To test the reset logic or the bypass, pulse the reset of the clock that
+   will capture, low from 5 to 8 ns after that edge, and keep the other reset
+   at 1. Never hold a reset across the capture edge, which forces the gates
+   open and every reset flop to its reset value.
+#. Give one rising edge of one clock, 40 ns after the last shift edge: `clk`
+   for chains 0 to 6 or `ring_clk` for chain 7. Keep the other clock low in
+   that cycle. The two domains meet only at the crossings, which have no hold
+   relation, so a capture of both clocks at one edge is not timed.
+#. Raise `scan_en` 5 to 8 ns after the capture edge and unload.
+
+The SRAMs are outside the chains, and their gates follow the access requests
+in shift too, so their contents and read data are undefined after a load.
+Flops whose next state depends on an SRAM's read data capture whatever the
+macro's output holds, so mask them in the patterns or write and read the
+SRAMs first.
+
+The tester's timing at the pins is the same in shift and capture:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Timing
+   * - Clock pins
+     - 40 ns cycle, rising edge at 0 ns, high for 20 ns, both pins in phase
+   * - Inputs, `scan_en` and both resets among them
+     - Switch 5 to 8 ns after the rising edge at the clock pins
+   * - Outputs
+     - Strobe 35 ns after the rising edge, 5 ns before the next
+   * - Reset pulse
+     - In a capture cycle only, low from 5 to 8 ns after the last shift edge
+
+The constraints count these times from each clock's mean arrival at the
+block's registers, which trails the pin by 0.25 to 0.67 ns for `ring_clk` and
+by 0.82 to 2.25 ns for `clk`, so the pin timing above lies inside what they
+time. The ring clock reaches the ring registers about 1.4 ns before the core
+clock reaches the core's, so an input that switches at the ring clock's edge
+races the core's capture flops. With `scan_en` and the resets timed from 4 ns
+after the mean arrival, every path from them keeps at least 2.9 ns of hold
+and removal slack on every block, which is also what a skew between the two
+clock pins may use up. The worst slacks of the mode are in run r30.
 
 Spare cells
 -----------

@@ -445,9 +445,11 @@ The two clocks are asynchronous. The uncertainties are the same in both modes
 and both grades, and so are the ring clock and the port budgets in
 nanoseconds, because the neighbors' wires and logic do not get faster with
 the core clock. The crossings are bounded to one core period of the grade.
-The modes are `func` and `shift`. In `shift` the tester drives both clock
-ports, `scan_en` and `scan_mode` are 1, and only shift paths are timed. The
-port budgets in `func` are given with the pins under the floorplan.
+The modes are `func`, `shift` and `capture`. In `shift` the tester drives
+both clock ports, `scan_en` and `scan_mode` are 1, and only shift paths are
+timed. In `capture` the tester pulses one clock for one edge with `scan_en`
+low, as section Scan describes. The port budgets in `func` are given with the
+pins under the floorplan.
 
 Resets
 ~~~~~~
@@ -773,9 +775,13 @@ the byte compare and the gate's setup must fit in the remaining 3.88 ns, or
 Test enable and coverage
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The test enable of every gate is `scan_en`. Every gate is open while the
-chains shift, and in capture cycles the gates follow their functional enables,
-so the enable logic is tested like the rest. The only flops outside the gates
+The test enable of every gate is `scan_en`, except the SRAM wrappers' gates.
+Every gate is open while the chains shift, and in capture cycles the gates
+follow their functional enables, so the enable logic is tested like the rest.
+The SRAMs are outside the chains, so their gates have no test enable and
+follow the access requests in every mode. An SRAM can therefore be read or
+written while the chains shift, and its contents and read data are undefined
+after a load. The only flops outside the gates
 are the synchronizers and the clock control registers. At least 85% of the
 flops must be behind a gate, and the estimate is about 96%.
 
@@ -800,6 +806,105 @@ chains.
 `scan_en` selects shift. `scan_mode` bypasses the reset synchronizers and
 makes both resets controllable from their pins. It does not touch the clock
 gates.
+
+Scan capture
+~~~~~~~~~~~~
+
+A test pattern loads the chains in shift, captures once and unloads them in
+shift while the next pattern loads. `scan_mode` stays 1 for the whole test. In
+the capture cycle `scan_en` is 0, so every flop takes its functional input,
+every gate follows its functional enable and both resets act from their pins
+through the bypass. The two view synchronizers of the other domain's reset
+have no bypass and take the reset pin as data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 10 18 18 20
+
+   * - Mode
+     - `clk`, `ring_clk`
+     - `scan_mode`
+     - `scan_en`
+     - `rst_n`, `ring_rst_n`
+     - Timed
+   * - `func`
+     - Core period of the grade and 33.333 ns, asynchronous
+     - 0
+     - 0
+     - Through the synchronizers, bounded to one core period
+     - Functional paths and port budgets, crossings bounded
+   * - `shift`
+     - 40 ns each
+     - 1
+     - 1
+     - Held at 1
+     - Shift paths
+   * - `capture`
+     - 40 ns each, one of them pulsed in a capture cycle
+     - 1
+     - Switched by the tester, timed against both clocks
+     - Through the bypass, timed against both clocks
+     - Functional paths, `scan_en` at every scan mux and gate test enable,
+       recovery and removal of both resets, crossings bounded
+
+A capture cycle runs as follows, counted from the last shift edge:
+
+#. The tester lowers `scan_en` 5 to 8 ns after the edge.
+#. It may pulse the reset of the clock that will capture, low at 5 ns and
+   high again at 8 ns. The other reset stays high.
+#. One rising edge of one clock captures, 40 ns after the last shift edge.
+   It is `clk` in a core capture (chains 0 to 6) or `ring_clk` in a ring
+   capture (chain 7), and the other clock stays low for the cycle.
+#. The tester raises `scan_en` 5 to 8 ns after the capture edge, and the
+   unload starts at the next edge.
+
+The flops whose next state depends on an SRAM's read data capture whatever
+the macro's output holds, so a pattern masks them, or writes and reads the
+SRAM first.
+
+Only one clock captures, because the domains meet only at the crossings,
+which have no hold relation. The flops of the other domain keep their loaded
+values, so the source of every crossing is still in the cycle that captures
+it, and the crossings keep the bound of one core period of the grade that
+`func` gives them, within the limits' longest maximum delay. A reset is
+pulsed only in a capture of its own clock, so the other domain's view
+synchronizer, which takes the reset pin as data, never captures it as it
+changes. A reset held across the capture edge would force the gates open and
+every reset flop to its reset value, so a pattern that tests the reset logic
+or the bypass releases it before the edge.
+
+`scan_en` reaches the scan muxes and the gates' test enables of both domains,
+and the resets reach both domains through the bypass, so each of them is timed
+against both clocks, which the tester drives in phase. The ring clock reaches
+its registers about 1.4 ns before the core clock reaches the core's at
+120 MHz, so a `scan_en` that switched at the ring clock's edge would race the
+core's capture flops (run r30). The tester therefore switches no input within
+5 ns of the edge at the clock pins.
+
+The tester's timing at the pins is the same in `shift` and `capture`:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Timing
+   * - Clock pins
+     - 40 ns cycle, rising edge at 0 ns, high for 20 ns, both pins in phase
+   * - Inputs, `scan_en` and both resets among them
+     - Switch 5 to 8 ns after the rising edge at the clock pins
+   * - Outputs
+     - Strobed 35 ns after the rising edge, 5 ns before the next
+   * - Reset pulse
+     - In a capture cycle only, low from 5 to 8 ns after the last shift edge
+
+The constraints count from each clock's mean arrival at the registers, which
+trails the pin by 0.25 to 0.67 ns for `ring_clk` and by 0.82 to 2.25 ns for
+`clk` over the three blocks and both corners. They time `scan_en` and the
+resets 4 to 8 ns after that arrival, the other inputs 0 to 8 ns after it, and
+the outputs as valid 8 ns before the next arrival, so the timing at the pins
+above lies inside what they time, and the `shift` constraints, with 0 to 8 ns
+on every input, inside it too.
 
 Floorplan
 ---------
@@ -911,7 +1016,7 @@ Pins
      - `clk`, `rst_n`, `scan_en`, `scan_mode`, `scan_in[7:0]`,
        `scan_out[7:0]`
      - 20
-     - Set in the `shift` constraints
+     - Set in the `shift` and `capture` constraints
 
 The budgets are matched by the port prefixes, so no other port may begin with
 `evt_`, `alert_`, `mmw_`, `ring_in_` or `ring_out_`.
@@ -952,7 +1057,8 @@ and the fast corner (1.32 V), both with 5% OCV.
    * - Target
      - Limit
      - Measured by
-   * - Setup and hold in `func` and `shift`, both corners
+   * - Setup and hold in `func`, `shift` and `capture`, both corners,
+       recovery and removal in `capture`
      - No violation, clocks as above
      - Sign-off command
    * - Port budgets
@@ -1008,6 +1114,10 @@ and the fast corner (1.32 V), both with 5% OCV.
      - Own script, `test=partial` against `test=workload`
    * - Scan shift through every chain
      - Every chain shifts
+     - Own simulation
+   * - Scan capture of the final netlist
+     - Every flop holds what the RTL loads in one cycle from the same state,
+       with the resets inactive and with a reset pulse through the bypass
      - Own simulation
    * - Four-state reset
      - No control output unknown after reset
@@ -1483,9 +1593,11 @@ slow corner with OCV, timed by `make sram-clock` on the flow's extraction
 The derivative's clock tree stage is its own script. Its late-capture step
 follows a macro's outputs through buffers to the capture flops, as the
 block's does, so it finds no capture flop behind a bank's read select. After
-that step the stage therefore times every SRAM read through the macro's
-output pins, and it stops when a read that the step left alone misses the
-0.15 ns margin (review row R55, `make cts-read-check-fail`). Where the step
+that step, and again after hold repair and the root sizing, the stage
+therefore times every SRAM read through the macro's output pins. It stops on
+any read below the 0.15 ns margin, whether or not the step delayed its
+capture clock (review rows R55 and R71, `make cts-read-check-fail` and
+`make cts-read-final-fail`). Where the step
 finds a read short of the margin, the derivative keeps the read's output
 buffers and delays the capture gate's clock a buffer at a time. The block
 takes those buffers out first, and in the derivative that left the catalog
@@ -1594,7 +1706,9 @@ of a pixel.
 
 Assertions in both modules check, in every testbench run, that each gate is
 open for every load of its group and that the group holds while the gate is
-closed. `make proof-split-gates` proves by induction that every release 1.5
+closed. The read gate's check reads the enable at the gate's own pin,
+because `pix_valid` is also a term of the read stage's load condition, and a
+check on `pix_valid` itself could never fail (review row R72). `make proof-split-gates` proves by induction that every release 1.5
 register and every output of both units, and every bank wrapper pin of the
 accumulator, are equal to release 1.5's in every cycle from reset, with the
 gate cells read as clock enables.
@@ -1696,8 +1810,19 @@ branches. After the repairs, the tree stage sizes each root buffer down to
 the smallest one that keeps the slew at its loads under 0.9 of the tree's
 aim, as long as its output's arrival moves by at most 0.03 ns at either
 corner (`cts_root_arrival_limit`). Sizing a buffer upstream afterwards can
-move a branch by a little more, 0.039 ns at most in release 1.6 (review row
-R70). In release 1.6 three buffers were sized down, two of them from 16x.
+move a branch by a little more, so the sizing is also bounded as a whole. A
+hold check takes the launch clock early and the capture clock late, so the
+sizing lowers a path's hold slack by its capture's late shift less its
+launch's early shift. The stage reads both arrivals at every clock sink at
+both corners before and after the sizing. A path that keeps the 0.10 ns hold
+margin afterwards also keeps the sign-off goal of 0.05 ns, and every other
+path may lose no more than the difference, 0.05 ns, with ports counted as
+unshifted. The spread over all sinks would be too coarse, because it pairs
+sinks that no near-critical path joins (0.055 ns at the slow corner in
+release 1.6). In release 1.6 three buffers were sized down, two of them from
+16x, no sink moved by more than 0.031 ns, and the largest path shift was
+0.017 ns at the fast corner, where hold went from 0.100 to 0.082 ns (review
+row R70, `make cts-root-shift-fail`).
 
 Rules that the derivative changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

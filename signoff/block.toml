@@ -53,7 +53,7 @@ reason = "each reset asserts at once and releases through a two-flop synchronize
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["capture"]
-reason = "in scan capture the tester drives each reset through the bypass, timed for recovery and removal against its own clock, and the other domain's view synchronizer absorbs it"
+reason = "in scan capture the tester drives each reset through the bypass, timed against both clocks for recovery and removal in its own domain and as data into the other domain's view synchronizer, which never captures it while it changes, since a reset pulses only in a capture of its own clock"
 
 # Scan
 [[inserted]]

@@ -53,7 +53,8 @@ output_ns = [0.0, 8.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Every pin in scan capture, driven 4 to 8 ns after the clock edge and strobed 8 ns before the next
+# Every pin in scan capture, driven 4 to 8 ns after the registers' mean clock arrival, which the
+# tester meets by driving 5 to 8 ns after the edge at the clock pins
 [[timing.port]]
 name = "*"
 modes = ["capture"]

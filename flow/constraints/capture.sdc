@@ -34,9 +34,10 @@ set ring [at_mean_arrival ring_clk]
 
 # Scan enable
 # scan_en reaches the scan muxes and the gates' test enables of both domains, so it is timed against
-# both clocks. The tester switches it 4 to 8 ns after a clock edge. The ring clock reaches its registers
-# about 1.4 ns before the core clock reaches the core's, so a switch right after the ring clock's edge
-# would race the core's capture.
+# both clocks. The tester switches it 5 to 8 ns after the edge at the clock pins, which is at least 4 ns
+# after either clock's mean arrival at the registers. The ring clock reaches its registers about 1.4 ns
+# before the core clock reaches the core's, so a switch right after the ring clock's edge would race
+# the core's capture.
 set_input_delay {*}$core -max 8.0 [get_ports scan_en]
 set_input_delay {*}$core -min 4.0 [get_ports scan_en]
 set_input_delay {*}$ring -max 8.0 [get_ports scan_en] -add_delay
@@ -69,8 +70,8 @@ set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_valid ring_out_data[*]}]
 # Reset pins
 # Through the bypass each reset reaches the reset pins of its own domain and the data input of the other
 # domain's view synchronizer, so it is timed against both clocks, for recovery and removal in its own
-# domain. The tester pulses a reset only in a capture of its own clock and releases it 4 to 8 ns after
-# the last shift edge, as it switches scan_en.
+# domain. The tester pulses a reset only in a capture of its own clock, low from 5 to 8 ns after the
+# last shift edge at the pins, in the window of scan_en.
 set_input_delay {*}$core -max 8.0 [get_ports {rst_n ring_rst_n}]
 set_input_delay {*}$core -min 4.0 [get_ports {rst_n ring_rst_n}]
 set_input_delay {*}$ring -max 8.0 [get_ports {rst_n ring_rst_n}] -add_delay

@@ -64,8 +64,10 @@ proc section {title corner side args} {
   set path [lindex $paths 0]
   set start [get_property $path startpoint]
   set end [get_property $path endpoint]
-  set line [format "%-44s %-5s %8.3f  %s -> %s" $title $corner [get_property $path slack] \
-    [point_name $start] [point_name $end]]
+  set launch [get_property $path startpoint_clock]
+  set launch_name [expr {$launch eq "" ? "none" : [get_full_name $launch]}]
+  set line [format "%-50s %-5s %8.3f  %s (%s) -> %s" $title $corner [get_property $path slack] \
+    [point_name $start] $launch_name [point_name $end]]
   puts $line
   puts $::summary $line
   set handle [open $::report a]
@@ -82,23 +84,21 @@ foreach corner $corners {
 }
 
 # Report scan_en at the scan muxes and the gates' test enables
-# Each clock's own paths and the paths timed from the other clock's reference are reported apart.
+# Each line names the clock that the worst path's input delay refers to.
 set scan_selects [cell_pins sg13g2_sdf* SCE]
 set gate_enables [cell_pins sg13g2_slgcp_1 SCE]
 puts "scan_en loads: [llength $scan_selects] scan mux selects, [llength $gate_enables] gate test enables"
 puts $summary "scan_en loads: [llength $scan_selects] scan mux selects, [llength $gate_enables] gate test enables"
 foreach corner $corners {
-  foreach reference {clk ring_clk} {
-    foreach capture {clk ring_clk} {
-      set title "scan_en $reference to $capture"
-      set through [list -from [get_clocks $reference] -through [get_nets scan_en] -to [get_clocks $capture]]
-      section "$title, setup" $corner max {*}$through
-      section "$title, hold" $corner min {*}$through
+  foreach capture {clk ring_clk} {
+    foreach side {max min} {
+      set check [expr {$side eq "max" ? "setup" : "hold"}]
+      section "scan_en to $capture, $check" $corner $side -from [get_ports scan_en] -to [get_clocks $capture]
     }
   }
-  section "scan_en to scan mux selects, hold" $corner min -through [get_ports scan_en] -to $scan_selects
-  section "scan_en to gate test enables, setup" $corner max -through [get_ports scan_en] -to $gate_enables
-  section "scan_en to gate test enables, hold" $corner min -through [get_ports scan_en] -to $gate_enables
+  section "scan_en to scan mux selects, hold" $corner min -from [get_ports scan_en] -to $scan_selects
+  section "scan_en to gate test enables, setup" $corner max -from [get_ports scan_en] -to $gate_enables
+  section "scan_en to gate test enables, hold" $corner min -from [get_ports scan_en] -to $gate_enables
 }
 
 # Report the resets through the bypass
@@ -121,6 +121,16 @@ foreach corner $corners {
 foreach corner $corners {
   section "clock-gating check, setup" $corner max -to [cell_pins sg13g2_slgcp_1 GATE]
   section "clock-gating check, hold" $corner min -to [cell_pins sg13g2_slgcp_1 GATE]
+}
+
+# Report the paths that a reset pulse starts through the flops' clear arcs
+# A reset asserted in the capture cycle changes the output of every reset flop, and the timer follows
+# that arc only when it is enabled, so these paths stay out of the sign-off's capture timing.
+set sta_preset_clear_arcs_enabled 1
+foreach corner $corners {
+  section "rst_n and the clear arcs to clk, setup" $corner max -from [get_ports rst_n] -to [get_clocks clk]
+  section "ring_rst_n and the clear arcs to ring_clk, setup" $corner max -from [get_ports ring_rst_n] \
+    -to [get_clocks ring_clk]
 }
 
 close $summary
