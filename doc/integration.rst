@@ -702,8 +702,8 @@ The tester's timing at the pins is the same in shift and capture:
      - In a capture cycle only, low from 5 to 8 ns after the last shift edge
 
 The constraints count these times from each clock's mean arrival at the
-block's registers, which trails the pin by 0.25 to 0.67 ns for `ring_clk` and
-by 0.82 to 2.25 ns for `clk`, so the pin timing above lies inside what they
+block's registers, which trails the pin by 0.26 to 0.70 ns for `ring_clk` and
+by 0.86 to 2.14 ns for `clk`, so the pin timing above lies inside what they
 time. The ring clock reaches the ring registers about 1.4 ns before the core
 clock reaches the core's, so an input that switches at the ring clock's edge
 races the core's capture flops. With `scan_en` and the resets timed from 4 ns

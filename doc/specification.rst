@@ -899,7 +899,7 @@ The tester's timing at the pins is the same in `shift` and `capture`:
      - In a capture cycle only, low from 5 to 8 ns after the last shift edge
 
 The constraints count from each clock's mean arrival at the registers, which
-trails the pin by 0.25 to 0.67 ns for `ring_clk` and by 0.82 to 2.25 ns for
+trails the pin by 0.26 to 0.70 ns for `ring_clk` and by 0.86 to 2.14 ns for
 `clk` over the three blocks and both corners. They time `scan_en` and the
 resets 4 to 8 ns after that arrival, the other inputs 0 to 8 ns after it, and
 the outputs as valid 8 ns before the next arrival, so the timing at the pins

@@ -8,8 +8,8 @@ pembina_tde,cell_area_um2,957956
 pembina_tde,core_area_um2,2.91894e+06
 pembina_tde,die_area_um2,2.99572e+06
 pembina_tde,die_aspect,1.59993
-pembina_tde,excepted_endpoints,1176
-pembina_tde,exceptions,20
+pembina_tde,excepted_endpoints,1756
+pembina_tde,exceptions,21
 pembina_tde,hold_slack_ns,0.079791
 pembina_tde,max_delays_ns,8.333
 pembina_tde,period_ns,8.333
@@ -17,7 +17,7 @@ pembina_tde,power_mw,16.2984
 pembina_tde,setup_slack_ns,0.828915
 pembina_tde,sweep_overhead_cycles,68
 pembina_tde,synth_cells,36677
-pembina_tde,timed_endpoints,43404
+pembina_tde,timed_endpoints,75819
 pembina_tde,wire_length_um,3.23572e+06
 pembina_tde_150,bench_cycles_per_event,1.998
 pembina_tde_150,bench_lanes,1
@@ -28,8 +28,8 @@ pembina_tde_150,cell_area_um2,962686
 pembina_tde_150,core_area_um2,2.91894e+06
 pembina_tde_150,die_area_um2,2.99572e+06
 pembina_tde_150,die_aspect,1.59993
-pembina_tde_150,excepted_endpoints,1176
-pembina_tde_150,exceptions,20
+pembina_tde_150,excepted_endpoints,1756
+pembina_tde_150,exceptions,21
 pembina_tde_150,hold_slack_ns,0.074794
 pembina_tde_150,max_delays_ns,6.667
 pembina_tde_150,period_ns,6.667
@@ -37,7 +37,7 @@ pembina_tde_150,power_mw,19.7658
 pembina_tde_150,setup_slack_ns,0.0817
 pembina_tde_150,sweep_overhead_cycles,68
 pembina_tde_150,synth_cells,36827
-pembina_tde_150,timed_endpoints,43404
+pembina_tde_150,timed_endpoints,75819
 pembina_tde_150,wire_length_um,3.25754e+06
 pembina_tde_150_split,bench_cycles_per_event,1.998
 pembina_tde_150_split,bench_lanes,1
