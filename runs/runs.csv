@@ -88,9 +88,9 @@ r28-quick-split,75dc664,signoff (placement electrical slack power clocks),1,4640
 r28-record-split,3800eb2,signoff --record,1,46402,10052,0.148,0.000,0.076,236 tracks on 156 edges,0,980406,"release 1.6 derivative: whole sign-off with the record, DRC extra rules: SIGNOFF PASS (31 passed); idle 1.442 mW (4.9%), partial 2.071 mW (7.0%); IR 0.052%"
 r29-release-bars-split,c600cfe,signoff --release,1,46402,10052,0.148,0.000,0.076,0,0,980406,"release 1.6 derivative: signoff run --release from a clean clone: SIGNOFF PASS (32 passed) with nothing open"
 r29-release-make-split,c600cfe,signoff,1,46402,10052,0.148,0.000,0.076,0,0,980406,"release 1.6 derivative: make signoff from a clean clone: SIGNOFF PASS (32 passed), every own check passing; idle 1.4422 mW, partial 2.0706 mW"
-r30-capture-first-120,d50abbe~,signoff --only timing (capture),1,43817,10016,0.829,0.000,-0.890,,,957956,"release 1.4 layout with the first capture constraints: hold from scan_en timed against ring_clk missed at up to 752 core scan muxes; setup of rst_n into the ring's view synchronizer -4.467 ns"
-r30-capture-first-150,d50abbe~,signoff --only timing (capture),1,44484,10016,-6.054,,-0.535,,,962686,"release 1.4 layout with the first capture constraints: scan_en hold -0.535 ns (slow), rst_n into the view synchronizer -6.054 ns"
-r30-capture-first-split,d50abbe~,signoff --only timing (capture),1,46402,10052,-5.216,,-0.130,,,980406,"release 1.6 layout with the first capture constraints: scan_en hold -0.130 ns (fast), rst_n into the view synchronizer -5.216 ns"
+r30-capture-first-120,c413d38,signoff --only timing (capture),1,43817,10016,0.829,0.000,-0.890,,,957956,"release 1.4 layout with the first capture constraints (not committed): hold from scan_en timed against ring_clk missed at up to 752 core scan muxes; setup of rst_n into the ring's view synchronizer -4.467 ns"
+r30-capture-first-150,c413d38,signoff --only timing (capture),1,44484,10016,-6.054,,-0.535,,,962686,"release 1.4 layout with the first capture constraints (not committed): scan_en hold -0.535 ns (slow), rst_n into the view synchronizer -6.054 ns"
+r30-capture-first-split,c413d38,signoff --only timing (capture),1,46402,10052,-5.216,,-0.130,,,980406,"release 1.6 layout with the first capture constraints (not committed): scan_en hold -0.130 ns (fast), rst_n into the view synchronizer -5.216 ns"
 r30-capture-record-120,d50abbe,signoff --only timing --record,1,43817,10016,0.829,0.000,0.080,,,957956,"release 1.4 layout, three modes: capture setup +1.427 ns, hold +0.080 ns, removal +2.996 ns; figures recorded"
 r30-capture-record-150,d50abbe,signoff --only timing --record,1,44484,10016,0.082,0.000,0.075,,,962686,"release 1.4 layout, three modes: capture setup +0.893 ns, hold +0.075 ns, removal +3.061 ns; figures recorded"
 r30-capture-split,d50abbe,signoff --only timing,1,46402,10052,0.148,0.000,0.076,,,980406,"release 1.6 layout, three modes: capture setup +1.017 ns, hold +0.076 ns, removal +2.993 ns"
