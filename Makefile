@@ -861,3 +861,4 @@ include split/read_gate.mk
 include split/cts_checks.mk
 include split/proofs.mk
 include formal/split_model/split_model.mk
+include flow/checks/scan_capture.mk

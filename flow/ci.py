@@ -8,9 +8,11 @@ import threading
 import time
 
 # Each lane runs its steps in order, and the lanes run at once. Steps that write the same build folder
-# share a lane. A step after a failed one it needs is not run and counts as failed.
+# share a lane. A step waits for the step it needs, also one in another lane, and is not run and counts
+# as failed when that one did not pass.
 CHECK_STEPS = [
     ("reference model checks", "model-check", None),
+    ("scan capture check seen to fail on its case", "scan-capture-self-test", None),
     ("proof of the sweep slot mutant", "proof-sweep-slot", None),
     ("patched copies of the RTL and constraints", "eco-sources-check", None),
     ("reset race bench on release 1.4", "bench-ring-reset", None),
@@ -62,6 +64,11 @@ SPLIT_CHECK_STEPS = [
     ("outputs of both RTLs on the testbench workloads", "compare-split-outputs", None),
     ("power breakdown, stage views and abstract checks seen to fail", "power-checks-self-test", None),
 ]
+# The capture check reads the final netlist that the grade's own lane builds.
+CAPTURE_STEPS = [
+    ("scan capture check of the release 1.4 netlist", "scan-capture", "metal-fix-final"),
+    ("scan capture check seen to fail on planted faults", "scan-capture-fail", "metal-fix-final"),
+]
 COMPARE_STEPS = [
     ("comparison of release 1.3 with release 1.2", "compare-release-1-2", "change-final"),
     ("comparison of release 1.4 with release 1.3", "compare-release-1-3", "change-final"),
@@ -71,6 +78,7 @@ LANES = [
     [(title, target, needs, None) for title, target, needs in PROOF_STEPS],
     [(f"{title}, 120 MHz", target, needs, "120") for title, target, needs in GRADE_STEPS + COMPARE_STEPS],
     [(f"{title}, 150 MHz", target, needs, "150") for title, target, needs in GRADE_STEPS],
+    [(f"{title}, 150 MHz", target, needs, "150") for title, target, needs in CAPTURE_STEPS],
     [(f"{title}, split-bank derivative", target, needs, "150split") for title, target, needs in SPLIT_STEPS],
     [(f"{title}, split-bank derivative", target, needs, "150split") for title, target, needs in SPLIT_CHECK_STEPS],
 ]
@@ -82,11 +90,15 @@ def run_lane(steps, results, rows, lock):
         command = ["make", "--no-print-directory", target] + ([f"GRADE={grade}"] if grade else [])
         name = target + (f"_{grade}" if grade else "")
         log = os.path.join(LOG_DIR, f"{name}.log")
+        if needs:
+            with lock:
+                lock.wait_for(lambda: (needs, grade) in results)
         if needs and results.get((needs, grade)) != "pass":
             with lock:
                 results[(target, grade)] = "not run"
                 rows.append((title, "not run", 0.0, log))
                 print(f"=== {title}: not run, because make {needs} did not pass", flush=True)
+                lock.notify_all()
             continue
         with lock:
             print(f"=== {title} ({' '.join(command)}), log in {log}", flush=True)
@@ -98,13 +110,14 @@ def run_lane(steps, results, rows, lock):
             results[(target, grade)] = "pass" if code == 0 else "fail"
             rows.append((title, results[(target, grade)], minutes, log))
             print(f"=== {title}: {results[(target, grade)]} in {minutes:.1f} min", flush=True)
+            lock.notify_all()
 
 
 def main():
     os.makedirs(LOG_DIR, exist_ok=True)
     results = {}
     rows = []
-    lock = threading.Lock()
+    lock = threading.Condition()
     started = time.time()
     lanes = [threading.Thread(target=run_lane, args=(steps, results, rows, lock)) for steps in LANES]
     for lane in lanes:
