@@ -48,8 +48,8 @@ pembina_tde_150_split,cell_area_um2,980406
 pembina_tde_150_split,core_area_um2,3.22057e+06
 pembina_tde_150_split,die_area_um2,3.30119e+06
 pembina_tde_150_split,die_aspect,1.6
-pembina_tde_150_split,excepted_endpoints,1176
-pembina_tde_150_split,exceptions,20
+pembina_tde_150_split,excepted_endpoints,1756
+pembina_tde_150_split,exceptions,21
 pembina_tde_150_split,hold_slack_ns,0.075939
 pembina_tde_150_split,max_delays_ns,6.667
 pembina_tde_150_split,period_ns,6.667
@@ -57,5 +57,5 @@ pembina_tde_150_split,power_mw,19.6675
 pembina_tde_150_split,setup_slack_ns,0.148269
 pembina_tde_150_split,sweep_overhead_cycles,68
 pembina_tde_150_split,synth_cells,37705
-pembina_tde_150_split,timed_endpoints,44576
+pembina_tde_150_split,timed_endpoints,77597
 pembina_tde_150_split,wire_length_um,3.65653e+06
