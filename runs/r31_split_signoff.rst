@@ -4,7 +4,7 @@ Run r31: sign-off of the derivative in three modes
 The derivative's layout is release 1.6's, byte for byte: the tree stage's
 new checks (review rows R70 and R71) and the read gate's new assertion (row
 R72) leave its synthesized netlist and every stage database as they were.
-`signoff run signoff/pembina_tde_150_split.toml --record` on commit 309b85e,
+`signoff run signoff/pembina_tde_150_split.toml --record` on commit d50abbe,
 with the capture mode as a third mode, gave SIGNOFF PASS with the DRC
 deck's extra rules and renewed its row in `runs/signoff.csv`::
 
@@ -17,7 +17,9 @@ deck's extra rules and renewed its row in `runs/signoff.csv`::
    N/A   record       20 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS pembina_tde_150_split: 31 passed; not applicable: frozen, levels, record
 
-Its figures are run r28's but for the timing counts, which now take in the
+The commits after d50abbe that the run's inputs saw change comments of the
+capture constraints and the configurations only. Its figures are run r28's
+but for the timing counts, which now take in the
 capture mode: 77,597 timed endpoints (44,576), 21 exceptions (20) and 1,756
 excepted endpoints (1,176). Setup stays +0.148 ns in the functional mode and
 hold +0.076 ns, power 19.67 mW and the standard-cell area 980,406 um2.

@@ -94,4 +94,4 @@ r30-capture-first-split,c413d38,signoff --only timing (capture),1,46402,10052,-5
 r30-capture-record-120,d50abbe,signoff --only timing --record,1,43817,10016,0.829,0.000,0.080,,,957956,"release 1.4 layout, three modes: capture setup +1.427 ns, hold +0.080 ns, removal +2.996 ns; figures recorded"
 r30-capture-record-150,d50abbe,signoff --only timing --record,1,44484,10016,0.082,0.000,0.075,,,962686,"release 1.4 layout, three modes: capture setup +0.893 ns, hold +0.075 ns, removal +3.061 ns; figures recorded"
 r30-capture-split,d50abbe,signoff --only timing,1,46402,10052,0.148,0.000,0.076,,,980406,"release 1.6 layout, three modes: capture setup +1.017 ns, hold +0.076 ns, removal +2.993 ns"
-r31-record-split,309b85e,signoff --record,1,46402,10052,0.148,0.000,0.076,,0,980406,"release 1.6 layout in three modes: whole sign-off with the record, DRC extra rules: SIGNOFF PASS (31 passed); capture setup +1.017 ns, hold +0.076 ns"
+r31-record-split,d50abbe,signoff --record,1,46402,10052,0.148,0.000,0.076,,0,980406,"release 1.6 layout in three modes: whole sign-off with the record, DRC extra rules: SIGNOFF PASS (31 passed); capture setup +1.017 ns, hold +0.076 ns"
