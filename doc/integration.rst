@@ -684,6 +684,16 @@ Flops whose next state depends on an SRAM's read data capture whatever the
 macro's output holds, so mask them in the patterns or write and read the
 SRAMs first.
 
+The kit's scan flops have a clear and no set, so a register that resets to 1
+is stored inverted, with an inverter on each side of its flop: 47 flops in
+each release 1.4 grade and 48 in the derivative, among them the clock control
+enables. Patterns made from the netlist take this into account by
+themselves. A pattern written from the RTL must load and expect the
+complement of these bits. The chain order of the netlist is what counts:
+since release 1.3, `u_registers.xack` in chain 2 and `u_ring_node.ack_last`
+in chain 7 stand where the chain record of the stitch step still names the
+toggles that they replaced.
+
 The tester's timing at the pins is the same in shift and capture:
 
 .. list-table::
@@ -867,7 +877,8 @@ The copies are written by `make eco-sources` from the two patches,
 apply in that order, and each begins with a line that names them. The files
 of `rtl/` alone are the function of release 1.2. The functional and scan
 shift constraints of release 1.4 are `eco/metal_fix/constraints/func.sdc`
-and `eco/metal_fix/constraints/shift.sdc`.
+and `eco/metal_fix/constraints/shift.sdc`, and the scan capture constraints
+of release 1.7, which every block shares, `flow/constraints/capture.sdc`.
 
 Power
 -----
@@ -956,6 +967,18 @@ load 1.8291 mW).
    * - Flops behind clock gates (limit 85%)
      - 99.08% (9,950 of 10,042, the 26 spare flops ungated)
      - r18
+   * - Worst setup and hold slack in the capture mode, slow and fast
+       corners
+     - +1.427 and +0.080 ns, with recovery +26.945 ns and removal
+       +2.996 ns
+     - r30
+   * - Port register skew in the capture mode (limit 1.2 ns)
+     - 0.436 ns
+     - r30
+
+The 150 MHz grade's capture figures are setup +0.893 ns, hold +0.075 ns,
+recovery +26.126 ns and removal +3.061 ns, with 0.722 ns of port register
+skew (run r30).
 
 150 MHz grade
 -------------
@@ -1362,7 +1385,8 @@ top module `pembina_tde`::
 
 The constraints are those of release 1.4, unchanged:
 `eco/metal_fix/constraints/func.sdc`, `eco/metal_fix/constraints/shift.sdc`
-and `eco/metal_fix/constraints/crossings.sdc`.
+and `eco/metal_fix/constraints/crossings.sdc`, with the scan capture
+constraints of release 1.7, `flow/constraints/capture.sdc`.
 
 Spare cells of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
