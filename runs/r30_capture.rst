@@ -154,8 +154,52 @@ report follows that arc only because it enables it. Its worst paths end at
 Scan capture check
 ------------------
 
-The project's capture check (`make scan-capture`) is listed with its result
-in the README and in the review table.
+`make scan-capture` traced the chains of each final netlist, mapped every
+chain flop to its RTL register bit, loaded one random pattern (seed 1) and
+ran six captures from it against the RTL started from the same state, with
+the tester's timing at the pins. Seeds 2 and 3 passed on the derivative as
+well, and on all three blocks with the bench's first timing (`scan_en` at
+2 ns and the reset pulse from 3 to 6 ns, review row R83).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 120 MHz block
+     - 150 MHz grade
+     - Derivative
+   * - Chain flops, all mapped to the RTL
+     - 10,016
+     - 10,016
+     - 10,026
+   * - Flops compared in each capture, masked for SRAM outputs
+     - 9,568, 448
+     - 9,568, 448
+     - 9,578, 448
+   * - Mismatches in every capture
+     - 0
+     - 0
+     - 0
+   * - Flops that the `clk` capture changed, gates closed in it
+     - 1,841, 74 of 207
+     - 416, 80 of 207
+     - 697, 94 of 218
+   * - Bypass of `u_rst_sync` tied to the synchronizer
+     - 4,162 mismatches after a `rst_n` pulse
+     - 3,615
+     - 4,093
+   * - The largest closed gate tied open
+     - 641 mismatches, `u_candidates.u_unit_gate`
+     - 1,191, `u_candidates.u_unit_gate`
+     - 970, `u_sweep.u_gate_ring`
+
+The planted bypass fault breaks the load too, because the reset synchronizer's
+flops are in the chains and a bypass that takes them lets the shifted bits
+reset the core. The check found 47 flops (48 in the derivative) that store a
+register that resets to 1 inverted (review row R85), 16 register bits that
+synthesis removed because nothing reads them, and the chain record's two old
+names (row R86).
 
 Not checked
 -----------
