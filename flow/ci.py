@@ -84,6 +84,10 @@ LANES = [
 ]
 LOG_DIR = "build/ci"
 
+# Variables that the Makefile sets from the grade only where the environment has none
+# make ci exports them for its own grade, and steps of two grades then shared one folder of own checks.
+GRADE_DEFAULTS = ["OWN_CHECKS_DIR"]
+
 
 def run_lane(steps, results, rows, lock):
     for title, target, needs, grade in steps:
@@ -103,8 +107,10 @@ def run_lane(steps, results, rows, lock):
         with lock:
             print(f"=== {title} ({' '.join(command)}), log in {log}", flush=True)
         begin = time.time()
+        environment = {key: value for key, value in os.environ.items() if key not in GRADE_DEFAULTS}
         with open(log, "w") as handle:
-            code = subprocess.call(command, stdin=subprocess.DEVNULL, stdout=handle, stderr=subprocess.STDOUT)
+            code = subprocess.call(command, stdin=subprocess.DEVNULL, stdout=handle, stderr=subprocess.STDOUT,
+                                   env=environment)
         minutes = (time.time() - begin) / 60
         with lock:
             results[(target, grade)] = "pass" if code == 0 else "fail"
