@@ -95,3 +95,10 @@ r30-capture-record-120,d50abbe,signoff --only timing --record,1,43817,10016,0.82
 r30-capture-record-150,d50abbe,signoff --only timing --record,1,44484,10016,0.082,0.000,0.075,,,962686,"release 1.4 layout, three modes: capture setup +0.893 ns, hold +0.075 ns, removal +3.061 ns; figures recorded"
 r30-capture-split,d50abbe,signoff --only timing,1,46402,10052,0.148,0.000,0.076,,,980406,"release 1.6 layout, three modes: capture setup +1.017 ns, hold +0.076 ns, removal +2.993 ns"
 r31-record-split,d50abbe,signoff --record,1,46402,10052,0.148,0.000,0.076,,0,980406,"release 1.6 layout in three modes: whole sign-off with the record, DRC extra rules: SIGNOFF PASS (31 passed); capture setup +1.017 ns, hold +0.076 ns"
+r32-release-bars-120,1e30a59,signoff --release,1,43817,10016,0.829,0.000,0.080,0,0,957956,"release 1.7, 120 MHz block, three modes: signoff run --release from a clean clone: SIGNOFF PASS (33 passed) with nothing open; layout and views with run r21's checksums"
+r32-release-bars-150,8d91ddc,signoff --release,1,44484,10016,0.082,0.000,0.075,0,0,962686,"release 1.7, 150 MHz grade, three modes: signoff run --release from a clean clone: SIGNOFF PASS (33 passed) with nothing open; layout and views with run r21's checksums"
+r32-release-bars-split,8d91ddc,signoff --release,1,46402,10052,0.148,0.000,0.076,0,0,980406,"release 1.7 derivative, three modes: signoff run --release from a clean clone: SIGNOFF PASS (32 passed) with nothing open; layout and views with run r29's checksums"
+r32-own-checks,8d91ddc,own checks,1,,,,,,,,,"release 1.7: make own-checks passed for all three configurations from the same clean clone, the scan capture check among them"
+r32-ci-empty,309b85e,make ci,,,,,,,,,,"from an empty build folder in a clean clone beside two whole sign-offs: 61 passed in 25.3 min"
+r32-ci-built-race,8d91ddc,make ci,,,,,,,,,,"built tree, nothing else running: 60 of 61 in 17.6 min; the layer comparison's self-test raced on a shared folder of own checks (R87)"
+r32-ci-built,230dacb,make ci,,,,,,,,,,"built tree, nothing else running: 61 passed in 17.4 min"

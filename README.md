@@ -53,6 +53,36 @@ counts as signed off.
 
 ## Releases
 
+Release 1.7 is commit 8d91ddc. It times the scan capture mode on all three
+blocks and hands off its constraints, and it closes four review rows of the
+derivative's own checks, with every layout, pin and view of release 1.6 as
+it was. `flow/constraints/capture.sdc` holds `scan_mode` high and leaves
+`scan_en` and both resets to the tester, timed against both clocks, so that
+`scan_en` is timed at every scan mux and gate test enable and each reset for
+recovery and removal through the bypass (specification, section Scan
+capture). Its first version, with the tester switching at the clock edge,
+missed hold from `scan_en` at up to 752 core scan muxes, because the ring
+clock reaches its registers about 1.4 ns before the core clock reaches the
+core's (run r30). The test interface now keeps every input 5 ns from the
+edge at the clock pins, and no layout changed. `make scan-capture` loads
+each final netlist's chains, captures once on each clock with the resets
+inactive and after a reset pulse, and holds every flop to the RTL from the
+same state; it passes on all three and fails on two planted faults. For the
+derivative, the memory model of the wrapper proof is proved to contain the
+kit's models of both macro sizes (row R61), the tree stage bounds the root
+sizing over the whole tree (R70) and judges every SRAM read by its final
+slack (R71), and the read gate's assertion can now fail (R72), each with a
+planted fault and with the synthesized netlist and layout unchanged byte for
+byte. From one clean checkout, cloned at 1e30a59 and brought forward to
+8d91ddc over commits that the release 1.4 grades' sign-off does not read,
+`signoff run signoff/CONFIG.toml --release` gave SIGNOFF PASS with nothing open for all three configurations,
+`make own-checks` passed for each, the scan capture check among them, and
+every layout and view of release 1.6 was rebuilt with the checksums of runs
+r21 and r29 (run r32). The derivative's whole sign-off with `--record` gave
+SIGNOFF PASS with the DRC deck's extra rules (run r31), and the release 1.4
+grades' timing was recorded with `--only timing` (run r30). The commits
+after 8d91ddc change documents and run records only.
+
 Release 1.6 is commit c600cfe. It lowers the split-bank derivative's idle
 and partial-load power, which release 1.5 left at 1.546 mW and 2.472 mW
 against 1.552 mW and 2.409 mW (review row R64), and keeps every other
@@ -151,6 +181,28 @@ Release 1.2 is commit 3abef0f (runs r15 to r17), release 1.1 is commit
 5bb9c73 (runs r12 to r14), and release 1.0 is commit a2c8e52 (run r09).
 Nothing in these commits or in 538af82 has changed, so each builds from its
 own checkout as it did then, with its own sign-off configuration.
+
+## Release 1.7 targets
+
+The capture mode's figures come from the whole sign-off of the derivative
+(run r31) and from `signoff run --only timing --record` on the two release
+1.4 grades (run r30); the paths that only the capture mode times from `make
+capture-paths` on the same layouts. Setup and hold of the other two modes,
+and every figure of the tables below, are as released.
+
+| Target | 120 MHz block | 150 MHz grade | Derivative | Check |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS, 33 passed (release bars, r32) | SIGNOFF PASS, 33 passed (release bars, r32) | SIGNOFF PASS, 31 passed (r31), 32 at the release bars (r32) | sign-off |
+| Capture setup, slow / fast | +1.427 / +5.855 ns | +0.893 / +4.586 ns | +1.017 / +4.607 ns | sign-off slack |
+| Capture hold, slow / fast (at least +0.05 ns) | +0.234 / +0.080 ns | +0.224 / +0.075 ns | +0.161 / +0.076 ns | sign-off slack |
+| Capture recovery and removal through the bypass | +26.945 and +2.996 ns | +26.126 and +3.061 ns | +26.171 and +2.993 ns | sign-off slack |
+| `scan_en` at the scan muxes and gate test enables, hold | +3.111 ns | +3.465 ns | +3.871 ns | `make capture-paths` |
+| A reset pulse through the clear arcs, setup | +19.727 ns | +19.703 ns | +18.986 ns | `make capture-paths` |
+| Capture electrical, clocks, sdc, constrained, exceptions, crossings | pass | pass | pass | sign-off |
+| Scan capture of the final netlist | 9,568 flops equal to the RTL in 6 captures, 448 masked | the same | 9,578 equal, 448 masked | `make scan-capture` |
+| Planted capture faults (reset bypass, open gate) | both fail the check | both fail | both fail | `make scan-capture-fail` |
+| Capture constraints in the views | `views/pembina_tde_capture.sdc` | `views/150/` | `views/150_split/` | sign-off rebuilt |
+| Layout and views against the release | run r21's checksums | run r21's checksums | run r29's checksums | run r32 |
 
 ## Release 1.6 targets
 
@@ -265,6 +317,16 @@ flops come from the project's own checks on the same layouts.
 
 ## What is closed and what is open
 
+Release 1.7: all three blocks are signed off in three modes, with the
+capture mode timed at both corners (SIGNOFF PASS at the release bars for all three in run r32, and for the derivative with the DRC deck's extra rules in run r31). Review rows R61 and R70 to
+R72 are closed with tests that fail on planted faults, and `signoff/pending`
+is empty. The review of the capture mode found R79 to R84, each settled in
+the specification, the constraints, the report or the check; the capture
+check found R85 (47 or 48 flops store a register that resets to 1 inverted,
+which a pattern written from the RTL must allow for) and R86 (the chain
+record's two old names). What release 1.7 leaves weak is listed below with
+the older items.
+
 Release 1.6: the derivative meets every target at run r28 (SIGNOFF PASS,
 31 passed), and its own checks pass, the power ratio check among them, so
 review row R64 is closed and `signoff/pending` is empty. Review row R55 is
@@ -281,14 +343,13 @@ not checked, checked only in part, or weak, for the derivative:
   byte in every other statement only (row R69). On `clk` the timing models
   give 124.3 fF against 94.3 fF at the slow corner, and the clock tree paths
   changed; the integration notes give both.
-- The root sizing bounds each buffer's own arrival shift, not the branch's
-  after its neighbours are sized (0.039 ns at most), and the read check runs
-  before it (row R70). The read check passes a read that the late-capture
-  step handled whatever its slack after the step (row R71); the one such
-  read, the catalog's, keeps +0.267 ns at sign-off.
-- The accumulator's read gate assertion that the gate is open for every load
-  cannot fail, because the load condition contains the enable (row R72).
-  Its hold assertion and the gate proof still cover it.
+- The group gates' hold assertions can fail only where their open checks
+  fail too, the read stage's cannot fail at all, and the open checks name
+  the enable registers rather than the gates' pins (row R76). The gate
+  proof and the testbench's outputs cover the enables.
+- The tree stage's bound on the root sizing counts ports as unshifted and
+  leaves out the change of the common-path credit, and its hold goal of
+  0.05 ns is a constant of the script (row R70).
 - `product_enable_q` sits on the clock root and spends 5.2 uW in every
   cycle (row R73).
 - The tree built per gated domain, one of the three attempts, was not taken:
@@ -296,10 +357,10 @@ not checked, checked only in part, or weak, for the derivative:
   its global routes (row R66). The floorplan was not changed.
 - The kit still gives the 256 x 64 and 64 x 64 macros no minimum cycle time,
   only a minimum pulse width, and no metastability or aging data (R31).
-- The wrapper proof's memory model is written from the kit's behavioral
-  model and not proved equal to it, and the proof is two-valued (row R61).
-  Its planted faults fail on real traces, and the recipe fails on any other
-  outcome.
+- The memory model of the wrapper proof is proved to contain the kit's
+  models, not to equal them, and both proofs are two-valued, so an unknown
+  control pin is not covered (row R61). Their planted faults fail on real
+  traces, and each recipe fails on any other outcome.
 - The comparison with release 1.4's RTL holds the wrappers as black boxes,
   and compares release 1.5's derivative RTL, which the gate proof then
   joins to release 1.6's. Joining it with the wrapper proof rests on the
@@ -381,7 +442,13 @@ What is not checked, or checked only in part:
   testbench catches.
 - The power figures come from simulation without cell delays, so glitch
   power is not counted.
-- The scan capture mode has no constraints of its own and was not timed.
+- Since release 1.7 sign-off times the scan capture mode at both corners on
+  every block (run r30), and `make scan-capture` simulates one capture of
+  each clock from a random load of each final netlist, with and without a
+  reset pulse. The simulation has no delays, takes one load a run and masks
+  the 448 flops fed by SRAM outputs. A capture of both clocks at one edge is
+  not timed, and the paths that a reset pulse starts through the flops'
+  clear arcs are timed by `make capture-paths` alone (rows R79, R80).
 
 ## Hand-off
 
@@ -411,8 +478,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs, in six lanes side by side, the reference model checks, the check
-of the patched copies against both patches, the reset race bench on release
+It runs, in seven lanes side by side, the reference model checks, the scan
+capture check's own failing case, the check of the patched copies against
+both patches, the reset race bench on release
 1.4 and its failing runs on releases 1.2 and 1.3, the proofs of the sweep slot
 mutant and the ring crossing with their failing runs, and for each grade
 `signoff run --only lock,design,bench,mutants,coverage`, synthesis and the
@@ -420,30 +488,34 @@ flow through placement with its constraint checks, the equivalence proof of
 the placed netlist against release 1.2's RTL, the floorplan and scan check,
 the flow through routing and release 1.3's change with its equivalence proof,
 the metal fix with its layer and mask comparisons and its equivalence proof
-against the release 1.4 RTL, and `signoff run --early` on the fixed layout,
-and for the 120 MHz grade the comparisons of release 1.3 with release 1.2 and
+against the release 1.4 RTL, the capture constraints on the fixed layout,
+and `signoff run --early` on it, which holds all three modes to the limits,
+for the 150 MHz grade the scan capture check of its final netlist and its
+two planted faults, in a lane of their own, and for the 120 MHz grade the comparisons of release 1.3 with release 1.2 and
 of release 1.4 with release 1.3. For the derivative it runs the same
 `signoff run --only` groups, synthesis and the flow through placement with
 its constraint checks, the equivalence proof of the placed netlist against
-its RTL, its floorplan and scan check, `signoff run --early` on the placed
-DEF, its clock tree stage on the placed layout with the read margin raised
-(it must stop), the comparison of its release 1.5 RTL with release 1.4's,
-the wrapper proof and its failing runs, the register-group gate proof and
-its failing runs, the testbench's gate checks and slice capture checks on
+its RTL, its floorplan and scan check with the capture constraints,
+`signoff run --early` on the placed DEF, its clock tree stage on the placed
+layout three times, with the read margin raised, with the margin between the
+catalog's final read and the step's own and with a root buffer sized
+further down (each must stop), the comparison of its release 1.5 RTL with
+release 1.4's, the wrapper proof and the memory model proof with their
+failing runs, the register-group gate proof and its failing runs, the
+testbench's gate checks, read gate check and slice capture checks on
 planted faults, its reset race bench, the output comparison of both RTLs,
 and the self-tests of the clock power breakdown, of the power ratio check
 with its stage views, and of the abstract check. The power ratio check,
 the clock power breakdown and the other own checks of a routed layout run in
 `make signoff`, and the stage power views (`make power-view`,
 `power-stage`, `clock-power`) by hand.
-At c600cfe, with nothing else running, a run on a built tree passed its 51
-steps in 18.4 minutes, and a run from an empty build folder in a clean
-checkout passed them in 21.9 minutes (run r29). At 3800eb2 a run from an
-empty build folder beside the whole sign-off of run r28 took 26.8 minutes
-and passed 50 of its 51 steps. The ring crossing's failing runs failed once, because the prover
-stopped the planted ignored-acknowledge fault on another of the two
-properties that it breaks (review row R75); the recipe now takes either, and
-the step passed when run again.
+At 230dacb, with nothing else running, a run on a built tree passed its 61
+steps in 17.4 minutes, and at 309b85e a run from an empty build folder in a
+clean checkout, beside two whole sign-offs, passed them in 25.3 minutes
+(run r32). The lane of the 150 MHz grade's capture check waits for that
+grade's final netlist, so from an empty folder it ends last. A run on a
+built tree at 8d91ddc failed 1 of 61 steps, because two grades' steps shared
+one folder of own checks (review row R87), which 230dacb fixes.
 
 Every target takes `GRADE=120` (the default), `GRADE=150` or
 `GRADE=150split` (the derivative). `make signoff` builds the grade to GDS,
@@ -459,7 +531,13 @@ derivative's), `make handoff`, `make own-checks`, `make proof-split-wrapper`,
 GRADE=150split` (the derivative's global routes), `make clock-power`,
 `make power-view` and `make power-stage` (with `POWER_VIEW_STAGE=4_cts` or
 `5_1_grt`),
-`make eco-sources` (after an edit of a patch).
+`make eco-sources` (after an edit of a patch), and since release 1.7 `make
+capture-paths` (the capture mode's worst paths by kind), `make
+capture-checks` (the capture constraints on a final layout), `make
+scan-capture` and `scan-capture-fail`, `make proof-split-model` and
+`-fail`, `make bench-split-read-gate-fail`, `make cts-read-final-fail` and
+`make cts-root-shift-fail`. `make own-checks` and `make signoff` include
+the scan capture check.
 
 `build/` holds every result, with a folder for each grade. Make it a link to
 a folder outside the checkout before you build.
