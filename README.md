@@ -318,9 +318,11 @@ flops come from the project's own checks on the same layouts.
 ## What is closed and what is open
 
 Release 1.7: all three blocks are signed off in three modes, with the
-capture mode timed at both corners (SIGNOFF PASS at the release bars for all three in run r32, and for the derivative with the DRC deck's extra rules in run r31). Review rows R61 and R70 to
-R72 are closed with tests that fail on planted faults, and `signoff/pending`
-is empty. The review of the capture mode found R79 to R84, each settled in
+capture mode timed at both corners: SIGNOFF PASS at the release bars for
+all three in run r32, and for the derivative with the DRC deck's extra rules
+in run r31. Review rows R61 and R70 to R72 are closed with tests that fail
+on planted faults, and `signoff/pending` is empty. CI found R87, a folder
+that two grades' steps shared, which is fixed. The review of the capture mode found R79 to R84, each settled in
 the specification, the constraints, the report or the check; the capture
 check found R85 (47 or 48 flops store a register that resets to 1 inverted,
 which a pattern written from the RTL must allow for) and R86 (the chain
