@@ -76,7 +76,8 @@ Both resets together
   Both domains restart as above.
 
 In `scan_mode` the reset synchronizers are bypassed, so both resets act
-directly from their pins.
+directly from their pins, and `evt_ready` rises at the 513th rising edge of
+`clk` at which `rst_n` is high.
 
 Events
 ------
@@ -91,8 +92,8 @@ marker closes the current sub-interval at its place in the event order.
 
 The block accepts one event every two cycles in a sustained stream. A marker
 that arrives while the previous interval's sweep, candidate pass, match or bank
-clear is still running waits inside the block, and `evt_ready` falls once the
-input pipeline behind it is full.
+clear is still running waits in the input register, and `evt_ready` is 0
+until it moves on.
 
 When `evt_ready` is high
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,8 +240,9 @@ A flagged cell with `W(r, c) >= 1` is a local maximum when its window count is
 greater than that of each neighbour that comes before it in raster order (a
 smaller row, or the same row and a smaller column) and at least that of each
 neighbour that comes after it. Only the up to eight neighbours inside the map
-are compared. Two neighbouring cells can never both be maxima, and a plateau
-gives one maximum at its first cell in raster order.
+are compared. Two neighbouring cells can never both be maxima. Each cell of a
+plateau that has no earlier neighbour on it can be a maximum, so a rectangular
+plateau gives at most one, at its first cell in raster order.
 
 The block keeps the 32 maxima with the largest S. The list is ordered by S,
 largest first, and maxima with equal S stay in raster order. When the list is
@@ -307,7 +309,7 @@ Bits    Field        Meaning
 43:34   `cy`         Centroid y in 1/16 cell
 33:14   `flux`       F, 20 bits
 13:10   --           0
-9:0     `interval`   Low bits of `INTERVALS` at the marker that started the sweep
+9:0     `interval`   Low bits of `INTERVALS` after it counted the marker that started the sweep (1 for the first interval after `rst_n`)
 ======= ============ =========================================================
 
 Register ring
@@ -333,10 +335,10 @@ Byte   Content
 ====== =====================================================================
 
 A node forwards a spent packet unchanged. It forwards a packet with a nonzero
-hop count with the count less one. It takes a packet whose hop count is 0: it
-sets the spent bit, performs the access and sets done in the status byte, or
-sets refused and performs nothing when the core is in reset or init. For a
-read the node replaces the data bytes with the value read. Writes to read-only
+hop count with the count less one. It takes a packet whose hop count is 0 and
+sets its spent bit. It then performs the access and sets done, or, when the
+core is in reset or init, sets refused, performs nothing and leaves the data
+bytes unchanged. For a read the node replaces the data bytes with the value read. Writes to read-only
 or unmapped addresses are done and change nothing, and reads of unmapped
 addresses return 0. A packet cut short by `ring_in_valid` falling early
 performs no write. Its bytes are forwarded, and those that had left the node
@@ -355,14 +357,14 @@ on a write. Catalog entry i is at address `0x0100 + i`.
 Address  Name            Type Reset                  Function
 ======== =============== ==== ====================== =========================================================
 0x0000   `ID`            RO   0x5444_4531            Block identifier
-0x0001   `COMMIT`        W    --                     Any write marks the shadow set for copy at the next marker
-0x0002   `STATUS`        RO   0                      0 commit pending, 1 init, 2 marker would wait, 15:8 `TERMS_APPLIED`
-0x0003   `INTERVALS`     RO   0                      16-bit count of markers taken
+0x0001   `COMMIT`        W    --                     Any write marks the shadow set for copy at the next marker, reads 0
+0x0002   `STATUS`        RO   0                      0 commit pending, 1 init, 2 back end busy as in rule 3 of When evt_ready is high, without the init clear (a marker would wait), 15:8 `TERMS_APPLIED`
+0x0003   `INTERVALS`     RO   0                      16-bit count of markers that have moved on from the input register
 0x0004   `EVENTS_IN`     RO   0                      32-bit count of events taken (markers not counted)
 0x0005   `EVENTS_KEPT`   RO   0                      32-bit count of events added to an image
-0x0006   `MAXIMA`        RO   0                      7:0 maxima kept, 23:8 maxima found beyond those, last pass
+0x0006   `MAXIMA`        RO   0                      7:0 maxima kept, 23:8 maxima found beyond those, of the last finished candidate pass
 0x0007   `ALERTS`        RO   0                      16-bit count of alerts sent
-0x0008   `SWEEP_CYCLES`  RO   0                      16-bit length of the last sweep in `clk` cycles
+0x0008   `SWEEP_CYCLES`  RO   0                      16-bit length of the last finished sweep in `clk` cycles
 0x0009   `CONFIG`        RO   LANES                  3:0 number of significance lanes
 0x0010   `A_XX`          RW   0x0800                 Shadow coefficient, signed 16 bits
 0x0011   `A_XY`          RW   0                      Shadow coefficient

@@ -294,10 +294,11 @@ Matcher
 ~~~~~~~
 
 The matcher compares each kept maximum, in list order, with catalog entries 0
-to 255 at one entry per cycle and stops at the first match. A list of 32
-maxima with no match takes 32 x 256 = 8,192 cycles, plus the cycles in which
-`alert_ready` holds an alert back. The distance and radius squares have
-operand-isolated inputs. The bank clear runs during the match.
+to 255 at one entry per cycle and stops at the first match. Each maximum also
+takes seven cycles to load, drain the compare pipeline and offer its alert. A
+list of 32 maxima with no match takes 263 cycles per maximum, 32 x 263 =
+8,416 cycles, plus the cycles in which `alert_ready` holds an alert back. The
+distance and radius squares have operand-isolated inputs. The bank clear runs during the match.
 
 The catalog has one port, which the matcher shares with the ring. A ring
 access takes the port for one cycle, ahead of the matcher, and the matcher then
@@ -307,8 +308,8 @@ within the init clear.
 
 The back end is busy from the start of the sweep until the last alert of the
 list has left. At their longest, the sweep, the centroid pass and the match
-take about 11,000 cycles (92 us), so intervals shorter than that hold the
-next marker.
+take about 13,100 cycles at one lane (109 us at 120 MHz, 87 us at 150 MHz)
+and 11,040 at two, so intervals shorter than that hold the next marker.
 
 Register ring node and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
