@@ -540,15 +540,27 @@ METAL_FIX_CONSTRAINTS := $(METAL_FIX_SDC_FILE) $(METAL_FIX_DIR)/constraints/cros
 METAL_FIX_RESULTS_DIR := $(RESULTS_DIR)/metal_fix
 export METAL_FIX_SDC_FILE METAL_FIX_SDC_SHIFT_FILE METAL_FIX_RESULTS_DIR
 
+# Ring release fix
+# A third patch applies after both to the ring node as release 1.4 has it, and make eco-sources writes
+# the node into eco/ring_release. Each block's design file there is its release 1.4 or release 1.6
+# design file with that node. The constraints are release 1.4's.
+RING_RELEASE_DIR := eco/ring_release
+RING_RELEASE_PATCH := $(RING_RELEASE_DIR)/ring_release.patch
+RING_RELEASE_DESIGN_FILE := $(RING_RELEASE_DIR)/$(if $(filter 150split,$(GRADE)),design_150_split.json,$(notdir $(DESIGN_FILE)))
+RING_RELEASE_VERILOG_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RING_RELEASE_DESIGN_FILE)"))["files"]))' 2>/dev/null)
+RING_RELEASE_RESULTS_DIR := $(RESULTS_DIR)/ring_release
+
 .PHONY: eco-sources eco-sources-check eco-synth eco-lint
 
 eco-sources:
 	python3 eco/apply_patch.py $(ECO_PATCH)
 	python3 eco/apply_patch.py --out $(METAL_FIX_DIR) $(ECO_PATCH) $(METAL_FIX_PATCH)
+	python3 eco/apply_patch.py --out $(RING_RELEASE_DIR) $(ECO_PATCH) $(METAL_FIX_PATCH) $(RING_RELEASE_PATCH)
 
 eco-sources-check:
 	python3 eco/apply_patch.py --check $(ECO_PATCH)
 	python3 eco/apply_patch.py --check --out $(METAL_FIX_DIR) $(ECO_PATCH) $(METAL_FIX_PATCH)
+	python3 eco/apply_patch.py --check --out $(RING_RELEASE_DIR) $(ECO_PATCH) $(METAL_FIX_PATCH) $(RING_RELEASE_PATCH)
 
 eco-lint:
 	$(MAKE) --no-print-directory lint RTL_FILES="$(ECO_VERILOG_FILES)"
@@ -573,6 +585,18 @@ $(METAL_FIX_RESULTS_DIR)/1_synth.v: FORCE
 	  VERILOG_FILES="$(METAL_FIX_VERILOG_FILES)" SDC_FILE=$(METAL_FIX_SDC_FILE) $(STAMP) $(STAMP_DIR)/metal_fix_synth.json \
 	  --name metal-fix-synth --log $(LOG_DIR)/metal_fix_synth.log --inputs $(METAL_FIX_VERILOG_FILES) tools/synth.tcl \
 	  $(METAL_FIX_CONSTRAINTS) --env $(SYNTH_ENV) --outputs $@ $(METAL_FIX_RESULTS_DIR)/1_synth_stages -- $(SYNTH_COMMAND)
+
+# Synthesis of the fixed RTL
+# The fix is made by hand on the layout, and this netlist is what sign-off compares it with.
+.PHONY: ring-release-synth
+
+ring-release-synth: $(RING_RELEASE_RESULTS_DIR)/1_synth.v
+
+$(RING_RELEASE_RESULTS_DIR)/1_synth.v: FORCE
+	@RESULTS_DIR=$(RING_RELEASE_RESULTS_DIR) REPORTS_DIR=$(RING_RELEASE_RESULTS_DIR)/reports \
+	  VERILOG_FILES="$(RING_RELEASE_VERILOG_FILES)" SDC_FILE=$(METAL_FIX_SDC_FILE) $(STAMP) $(STAMP_DIR)/ring_release_synth.json \
+	  --name ring-release-synth --log $(LOG_DIR)/ring_release_synth.log --inputs $(RING_RELEASE_VERILOG_FILES) tools/synth.tcl \
+	  $(METAL_FIX_CONSTRAINTS) --env $(SYNTH_ENV) --outputs $@ $(RING_RELEASE_RESULTS_DIR)/1_synth_stages -- $(SYNTH_COMMAND)
 
 # Functional change on the routed base
 # The change stage reads the base's final database and writes the changed, routed and filled one. Its
