@@ -798,91 +798,10 @@ compare-release-1-3: $(ECO_RESULTS_DIR)/1_synth.v $(METAL_FIX_RESULTS_DIR)/1_syn
 	@echo "compare: changed registers of release 1.4"
 	$(RELEASE_CHECK) check --list $(METAL_FIX_CHANGED_REGISTERS) --folder $(COMPARE_1_3_DIR)/release_1_4
 
-# Ring crossing proof
-# proof-ring-crossing proves on the release 1.4 RTL, with no bound on the length of the run, that the core
-# never performs an access twice or one that the ring node did not request, that every access that the
-# ring node sees completed and not refused was performed exactly once, that every whole packet for the
-# node that follows an earlier packet, whole or cut, by at least the minimum gap is served while the core
-# is out of reset and init, that every request is acknowledged and both levels are low again within
-# 8 ring_clk cycles, and that every transfer completes on its own acknowledge, which a tag that travels
-# beside the acknowledge shows. The core performs an access when the registers accept a request outside init, and the
-# ring node requests one when it decides to issue it. The harness holds both reset synchronizers, the
-# ring node and the registers with two lanes, wired as in the top in functional mode, and the gate cells
-# are read as clock enables. Each step of the proof is a moment at which either clock, both or neither
-# rise. A ring clock period is at least four core periods, with any phase, which covers both grades. Both
-# resets start low, fall at any time and rise after at least four ring clock edges. Init holds for at
-# least 32 core cycles after the core reset releases and is free after that, and the other inputs of the
-# registers are free. Each crossing wire reaches its first stage within the crossing bound of one core
-# period, and the first stage takes it at the edge after it arrives or one edge later. The bundles are
-# connected directly. The first two runs leave the ring input free; the service runs keep it to packets
-# of 12 bytes and packets cut short, with gaps of at least four cycles. The second run lags the wires
-# into the ring node by up to two core cycles instead, as release 1.3's second run did. The service of
-# packets is proved for the status byte and the data bytes in runs of their own, which take about five
-# minutes each, side by side.
-# proof-ring-crossing-fail runs the harness on older RTL and on planted faults, and passes only when each
-# fails on its own property: release 1.2 performing a completed access again after a ring reset (row R35,
-# a bounded search in which the ring reset falls only while the ring node holds a completed transfer),
-# release 1.3 leaving a read after a cut read unserved (row R44, in a search narrowed to reads whole or
-# cut after their address at exactly the minimum gap), missing the handshake bound, and leaving a
-# request that the core performed unanswered for 20 ring edges (row R46), and release 1.4
-# with an accept that ignores the acknowledge, a completion that ignores the request's age, a read
-# issued at its address, and an acknowledge two ring cycles late, beyond the crossing bound (row R47).
-# The accept that ignores the acknowledge lets the core take a request again, which fails
-# access_requested or, on a completed transfer, completed_once. The prover reports whichever it finds
-# first, and both were seen, so either passes. It prints the events of each trace and keeps the first
-# two as VCD files.
-RING_CROSSING_DIR := $(abspath build/ring_crossing)
-RING_CROSSING_SOURCES := $(RING_CROSSING_DIR)/sources
-RING_CROSSING_JOB := $(RING_CROSSING_DIR)/ring_crossing
-RING_CROSSING_PROOFS := prove prove_any_input served_status served_data handshake
-RING_CROSSING_FAULTS := release_1_2 served_release_1_3 handshake_release_1_3 hang_release_1_3 accept_ignores_ack \
-  complete_unaged read_at_address stale_ack_beyond_bound
-
-.PHONY: proof-ring-crossing proof-ring-crossing-fail ring-crossing-sources
-
-ring-crossing-sources: eco-sources-check
-	mkdir -p $(RING_CROSSING_SOURCES)
-	sed 's/request_sync && !xack;/request_sync;/' eco/rtl/tde_registers.sv \
-	  > $(RING_CROSSING_SOURCES)/tde_registers_accept_ignores_ack.sv
-	! cmp -s eco/rtl/tde_registers.sv $(RING_CROSSING_SOURCES)/tde_registers_accept_ignores_ack.sv
-	sed 's/assign ack_seen = request_active && ack_view && request_held;/assign ack_seen = request_active \&\& ack_view;/' \
-	  $(METAL_FIX_DIR)/rtl/tde_ring_node.sv > $(RING_CROSSING_SOURCES)/tde_ring_node_complete_unaged.sv
-	! cmp -s $(METAL_FIX_DIR)/rtl/tde_ring_node.sv $(RING_CROSSING_SOURCES)/tde_ring_node_complete_unaged.sv
-	sed 's/ && !in_write && ring_in_valid;/ \&\& !in_write;/' \
-	  $(METAL_FIX_DIR)/rtl/tde_ring_node.sv > $(RING_CROSSING_SOURCES)/tde_ring_node_read_at_address.sv
-	! cmp -s $(METAL_FIX_DIR)/rtl/tde_ring_node.sv $(RING_CROSSING_SOURCES)/tde_ring_node_read_at_address.sv
-
-proof-ring-crossing: eco-sources-check
-	cd formal/ring_crossing && sby -f -j 5 --prefix $(RING_CROSSING_JOB) ring_crossing.sby $(RING_CROSSING_PROOFS)
-	for task in $(RING_CROSSING_PROOFS); do grep -q '^PASS' $(RING_CROSSING_JOB)_$$task/status || exit 1; done
-	grep 'Property proved\|DONE (PASS' $(foreach task,$(RING_CROSSING_PROOFS),$(RING_CROSSING_JOB)_$(task)/logfile.txt)
-
-proof-ring-crossing-fail: ring-crossing-sources
-	cd formal/ring_crossing && sby -f -j 6 --prefix $(RING_CROSSING_JOB) ring_crossing.sby $(RING_CROSSING_FAULTS)
-	for task in $(RING_CROSSING_FAULTS); do grep -q '^FAIL' $(RING_CROSSING_JOB)_$$task/status || exit 1; done
-	grep 'failed assertion.*access_requested' $(RING_CROSSING_JOB)_release_1_2/logfile.txt
-	python3 formal/ring_crossing/trace_events.py --repeat-after-ring-reset $(RING_CROSSING_JOB)_release_1_2
-	cp $(RING_CROSSING_JOB)_release_1_2/engine_0/trace.vcd $(RING_CROSSING_DIR)/release_1_2_repeated_access.vcd
-	grep 'failed assertion.*served_' $(RING_CROSSING_JOB)_served_release_1_3/logfile.txt
-	python3 formal/ring_crossing/trace_events.py --refused-after-cut $(RING_CROSSING_JOB)_served_release_1_3
-	cp $(RING_CROSSING_JOB)_served_release_1_3/engine_0/trace.vcd $(RING_CROSSING_DIR)/release_1_3_read_after_cut_read.vcd
-	grep 'failed assertion.*handshake_bounded\|failed assertion.*settled_before_next' \
-	  $(RING_CROSSING_JOB)_handshake_release_1_3/logfile.txt
-	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_handshake_release_1_3
-	grep 'failed assertion.*handshake_bounded' $(RING_CROSSING_JOB)_hang_release_1_3/logfile.txt
-	python3 formal/ring_crossing/trace_events.py --unanswered $(RING_CROSSING_JOB)_hang_release_1_3
-	grep 'failed assertion.*access_requested\|failed assertion.*completed_once' \
-	  $(RING_CROSSING_JOB)_accept_ignores_ack/logfile.txt
-	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_accept_ignores_ack
-	grep 'failed assertion.*completed_own' $(RING_CROSSING_JOB)_complete_unaged/logfile.txt
-	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_complete_unaged
-	grep 'failed assertion.*served_' $(RING_CROSSING_JOB)_read_at_address/logfile.txt
-	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_read_at_address
-	grep 'failed assertion.*completed_own' $(RING_CROSSING_JOB)_stale_ack_beyond_bound/logfile.txt
-	python3 formal/ring_crossing/trace_events.py $(RING_CROSSING_JOB)_stale_ack_beyond_bound
 include split/benches.mk
 include split/read_gate.mk
 include split/cts_checks.mk
 include split/proofs.mk
 include formal/split_model/split_model.mk
 include flow/checks/scan_capture.mk
+include formal/ring_crossing/ring_crossing.mk

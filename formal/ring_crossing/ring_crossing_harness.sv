@@ -195,6 +195,8 @@ module ring_crossing_harness (
   logic [63:0] xreq_wdata;
   logic [63:0] xack_rdata;
   logic        xack_refused;
+  logic        ring_out_valid;
+  logic [7:0]  ring_out_data;
 
   crossing_lag u_request_lag (
     .global_clk (global_clk),
@@ -278,8 +280,8 @@ module ring_crossing_harness (
     .scan_en        (1'b0),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
-    .ring_out_valid (),
-    .ring_out_data  (),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
 `ifdef RELEASE_1_2
     .xreq_toggle    (request),
     .xack_toggle    (ack_late),
@@ -449,6 +451,50 @@ module ring_crossing_harness (
   end
 `endif
 
+`ifdef CHECK_RESET_TAIL
+  // Follow a run under way at the ring reset release
+  // A run whose first byte came while the node was held in reset, at edge 2 of the release or before,
+  // is lost. Each byte of it that the node takes from edge 3 on must leave ring_out unchanged after
+  // exactly 8 ring edges, and neither a request nor an access may come of it. A request raised at an
+  // edge that takes a lost byte, or at the edge after it, belongs to that run, since the next run
+  // can't reach its fourth byte by then.
+  logic            early_run = 1'b1;
+  logic            tail_byte;
+  logic [8:1]      tail_valid = '0;
+  logic [8:1][7:0] tail_data;
+  logic            tail_request = 1'b0;
+
+  assign tail_byte = ring_tick && ring_core_rst_n && ring_in_valid && early_run;
+
+  always_ff @(posedge global_clk) begin
+    if (ring_tick) begin
+      early_run <= ring_in_valid && (!ring_core_rst_n || early_run);
+    end
+    if (!ring_core_rst_n) begin
+      tail_valid <= '0;
+    end else if (ring_tick) begin
+      tail_valid <= {tail_valid[7:1], tail_byte};
+      tail_data  <= {tail_data[7:1], ring_in_data};
+    end
+    if (ring_request) begin
+      tail_request <= tail_byte || tail_valid[1];
+    end
+  end
+
+  // Check the lost run
+  always_comb begin
+    if (ring_core_rst_n && tail_valid[8]) begin
+      tail_forwarded: assert (ring_out_valid && ring_out_data == tail_data[8]);
+    end
+    if (ring_core_rst_n && tail_valid[2:1] != 2'b00) begin
+      tail_no_request: assert (!request);
+    end
+    if (core_performed) begin
+      tail_no_access: assert (!(request_open && tail_request));
+    end
+  end
+`endif
+
 `ifdef R44_CASE
   // Narrow the search to the case of row R44
   // The ring input carries two packets for this node, both reads: the first cut after its address,
@@ -509,7 +555,8 @@ module ring_crossing_harness (
   // Check the answer of every whole packet for this node
   // A packet whose header arrived at least 16 ring edges after the block left reset and init reaches
   // its data bytes and its status byte in the node's last stage at least 34 edges after it. A read's
-  // data bytes carry the answer only while the node holds the read as done.
+  // data bytes carry the answer only while the node holds the read as done. A packet under way at a
+  // ring reset release is lost, and it has left the node long before a packet is judged.
   logic answer_byte;
 
   assign answer_byte = ring_tick && normal_edges >= 6'd34 && u_ring_node.valid[7] && u_ring_node.out_take

@@ -29,6 +29,11 @@ PACKET_SIGNALS = {
     "refused": "u_ring_node.refused",
 }
 
+# Lost run signal, present where the harness checks a run under way at a ring reset release
+TAIL_SIGNALS = {
+    "tail_byte": "tail_byte",
+}
+
 
 def read_steps(path):
     """Return the values of the watched signals at every step of the trace."""
@@ -71,7 +76,7 @@ def events(steps, packets):
     found = []
     core_edges = 0
     ring_edges = 0
-    names = dict(SIGNALS, **PACKET_SIGNALS)
+    names = dict(SIGNALS, **PACKET_SIGNALS, **TAIL_SIGNALS)
     for number, values in enumerate(steps):
         def value(key):
             return values.get(names[key])
@@ -97,6 +102,8 @@ def events(steps, packets):
             if not value("ring_in_valid") and value("run_bytes"):
                 kind = "whole" if value("run_bytes") == 12 else "cut"
                 found.append((number, f"end_{kind}", where, f"the packet ends after {value('run_bytes')} bytes ({kind})"))
+        if "tail_byte" in packets and value("tail_byte"):
+            found.append((number, "tail", where, "ring node takes a byte of a run under way at the release"))
         if value("ring_tick") and {"decide", "issue"} <= packets:
             if value("decide") and not value("issue"):
                 found.append((number, "refused", where, "ring node decides on a packet and refuses it"))
@@ -152,6 +159,8 @@ def main():
                         help="fail unless the last request is performed and never seen completed")
     parser.add_argument("--refused-after-cut", action="store_true",
                         help="fail unless a packet after a cut packet is refused or not done")
+    parser.add_argument("--under-way-at-release", action="store_true",
+                        help="fail unless the node takes a byte of a run under way at a ring reset release")
     arguments = parser.parse_args()
 
     # Read the trace up to the failing step, since the step after it is unconstrained
@@ -163,11 +172,12 @@ def main():
     steps = read_steps(vcd)[:int(failure.group(2)) + 1]
     print(f"trace: {failure.group(1)} fails at step {failure.group(2)} of {vcd}")
     wanted = list(SIGNALS.values()) + (list(PACKET_SIGNALS.values()) if arguments.refused_after_cut else [])
+    wanted += list(TAIL_SIGNALS.values()) if arguments.under_way_at_release else []
     missing = [name for name in wanted if name not in steps[0]]
     if missing:
         print(f"trace: signals missing: {' '.join(missing)}")
         return 1
-    packets = {key for key, name in PACKET_SIGNALS.items() if name in steps[0]}
+    packets = {key for key, name in dict(PACKET_SIGNALS, **TAIL_SIGNALS).items() if name in steps[0]}
     found = events(steps, packets)
     for number, _, where, text in found:
         print(f"  step {number:4d} ({where})  {text}")
@@ -196,6 +206,13 @@ def main():
             return 1
         print(f"trace: the packet that starts at step {case[0]}, after a cut packet and the minimum gap, "
               f"is not served (step {case[1]})")
+    if arguments.under_way_at_release:
+        tail = [number for number, kind, _, _ in found if kind == "tail"]
+        if not tail:
+            print("trace: no byte of a run under way at a ring reset release")
+            return 1
+        print(f"trace: from step {tail[0]} the node takes bytes of a run under way at the release "
+              f"({len(tail)} before the failure)")
     return 0
 
 
