@@ -48,7 +48,7 @@ bench:
 	$(BENCH_COMMAND)
 
 # Reset races between the ring and the core (review rows R35 and R44)
-# Release 1.4 must pass at both grades' core periods. Release 1.2 must fail where the late ring reset
+# The released RTL must pass at both grades' core periods. Release 1.2 must fail where the late ring reset
 # view lets the core perform the last COMMIT a second time, and release 1.3 where it refuses the read
 # that follows a read cut after its address within the crossing bound. Both older releases perform a
 # read once its address is complete, which +read_on_address tells the bench.
@@ -57,7 +57,7 @@ RING_RESET_R35 := [ring reset after completion, late capture 2]
 RING_RESET_R44 := [cut read after its address, then read]
 
 bench-ring-reset:
-	$(RING_RESET_COMMAND) $(RING_RESET_BENCH) eco/metal_fix/design.json eco/metal_fix/design_150.json
+	$(RING_RESET_COMMAND) $(RING_RESET_BENCH) eco/ring_release/design.json eco/ring_release/design_150.json
 
 bench-ring-reset-fail:
 	$(RING_RESET_COMMAND) $(RING_RESET_BENCH) --plusarg +read_on_address \
@@ -805,3 +805,4 @@ include split/proofs.mk
 include formal/split_model/split_model.mk
 include flow/checks/scan_capture.mk
 include formal/ring_crossing/ring_crossing.mk
+include tb/ring_release.mk

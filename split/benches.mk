@@ -1,8 +1,9 @@
 # Benches of the split-bank derivative
 
-# The targets name their design files, so they give the same runs under every GRADE.
-SPLIT_DESIGN := split/design.json
-SPLIT_REFERENCE_DESIGN := eco/metal_fix/design_150.json
+# The targets name their design files, so they give the same runs under every GRADE. Both are the
+# released RTL, with the ring release fix.
+SPLIT_DESIGN := eco/ring_release/design_150_split.json
+SPLIT_REFERENCE_DESIGN := eco/ring_release/design_150.json
 SPLIT_BENCH_DIR := build/pembina_tde_150_split/benches
 
 .PHONY: bench-split bench-ring-reset-split compare-split-outputs split-fault-sources bench-split-capture-fault \
@@ -15,7 +16,7 @@ SPLIT_DESIGN_WITH = python3 -c 'import json, sys; design = json.load(open(sys.ar
   json.dump(design, open(sys.argv[4], "w"), indent=2)' $(1) $(2) $(3) $(4)
 
 # Locked testbench with the bank slice capture checks
-# Sign-off's bench must reach the design at its ports alone, so the checks stay out of split/design.json.
+# Sign-off's bench must reach the design at its ports alone, so the checks stay out of its design file.
 # The derivative's own benches run a copy of it with the checks among the bench files, which binds them
 # to the four slices in every run.
 SPLIT_CHECKS_DESIGN := $(SPLIT_BENCH_DIR)/design_checks.json
@@ -56,8 +57,8 @@ bench-ring-reset-split:
 	RING_RESET_BUILD=$(SPLIT_BENCH_DIR)/ring_reset $(RING_RESET_COMMAND) $(RING_RESET_BENCH) --with $(SLICE_CHECKS) \
 	  $(SPLIT_DESIGN)
 
-# Outputs and bank reads against release 1.4
-# Every run of the locked testbench is simulated on the release 1.4 RTL and on the derivative, with a
+# Outputs and bank reads against the 150 MHz grade
+# Every run of the locked testbench is simulated on the 150 MHz grade's RTL and on the derivative, with a
 # recorder bound to the block that samples every output port at each rising edge of both clocks. At each
 # clk edge it also records the read data of each bank wrapper that was read at the edge before, which is
 # the word that the bank's slice captures. The comparison takes the port list from the block's declaration
