@@ -10,14 +10,15 @@ STAMP_DIR := $(RESULTS_DIR)/stamps
 SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
 
 # Final layout
-# Release 1.4 hands off the layout of the metal fix, which starts from release 1.3's 9_final, the layout
-# of the change stage, which in turn starts from the base's 7_final. The derivative hands off the base's
-# 7_final (flow/config.mk).
+# Every block hands off the layout of the ring release fix, 13_final. The fix starts from the grades'
+# 11_final, the layout of release 1.4's metal fix, which starts from release 1.3's 9_final, the layout
+# of the change stage, which in turn starts from the base's 7_final. The derivative's fix starts from
+# its base's 7_final (flow/config.mk).
 FINAL := $(RESULTS_DIR)/$(FINAL_STAGE)
 export FINAL_STAGE
 
-# Netlist that sign-off compares the final layout with: the release 1.4 RTL's
-SIGNOFF_NETLIST := $(if $(filter 150split,$(GRADE)),$(RESULTS_DIR)/1_synth.v,$(RESULTS_DIR)/metal_fix/1_synth.v)
+# Netlist that sign-off compares the final layout with: the fixed RTL's
+SIGNOFF_NETLIST := $(RESULTS_DIR)/ring_release/1_synth.v
 
 # RTL as the design description lists it
 VERILOG_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null)
@@ -205,7 +206,7 @@ $(HANDOFF_DIR)/%.csv: $(VIEWS_DIR)/%.csv FORCE
 # The view checks read the hand-off copies, the built netlist and parasitics, and the committed bus pin order.
 .PHONY: handoff update-views
 
-# The release 1.4 RTL's netlist goes with the views, since sign-off compares the layout with it.
+# The fixed RTL's netlist goes with the views, since sign-off compares the layout with it.
 handoff: $(HANDOFF_FILES) $(SIGNOFF_NETLIST)
 	@$(MAKE) --no-print-directory lef-view liberty-view
 
@@ -231,8 +232,8 @@ ifeq ($(GRADE),150split)
 endif
 
 # Capture constraints on the final layout
-# The capture constraints name the registers of the release 1.4 RTL, which the released grades reach
-# only with the metal fix, so their check reads the final layout.
+# The capture constraints name the registers of the release 1.4 RTL, which the grades reach only with
+# the metal fix, so their check reads the final layout.
 .PHONY: capture-checks
 
 capture-checks: $(FINAL).odb
@@ -242,7 +243,7 @@ capture-checks: $(FINAL).odb
 equiv: $(RESULTS_DIR)/3_place.v
 	$(call EQUIV_COMMAND,$<)
 
-# The sign-off configuration describes the changed block, so the early run takes the changed layout.
+# The sign-off configuration describes the fixed block, so the early run takes the final layout.
 early: $(FINAL).def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
@@ -288,9 +289,12 @@ export OWN_CHECKS_DIR
 
 .PHONY: own-checks $(OWN_CHECKS) power-view power-stage clock-power cts-read-check-fail power-checks-self-test
 
+# The ring release fix adds two flops to chain 7, which its stage writes into a record of its own.
+SCAN_CHAIN_RECORD = $(firstword $(wildcard $(RESULTS_DIR)/12_scan_chains.txt) $(RESULTS_DIR)/3_scan_chains.txt)
+
 scan-shift:
 	python3 flow/checks/scan_shift.py --self-test
-	python3 flow/checks/scan_shift.py $(OWN_NETLIST)
+	python3 flow/checks/scan_shift.py --chains $(SCAN_CHAIN_RECORD) $(OWN_NETLIST)
 
 reset-xstate:
 	python3 flow/checks/reset_xstate.py --self-test
@@ -374,24 +378,17 @@ clean:
 FORCE:
 
 # Floorplan picture
-# The picture is drawn from the final DEF, with the changed cells ringed and the spare clusters boxed, and
-# is copied into the documents by its own target, so that a rebuild leaves the committed picture alone.
-# The derivative's picture draws the gcells that global routing left over capacity in place of changes.
+# The picture is drawn from the final DEF, with the cells of the ring release fix ringed and the spare
+# clusters boxed, and is copied into the documents by its own target, so that a rebuild leaves the
+# committed picture alone. The derivative's picture also draws the gcells that global routing left over
+# capacity.
 FLOORPLAN_PICTURE := $(REPORTS_DIR)/$(FINAL_STAGE)_floorplan.png
 
 .PHONY: floorplan-picture floorplan-picture-doc
 
-# The derivative's picture rings its new clock gates and the root buffers that its tree stage sized
-# down, the changes of its clock network from release 1.5.
-SPLIT_CLOCK_CELLS := $(REPORTS_DIR)/clock_cells.txt
-
 floorplan-picture: $(FINAL).def
-ifeq ($(GRADE),150split)
-	python3 split/clock_cells.py --log $(LOG_DIR)/cts.log --unit u_aspect=split/rtl/tde_aspect.sv=rtl/tde_aspect.sv \
-	  --unit u_accumulator=split/rtl/tde_accumulator.sv=rtl/tde_accumulator.sv > $(SPLIT_CLOCK_CELLS)
-endif
-	$${PYTHON_EXE:-python3} flow/scripts/floorplan_picture.py --def $< \
-	  $(if $(filter 150split,$(GRADE)),--congestion $(REPORTS_DIR)/5_route_congestion.rpt --changes $(SPLIT_CLOCK_CELLS),--changes $(REPORTS_DIR)/10_metal_fix.txt) \
+	$${PYTHON_EXE:-python3} flow/scripts/floorplan_picture.py --def $< --changes $(REPORTS_DIR)/12_ring_release.txt \
+	  $(if $(filter 150split,$(GRADE)),--congestion $(REPORTS_DIR)/5_route_congestion.rpt) \
 	  $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) --out $(FLOORPLAN_PICTURE)
 
 floorplan-picture-doc: floorplan-picture
@@ -671,6 +668,49 @@ $(METAL_FIX_FINAL).odb: $(RESULTS_DIR)/10_metal_fix.odb FORCE
 	  -- $(call LAYOUT_COMMAND,flow/scripts/metal_fix_final.tcl)
 
 $(METAL_FIX_FINAL).def $(METAL_FIX_FINAL).v $(METAL_FIX_FINAL).gds: $(METAL_FIX_FINAL).odb ;
+
+# Ring release fix on the final layout
+# The fix reads each block's final database and writes the fixed, routed and filled one. Two flops and
+# five gates of the fixed ring node, with a tie cell, go into the gaps beside the node's input register,
+# and only the nets whose pins change are routed again. Its final layout is the one that every block
+# hands off.
+RING_RELEASE_SCRIPTS := flow/scripts/ring_release.tcl flow/scripts/ring_release_edit.tcl flow/scripts/change_settings.tcl \
+  flow/scripts/change_edit.tcl flow/scripts/change_place.tcl $(SCRIPTS_DIR)/corners.tcl
+RING_RELEASE_STAGE_CONSTRAINTS := $(METAL_FIX_CONSTRAINTS) $(METAL_FIX_SDC_SHIFT_FILE)
+RING_RELEASE_FINAL := $(RESULTS_DIR)/13_final
+
+.PHONY: ring-release ring-release-final ring-release-equiv
+
+ring-release: $(RESULTS_DIR)/12_ring_release.odb
+
+$(RESULTS_DIR)/12_ring_release.odb: $(RESULTS_DIR)/$(RING_RELEASE_START).odb FORCE
+	@SDC_FILE=$(METAL_FIX_SDC_FILE) SDC_SHIFT_FILE=$(METAL_FIX_SDC_SHIFT_FILE) RING_RELEASE_START=$(RING_RELEASE_START) \
+	  $(STAMP) $(STAMP_DIR)/ring_release.json --name ring-release --log $(LOG_DIR)/ring_release.log \
+	  --inputs $< $(RESULTS_DIR)/3_scan_chains.txt $(wildcard $(STAGE_COMMON) $(RING_RELEASE_SCRIPTS)) \
+	  $(RING_RELEASE_STAGE_CONSTRAINTS) --env $(CHANGE_ENV) RING_RELEASE_START \
+	  --outputs $@ $(RESULTS_DIR)/12_scan_chains.txt $(REPORTS_DIR)/12_ring_release.txt \
+	  -- $(call LAYOUT_COMMAND,flow/scripts/ring_release.tcl)
+
+$(RESULTS_DIR)/12_scan_chains.txt $(REPORTS_DIR)/12_ring_release.txt: $(RESULTS_DIR)/12_ring_release.odb ;
+
+# Final database and streams of the fix
+RING_RELEASE_FINAL_SCRIPTS := flow/scripts/ring_release_final.tcl $(SCRIPTS_DIR)/corners.tcl $(SCRIPTS_DIR)/gds_merge.py
+
+ring-release-final: $(RING_RELEASE_FINAL).odb
+
+$(RING_RELEASE_FINAL).odb: $(RESULTS_DIR)/12_ring_release.odb FORCE
+	@SDC_FILE=$(METAL_FIX_SDC_FILE) SDC_SHIFT_FILE=$(METAL_FIX_SDC_SHIFT_FILE) $(STAMP) $(STAMP_DIR)/ring_release_final.json \
+	  --name ring-release-final --log $(LOG_DIR)/ring_release_final.log --inputs $< \
+	  $(wildcard $(STAGE_COMMON) $(RING_RELEASE_FINAL_SCRIPTS) $(CHECK_HOOKS)) $(RING_RELEASE_STAGE_CONSTRAINTS) --env $(CHANGE_ENV) \
+	  --outputs $@ $(RING_RELEASE_FINAL).def $(RING_RELEASE_FINAL).v $(RING_RELEASE_FINAL).gds \
+	  $(RING_RELEASE_FINAL).spef $(RING_RELEASE_FINAL)_slow.spef $(RING_RELEASE_FINAL)_fast.spef \
+	  -- $(call LAYOUT_COMMAND,flow/scripts/ring_release_final.tcl)
+
+$(RING_RELEASE_FINAL).def $(RING_RELEASE_FINAL).v $(RING_RELEASE_FINAL).gds: $(RING_RELEASE_FINAL).odb ;
+
+# Equivalence of the fixed layout with the fixed RTL
+ring-release-equiv: $(RING_RELEASE_FINAL).v $(RING_RELEASE_RESULTS_DIR)/1_synth.v
+	RESULTS_DIR=$(RING_RELEASE_RESULTS_DIR) VERILOG_FILES="$(RING_RELEASE_VERILOG_FILES)" $(call EQUIV_COMMAND,$<)
 
 # Logic of the metal fix
 # The fan-in of the ring node's wait flag and of the two flops that the fix reuses, before and after it.

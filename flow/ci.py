@@ -15,9 +15,11 @@ CHECK_STEPS = [
     ("scan capture check seen to fail on its case", "scan-capture-self-test", None),
     ("proof of the sweep slot mutant", "proof-sweep-slot", None),
     ("patched copies of the RTL and constraints", "eco-sources-check", None),
-    ("reset race bench on release 1.4", "bench-ring-reset", None),
+    ("reset race bench on the released RTL", "bench-ring-reset", None),
     ("reset race bench seen to fail on release 1.2", "bench-ring-reset-fail", None),
     ("reset race bench seen to refuse a read on release 1.3", "bench-ring-reset-served-fail", None),
+    ("ring release bench on the released RTL", "bench-ring-release", None),
+    ("ring release bench seen to fail on release 1.4 and 1.6", "bench-ring-release-fail", None),
 ]
 PROOF_STEPS = [
     ("proof of the ring crossing", "proof-ring-crossing", None),
@@ -32,11 +34,13 @@ GRADE_STEPS = [
     ("routing and the change of release 1.3", "change-final", "place"),
     ("equivalence of the changed netlist with the release 1.3 RTL", "eco-equiv", "change-final"),
     ("metal-only change of release 1.4", "metal-fix-final", "change-final"),
-    ("capture constraints on the release 1.4 layout", "capture-checks", "metal-fix-final"),
     ("layers changed by the metal-only change", "layer-changes", "metal-fix-final"),
     ("masks changed by the metal-only change", "mask-changes", "metal-fix-final"),
     ("equivalence of the release 1.4 netlist with its RTL", "metal-fix-equiv", "metal-fix-final"),
-    ("early sign-off on the release 1.4 DEF", "early", "metal-fix-final"),
+    ("ring release fix", "ring-release-final", "metal-fix-final"),
+    ("equivalence of the fixed netlist with its RTL", "ring-release-equiv", "ring-release-final"),
+    ("capture constraints on the final layout", "capture-checks", "ring-release-final"),
+    ("early sign-off on the final DEF", "early", "ring-release-final"),
 ]
 SPLIT_STEPS = [
     ("sign-off lock, design, bench, mutants and coverage", "ci-signoff", None),
@@ -49,6 +53,8 @@ SPLIT_STEPS = [
     ("tree stage seen to stop on a short read behind a late capture", "cts-read-final-fail", "place"),
     ("tree stage seen to stop on a planted root shift", "cts-root-shift-fail", "place"),
     ("comparison of the RTL with release 1.4's, banks as black boxes", "compare-split-rtl", None),
+    ("routing and the ring release fix", "ring-release-final", "place"),
+    ("equivalence of the fixed netlist with its RTL", "ring-release-equiv", "ring-release-final"),
 ]
 SPLIT_CHECK_STEPS = [
     ("proof of the split bank wrapper", "proof-split-wrapper", None),
@@ -66,8 +72,8 @@ SPLIT_CHECK_STEPS = [
 ]
 # The capture check reads the final netlist that the grade's own lane builds.
 CAPTURE_STEPS = [
-    ("scan capture check of the release 1.4 netlist", "scan-capture", "metal-fix-final"),
-    ("scan capture check seen to fail on planted faults", "scan-capture-fail", "metal-fix-final"),
+    ("scan capture check of the final netlist", "scan-capture", "ring-release-final"),
+    ("scan capture check seen to fail on planted faults", "scan-capture-fail", "ring-release-final"),
 ]
 COMPARE_STEPS = [
     ("comparison of release 1.3 with release 1.2", "compare-release-1-2", "change-final"),

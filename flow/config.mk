@@ -6,17 +6,19 @@ NUM_CORES ?= 4
 # Speed grade
 # Both grades build the same RTL with the same scripts. A grade names its
 # sign-off configuration, design file and build folder, and the core clock
-# period comes from its design file. Both hand off the layout of the
-# release 1.4 metal fix, and the stages up to it take release 1.2's sources.
-# The split-bank derivative (GRADE=150split) is the 150 MHz grade with each
-# image bank in two 256 x 64 SRAMs. It is laid out from the release 1.4 RTL
-# with that wrapper and the release 1.4 constraints, in an outline of its own,
-# and hands off the base flow's final layout. Its scripts folder holds its
-# own floorplan, placement and settings, and links to the block's scripts
-# for every other stage.
+# period comes from its design file. The stages up to the release 1.4 metal
+# fix take release 1.2's sources. The split-bank derivative (GRADE=150split)
+# is the 150 MHz grade with each image bank in two 256 x 64 SRAMs. It is laid
+# out from the release 1.4 RTL with that wrapper and the release 1.4
+# constraints, in an outline of its own. Its scripts folder holds its own
+# floorplan, placement and settings, and links to the block's scripts for
+# every other stage. All three hand off the layout of the ring release fix,
+# which starts from the grades' metal fix and from the derivative's base
+# flow.
 GRADE ?= 120
 SCRIPTS_DIR := flow/scripts
-FINAL_STAGE := 11_final
+FINAL_STAGE := 13_final
+RING_RELEASE_START := 11_final
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 ifeq ($(GRADE),120)
 CONFIG_NAME := pembina_tde
@@ -32,7 +34,7 @@ CONFIG_NAME := pembina_tde_150_split
 DESIGN_FILE := split/design.json
 VIEWS_COMMITTED := views/150_split
 SCRIPTS_DIR := split/scripts
-FINAL_STAGE := 7_final
+RING_RELEASE_START := 7_final
 SRAMS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 # Scripts of the block that the derivative's own scripts source
 SPLIT_BLOCK_SCRIPTS := flow/scripts/settings.tcl flow/scripts/place.tcl flow/scripts/change_settings.tcl \

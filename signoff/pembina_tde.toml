@@ -1,10 +1,10 @@
 include = ["signoff/pembina_tde.limits.toml", "signoff/block.toml"]
-design = "eco/metal_fix/design.json"
+design = "eco/ring_release/design.json"
 
 [files]
-synth = "build/pembina_tde/metal_fix/1_synth.v"
-def = "build/pembina_tde/11_final.def"
-gds = "build/pembina_tde/11_final.gds"
+synth = "build/pembina_tde/ring_release/1_synth.v"
+def = "build/pembina_tde/13_final.def"
+gds = "build/pembina_tde/13_final.gds"
 
 # Modes
 [[mode]]
@@ -33,14 +33,23 @@ defines = ["RING_RESET_PORTS_ONLY"]
 plusargs = ["+ring_phase_ns=5.0", "+ring_phase_ns=21.0"]
 timescale = "1ns/1ps"
 
-# Release 1.4 metal-only change against the release 1.3 layout
-# The start is release 1.3's final layout, which the stages up to the change rebuild from the release 1.3
-# sources as they are. The fix changes wires on Metal1 to Metal3 and their vias only.
+# Ring reset released under running packets
+# At the ports alone, as above. The request probe runs in make bench-ring-release.
+[[extra_bench]]
+top = "ring_release_tb"
+files = ["tb/ring_release_tb.sv"]
+defines = ["RING_RELEASE_PORTS_ONLY"]
+plusargs = ["+ring_phase_ns=5.0", "+ring_phase_ns=21.0"]
+timescale = "1ns/1ps"
+
+# Ring release fix against the release 1.4 layout
+# Two flops and five gates of the fixed ring node and a tie cell go into gaps beside the node's input
+# register, and only the nets whose pins change are routed again.
 [frozen]
-start = "build/pembina_tde/9_final.def"
-keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via3", "Via4", "TopVia1", "TopVia2"]
-reason = "a metal-only fix: every cell, its place and the fill stay as release 1.3 has them, and only the wires of the nets whose pins change are routed again, on Metal1 to Metal3"
+start = "build/pembina_tde/11_final.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_ring_node.line_busy$_DFF_P_", "u_ring_node.in_framed$_DFF_PP0_"]
+reason = "the fix adds the ring node's line and framed flops, which join the clock leaf of its input register, and the gates that use them; no cell of the release 1.4 layout moves or changes"
 
 # Clock, reset and scan pins in functional mode
 # The interfaces have their budgets in the limits, and every other pin gets the scan chains' fifth of
@@ -93,8 +102,8 @@ min = 0.7
 figure = "hold_slack_ns"
 min = 0.05
 
-# Release 1.4 give-back
-# The metal-only change may give back at most 20 ps of release 1.3's worst setup and hold slack (run r18).
+# Give-back of the fix
+# The ring release fix may give back at most 20 ps of release 1.4's worst setup and hold slack (run r20).
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.809

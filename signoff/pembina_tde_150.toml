@@ -1,10 +1,10 @@
 include = ["signoff/pembina_tde_150.limits.toml", "signoff/block.toml"]
-design = "eco/metal_fix/design_150.json"
+design = "eco/ring_release/design_150.json"
 
 [files]
-synth = "build/pembina_tde_150/metal_fix/1_synth.v"
-def = "build/pembina_tde_150/11_final.def"
-gds = "build/pembina_tde_150/11_final.gds"
+synth = "build/pembina_tde_150/ring_release/1_synth.v"
+def = "build/pembina_tde_150/13_final.def"
+gds = "build/pembina_tde_150/13_final.gds"
 
 # Modes
 [[mode]]
@@ -33,14 +33,23 @@ defines = ["RING_RESET_PORTS_ONLY"]
 plusargs = ["+period_ns=6.667 +ring_phase_ns=5.0", "+period_ns=6.667 +ring_phase_ns=21.0"]
 timescale = "1ns/1ps"
 
-# Release 1.4 metal-only change against the release 1.3 layout
-# The start is release 1.3's final layout, which the stages up to the change rebuild from the release 1.3
-# sources as they are. The fix changes wires on Metal1 to Metal3 and their vias only.
+# Ring reset released under running packets
+# At the ports alone, as above. The request probe runs in make bench-ring-release.
+[[extra_bench]]
+top = "ring_release_tb"
+files = ["tb/ring_release_tb.sv"]
+defines = ["RING_RELEASE_PORTS_ONLY"]
+plusargs = ["+period_ns=6.667 +ring_phase_ns=5.0", "+period_ns=6.667 +ring_phase_ns=21.0"]
+timescale = "1ns/1ps"
+
+# Ring release fix against the release 1.4 layout
+# Two flops and five gates of the fixed ring node and a tie cell go into gaps beside the node's input
+# register, and only the nets whose pins change are routed again.
 [frozen]
-start = "build/pembina_tde_150/9_final.def"
-keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via3", "Via4", "TopVia1", "TopVia2"]
-reason = "a metal-only fix: every cell, its place and the fill stay as release 1.3 has them, and only the wires of the nets whose pins change are routed again, on Metal1 to Metal3"
+start = "build/pembina_tde_150/11_final.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_ring_node.line_busy$_DFF_P_", "u_ring_node.in_framed$_DFF_PP0_"]
+reason = "the fix adds the ring node's line and framed flops, which join the clock leaf of its input register, and the gates that use them; no cell of the release 1.4 layout moves or changes"
 
 # Clock, reset and scan pins in functional mode
 # The interfaces have their budgets in the limits, and every other pin gets the scan chains' fifth of
@@ -91,8 +100,8 @@ max = 46414
 figure = "hold_slack_ns"
 min = 0.05
 
-# Release 1.4 give-back
-# The metal-only change may give back at most 20 ps of release 1.3's worst setup and hold slack (run r18).
+# Give-back of the fix
+# The ring release fix may give back at most 20 ps of release 1.4's worst setup and hold slack (run r20).
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.062

@@ -1,10 +1,10 @@
 include = ["signoff/pembina_tde_150_split.limits.toml", "signoff/block.toml"]
-design = "split/design.json"
+design = "eco/ring_release/design_150_split.json"
 
 [files]
-synth = "build/pembina_tde_150_split/1_synth.v"
-def = "build/pembina_tde_150_split/7_final.def"
-gds = "build/pembina_tde_150_split/7_final.gds"
+synth = "build/pembina_tde_150_split/ring_release/1_synth.v"
+def = "build/pembina_tde_150_split/13_final.def"
+gds = "build/pembina_tde_150_split/13_final.gds"
 
 # Modes
 [[mode]]
@@ -32,6 +32,24 @@ files = ["tb/ring_reset_race_tb.sv"]
 defines = ["RING_RESET_PORTS_ONLY"]
 plusargs = ["+period_ns=6.667 +ring_phase_ns=5.0", "+period_ns=6.667 +ring_phase_ns=21.0"]
 timescale = "1ns/1ps"
+
+# Ring reset released under running packets
+# At the ports alone, as above. The request probe runs in make bench-ring-release.
+[[extra_bench]]
+top = "ring_release_tb"
+files = ["tb/ring_release_tb.sv"]
+defines = ["RING_RELEASE_PORTS_ONLY"]
+plusargs = ["+period_ns=6.667 +ring_phase_ns=5.0", "+period_ns=6.667 +ring_phase_ns=21.0"]
+timescale = "1ns/1ps"
+
+# Ring release fix against the release 1.6 layout
+# Two flops and five gates of the fixed ring node and a tie cell go into gaps beside the node's input
+# register, and only the nets whose pins change are routed again.
+[frozen]
+start = "build/pembina_tde_150_split/7_final.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_ring_node.line_busy$_DFF_P_", "u_ring_node.in_framed$_DFF_PP0_"]
+reason = "the fix adds the ring node's line and framed flops, which join the clock leaf of its input register, and the gates that use them; no cell of the release 1.6 layout moves or changes"
 
 # Clock, reset and scan pins in functional mode
 # The interfaces have their budgets in the limits, and every other pin gets the scan chains' fifth of
@@ -84,6 +102,16 @@ min = 0.10
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.05
+
+# Give-back of the fix
+# The ring release fix may give back at most 20 ps of release 1.6's worst setup and hold slack (run r28).
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.128
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.056
 
 # Hand-off views that integration reads first
 [[rebuilt]]

@@ -1,10 +1,10 @@
 # Scan capture check
 
-# The netlists of both release 1.4 grades keep two ring node flops under their old names, which the
-# list of changed registers maps. The derivative's netlist is synthesized from its own design file.
+# The grades' netlists keep two ring node flops under their release 1.2 names, which the list of
+# changed registers of release 1.4 maps. Every block's final netlist holds the fixed RTL, and its chains
+# are those of the record that the ring release fix writes.
 SCAN_CAPTURE := python3 flow/checks/scan_capture.py
-SCAN_CAPTURE_DESIGN = $(if $(filter 150split,$(GRADE)),split/design.json,$(METAL_FIX_DESIGN_FILE))
-SCAN_CAPTURE_OPTIONS = --design $(SCAN_CAPTURE_DESIGN) --chains $(RESULTS_DIR)/3_scan_chains.txt \
+SCAN_CAPTURE_OPTIONS = --design $(RING_RELEASE_DESIGN_FILE) --chains $(SCAN_CHAIN_RECORD) \
   $(if $(filter 150split,$(GRADE)),,--renamed $(METAL_FIX_DIR)/changed_registers.txt)
 SCAN_CAPTURE_FAIL_DIR = $(OWN_CHECKS_DIR)/scan_capture_fail
 
