@@ -296,9 +296,10 @@ scan-shift:
 	python3 flow/checks/scan_shift.py --self-test
 	python3 flow/checks/scan_shift.py --chains $(SCAN_CHAIN_RECORD) $(OWN_NETLIST)
 
+# The RTL half runs the released RTL, with the ring release fix.
 reset-xstate:
 	python3 flow/checks/reset_xstate.py --self-test
-	python3 flow/checks/reset_xstate.py
+	DESIGN_FILE=$(RING_RELEASE_DESIGN_FILE) python3 flow/checks/reset_xstate.py
 
 gated-flops:
 	python3 flow/checks/gated_flops.py --self-test

@@ -27,7 +27,7 @@ UNITS = [
 BUFFERS = ("buffers", "Clock tree, buffers, ties", "#555555",
            ("clkbuf", "clkload", "u_clock_control", "u_rst_sync", "hold", "rebuffer", "load_slew", "fanout",
             "max_cap", "input", "output", "sram_enable", "tie_shared"))
-CHANGE = ("change", "Changed cells, ringed", "#d62728", ("eco_",))
+CHANGE = ("change", "Changed cells, ringed", "#d62728", ("eco_", "ring_release_"))
 SPARE = ("spare", "Spare cells, boxed", "#1f3bff", ("spare_",))
 FILL = ("fill", "Fill", "#e2e2e2", ())
 OTHER = ("other", "Gates of no unit", "#ffffff", ())
