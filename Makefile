@@ -751,7 +751,7 @@ eco-equiv: $(CHANGE_FINAL).v
 # Equivalence of the metal fix's layout with the release 1.4 RTL
 .PHONY: metal-fix-equiv
 
-metal-fix-equiv: $(FINAL).v $(METAL_FIX_RESULTS_DIR)/1_synth.v
+metal-fix-equiv: $(METAL_FIX_FINAL).v $(METAL_FIX_RESULTS_DIR)/1_synth.v
 	RESULTS_DIR=$(METAL_FIX_RESULTS_DIR) VERILOG_FILES="$(METAL_FIX_VERILOG_FILES)" $(call EQUIV_COMMAND,$<)
 
 # Comparison of release 1.3 with release 1.2
