@@ -18,13 +18,13 @@ timing models, the constraints and the abstract's antenna figures differ.
 Release 1.5 adds a third block, the split-bank derivative of the 150 MHz
 grade, with eleven SRAMs in a larger outline and its pins at other positions
 (section Split-bank derivative). These notes describe the views of release
-1.6, which changes the derivative alone, and in which both grades keep their
-views of release 1.4. The whole sign-off
-gave SIGNOFF PASS on the fixed layouts of both grades (run r20, listed with
-the other runs in the README). Figures marked r20 are those of release 1.4,
+1.8, which changes the ring node of all three blocks in their routed
+layouts. The whole sign-off gave SIGNOFF PASS on the final layouts of all
+three (run r34, listed with the other runs in the README). Figures marked
+r34 are those of release 1.8, figures marked r20 are those of release 1.4,
 figures marked r18 are those of release 1.3, and figures marked r15 or r17 are
 those of release 1.2, which the later changes leave within a few picoseconds
-or microwatts (runs r18 and r20 compare them). Figures are those of the
+or microwatts (runs r18, r20 and r34 compare them). Figures are those of the
 120 MHz block wherever the section 150 MHz grade does not give its own. The
 section Split-bank derivative gives the derivative's figures and says which
 parts of these notes hold for it.
@@ -63,6 +63,18 @@ Release 1.5 leaves both grades, their layouts and their views as release
 1.4 has them. It adds the split-bank derivative for new integrations at
 150 MHz, laid out from the release 1.4 RTL with a bank wrapper of two
 256 x 64 SRAMs.
+
+Release 1.8 changes the ring node of all three blocks on their routed
+layouts of releases 1.4 and 1.6. A packet that is under way when
+`ring_rst_n` is released is now lost as the interface specification says
+(section Resets), where the node used to take one of its middle bytes as a
+header and could perform an access that nobody sent (review row R88). Two
+flops, five gates and a tie cell of the ring node go into gaps beside its
+input register, and only the 15 nets whose pins change are routed again. No
+cell of releases 1.4 and 1.6 moves. The ports, pins, pin order and outline
+are unchanged, and every abstract is byte for byte that of the release
+before, so a chip that used the views of 1.4 or 1.6 can take those of 1.8
+in their place. The base layers change where the new cells stand.
 
 Views
 -----
@@ -125,6 +137,36 @@ committed folder.
      - Extracted parasitics of the final layout at each corner
 
 The release record in `runs/` gives the size and checksum of each built view.
+
+In release 1.8 the views differ from those of release 1.4, and for the
+derivative from those of release 1.6, as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - View
+     - Change in release 1.8
+   * - Abstract
+     - None. Each block's abstract is byte for byte that of its release
+       before.
+   * - Bus pin order
+     - None
+   * - Timing models
+     - The setup and hold arcs of `ring_in_valid` change by up to 86 ps at
+       the slow corner and 48 ps at the fast one, because that input now
+       also feeds the ring node's framing. The `ring_clk` arcs change by up
+       to 35 ps (derivative) and every other arc by 4 ps at most.
+   * - Mode constraints
+     - In both grades the ring ports' budgets refer to the clock pin of
+       another ring node register near the mean arrival
+       (`u_ring_node.xreq_wdata[60]` at 120 MHz, `u_ring_node.xreq_addr[13]`
+       at 150 MHz). The derivative's are unchanged. The crossing exceptions
+       are unchanged.
+   * - Netlist and GDS
+     - Carry the fixed ring node, with chain 7 two flops longer
+   * - Parasitics
+     - Extracted from the fixed layout
 
 In release 1.4 the views differ from those of release 1.3 as follows:
 
@@ -580,20 +622,33 @@ logic behind it is in reset.
 
 `ring_rst_n` alone
   The ring node restarts, `ring_out_valid` falls and a packet inside the node
-  is lost. A packet whose first byte arrives at the third rising `ring_clk`
-  edge after release, or later, is handled normally. The core keeps running
-  with its register values, and a core access requested before the reset
-  either completes whole or does not happen.
+  is lost. A packet whose first byte arrives before the third rising
+  `ring_clk` edge after `ring_rst_n` rises is lost. Its bytes up to the
+  release are dropped, its remaining bytes are forwarded unchanged, and
+  nothing is performed. A packet whose first byte arrives at the third rising
+  edge or later is handled normally. An edge counts only when `ring_rst_n`
+  rose at least one core period before it. The core keeps running with its
+  register values, and a core access requested before the reset either
+  completes whole or does not happen.
 
-The interface specification (Resets) gives the exact rules, and since
-release 1.3 they hold in every case, with each crossing path within its bound
-of one core period. A ring access crosses as a request level
-and an acknowledge level, and a reset on either side can only lower a level,
-which starts nothing. The core never performs an access twice or one that the
-ring did not request, whichever domain sees a reset first (specification,
-Ring crossing). In release 1.2 a ring reset could make the core perform the
-last ring access a second time (review row R35). That case is closed in both
-grades.
+  A tail forwarded this way reaches the next node on the ring without its
+  header. If that node is another Pembina-TDE that was not in reset, it frames
+  the tail as a packet cut short and takes the tail's first byte as a header.
+  It then performs no write, since a tail is shorter than a packet, but it may
+  perform a read of an address formed from the tail's bytes and change the
+  bytes of the lost packet that it forwards (review row R89). A read has no
+  side effect.
+
+The interface specification (Resets) gives the exact rules, and they hold in
+every case, with each crossing path within its bound of one core period. A
+ring access crosses as a request level and an acknowledge level, and a reset
+on either side can only lower a level, which starts nothing. The core never
+performs an access twice or one that the ring did not request, whichever
+domain sees a reset first (specification, Ring crossing). In release 1.2 a
+ring reset could make the core perform the last ring access a second time
+(review row R35), and up to release 1.7 a packet under way at the release of a
+ring reset could make the ring node perform an access that nobody sent (row
+R88). Both cases are closed in all three blocks.
 
 In the functional constraints each reset pin is bounded to one core period
 (8.333 ns) into its synchronizers and carries no hold requirement.
@@ -619,12 +674,15 @@ Scan
 
 The block has eight chains of full scan, stitched by clock gate and location
 after global placement. Chains 0 and 1 hold 1,405 `clk` flip-flops each,
-chains 2 to 6 hold 1,404 each, and chain 7 holds the 186 `ring_clk`
-flip-flops, 10,016 in all. The release 1.2 layouts of both grades have these
-lengths (run r15, step g). In release 1.3 the new flop `u_ring_node.ack_last`
-takes the removed request toggle's place in chain 7, so the lengths are the
-same. The scan shift check shifted every chain end to end on the release 1.1
-layout (run r14) and on a 150 MHz layout of run r15 (step c). In the shift
+chains 2 to 6 hold 1,404 each, and chain 7 holds the 188 `ring_clk`
+flip-flops, 10,018 in all. The release 1.2 layouts of both grades have these
+lengths but for chain 7, which held 186 (run r15, step g). In release 1.3 the
+new flop `u_ring_node.ack_last` takes the removed request toggle's place in
+chain 7, and in release 1.8 the ring node's line and framed flops,
+`u_ring_node.line_busy` and `u_ring_node.in_framed`, follow
+`u_ring_node.in_valid` in chain 7. The chain record of the final layout is
+`build/CONFIG/12_scan_chains.txt`. The scan shift check shifts every chain end
+to end on the final netlist of each block (run r34). In the shift
 mode the tester drives both clocks at 25 MHz (40 ns) and has 8 ns on every
 port.
 
@@ -852,7 +910,7 @@ RTL for simulation
 
 If you simulate the block from RTL, take the released function from the
 files that the release's design description lists
-(`eco/metal_fix/design.json`, the same for both grades but for the core
+(`eco/ring_release/design.json`, the same for both grades but for the core
 period): every file of `rtl/` but three, which patched copies replace.
 
 .. list-table::
@@ -860,7 +918,7 @@ period): every file of `rtl/` but three, which patched copies replace.
    :widths: 34 36 30
 
    * - File of `rtl/`
-     - Replaced in release 1.4 by
+     - Replaced in release 1.8 by
      - Patched since
    * - `pembina_tde.sv`
      - `eco/rtl/pembina_tde.sv`
@@ -869,12 +927,13 @@ period): every file of `rtl/` but three, which patched copies replace.
      - `eco/rtl/tde_registers.sv`
      - release 1.3
    * - `tde_ring_node.sv`
-     - `eco/metal_fix/rtl/tde_ring_node.sv`
-     - release 1.3 and 1.4
+     - `eco/ring_release/rtl/tde_ring_node.sv`
+     - release 1.3, 1.4 and 1.8
 
-The copies are written by `make eco-sources` from the two patches,
-`eco/ring_handshake.patch` and `eco/metal_fix/ring_service.patch`, which
-apply in that order, and each begins with a line that names them. The files
+The copies are written by `make eco-sources` from the three patches,
+`eco/ring_handshake.patch`, `eco/metal_fix/ring_service.patch` and
+`eco/ring_release/ring_release.patch`, which apply in that order, and each
+begins with a line that names them. The files
 of `rtl/` alone are the function of release 1.2. The functional and scan
 shift constraints of release 1.4 are `eco/metal_fix/constraints/func.sdc`
 and `eco/metal_fix/constraints/shift.sdc`, and the scan capture constraints
@@ -911,7 +970,10 @@ The figures below are those of the 120 MHz block of release 1.3, from the
 whole sign-off (run r18) and the project's own checks on the same layout.
 Release 1.4 leaves every one of them within 3 ps, 1 uW and 0.1 um2 (run r20:
 setup in shift mode +1.427 ns, power 16.298 mW, idle 1.1488 mW and partial
-load 1.8291 mW).
+load 1.8291 mW). Release 1.8 adds eight cells and two ungated flops, whose
+rows give run r34's figures, and leaves the others within 1 ps and 0.01 mW
+(run r34: setup in shift mode +1.426 ns, power 16.301 mW, idle 1.1517 mW and
+partial load 1.8320 mW).
 
 .. list-table::
    :header-rows: 1
@@ -935,8 +997,8 @@ load 1.8291 mW).
      - r18
    * - Placed cells and standard-cell area, spares included (goals 44,000
        and 965,000 um2)
-     - 43,817 and 957,956 um2
-     - r18
+     - 43,825 and 958,134 um2
+     - r34
    * - Mean `clk` arrival at the slow corner, as the sign-off reads it with a
        `sg13g2_buf_4` driving `clk`
      - 2.121 ns
@@ -965,8 +1027,9 @@ load 1.8291 mW).
      - 1.15 and 1.83 mW
      - r18
    * - Flops behind clock gates (limit 85%)
-     - 99.08% (9,950 of 10,042, the 26 spare flops ungated)
-     - r18
+     - 99.06% (9,950 of 10,044, the 26 spare flops and the ring node's line
+       and framed flops ungated)
+     - r34
    * - Worst setup and hold slack in the capture mode, slow and fast
        corners
      - +1.427 and +0.080 ns, with recovery +26.945 ns and removal
@@ -1153,8 +1216,8 @@ Sign-off figures
      - r18
    * - Placed cells and standard-cell area, spares included (goals 46,414
        and 985,415 um2)
-     - 44,484 and 962,686 um2
-     - r18
+     - 44,492 and 962,864 um2
+     - r34
    * - Worst clock slew at a register, typical corner (limit 150 ps)
      - 100.3 ps
      - r18
@@ -1199,10 +1262,12 @@ budgets and limits at 150 MHz. It is laid out from the RTL as a block of its
 own, in a larger outline with its pins at other positions on the same edges,
 so a chip floorplanned for the 120 MHz block cannot take it without a
 change. Release 1.6 lowers its idle and partial-load power with the same
-outline, pins, pin order and layers (section Release 1.6 of the derivative). `make GRADE=150split` builds it into `build/pembina_tde_150_split`,
-with the sign-off configuration `signoff/pembina_tde_150_split.toml`. Its
-final layout is the flow's stage `7_final`, because it has no change or
-metal-fix stage.
+outline, pins, pin order and layers (section Release 1.6 of the
+derivative), and release 1.8 fixes its ring node as in the grades. `make
+GRADE=150split` builds it into `build/pembina_tde_150_split`, with the
+sign-off configuration `signoff/pembina_tde_150_split.toml`. Its final layout
+is `13_final`, the ring release fix on the flow's stage `7_final`, because it
+has no change or metal-fix stage.
 
 The sections Clocks and port budgets, Timing models, Resets, Scan and Power
 hold for the derivative as they do for the 150 MHz grade, whose port budgets
@@ -1271,8 +1336,8 @@ What differs from the 150 MHz grade
        catalog's capture gate. Read its tree delays and mean clock arrival
        from its models.
    * - Scan
-     - 10,016 flops in eight chains
-     - 10,026 flops in eight chains, the `read_high` flops of the four bank
+     - 10,018 flops in eight chains
+     - 10,028 flops in eight chains, the `read_high` flops of the four bank
        wrappers and the six enable registers of its register-group gates
        added (run r28)
    * - Spare cells
@@ -1352,8 +1417,9 @@ the routed derivative under its constraints, with the same tolerances.
 RTL of the derivative
 ~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's design description, `split/design.json`, lists the files of
-release 1.4 with three changes: `rtl/tde_sram_512x64.sv` is replaced by
+The derivative's design description of release 1.8,
+`eco/ring_release/design_150_split.json`, lists the files of release 1.8 of
+the grades with three changes: `rtl/tde_sram_512x64.sv` is replaced by
 `split/rtl/tde_sram_512x64.sv`, and `rtl/tde_aspect.sv` and
 `rtl/tde_accumulator.sv` by the copies in `split/rtl/` that add the
 register-group gates of release 1.6. The new wrapper has the same module name,
@@ -1376,7 +1442,7 @@ top module `pembina_tde`::
    rtl/tde_matcher.sv
    eco/rtl/tde_registers.sv
    rtl/tde_reset_sync.sv
-   eco/metal_fix/rtl/tde_ring_node.sv
+   eco/ring_release/rtl/tde_ring_node.sv
    rtl/tde_sram_256x64.sv
    split/rtl/tde_sram_512x64.sv
    rtl/tde_sram_64x64.sv
@@ -1511,12 +1577,12 @@ release 1.5, which release 1.6 keeps.
      - 7.0% (2.071 mW)
      - r28
    * - Flops behind clock gates (limit 85%)
-     - 99.07%
-     - r28
+     - 99.06%
+     - r34
    * - Placed cells and standard-cell area, spares included (goals 46,414
        and 985,415 um2)
-     - 46,402 and 980,406 um2
-     - r28
+     - 46,410 and 980,583 um2
+     - r34
    * - Hold buffers on SRAM inputs (goal at most 100)
      - 28
      - r28

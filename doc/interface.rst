@@ -66,18 +66,27 @@ both halves of the ring crossing.
   The ring node's registers return to their reset values, `ring_out_valid`
   falls, and a packet inside the node is lost. Bytes on `ring_in` are ignored
   while `ring_rst_n` is low and until the synchronizer releases. A packet
-  whose first byte arrives at the third rising `ring_clk` edge after
-  `ring_rst_n` rises, or later, is handled normally. The core keeps running and
-  keeps its register values. A core access that was requested before the reset
-  either completes whole or does not happen. The core never performs an access
-  twice or performs one that the ring did not request.
+  whose first byte arrives before the third rising `ring_clk` edge after
+  `ring_rst_n` rises is lost. Its bytes up to the release are dropped, its
+  remaining bytes are forwarded unchanged, and nothing is performed. A packet
+  whose first byte arrives at the third rising edge or later is handled
+  normally. An edge counts as the first after the release when `ring_rst_n`
+  rose at least one `clk` period (8.333 ns at 120 MHz, 6.667 ns at 150 MHz)
+  before it, because the pin may take that long to reach its synchronizer. A
+  release closer to an edge may be taken at that edge or at the next. The core
+  keeps running and keeps its register values. A core access that was
+  requested before the reset either completes whole or does not happen. The
+  core never performs an access twice or performs one that the ring did not
+  request.
 
 Both resets together
   Both domains restart as above.
 
 In `scan_mode` the reset synchronizers are bypassed, so both resets act
-directly from their pins, and `evt_ready` rises at the 513th rising edge of
-`clk` at which `rst_n` is high.
+directly from their pins. The ring node then handles a packet normally from
+the first rising `ring_clk` edge after `ring_rst_n` rises in place of the
+third, and `evt_ready` rises at the 513th rising edge of `clk` at which
+`rst_n` is high.
 
 Events
 ------
@@ -338,14 +347,17 @@ A node forwards a spent packet unchanged. It forwards a packet with a nonzero
 hop count with the count less one. It takes a packet whose hop count is 0 and
 sets its spent bit. It then performs the access and sets done, or, when the
 core is in reset or init, sets refused, performs nothing and leaves the data
-bytes unchanged. For a read the node replaces the data bytes with the value read. Writes to read-only
-or unmapped addresses are done and change nothing, and reads of unmapped
-addresses return 0. A packet cut short by `ring_in_valid` falling early
-performs no write. Its bytes are forwarded, and those that had left the node
-before the cut keep the changes made to them (hop count, spent bit, read
-data). A read is performed once byte 3 arrives, so a read cut after byte 3
-is performed and one cut before it is not. Neither has a side effect. The tail of a packet that was inside the node when `ring_rst_n` was
-released is handled as a cut packet.
+bytes unchanged. For a read the node replaces the data bytes with the value
+read. Writes to read-only or unmapped addresses are done and change nothing,
+and reads of unmapped addresses return 0. A packet cut short by
+`ring_in_valid` falling early performs no write. Its bytes are forwarded, and
+those that had left the node before the cut keep the changes made to them (hop
+count, spent bit, read data). A read is performed once byte 3 arrives, so a
+read cut after byte 3 is performed and one cut before it is not. Neither has a
+side effect. A packet whose first byte arrives before the third rising
+`ring_clk` edge after `ring_rst_n` rises is lost. Its bytes up to the release
+are dropped, its remaining bytes are forwarded unchanged, and nothing is
+performed.
 
 Registers
 ~~~~~~~~~

@@ -321,7 +321,12 @@ core as a request level and an acknowledge level with bundled address and
 data, described under the ring crossing below. A read is requested when both
 address bytes are in and byte 3 arrives, so that its data can replace the
 data bytes before the first of them leaves the node. A write is requested when its last data
-byte is in, and its outcome goes into the status byte. The core registers
+byte is in, and its outcome goes into the status byte. After a ring reset the
+node frames its input once the input has been idle at one edge, the last edge
+in reset included. A line flop without reset samples `ring_in_valid` at every
+edge, so at the first edge out of reset the node knows whether a run was
+already under way. Until the input has been idle, every byte is marked like a
+cut packet's, so none is taken and each leaves unchanged. The core registers
 (`tde_registers`) implement the register map, the shadow and active sets with
 their commit, the counters and the catalog access through the matcher's port.
 They answer a request within 3 `clk` cycles after their synchronizer has seen

@@ -102,3 +102,9 @@ r32-own-checks,8d91ddc,own checks,1,,,,,,,,,"release 1.7: make own-checks passed
 r32-ci-empty,309b85e,make ci,,,,,,,,,,"from an empty build folder in a clean clone beside two whole sign-offs: 61 passed in 25.3 min"
 r32-ci-built-race,8d91ddc,make ci,,,,,,,,,,"built tree, nothing else running: 60 of 61 in 17.6 min; the layer comparison's self-test raced on a shared folder of own checks (R87)"
 r32-ci-built,230dacb,make ci,,,,,,,,,,"built tree, nothing else running: 61 passed in 17.4 min"
+r33-ring-release-120,f32a0c6,ring release fix,1,43832,10044,0.748,0.000,0.080,,0,,"flow's own figures of 13_final: 8 cells added beside the ring node's input register, 21 fill cells taken out, 15 nets routed again, no repair needed"
+r33-ring-release-150,f32a0c6,ring release fix,1,44499,10044,0.048,0.000,0.081,,0,,"flow's own figures of 13_final: 8 cells added, 20 fill cells taken out, 15 nets routed again, no repair needed"
+r33-ring-release-split,f32a0c6,ring release fix,1,46421,10054,0.124,0.000,0.081,,0,,"flow's own figures of 13_final: 8 cells added, 19 fill cells taken out, 15 nets routed again, no repair needed"
+r34-signoff-120,e4c3313,signoff --record,1,43825,10044,0.829,0.000,0.080,0,0,958134,"release 1.8 120 MHz: SIGNOFF PASS (32 passed), frozen against release 1.4's layout: 8 cells added, none moved, 19 nets routed again"
+r34-signoff-150,e4c3313,signoff --record,1,44492,10044,0.082,0.000,0.075,0,0,962864,"release 1.8 150 MHz: SIGNOFF PASS (32 passed), frozen against release 1.4's layout: 8 cells added, none moved, 19 nets routed again"
+r34-signoff-split,e4c3313,signoff --record,1,46410,10054,0.148,0.000,0.076,0,0,980583,"release 1.8 derivative: SIGNOFF PASS (32 passed), frozen against release 1.6's layout: 8 cells added, none moved, 17 nets routed again; placed cells 4 under their limit"

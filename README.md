@@ -21,11 +21,10 @@ floorplan.
 
 ![Floorplan of the final layout](doc/images/floorplan.png)
 
-The picture shows the 120 MHz layout of release 1.4 by unit (run r20,
-drawn by `make floorplan-picture`), with the cells of the release 1.4 metal
-fix ringed in red (the four spare cells that it uses, the two flops that it
-gives new functions and the two gates whose inputs it moves, next to the ring
-pins in the north) and the 13 spare clusters boxed in blue: the four image banks
+The picture shows the 120 MHz layout of release 1.8 by unit (run r34,
+drawn by `make floorplan-picture`), with the cells of the release 1.8 ring
+release fix ringed in red (two flops, five gates and a tie cell next to the
+ring pins in the north) and the 13 spare clusters boxed in blue: the four image banks
 in a column on the west with the bus corridor between `u_bank1` and
 `u_bank2`, the bus stages at both ends of the corridor, the line buffers and
 the sweep in the north-east, the candidate unit in the south and the matcher
@@ -36,22 +35,39 @@ to.
 
 ![Floorplan of the split-bank derivative](doc/images/floorplan_150split.png)
 
-The derivative's final layout of release 1.6 (run r28, commit 3800eb2,
-drawn by `make floorplan-picture-doc GRADE=150split`) with the gcells that
-global routing left over their derated capacity in red: banks 3, 2 and 1 as
-facing pairs of halves on channels of their own in the west column, with the
-corridor between banks 3 and 2, bank 0 at the south-east corner, the catalog
-north of the corridor facing the matcher, and the line buffers as the
-block's pair. The 13 spare clusters are boxed in blue, and the clock cells
-that release 1.6 adds or changes are ringed in red: the seven register-group
-gates of the aspect corrector and the accumulator and the three root
-buffers that the clock tree stage sized down.
+The derivative's final layout of release 1.8 (run r34, drawn by `make
+floorplan-picture-doc GRADE=150split`) with the gcells that global routing
+left over their derated capacity in red: banks 3, 2 and 1 as facing pairs of
+halves on channels of their own in the west column, with the corridor
+between banks 3 and 2, bank 0 at the south-east corner, the catalog north of
+the corridor facing the matcher, and the line buffers as the block's pair.
+The 13 spare clusters are boxed in blue, and the cells of the ring release
+fix are ringed in red next to the ring pins in the north.
 
 The block is judged by the installed sign-off command, `signoff`, which the
 project configures in `signoff/` and never modifies. Only its SIGNOFF PASS
 counts as signed off.
 
 ## Releases
+
+Release 1.8 is commit RELEASE18. It mends the ring node of all three blocks
+(review row R88): a packet under way when `ring_rst_n` was released was
+decoded from a middle byte, so the node could change the bytes that it
+forwarded and ask the core for an access that nobody sent. The node now has
+a line flop without reset that samples `ring_in_valid` at every edge and a
+framed flop that the ring reset clears, and it takes no byte and changes
+none until its input has been idle once (interface specification, Resets
+and Packets). The RTL change is a third patch of the ring node in
+`eco/ring_release/`, and a stage of its own (`make ring-release`, `make
+ring-release-final`) carries it into each block's released layout: two
+flops, five gates and a tie cell in gaps beside the ring node's input
+register, 15 nets routed again and no cell moved, with no repair needed.
+Every block now hands off `13_final`. Its abstract is byte for byte as
+before, and its timing models and mode constraints are rebuilt. `make
+bench-ring-release` releases the ring reset under packets with byte 0 at
+every edge from -6 to 3 and fails on the older RTL, and the ring crossing
+proof gains an unbounded run of the same rule. The earlier stages stay in
+the build, since the fix starts from their layouts.
 
 Release 1.7 is commit 8d91ddc. It times the scan capture mode on all three
 blocks and hands off its constraints, and it closes four review rows of the
@@ -181,6 +197,33 @@ Release 1.2 is commit 3abef0f (runs r15 to r17), release 1.1 is commit
 5bb9c73 (runs r12 to r14), and release 1.0 is commit a2c8e52 (run r09).
 Nothing in these commits or in 538af82 has changed, so each builds from its
 own checkout as it did then, with its own sign-off configuration.
+
+## Release 1.8 targets
+
+The figures of the whole sign-off with `--record` of each block's final
+layout (run r34) beside those of the release before, release 1.4 for both
+grades (run r20) and release 1.6 for the derivative (run r28). The power
+ratios, gated flops, SRAM hold buffers and scan figures come from the
+project's own checks on the same layouts.
+
+| Target | 120 MHz block | 150 MHz grade | Derivative | Check |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS, 32 passed, frozen included | SIGNOFF PASS, 32 passed, frozen included | SIGNOFF PASS, 32 passed, frozen included | sign-off |
+| Layout held to the release before | ports, placement, pins, pin order, outline and clock tree, the two new flops excepted | the same | the same | sign-off frozen |
+| Cells added, removed, resized, moved; nets routed again | 8, 0, 0, 0; 19 | 8, 0, 0, 0; 19 | 8, 0, 0, 0; 17 | sign-off frozen figures |
+| Worst setup, func and shift (slow) | +0.829 ns, +1.426 ns (release 1.4: +0.829, +1.427) | +0.082 ns, +0.893 ns (+0.082, +0.893) | +0.148 ns, +1.017 ns (release 1.6: +0.148, +1.017) | sign-off slack, goals |
+| Worst hold | +0.080 ns (+0.080) | +0.075 ns (+0.075) | +0.076 ns (+0.076) | sign-off slack, goals |
+| Slack given back (at most 20 ps) | under 1 ps of shift setup | none | none | sign-off goals |
+| Power at the sign-off workload | 16.30 mW (16.30, at most 17.0) | 19.77 mW (19.77, at most 21.25) | 19.67 mW (19.67, at most 21.25) | sign-off power, goals |
+| Standard-cell area | 958,134 um2 (957,956, at most 965,000) | 962,864 um2 (962,686, at most 985,415) | 980,583 um2 (980,406, at most 985,415) | sign-off placement, goals |
+| Placed cells, spares included | 43,825 (43,817, at most 44,000) | 44,492 (44,484, at most 46,414) | 46,410 (46,402, at most 46,414) | sign-off placement, goals |
+| Idle and partial-load power | 1.152 mW, 4.8%; 1.832 mW, 7.6% | 1.420 mW, 4.8%; 2.294 mW, 7.7% | 1.445 mW, 4.9%; 2.074 mW, 7.0% | power ratio check |
+| Flops behind clock gates | 99.06% (9,950 of 10,044) | 99.06% | 99.06% (9,959 of 10,054) | gated flops check |
+| Hold buffers on SRAM inputs (at most 100) | 2 | 24 | 28 | SRAM hold check |
+| Scan | 8 chains, 10,018 flops, all shift; 9,570 flops equal to the RTL in 6 captures | the same | 10,028 flops; 9,580 equal | scan shift and capture checks |
+| Abstract | byte for byte release 1.4's | byte for byte release 1.4's | byte for byte release 1.6's | LEF check, sign-off rebuilt |
+| Ring reset released under packets | 31 cases pass; the older RTL fails | the same | the same | `make bench-ring-release`, `-fail` |
+| Ring release rule, unbounded | proved on the fixed node; release 1.4's node fails it | the same node | the same node | `make proof-ring-crossing`, `-fail` |
 
 ## Release 1.7 targets
 
@@ -316,6 +359,29 @@ flops come from the project's own checks on the same layouts.
 | Testbench mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | 29 of 30 and 18 of 20 | sign-off mutants, faults |
 
 ## What is closed and what is open
+
+Release 1.8: review row R88 is closed on all three blocks, with the fix in
+each released layout, a bench and an unbounded proof that fail on the older
+RTL, and sign-off passing on every block with its `[frozen]` check against
+the release before. A review of the fix against the interface specification
+found R89 to R94. R90 to R94 are settled in the interface specification,
+the integration notes, the bench and the X-state reset check. Open or weak
+from release 1.8:
+
+- R89 (medium): the tail of a packet that a ring reset cut is forwarded
+  unchanged, as the interface's rule asks, and so reaches the next node on
+  the ring without its header. A second Pembina-TDE that is out of reset
+  frames it as a packet cut short and may perform a read of an address
+  formed from the tail's bytes, which has no side effect, and no write.
+  Dropping the tail at the node that was reset would need one more gate and
+  another rule. No bench of the project runs two blocks on one ring.
+- The derivative's placed cells stand 4 under their limit of 46,414
+  (46,410), since the fix adds eight cells.
+- The bench releases the ring reset at one offset and length, and its
+  ports-only run in sign-off sees a read that leaves the tail unchanged only
+  through the bytes. The proof's service runs judge packets from 16 ring
+  edges after reset and init on (row R93).
+- The X-state reset check keeps the ring input low (row R94).
 
 Release 1.7: all three blocks are signed off in three modes, with the
 capture mode timed at both corners: SIGNOFF PASS at the release bars for
@@ -482,35 +548,40 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs, in seven lanes side by side, the reference model checks, the scan
 capture check's own failing case, the check of the patched copies against
-both patches, the reset race bench on release
-1.4 and its failing runs on releases 1.2 and 1.3, the proofs of the sweep slot
-mutant and the ring crossing with their failing runs, and for each grade
-`signoff run --only lock,design,bench,mutants,coverage`, synthesis and the
-flow through placement with its constraint checks, the equivalence proof of
-the placed netlist against release 1.2's RTL, the floorplan and scan check,
-the flow through routing and release 1.3's change with its equivalence proof,
-the metal fix with its layer and mask comparisons and its equivalence proof
-against the release 1.4 RTL, the capture constraints on the fixed layout,
-and `signoff run --early` on it, which holds all three modes to the limits,
-for the 150 MHz grade the scan capture check of its final netlist and its
-two planted faults, in a lane of their own, and for the 120 MHz grade the comparisons of release 1.3 with release 1.2 and
-of release 1.4 with release 1.3. For the derivative it runs the same
-`signoff run --only` groups, synthesis and the flow through placement with
-its constraint checks, the equivalence proof of the placed netlist against
-its RTL, its floorplan and scan check with the capture constraints,
-`signoff run --early` on the placed DEF, its clock tree stage on the placed
-layout three times, with the read margin raised, with the margin between the
-catalog's final read and the step's own and with a root buffer sized
-further down (each must stop), the comparison of its release 1.5 RTL with
-release 1.4's, the wrapper proof and the memory model proof with their
-failing runs, the register-group gate proof and its failing runs, the
-testbench's gate checks, read gate check and slice capture checks on
-planted faults, its reset race bench, the output comparison of both RTLs,
-and the self-tests of the clock power breakdown, of the power ratio check
-with its stage views, and of the abstract check. The power ratio check,
-the clock power breakdown and the other own checks of a routed layout run in
-`make signoff`, and the stage power views (`make power-view`,
-`power-stage`, `clock-power`) by hand.
+all three patches, the reset race bench on the released RTL and its failing
+runs on releases 1.2 and 1.3, the ring release bench on the released RTL of
+all three blocks and its failing run on the RTL of releases 1.4 and 1.6, the
+proofs of the sweep slot mutant and the ring crossing with their failing
+runs, and for each grade `signoff run --only
+lock,design,bench,mutants,coverage`, synthesis and the flow through
+placement with its constraint checks, the equivalence proof of the placed
+netlist against release 1.2's RTL, the floorplan and scan check, the flow
+through routing and release 1.3's change with its equivalence proof, the
+metal fix with its layer and mask comparisons and its equivalence proof
+against the release 1.4 RTL, the ring release fix with the equivalence proof
+of its netlist against the fixed RTL, the capture constraints on the final
+layout, and `signoff run --early` on it, which holds all three modes to the
+limits, for the 150 MHz grade the scan capture check of its final netlist
+and its two planted faults, in a lane of their own, and for the 120 MHz
+grade the comparisons of release 1.3 with release 1.2 and of release 1.4
+with release 1.3. For the derivative it runs the same `signoff run --only`
+groups, synthesis and the flow through placement with its constraint checks,
+the equivalence proof of the placed netlist against its RTL, its floorplan
+and scan check with the capture constraints, `signoff run --early` on the
+placed DEF, its clock tree stage on the placed layout three times, with the
+read margin raised, with the margin between the catalog's final read and the
+step's own and with a root buffer sized further down (each must stop), the
+comparison of its release 1.5 RTL with release 1.4's, the flow through
+routing and the ring release fix with the equivalence proof of its netlist
+against the fixed RTL, the wrapper proof and the memory model proof with
+their failing runs, the register-group gate proof and its failing runs, the
+testbench's gate checks, read gate check and slice capture checks on planted
+faults, its reset race bench, the output comparison of both RTLs, and the
+self-tests of the clock power breakdown, of the power ratio check with its
+stage views, and of the abstract check. The power ratio check, the clock
+power breakdown and the other own checks of a routed layout run in `make
+signoff`, and the stage power views (`make power-view`, `power-stage`,
+`clock-power`) by hand.
 At 230dacb, with nothing else running, a run on a built tree passed its 61
 steps in 17.4 minutes, and at 309b85e a run from an empty build folder in a
 clean checkout, beside two whole sign-offs, passed them in 25.3 minutes
@@ -521,13 +592,15 @@ one folder of own checks (review row R87), which 230dacb fixes.
 
 Every target takes `GRADE=120` (the default), `GRADE=150` or
 `GRADE=150split` (the derivative). `make signoff` builds the grade to GDS,
-both changes included for the released grades, and runs the whole sign-off
+every change included, and runs the whole sign-off
 and the project's own checks (about 90 minutes, most of it in the DRC deck's
 extra rules). `signoff run signoff/CONFIG.toml --release` on that build
 applies the release bars. Other targets: `make bench`, `make synth`, `make
 final` (release 1.2's layout), `make change-final` (release 1.3's),
 `make metal-fix-final` (release 1.4's), `make final GRADE=150split` (the
-derivative's), `make handoff`, `make own-checks`, `make proof-split-wrapper`,
+derivative's of release 1.6), `make ring-release-final` (release 1.8's, for
+any block), `make ring-release-equiv`, `make bench-ring-release` and
+`bench-ring-release-fail`, `make handoff`, `make own-checks`, `make proof-split-wrapper`,
 `make proof-split-gates`, `make bench-split-gates-fail`,
 `make compare-split-rtl`, `make compare-split-outputs`, `make grt
 GRADE=150split` (the derivative's global routes), `make clock-power`,
