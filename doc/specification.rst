@@ -1374,6 +1374,62 @@ layout.
      - Metal1 to Metal3, Via1, Via2
      - Metal1 to Metal3, Via1, Via2
 
+Release 1.8 ring release fix
+----------------------------
+
+Release 1.8 closes review row R88 in the routed layouts of all three
+blocks: release 1.4's `11_final` of both grades and release 1.6's `7_final`
+of the derivative, which the flow still rebuilds byte for byte. A third
+patch, `eco/ring_release/ring_release.patch`, applies after release 1.4's
+and writes the ring node into `eco/ring_release/rtl/`, and each block's
+design file in `eco/ring_release/` lists it. The node frames its input after
+a ring reset as section Register ring node and registers describes.
+
+The fix stage (`make ring-release`, then `make ring-release-final`) edits
+the start layout and writes the stages `12_ring_release` and `13_final`. It
+adds the line flop `u_ring_node.line_busy` (its reset tied high) and the
+framed flop `u_ring_node.in_framed` beside the input register
+`u_ring_node.in_valid`, on the same `ring_clk` leaf and scan enable and after
+it in chain 7, and five gates: a NAND and an OR that set the framed flop, an
+AND that holds the take flop `u_ring_node.in_take` clear until then, and a
+NOR with an inverted input and an OR that mark the byte that enters stage 2
+as cut. Each new pin takes a net of the same signal's buffer tree with room
+under the fanout limit. The cells go into the nearest gaps in the fill, only
+the nets whose pins change are routed again, and the gaps are filled. The
+stage writes the chain record `12_scan_chains.txt` and stops where the fix
+would need timing repair. Each block's sign-off configuration holds the
+ports, placement, pins, pin order, outline and clock tree to the start
+layout, the two new flops excepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Item
+     - 120 MHz
+     - 150 MHz
+     - Derivative
+   * - Cells added (2 flops, 5 gates, 1 tie)
+     - 8
+     - 8
+     - 8
+   * - Cells removed, resized or moved
+     - 0
+     - 0
+     - 0
+   * - Nets whose pins change, routed again
+     - 15
+     - 15
+     - 15
+   * - Nets routed again by sign-off's count
+     - 19
+     - 19
+     - 17
+   * - Flops in chain 7
+     - 188
+     - 188
+     - 188
+
 Split-bank derivative
 ---------------------
 

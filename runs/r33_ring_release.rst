@@ -28,6 +28,21 @@ The ring crossing proof finds the same on release 1.4's node (the run
 `reset_tail_release_1_4` fails `tail_no_request`, with the request at edge
 6 after the release).
 
+Layout or change
+----------------
+
+A new layout of each block from RTL with the fix in it was run first, at
+four threads, and not kept. For the grades it placed the spare clusters
+with the cells, as the derivative's flow does. The small RTL change moved synthesis as a
+whole, and its flow figures fell short where the released layouts met
+their targets: the 150 MHz grade ended at -0.318 ns of setup on the aspect
+corrector's multiplier, the derivative's clock tree stage stopped on a
+catalog read 0.088 ns inside its 0.15 ns margin, and the 120 MHz block
+came out at 44,060 cells by the flow's count, over its goal of 44,000
+placed cells, with +0.651 ns of setup. A change on the released layouts
+keeps every one of their figures, so the fix was made that way, and the
+stages of releases 1.3 and 1.4 stay in the build.
+
 Fix
 ---
 

@@ -108,3 +108,9 @@ r33-ring-release-split,f32a0c6,ring release fix,1,46421,10054,0.124,0.000,0.081,
 r34-signoff-120,e4c3313,signoff --record,1,43825,10044,0.829,0.000,0.080,0,0,958134,"release 1.8 120 MHz: SIGNOFF PASS (32 passed), frozen against release 1.4's layout: 8 cells added, none moved, 19 nets routed again"
 r34-signoff-150,e4c3313,signoff --record,1,44492,10044,0.082,0.000,0.075,0,0,962864,"release 1.8 150 MHz: SIGNOFF PASS (32 passed), frozen against release 1.4's layout: 8 cells added, none moved, 19 nets routed again"
 r34-signoff-split,e4c3313,signoff --record,1,46410,10054,0.148,0.000,0.076,0,0,980583,"release 1.8 derivative: SIGNOFF PASS (32 passed), frozen against release 1.6's layout: 8 cells added, none moved, 17 nets routed again; placed cells 4 under their limit"
+r35-release-bars-120,990ace4,signoff --release,1,43825,10044,0.829,0.000,0.080,0,0,958134,"release 1.8 120 MHz: signoff run --release from a clean clone: SIGNOFF PASS (33 passed) with nothing open; start layout with run r21's checksums"
+r35-release-bars-150,990ace4,signoff --release,1,44492,10044,0.082,0.000,0.075,0,0,962864,"release 1.8 150 MHz: signoff run --release from a clean clone: SIGNOFF PASS (33 passed) with nothing open; start layout with run r21's checksums"
+r35-release-bars-split,990ace4,signoff --release,1,46410,10054,0.148,0.000,0.076,0,0,980583,"release 1.8 derivative: signoff run --release from a clean clone: SIGNOFF PASS (33 passed) with nothing open; start layout with run r29's checksums"
+r35-own-checks,e4c3313,own checks,1,,,,,,,,,"release 1.8: make own-checks passed for all three blocks in the same clean clone"
+r35-ci-first,e4c3313,make ci,,,,,,,,,,"from an empty build folder in a clean clone: 67 of 69 in 19.2 min; the release 1.4 equivalence proof read the fixed layout (R95)"
+r35-ci-empty,990ace4,make ci,,,,,,,,,,"from an empty build folder in a clean clone, nothing else running: 69 passed in 18.6 min"

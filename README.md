@@ -50,7 +50,7 @@ counts as signed off.
 
 ## Releases
 
-Release 1.8 is commit RELEASE18. It mends the ring node of all three blocks
+Release 1.8 is commit 990ace4. It mends the ring node of all three blocks
 (review row R88): a packet under way when `ring_rst_n` was released was
 decoded from a middle byte, so the node could change the bytes that it
 forwarded and ask the core for an access that nobody sent. The node now has
@@ -67,7 +67,15 @@ before, and its timing models and mode constraints are rebuilt. `make
 bench-ring-release` releases the ring reset under packets with byte 0 at
 every edge from -6 to 3 and fails on the older RTL, and the ring crossing
 proof gains an unbounded run of the same rule. The earlier stages stay in
-the build, since the fix starts from their layouts.
+the build, since the fix starts from their layouts. The whole sign-off with
+`--record` on the fixed layouts gave SIGNOFF PASS for all three blocks, 32
+passed, with the DRC deck's extra rules and the `[frozen]` check against the
+release before (run r34, commit e4c3313). From one clean checkout, cloned at
+e4c3313 and brought forward to 990ace4, `signoff run signoff/CONFIG.toml
+--release` gave SIGNOFF PASS with nothing open for all three (33 passed),
+`make own-checks` passed for each, and every start layout was rebuilt with
+its released checksums (run r35). The commits after 990ace4 change
+documents and run records only.
 
 Release 1.7 is commit 8d91ddc. It times the scan capture mode on all three
 blocks and hands off its constraints, and it closes four review rows of the
@@ -365,8 +373,9 @@ each released layout, a bench and an unbounded proof that fail on the older
 RTL, and sign-off passing on every block with its `[frozen]` check against
 the release before. A review of the fix against the interface specification
 found R89 to R94. R90 to R94 are settled in the interface specification,
-the integration notes, the bench and the X-state reset check. Open or weak
-from release 1.8:
+the integration notes, the bench and the X-state reset check, and R95, an
+equivalence proof that CI found reading the wrong layout, is fixed. Open or
+weak from release 1.8:
 
 - R89 (medium): the tail of a packet that a ring reset cut is forwarded
   unchanged, as the interface's rule asks, and so reaches the next node on
@@ -582,13 +591,13 @@ stage views, and of the abstract check. The power ratio check, the clock
 power breakdown and the other own checks of a routed layout run in `make
 signoff`, and the stage power views (`make power-view`, `power-stage`,
 `clock-power`) by hand.
-At 230dacb, with nothing else running, a run on a built tree passed its 61
-steps in 17.4 minutes, and at 309b85e a run from an empty build folder in a
-clean checkout, beside two whole sign-offs, passed them in 25.3 minutes
-(run r32). The lane of the 150 MHz grade's capture check waits for that
-grade's final netlist, so from an empty folder it ends last. A run on a
-built tree at 8d91ddc failed 1 of 61 steps, because two grades' steps shared
-one folder of own checks (review row R87), which 230dacb fixes.
+At 990ace4 a run from an empty build folder in a clean checkout, with
+nothing else running, passed its 69 steps in 18.6 minutes (run r35). The
+first run on the fixed layouts, at e4c3313, failed 2 of 69 steps, because
+the equivalence proof of release 1.4's metal fix read the fixed layout
+(review row R95), which d5fb7a4 fixes. The lane of the 150 MHz grade's
+capture check waits for that grade's final netlist, so from an empty folder
+it ends last.
 
 Every target takes `GRADE=120` (the default), `GRADE=150` or
 `GRADE=150split` (the derivative). `make signoff` builds the grade to GDS,
