@@ -345,26 +345,28 @@ flops come from the project's own checks on the same layouts.
 
 ## Targets and results
 
+The figures of both grades' final layouts of release 1.8 (run r34).
+
 | Target | Specification | 150 MHz grade | 120 MHz block | Check |
 |---|---|---|---|---|
-| Core clock, setup | 6.667 or 8.333 ns at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | +0.082 ns, +0.893 ns | +0.829 ns, +1.427 ns | sign-off slack |
+| Core clock, setup | 6.667 or 8.333 ns at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | +0.082 ns, +0.893 ns | +0.829 ns, +1.426 ns | sign-off slack |
 | Hold | fast corner too, 0.05 ns uncertainty | +0.075 ns | +0.080 ns | sign-off slack |
 | Ring clock | 30 MHz, asynchronous, 1 ns uncertainty | met, crossings bounded at 6.667 ns | met, crossings bounded at 8.333 ns | sign-off slack, crossings |
 | Port budgets | events 3.3, alerts 3.8, bus 4.2, ring 13 ns | met from the mean clock arrival | met from the mean clock arrival | sign-off sdc, slack |
-| Synthesized cells | at most 62,000 | 36,827 | 36,677 | sign-off size |
-| Placed cells | about 31,000 (estimate) | 44,484 with scan, clock tree, repair and spares | 43,817 | sign-off placement |
+| Synthesized cells | at most 62,000 | 36,735 (the fixed RTL) | 36,686 | sign-off size |
+| Placed cells | about 31,000 (estimate) | 44,492 with scan, clock tree, repair and spares | 43,825 | sign-off placement |
 | Die area | 2,935,000 to 3,055,000 um2 | 2,995,720 um2 (2189.28 x 1368.36 um) | the same | sign-off goals |
 | Die aspect | 1.58 to 1.62, wider east-west | 1.5999 | 1.5999 | sign-off goals |
 | SRAM area | 794,568 um2 | 794,568 um2 | 794,568 um2 | sign-off goals |
 | Accumulator rate | at most 2.0 cycles per event | 1.998 | 1.998 | testbench workload run |
 | Sweep length | at most 4096 / lanes + 100 | 4,164 cycles at one lane | 4,164 | testbench |
 | Bus pin order | bit i at the same y on both edges | all 136 bits, 0.84 um pitch on Metal3 | the same | bus pin order and LEF checks |
-| Flops behind clock gates | at least 85% | 99.08% | 99.08% | gated flops check |
+| Flops behind clock gates | at least 85% | 99.06% | 99.06% | gated flops check |
 | Static IR drop | at most 3% per rail | 0.068% (0.82 mV) | 0.039% (0.47 mV) | sign-off ir |
 | Scan | full scan | 8 chains, all shift | 8 chains, all shift | scan shift check |
 | Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | held | held | sign-off routing, TopMetal2 and LEF checks |
 | DRC and LVS | clean, no waiver | clean (metal density not checked by the deck) | clean | sign-off drc, lvs |
-| Testbench mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | 29 of 30 and 18 of 20 | sign-off mutants, faults |
+| Testbench mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | sign-off mutants, faults |
 
 ## What is closed and what is open
 
@@ -385,7 +387,8 @@ weak from release 1.8:
   Dropping the tail at the node that was reset would need one more gate and
   another rule. No bench of the project runs two blocks on one ring.
 - The derivative's placed cells stand 4 under their limit of 46,414
-  (46,410), since the fix adds eight cells.
+  (46,410), since the fix adds eight cells. Any later change that adds
+  cells has almost no room.
 - The bench releases the ring reset at one offset and length, and its
   ports-only run in sign-off sees a read that leaves the tail unchanged only
   through the bytes. The proof's service runs judge packets from 16 ring
@@ -413,8 +416,6 @@ late-capture step left alone (`make cts-read-check-fail`). R31 stays open
 for the release 1.4 150 MHz grade, whose remedy is the derivative. What is
 not checked, checked only in part, or weak, for the derivative:
 
-- The placed cells stand 12 under their limit of 46,414 (46,402). Any
-  later change that adds cells has almost no room.
 - The abstract's antenna figures changed on 365 pins, because they follow
   the routing behind each pin, so the abstract equals release 1.5's byte for
   byte in every other statement only (row R69). On `clk` the timing models
